@@ -1,0 +1,27 @@
+kind = "block"
+kit = "asap7"
+cells = 120000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram7_64x256 = 4.0
+macro_mw.fakeram7_256x32 = 1.5
+
+# CLOCKS
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.008, 0.022]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.022]

@@ -311,7 +311,10 @@ the selected profile:
 - it is the first valid cycle after a reload command for that pin
   (``PIN_CTRL.reload``).
 
-The select of an invalid cycle is ignored. Segments must be at least two valid
+The select of an invalid cycle is ignored. A reload or a register commit whose
+register access has been acknowledged applies to every pattern cycle that reaches
+the input register after the acknowledgement. While no profile has been loaded
+since the reset, ``PIN_STATUS`` reports active profile 0. Segments must be at least two valid
 cycles long so that a register or LMS access to the profile memory waits at most
 one cycle. Shorter segments still play correctly, but see the time-out below.
 
@@ -327,7 +330,8 @@ update applies if its profile is the one loaded.
 Every update is also kept per pin, with its profile, as the pin's last update.
 A profile load of profile P takes its taps from the last update when it names
 P, and from the memory otherwise. The last update is cleared when an LMS
-write-back or a register commit writes that profile word, and by the core reset.
+write-back or a register commit writes the profile word that it names, and by the
+core reset. A stored tap of -512 is read as -511 here too, and by the LMS seed.
 In effect a load always sees the newest taps that the LMS engine has computed
 for that profile.
 

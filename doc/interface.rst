@@ -369,6 +369,28 @@ product stages (2 and 3, the error subtract merged into 2), step stages (4, 5),
 accumulate (6), top output register (7), tap set in the pair (8), tables (9, 10),
 lookup (11), sums (12), DAC (13).
 
+The target memory word holds the target and the regressors, and the
+staged-capture word the eight pins' averages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - bits
+     - field
+   * - target
+     - ``[15:0]``
+     - target g, signed
+   * - target
+     - ``[16+11k+10:16+11k]``
+     - regressor r_k, signed, k from 0 to TAPS-1
+   * - target
+     - above ``16+11 TAPS``
+     - spare, stored and read back
+   * - staged capture
+     - ``[16p+15:16p]``
+     - average x of pin p, signed
+
 Capture averager
 ----------------
 

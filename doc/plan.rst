@@ -1,0 +1,581 @@
+Millom-TXFFE plan
+=================
+
+Millom-TXFFE is the transmit DSP of an eight-pin PAM4 pattern generator. Every
+core cycle (740.7 ps, 1.35 GHz) each pin takes 16 two-bit symbols from the
+pattern sequencer, filters them with a ``TAPS``-tap FIR built as distributed
+arithmetic, adds an edge offset for each symbol transition and sends 16
+eight-bit codes to its DAC serializer. A capture averager per pin collects
+reflected-edge samples, and a single LMS engine at the top adapts one pin's taps
+at a time from those averages. The block is built in ASAP7 as four identical
+hardened pairs (``txffe_pair``, ``u_pair0`` to ``u_pair3``, pair k serving pins
+2k and 2k+1) and a top level (``txffe``) with the LMS engine, the PLL, clocking
+and the register port.
+
+Ports, registers, access rules and the arithmetic are in the interface
+specification (doc/interface.rst) and are not repeated here. Figures marked
+*first cut* are plan figures, derived by hand, and will be redone after the
+first synthesis.
+
+Units and data flow
+-------------------
+
+Pin pipeline
+~~~~~~~~~~~~
+
+Each pin has its own pipeline inside its pair, running north to south. The
+pattern enters at the pair's north edge and the DAC codes leave at its south
+edge. Pin 2k takes the west half of the lanes and pin 2k+1 the east half, in
+serializer order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - registered at that edge
+   * - 1
+     - input
+     - ``pat_sym``, ``pat_prof``, ``pat_valid``
+   * - 2
+     - profile read
+     - profile word, when the sequencer saw a segment start in cycle 1
+   * - 3
+     - tap set
+     - active taps and profile tag, edge offsets, LMS update
+   * - 4
+     - table stage one
+     - first half of the table build
+   * - 5
+     - tables
+     - 16 entries of 12 bits for each group, offsets alongside
+   * - 6
+     - lookup
+     - two entries a group for every lane, one for each symbol plane
+   * - 7
+     - sums
+     - ``y``, the sum of ``2 T(a) + T(b)`` over the groups
+   * - 8
+     - DAC register
+     - ``y`` rounded to DAC steps, plus 128 and the edge offset, saturated
+
+Symbols registered at edge t therefore give codes after edge t + 7, which is the
+specification's latency L = 8, on every pin and through every profile switch.
+
+- The profile sequencer compares each valid cycle's select with the last valid
+  select, and also starts a segment on the first valid cycle after reset and
+  after a reload. It then starts the memory read in cycle 1.
+- At edge 3 the tap set takes the profile's taps from the pin's last update when
+  that update names the profile, and from the memory word otherwise. An LMS
+  update at the same edge applies after the load when its profile is the one
+  loaded.
+- The offsets travel down the pipeline with the tables, and taps and offsets
+  change on the same symbol.
+- The table registers sit behind a clock gate and are rebuilt only when the tap
+  set changes. They are copied where fanout needs it, because each entry feeds
+  16 lanes and the FIR is wire-bound.
+- The symbols wait in a delay line to meet their tables. At the lookup each lane
+  needs two future and up to seven past symbols (at ``TAPS`` = 10). The line
+  therefore holds three cycles of symbols at that point.
+- An invalid cycle enters the delay line as 16 symbols of 00 and its lanes give
+  code 128. Its select is ignored.
+
+LMS engine
+~~~~~~~~~~
+
+The engine sits in the centre column. For a sweep it seeds its 24-bit
+accumulators from the pin's pair (``lms_op`` seed, answered on ``lms_seed``),
+then reads one point a cycle from the staged-capture and target memories. Each
+tap has two multipliers, ``e * r_k`` (17 x 11 bits) and ``p_k * mu`` (28 x 8
+bits), which makes 16 at ``TAPS`` = 8. Each takes two pipeline stages. The error
+and the products do not depend on the accumulators. Only the saturating subtract
+into ``c_k`` closes a loop, and it completes in one cycle.
+
+The update latency is counted from the edge that registers a point out of the
+staged-capture memory to the edge that loads the DAC register with the first
+code computed with that point's update:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - place
+   * - 1
+     - data register
+     - top
+   * - 2, 3
+     - product ``e * r_k``, with ``e = x - g`` formed in stage 2
+     - top
+   * - 4, 5
+     - step ``p_k * mu``
+     - top
+   * - 6
+     - accumulate ``c_k``
+     - top
+   * - 7
+     - rounded taps into the output register
+     - top
+   * - 8
+     - tap set
+     - pair
+   * - 9, 10
+     - tables
+     - pair
+   * - 11
+     - lookup
+     - pair
+   * - 12
+     - sums
+     - pair
+   * - 13
+     - DAC register
+     - pair
+
+That is 13 cycles, one inside the specification's limit of 14. The ``lms_``
+inputs go straight into the tap set without a port register, and the update path
+is timed across the boundary with the half-period budgets below.
+
+After the last point of each pass the engine sends a write-back. The pair reads
+the profile word into its own merge register, replaces the tap field and writes
+it back, and holds the profile memory from that read to that write so that no
+register commit lands in between. ``lms_done`` reports completion and the next
+pass starts.
+
+Capture averager and staging
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pin has an averager in its pair and a 256-word capture accumulator. The
+averager steps the pin's phase code through points 0 to 255, waits ``settle``
+cycles at each, sums ``2^n`` valid samples and writes the 32-bit sum to the
+point's word, ``2^m`` times over. The accumulator needs no saturation because,
+with ``n + m`` at most 20, a sum of 12-bit samples stays within 32 bits signed.
+
+The stage controller in the centre column drives ``stg_point`` to all four pairs
+and collects ``stg_data``, one point a cycle. Each pair shifts its two pins'
+sums by that pin's ``n + m`` and saturates them to 16 bits before they leave.
+The staged-capture word then holds the average of one sample whatever the pass
+count. A full staging takes about 256 cycles.
+
+The pair's ``phase_code`` goes to registers beside the PLL, which drive its
+``phase_code`` pins one cycle later.
+
+Register port and bus
+~~~~~~~~~~~~~~~~~~~~~
+
+The register port runs on ``reg_clk`` at the west end of the north strip. A
+request crosses into the core domain as a toggle through a two-flop
+synchronizer. The address and write data are held stable by the handshake and
+cross as data qualified by that toggle. The completion returns the same way, and
+the read data is held in the core domain until the returning toggle has been
+synchronized.
+
+In the core domain the register bus master in the centre column decodes the
+address. It serves the top registers and the two top memories itself and sends
+pin accesses over ``rb_`` to the pair, one request cycle out and one completion
+cycle back, registered at both ends. The bus needs no tags because only one
+access is in flight.
+
+Memories
+--------
+
+All 18 SRAMs are the kit's fakeram macros, each behind a wrapper. None has a
+write mask, so every wide memory has a holding register as wide as its word for
+the register slices. We write our own simulation models for all three macros
+because the kit's models merge new data into old with OR and give X while the
+memory is not enabled, and ``fakeram7_64x256`` has only a black-box stub.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - level
+     - word
+     - accessed by
+   * - profile
+     - ``fakeram7_64x256``
+     - 8, one a pin
+     - pair
+     - ``TAPS`` x 10-bit taps (at most 100 bits), spare to bit 127, 16 x 8-bit
+       edge offsets
+     - sequencer load, which goes first, then LMS seed read or write-back, then
+       register slices through a 256-bit holding register
+   * - capture accumulator
+     - ``fakeram7_256x32``
+     - 8, one a pin
+     - pair
+     - 32-bit sum of one phase point
+     - register read or write, which goes first, averager read and write,
+       staging read
+   * - target
+     - ``fakeram_256x128``
+     - 1
+     - top
+     - 16-bit target and ``TAPS`` x 11-bit regressors (at most 126 bits)
+     - register slices through a 128-bit holding register, which go first, LMS
+       read
+   * - staged capture
+     - ``fakeram_256x128``
+     - 1
+     - top
+     - 8 x 16-bit averages of one point
+     - register slices through a 128-bit holding register, which go first,
+       staging write, LMS read
+
+Every memory has one port. The specification gives the outcome of each meeting
+of two requests, and every wait is bounded. The sequencer's load comes first on
+the profile memory. Elsewhere a register access wins, and the LMS read, the
+averager or staging waits or pauses within the bounds that the specification
+gives.
+
+Clocks and resets
+-----------------
+
+The PLL makes ``core_clk`` (8 x ``ref_clk``) with 50 ps of source latency at its
+output pin. A clock mux beside it selects ``scan_clk`` when ``test_mode`` is 1,
+and the tree's root is the mux output.
+
+- A balanced trunk in the north strip feeds the four pair clock pins, one at the
+  middle of each pair's north edge, over equal legs.
+- The top's own registers are balanced to the pairs' register arrival, which is
+  the pin arrival plus the pair's insertion delay from its timing view.
+- The lock and phase-code registers sit beside the PLL on an early branch. Lock
+  is valid only 150 ps after the PLL edge, so a capture clock as late as the
+  balanced tree would miss hold.
+- ``reg_clk`` has its own tree in the register-port area at the west end.
+
+``core_clk`` and ``reg_clk`` are asynchronous. Every crossing is a two-flop
+synchronizer or data qualified by one. We bound each crossing path with
+``set_max_delay`` of one core period (740.7 ps) and set no false path. A
+qualifier needs at least two destination edges to pass its synchronizer, and the
+bound is shorter than both periods, so the data always settle before they are
+used, in either direction.
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous at the pins and pass through
+reset synchronizers in their own domains. Every flop then uses a synchronous
+reset. The core reset is also asserted while the PLL reports no lock, and after
+both the pin is high and lock is reported it is held for 64 more core cycles
+(47.4 ns), whatever its source.
+
+The stretch is there because each domain's reset state is synchronized into the
+other, so that both ends of the register handshake clear together. The register
+side must see every core reset, including a lock loss of a few cycles. A level
+that lasts three ``reg_clk`` periods (30 ns) is sampled cleanly by at least two
+``reg_clk`` edges, and the synchronizer cannot miss it. 30 ns is 40.5 core
+cycles, and we take the next power of two, 64, which a six-bit counter holds and
+which leaves about 17 ns in hand. The same three periods are the minimum length
+of either pin reset. The register side's reset, synchronized into the much
+faster core domain, needs no stretch.
+
+Test
+----
+
+The design has full scan. The kit's scan flops are swapped in after the
+floorplan and the chains are stitched by placement after global placement.
+
+- Chains hold about 1,000 flops or fewer. A pair has 12 chains and the top 4,
+  which is 52 in all. A pair can then hold about 12,000 flops and the top 4,000.
+  The first synthesis checks this.
+- No chain mixes clock domains. One of the top's chains therefore holds the
+  register-port flops, which shift on ``reg_clk``. No chain ends on a
+  synchronizer's first stage.
+- The scan ports of pairs 0 and 1 are at the west end of the north edge, and
+  those of pairs 2 and 3 at the east end, so no chain crosses the PLL.
+- In shift mode every core-domain register runs on ``scan_clk`` through the mux,
+  and the register-port registers on ``reg_clk``, both at 100 MHz.
+- Clock gates are the kit's ICG behind a wrapper, with ``scan_en`` as the test
+  enable to keep every gated flop shifting.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Patterns enter at the north edge, DAC codes
+and captures use the south edge, and each pair runs from north to south between
+them. All sizes below are first cuts at 0.14 um2 a cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - contents
+   * - die
+     - about 555 x 216 (2.57:1)
+     -
+   * - pairs
+     - 4 x about 114 x 190, in a row on the south side, all R0
+     - two pins each
+   * - channels P0-P1 and P2-P3
+     - 8
+     - top buffers and power only
+   * - centre column
+     - about 82 wide, between P1 and P2
+     - PLL with its ring at the north edge centre, clock mux, lock and
+       phase-code registers, register bus master, LMS engine, stage controller,
+       both 256x128 memories
+   * - north strip
+     - about 20 high, two halves joined through the gaps beside the PLL
+     - pattern feed-through, register bus, tap and staging buses, clock trunk,
+       register port at the west end
+   * - south strip
+     - about 6 high, full width
+     - one buffer for each DAC and capture port
+
+The pattern ports of pins 0 to 3 lie west of the PLL and those of pins 4 to 7
+east of it, each above its own pair. The DAC ports run in bit order from west to
+east, with each pin's capture ports beside its DAC group. The register port,
+``core_rst_n`` and the west scan ports are at the west end of the north edge,
+and ``ref_clk`` beside the PLL.
+
+Inside a pair
+~~~~~~~~~~~~~
+
+- The profile memories sit at the pair's north corners and the capture
+  accumulators below them along the side edges, all flush with the edge and with
+  their pins facing inward. The kit puts the pins on the macro's west side, so
+  the copies on the west edge are mirrored.
+- The table registers form a band above their lanes.
+- The DAC flops sit along the south edge, each over its own pin, because the DAC
+  path has only about 209 ps inside the pair (see the budgets).
+
+PLL
+~~~
+
+The PLL is 36 x 48 um with an 8 um keep-out ring. We write its LEF at 52 x 64 um
+so that the ring belongs to the abstract. Its signal pins sit on the ring's
+south edge, facing the column, and M1 to M7 are obstructed over the whole
+footprint. No cell or M1 to M7 wire of ours can then enter the keep-out, and a
+script proves it on the final layout.
+
+Everything that crosses between the halves of the north strip and the column
+passes beside the PLL through the two gaps, about 300 nets in each (first cut).
+The clock trunk, the register bus and the tap, staging and phase-code buses
+therefore start in the column.
+
+Derivation of the sizes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Pair area (first cut). A pair holds 60,000 cells and four macros:
+
+- cells: 60,000 x 0.14 = 8,400 um2
+- macros: 2 x (33.25 x 46.8) + 2 x (8.36 x 42.0) = 3,814 um2
+- at 56% utilization: (8,400 + 3,814) / 0.56 = 21,800 um2
+
+We take about 114 x 190 um (21,660 um2, 56.4%). The height of 190 um brings the
+die close to 2.5:1 once the strips are added, and the 114 um south edge carries
+the 282 DAC and capture pins of a pair at about 0.4 um pitch.
+
+Die (first cut):
+
+- width: 4 x 114 + 2 x 8 + 82 = 554 um, about 555 um
+- height: 6 + 190 + 20 = 216 um
+
+Centre column. The PLL with its ring is 52 um wide, and each gap beside it must
+be at least 14 um, which gives about 82 um. Below the PLL the column is about 82
+x 146 um. With the two 256x128 memories (2 x 16.72 x 84 = 2,809 um2) taken out,
+that leaves about 9,160 um2, and the top's 30,000 cells (4,200 um2) would fill
+it to under 50%. The column's width is therefore set by the PLL gaps, not by
+area.
+
+PLL gaps. The nets in a gap run north to south on M3, M5 and M7 (M1 belongs to
+the cells). A 14 um gap offers 389 + 292 + 219 = 900 tracks at pitches of 36, 48
+and 64 nm, or 675 after a 25% reduction for the global router. 300 nets then use
+under half of them. We keep that margin because every net in the gap also turns
+onto the north strip's horizontal layers there, and the gap carries the clock
+trunk and power straps too. A 9 um gap would be about 70% full.
+
+North strip. The densest horizontal cut is just outside each gap, where the
+gap's nets and the clock trunk fan out to the two pairs on that side. A 20 um
+strip offers 416 tracks on M4 and 312 on M6, 546 after the router's reduction,
+with M2 left to the cells and the pattern buffers. About 300 nets use 55% of
+them. The pattern nets cross the strip vertically in about 50 ps, which is the
+top's share of the pattern budget.
+
+Net count. The figure of 300 nets a gap is the weakest of these first cuts.
+Counted from the pair ports, each pair has 310 bus nets to the column (``rb_``
+80, ``lms_`` 171, ``stg_`` 43, ``phase_code`` 16). If the 147 request nets are
+shared by the two pairs on one side, a gap carries about 470 nets. That fills
+about 70% of the usable tracks in a 14 um gap and 87% of those on M4 and M6 in a
+20 um strip. The first global route of the top decides whether the gaps or the
+strip must grow, and the die grows with them.
+
+South strip. The strip holds one buffer for each of the 1,128 DAC and capture
+ports. At 6 um the wire from a pair pin to its die pin stays short enough for
+the 30 ps that the top keeps on those paths.
+
+Channels. 8 um holds the top's buffers and power straps and stays within the
+specification's limit of 12 um for plain channels.
+
+Power
+-----
+
+- Pairs use M1 to M6, with their supply pins on M6 straps. The top routes
+  signals on M1 to M7, and M8 and M9 carry power only.
+- VDD and VSS come from a bump array over the die on M9, staggered on a 40 um
+  pitch (first cut). Each bump is a source in the sign-off IR analysis.
+- M7 and M9 stop at the PLL's footprint. M8 VDD and VSS straps cross the macro
+  between its bumps and feed its VDD and VSS pins, which are on M8.
+- VDDA and VSSA (0.7 V) come from four bumps over the PLL on M8 and M9, straight
+  to its pins.
+
+The static IR drops of the two levels add, and the limit is split between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - pair
+     - top
+     - in all
+   * - VDD
+     - 1%
+     - 2%
+     - 3%
+   * - VDDA
+     -
+     - 2%
+     - 2%
+
+VDDA carries only the PLL's 6 mW, about 8.6 mA at 0.7 V, so 2% (14 mV) allows
+about 1.6 ohm from bump to pin on each of VDDA and VSSA. The PLL also draws 1.5
+mW from VDD. The IR runs load the SRAMs at their figures for 1.35 GHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - load
+     - count
+     - total
+   * - ``fakeram7_64x256``
+     - 4 mW
+     - 8
+     - 32 mW
+   * - ``fakeram7_256x32``
+     - 1.5 mW
+     - 8
+     - 12 mW
+   * - ``fakeram_256x128``
+     - 5 mW
+     - 2
+     - 10 mW
+
+That is 11 mW of SRAM load a pair and 10 mW at the top. The logic's activity
+comes from the testbench's sustained workload run.
+
+Budgets
+-------
+
+Every clock has 22 ps of setup and 8 ps of hold uncertainty. OCV is 5%, and 10%
+on the SRAMs, which have a typical view only. Every SRAM timing figure is
+therefore an estimate. Setup is signed off at SS (0.63 V, 100 C) and hold at SS
+and FF.
+
+Port budgets count from the mean clock arrival at the block's registers, because
+the serializer's and the sequencer's clocks are balanced to it. Insertion delay
+is therefore outside them but skew is not, so the port registers must sit within
+37 ps of the mean, and the top's registers are balanced to the pairs'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - external
+     - inside the block
+   * - DAC output
+     - 480 ps output delay
+     - 740.7 - 480 - 22 = 238.7 ps, less OCV, for clock-to-Q, the pair's output
+       buffer, the pin wire and the top buffer
+   * - capture input
+     - 370 ps input delay
+     - 740.7 - 370 - 22 = 348.7 ps to the capture flop
+   * - pattern input
+     - 330 ps input delay
+     - 740.7 - 330 - 22 = 388.7 ps, of which the north strip takes about 50 ps
+   * - register port
+     - 4 ns in and out
+     - 10 - 4 = 6 ns less 22 ps
+   * - PLL phase code
+     - 80 ps setup, 20 ps hold to the PLL output pin
+     - launched from the early branch, so about 740.7 - 80 - 22 = 638.7 ps less
+       the branch delay, which itself covers the hold
+   * - PLL lock
+     - valid 150 ps after the PLL edge
+     - captured on the early branch, whose clock must arrive well inside 150 ps
+
+Pair budgets
+~~~~~~~~~~~~
+
+The pair budgets are ours and are first cuts. Flat timing over both levels with
+extracted parasitics decides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair port
+     - pair constraint
+     - left inside the pair
+     - left for the top
+   * - ``pat_*``
+     - 380 ps input delay
+     - 338.7 ps
+     - 50 ps (north strip)
+   * - ``cap_*``
+     - 400 ps input delay
+     - 318.7 ps
+     - 30 ps (south strip)
+   * - ``dac_code``
+     - 510 ps output delay
+     - 208.7 ps
+     - 30 ps (south strip)
+   * - ``rb_*``, ``lms_*``, ``stg_*``, ``phase_code``
+     - 370.35 ps (half a period) in or out
+     - 348.35 ps
+     - 370.35 ps, clock-to-Q and the route through the column, gap and strip
+
+Sizing parameter TAPS
+---------------------
+
+``TAPS`` (``txffe_pkg::TAPS``) is planned at 8 and may range from 4 to 10. It is
+set after the first synthesis to bring the total nearest 270,000 cells. It
+changes:
+
+- the number of groups, ``(TAPS + 3) / 4``, and with it the tables, the lookups
+  and the sums in every lane (1 group at 4 taps, 3 at 9 or 10)
+- the LMS engine's multipliers, two a tap
+- the width of ``lms_taps`` and ``lms_seed`` (10 x ``TAPS``), the tap field of a
+  profile word and the regressors of a target word
+- the FIR window, two future and ``TAPS`` - 3 past symbols
+
+The pipeline depth, both latencies, the memories and the throughput stay as they
+are. At 4 taps the FIR and the LMS engine roughly halve and the block shrinks by
+about a third.
+
+Cell estimates
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate (first cut)
+     - count
+     - ceiling in the sign-off limits
+   * - pair
+     - 60,000
+     - 4
+     - 120,000
+   * - top
+     - 30,000
+     - 1
+     - 60,000
+   * - in all
+     - 270,000
+     -
+     -
+
+Sign-off on this machine fits about 110,000 synthesized cells in one level. The
+pair's ceiling is above that, so a pair that synthesizes above 110,000 cells
+takes a lower ``TAPS``.

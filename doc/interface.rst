@@ -580,7 +580,24 @@ Pin registers, at ``0x8000 + 0x1000 p``:
      - RW
      - point i (0 to 255), the 32-bit sum
 
-W1C bits are cleared by writing 1. Start, stop and reload bits act once and read 0.
+W1C bits are cleared by writing 1, and only so: a new start leaves them as they
+are, and an event that sets a bit wins over a clearing write in the same cycle.
+Start, stop and reload bits act once and read 0. Every write returns read data 0,
+and unused register bits read 0.
+
+``CYCLE`` is 0 while the core is in reset and counts every core edge after it.
+``PAT_STAMP`` is the value that ``CYCLE`` takes at the edge where the pairs'
+input registers capture the first valid cycle after the reset. ``LMS_STAMP`` is
+the value that ``CYCLE`` takes at the read edge of a sweep's first point; a sweep
+stopped during its seed leaves it unchanged.
+
+The LMS engine latches pin, profile, mu, passes and the range when a start is
+accepted, so a write to ``LMS_RANGE`` during a sweep applies to the next one. A
+stop acts only while the engine is busy, so start and stop written together on an
+idle engine start a sweep. A stop during the seed still writes back the seeded
+taps. A stopped pass does not count in passes completed. A start while staging
+runs, and a staging start while staging or the LMS engine or any averager runs,
+are refused.
 
 Wide memory words
 ~~~~~~~~~~~~~~~~~
@@ -640,6 +657,8 @@ PLL
 ``txffe_pll`` has ``ref_clk`` in, ``phase_code[63:0]`` in (pin p at
 ``[8p+7:8p]``), ``clk_out`` and ``lock`` out. ``clk_out`` runs at 8 x
 ``ref_clk``; when unlocked it still runs, but the core is held in reset. The
+lock register that feeds the core reset is cleared by the synchronized
+``core_rst_n`` alone, since the core reset itself waits for lock. The
 phase code must meet 80 ps of setup and 20 ps of hold to ``clk_out``, and lock
 is valid 150 ps after the ``clk_out`` edge. The phase code comes from registers
 beside the PLL, one cycle after the pair's ``phase_code``.

@@ -1,0 +1,111 @@
+// Multipliers and saturating accumulator of one LMS tap.
+module txffe_lms_tap (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [10:0] regressor,        // memory word, registered here at E1
+  input  logic [15:0] capture,          // x, E1
+  input  logic [15:0] target,           // g, E1
+  input  logic [7:0]  mu,
+  input  logic        update,           // step valid at E5, accumulate at E6
+  input  logic        seed_load,
+  input  logic [9:0]  seed,
+  output logic [9:0]  tap               // rounded tap, E7
+);
+
+  logic signed [10:0] regressor_q;
+  logic signed [16:0] error;
+  logic signed [22:0] product_low;
+  logic signed [21:0] product_high;
+  logic signed [27:0] product;
+  logic signed [31:0] step_low;
+  logic signed [31:0] step_high;
+  logic signed [19:0] step_shifted;
+  logic signed [23:0] accumulator;
+  logic signed [24:0] difference;
+  logic signed [10:0] quotient;
+
+  // E1 REGRESSOR
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      regressor_q <= '0;
+    end else begin
+      regressor_q <= regressor;
+    end
+  end
+
+  // E2 ERROR AND PARTIAL PRODUCTS
+  // e * r is split on r[5:0] (unsigned) and r[10:6] (signed) and summed at E3.
+  assign error = $signed({capture[15], capture}) - $signed({target[15], target});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_low <= '0;
+      product_high <= '0;
+    end else begin
+      product_low <= error * $signed({1'b0, regressor_q[5:0]});
+      product_high <= error * $signed(regressor_q[10:6]);
+    end
+  end
+
+  // E3 PRODUCT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product <= '0;
+    end else begin
+      product <= (28'(product_high) <<< 6) + 28'(product_low);
+    end
+  end
+
+  // E4 STEP PARTIAL PRODUCTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_low <= '0;
+      step_high <= '0;
+    end else begin
+      step_low <= product * $signed({1'b0, mu[3:0]});
+      step_high <= product * $signed({1'b0, mu[7:4]});
+    end
+  end
+
+  // E5 STEP
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_shifted <= '0;
+    end else begin
+      step_shifted <= 20'(((36'(step_high) <<< 4) + 36'(step_low)) >>> 16);
+    end
+  end
+
+  // E6 ACCUMULATE
+  assign difference = 25'(accumulator) - 25'(step_shifted);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulator <= '0;
+    end else if (seed_load) begin
+      accumulator <= {seed, 14'd0};
+    end else if (update) begin
+      if (difference[24] != difference[23]) begin
+        accumulator <= difference[24] ? 24'sh800000 : 24'sh7FFFFF;
+      end else begin
+        accumulator <= difference[23:0];
+      end
+    end
+  end
+
+  // E7 ROUNDED TAP
+  assign quotient = 11'((25'(accumulator) + 25'sd8192) >>> 14);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tap <= '0;
+    end else if (quotient > 11'sd511) begin
+      tap <= 10'd511;
+    end else if (quotient < -11'sd511) begin
+      tap <= 10'h201;
+    end else begin
+      tap <= quotient[9:0];
+    end
+  end
+
+endmodule

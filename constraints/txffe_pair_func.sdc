@@ -1,0 +1,47 @@
+# CORE CLOCK
+create_clock -name core_clk -period 740.7 [get_ports clk]
+
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# test_mode is held at 0, as the top holds it in the functional mode.
+set_case_analysis 0 [get_ports test_mode]
+# scan_en is held at 0 so that scan flops take their functional inputs and clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] txffe_pair_common.sdc]
+source /opt/signoff/sdc.tcl
+
+# PATTERN INPUT
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 380 [get_ports pat_*]
+set_input_delay {*}$core_outside -min 0 [get_ports pat_*]
+
+# CAPTURE INPUT
+set_input_delay {*}$core_outside -max 400 [get_ports cap_*]
+set_input_delay {*}$core_outside -min 0 [get_ports cap_*]
+
+# DAC OUTPUT
+set_output_delay {*}$core_outside -max 510 [get_ports dac_code*]
+set_output_delay {*}$core_outside -min 0 [get_ports dac_code*]
+
+# REGISTER BUS, LMS, STAGING AND PHASE CODE
+set bus_inputs [get_ports -filter "direction == input" {rb_* lms_* stg_*}]
+set bus_outputs [get_ports -filter "direction == output" {rb_* lms_* stg_* phase_code*}]
+set_input_delay {*}$core_outside -max 370 $bus_inputs
+set_input_delay {*}$core_outside -min 0 $bus_inputs
+set_output_delay {*}$core_outside -max 370 $bus_outputs
+set_output_delay {*}$core_outside -min 0 $bus_outputs
+
+# RESET
+set_input_delay {*}$core_outside -max 370 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+
+# SCAN PORTS
+# scan_in is held at 0 because the chain inputs are static in this mode, and with scan_en at 0
+# no flop would capture them anyway.
+set_case_analysis 0 [get_ports scan_in*]
+set_output_delay 0 -clock core_clk [get_ports scan_out*]
+# scan_out carries chain data, which is read only in the shift mode.
+set_false_path -to [get_ports scan_out*]

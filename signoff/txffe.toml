@@ -1,0 +1,59 @@
+include = "signoff/txffe.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/top/synth/txffe.v"
+def = "build/top/final/txffe.def"
+gds = "build/top/final/txffe.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/txffe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txffe_shift.sdc"]
+
+# HARDENED PAIRS
+[[macro]]
+name = "txffe_pair"
+lef = "build/pair/views/txffe_pair.lef"
+gds = "build/pair/final/txffe_pair.gds"
+lib = { slow = "build/pair/views/txffe_pair_ss.lib", typical = "build/pair/views/txffe_pair_tt.lib", fast = "build/pair/views/txffe_pair_ff.lib" }
+report = "build/signoff/txffe_pair/report.json"
+
+# MEMORIES
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# PLL
+[[macro]]
+name = "txffe_pll"
+lef = "views/txffe_pll.lef"
+lib = { slow = "views/txffe_pll_ss.lib", typical = "views/txffe_pll_tt.lib", fast = "views/txffe_pll_ff.lib" }
+model = ["views/txffe_pll_model.sv"]
+
+# PORTS WITHOUT A LOCKED BUDGET
+# Clocks, resets and the test controls get the specification's driver and load.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by placement, after synthesis"

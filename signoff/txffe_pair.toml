@@ -1,0 +1,67 @@
+include = "signoff/txffe_pair.limits.toml"
+design = "designs/txffe_pair.json"
+patience = 3
+
+[files]
+synth = "build/pair/synth/txffe_pair.v"
+def = "build/pair/final/txffe_pair.def"
+gds = "build/pair/final/txffe_pair.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/txffe_pair_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txffe_pair_shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# PORT BUDGETS
+# The pair's own share of the top's budgets, derived in doc/plan.rst.
+[[timing.port]]
+name = ["pat_*"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["cap_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["dac_code*"]
+modes = ["func"]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = ["rb_*", "lms_*", "stg_*", "phase_code*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by placement, after synthesis"

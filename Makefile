@@ -1,0 +1,142 @@
+LEVEL ?= pair
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+CONFIG := flow/$(LEVEL)/config.mk
+BUILD := build/$(LEVEL)
+ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
+
+.PHONY: all synth floorplan place image cts route finish abstract clean FORCE
+.DELETE_ON_ERROR:
+
+all: image
+
+# LEVEL SETTINGS
+# The stock flow resolves the level's config against the platform, and the
+# variables below are read back from it once per config change.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS='$(CFG_FLOW_DONT_USE)' $(PNR_FLOW_ARGS)
+
+LEVEL_VARS := DESIGN_NAME SDC_FILE RTL_FILES BLACKBOX_MODULES KEEP_MASTERS \
+	FLOW_DONT_USE SYNTH_EXTRA_DONT_USE SYNTH_PLACED_PORTS \
+	SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS RESULTS_DIR PLATFORM_DIR
+
+$(BUILD)/config.vars: $(CONFIG) tools/tools.mk Makefile
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(CONFIG) \
+		WORK_HOME=$(ORFS_WORK) $(addprefix print-,$(LEVEL_VARS)) \
+		| sed -n 's/^\([A-Z_0-9]*\): /CFG_\1 := /p' > $@
+
+ifneq ($(MAKECMDGOALS),clean)
+include $(BUILD)/config.vars
+endif
+
+RESULTS := $(CFG_RESULTS_DIR)
+SYNTH_LIBS = $(CFG_SLOW_LIB_FILES)
+LEFS = $(CFG_TECH_LEF) $(CFG_SC_LEF) $(CFG_ADDITIONAL_LEFS)
+PNR_ENV = LIB_FILES='$(CFG_SLOW_LIB_FILES)' PLATFORM_DIR=$(CFG_PLATFORM_DIR)
+
+# CONTENT STAMPS
+# A stage reruns only when the content of its inputs changes. Each stamp is
+# rewritten only when its hash differs, so its date moves with the content.
+define stamp
+$(BUILD)/.$(1).hash: FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ echo '$(2)' '$(3)'; cat $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_SCRIPTS = $(sort $(wildcard flow/common/* flow/$(LEVEL)/* tools/hooks/*)) tools/tools.mk
+
+$(eval $(call stamp,synth,$(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk $(CONFIG),$(SYNTH_LIBS) $(SYNTH_SETTINGS)))
+$(eval $(call stamp,floorplan,$(BUILD)/synth.v $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_FLOW_ARGS)))
+$(eval $(call stamp,place,$(BUILD)/floorplan.odb $(FLOW_SCRIPTS),$(PNR_FLOW_ARGS)))
+$(eval $(call stamp,cts,$(BUILD)/place.odb $(FLOW_SCRIPTS),$(PNR_FLOW_ARGS)))
+$(eval $(call stamp,route,$(BUILD)/cts.odb $(FLOW_SCRIPTS),$(PNR_FLOW_ARGS)))
+$(eval $(call stamp,finish,$(BUILD)/route.odb $(FLOW_SCRIPTS),$(PNR_FLOW_ARGS)))
+
+# save: ORFS result name, stage name
+define save_stage
+	cp $(RESULTS)/$(1).odb $(BUILD)/$(2).odb
+	cp $(RESULTS)/$(1).sdc $(BUILD)/$(2).sdc
+	ODB_FILE=$(BUILD)/$(2).odb DEF_FILE=$(BUILD)/$(2).def $(PNR_BATCH) flow/common/write_def.tcl \
+		> $(BUILD)/$(2).def.log 2>&1
+endef
+
+# report: stage name
+define report_stage
+	$(PNR_ENV) ODB_FILE=$(BUILD)/$(1).odb SDC_FILE=$(BUILD)/$(1).sdc REPORT_FILE=$(BUILD)/$(1).rpt \
+		$(PNR_BATCH) flow/common/report_timing.tcl > $(BUILD)/$(1).rpt.log 2>&1
+	ODB_FILE=$(BUILD)/$(1).odb REPORT_FILE=$(BUILD)/$(1)_cells.txt \
+		$(PNR_BATCH) flow/common/report_cells.tcl > /dev/null 2>&1
+endef
+
+# SYNTHESIS
+# The netlist and a wrapper SDC go straight into the flow's results, so the
+# stock flow starts from its netlist-to-database step.
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v: $(BUILD)/.synth.hash
+	mkdir -p $(BUILD)/synth $(RESULTS)
+	$(call run_synth,$(CFG_DESIGN_NAME),$(BUILD)/synth,$(CFG_RTL_FILES),$(CFG_SDC_FILE),$(SYNTH_LIBS),$(LEFS),$(CFG_FLOW_DONT_USE) $(CFG_SYNTH_EXTRA_DONT_USE),$(CFG_KEEP_MASTERS),$(CFG_SYNTH_PLACED_PORTS),$(CFG_BLACKBOX_MODULES))
+	cp $(BUILD)/synth/$(CFG_DESIGN_NAME).v $(RESULTS)/1_2_yosys.v
+	echo 'source $(CFG_SDC_FILE)' > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(call save_stage,1_synth,synth)
+	ODB_FILE=$(BUILD)/synth.odb REPORT_FILE=$(BUILD)/synth_cells.txt \
+		$(PNR_BATCH) flow/common/report_cells.tcl > /dev/null 2>&1
+	cp $(BUILD)/synth/$(CFG_DESIGN_NAME).v $@
+
+# FLOORPLAN
+floorplan: $(BUILD)/floorplan.odb
+
+$(BUILD)/floorplan.odb: $(BUILD)/.floorplan.hash
+	$(ORFS) do-floorplan
+	$(call save_stage,2_floorplan,floorplan)
+
+# PLACEMENT
+place: $(BUILD)/place.odb
+
+$(BUILD)/place.odb: $(BUILD)/.place.hash
+	$(ORFS) do-place
+	$(call save_stage,3_place,place)
+	$(call report_stage,place)
+
+image: $(BUILD)/place.png
+
+$(BUILD)/place.png: $(BUILD)/place.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(LEFS)' DEF_FILE=$< IMAGE_FILE=$@ \
+		openroad -no_init -no_splash -exit flow/common/picture.tcl > $@.log 2>&1
+
+$(BUILD)/place.def: $(BUILD)/place.odb
+
+# LATER STAGES
+# The tree step has run on the pair. Routing, finish and the abstract follow
+# the same pattern and have not been run yet.
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.odb: $(BUILD)/.cts.hash
+	$(ORFS) do-cts
+	$(call save_stage,4_cts,cts)
+	$(call report_stage,cts)
+
+route: $(BUILD)/route.odb
+
+$(BUILD)/route.odb: $(BUILD)/.route.hash
+	$(ORFS) do-route
+	$(call save_stage,5_route,route)
+
+finish: $(BUILD)/final.odb
+
+$(BUILD)/final.odb: $(BUILD)/.finish.hash
+	$(ORFS) do-finish
+	$(call save_stage,6_final,final)
+
+abstract: $(BUILD)/final.odb
+	$(ORFS) do-generate_abstract
+
+clean:
+	rm -rf $(BUILD)

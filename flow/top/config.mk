@@ -1,0 +1,60 @@
+export DESIGN_NAME = txffe
+export DESIGN_NICKNAME = txffe
+export PLATFORM = asap7
+
+# SOURCES
+# The pairs are hardened, so synthesis sees only their Liberty view and the
+# top's own RTL.
+export RTL_TOP_FILES = rtl/txffe.sv
+export SDC_FILE = constraints/txffe_func.sdc
+
+# PAIR VIEWS
+# The pair's abstract and timing views, one Liberty file a corner.
+PAIR_VIEWS ?= build/top_flow/pair_standin
+export PAIR_LEF ?= $(PAIR_VIEWS)/txffe_pair.lef
+export PAIR_SLOW_LIB ?= $(PAIR_VIEWS)/txffe_pair_SS.lib
+export PAIR_FAST_LIB ?= $(PAIR_VIEWS)/txffe_pair_FF.lib
+
+# LIBRARIES
+# LVT leads, so flops, ties and clock buffers come from it. The 256x128
+# memories have a typical view only, which serves both corners.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef views/txffe_pll.lef $(PAIR_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib views/txffe_pll_ss.lib $(PAIR_SLOW_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  views/txffe_pll_ff.lib $(PAIR_FAST_LIB)
+
+export FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQNx1* DHLx* DLLx*
+export SYNTH_EXTRA_DONT_USE = DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL
+export KEEP_MASTERS = ICG* INVx1_ASAP7_75t_L AO22x2_ASAP7_75t_L
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = flow/top/floorplan.tcl
+export FOOTPRINT_TCL = flow/top/pins.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/top/macros.tcl
+export TAPCELL_TCL = flow/common/tapcell.tcl
+export PDN_TCL = flow/top/pdn.tcl
+export POST_PDN_TCL = flow/top/pdn_finish.tcl
+export MACRO_PLACE_HALO = 1.08 0.54
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export TAP_DISTANCE = 25
+
+# ROUTING LAYERS
+# Signals use M2 to M7 as in the pair, M1 is left to the cells, and M8 and
+# M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# The top's cells are few against its area, so the density is set for short
+# wires rather than for the core. Port buffers from the stock flow give each
+# pattern, DAC and capture port its one top buffer in the strips.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/top/place.tcl
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1

@@ -227,7 +227,25 @@ bit order.
      - capture phase codes, pin 0 at ``[7:0]``
 
 Every pair port is registered inside the pair, except ``lms_*`` into the tap
-set (see the LMS latency below) and ``stg_point`` into the accumulator address.
+set (see the LMS latency below), and ``stg_req`` and ``stg_point`` into the
+accumulator address.
+
+The register bus carries one access at a time. ``rb_req`` is a one-cycle pulse
+with ``rb_we``, ``rb_addr`` (bit 12 the pin of the pair, bits 11 to 0 the local
+address) and ``rb_wdata``. The pair answers with a one-cycle ``rb_ack``, with
+``rb_rdata`` valid in that cycle and 0 otherwise. A register access is
+acknowledged 2 edges after the pair registers the request, a read of slice 0 or
+of an accumulator word after 3, plus any wait for the memory, and an unlisted
+address at once with 0.
+
+An LMS seed or write-back is one command at a time per pair. A seed returns the
+effective taps on ``lms_seed`` with a one-cycle ``lms_done``; a write-back pulses
+``lms_done`` on the edge that writes the word. Operation code 3 is ignored.
+
+For a staging read registered at the top at edge S (``stg_req`` with
+``stg_point``), ``stg_data`` is valid from the pair's output register loaded at
+edge S+2 and holds until the next read. ``stg_busy`` is registered, so it lags
+the averagers by one edge.
 
 Pin data path
 -------------
@@ -362,9 +380,11 @@ The engine's arithmetic is one point per cycle, and consecutive points use the
 accumulators as updated by the point before (the recurrence is one cycle). A
 point read that a register access delays gives no update in that cycle.
 
-LMS latency is counted from the edge that registers a point out of the
-staged-capture memory to the edge that loads the DAC register with the first
-code computed with that point's update. It is 13 cycles: data register (1),
+LMS latency is the number of core edges from the memory's read edge of a point
+(the edge at which the macro registers the point onto its output, which
+``LMS_STAMP`` records) to the edge that loads the DAC register with the first
+code computed with that point's update. The read edge itself is edge 0. The
+latency is 13 cycles: data register (1),
 product stages (2 and 3, the error subtract merged into 2), step stages (4, 5),
 accumulate (6), top output register (7), tap set in the pair (8), tables (9, 10),
 lookup (11), sums (12), DAC (13).
@@ -402,6 +422,13 @@ sign-extended) to a 32-bit sum. The first pass starts each sum at 0, later passe
 at the accumulator word. The sum is written back to the point's word. ``n + m``
 must be at most 20, so a sum cannot overflow; a start with ``n + m > 20`` is
 refused.
+
+A start while the averager runs is refused. ``n``, ``m`` and ``settle`` are
+latched when a start is accepted; ``CAP_CTRL`` reads back the last written
+fields. ``CAP_STATUS`` current point equals the phase code. Each point ends with
+one write in the first pass, or a read and a write in later passes, and the
+phase code moves to the next point on the write edge. A register write that
+lands between the averager's read and write of a point makes it read again.
 
 The phase code changes at one edge and stays until the next point. A sample is
 eligible from the ``settle + 1``-th cycle after the phase code changed, counted
@@ -625,8 +652,9 @@ Requests that meet
      - The sequencer always wins. The LMS seed read, or the write-back's read and
        write, come next and keep the memory from the read to the write, so no
        register commit lands between them. A register access waits. A register
-       access still waiting after 64 cycles ends with ``rb_ack``, read data 0, no
-       write, and ``PIN_STATUS.time-out`` set.
+       access refused for 64 cycles in a row ends at the next edge with ``rb_ack``,
+       read data 0, no write and no change to the holding register, and sets
+       ``PIN_STATUS.time-out``.
    * - active tap set
      - profile load, LMS update
      - See "LMS updates and the active tap set".

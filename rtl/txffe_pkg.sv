@@ -2,7 +2,7 @@
 package txffe_pkg;
 
   // SIZING
-  localparam int TAPS = 8;                         // 2 pre, 1 main, TAPS-3 post
+  localparam int TAPS = 10;                        // 2 pre, 1 main, TAPS-3 post
   localparam int GROUPS = (TAPS + 3) / 4;          // DA tables of up to four taps
   localparam int TAP_BITS = 10;
   localparam int TAP_VECTOR = TAPS * TAP_BITS;

@@ -1,0 +1,1655 @@
+`timescale 1ns / 1ps
+
+module txffe_tb;
+
+  import txffe_pkg::*;
+  import txffe_bench_pkg::*;
+
+  // PORTS
+  logic ref_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic [255:0] pat_sym = '0;
+  logic [47:0] pat_prof = '0;
+  logic pat_valid = 1'b0;
+  wire [1023:0] dac_code;
+  logic [95:0] cap_data = '0;
+  logic [7:0] cap_valid = '0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire [CHAINS-1:0] scan_out;
+
+  txffe dut (
+    .ref_clk(ref_clk),
+    .core_rst_n(core_rst_n),
+    .pat_sym(pat_sym),
+    .pat_prof(pat_prof),
+    .pat_valid(pat_valid),
+    .dac_code(dac_code),
+    .cap_data(cap_data),
+    .cap_valid(cap_valid),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RUN CONTROL
+  string test_name;
+  int error_count = 0;
+  real ref_period = 5.926;
+  real core_half;
+
+  task automatic fail(string message);
+    error_count++;
+    if (error_count <= 30)
+      $display("BENCH FAIL %0t ns: %s", $realtime, message);
+  endtask
+
+  // CLOCKS
+  // The bench keeps its own copy of core_clk, restarted on every ref_clk rising edge as the PLL
+  // model does. The half period is rounded down to the picosecond so that eight periods never
+  // run into the next reference edge.
+  initial begin
+    void'($value$plusargs("period_ns=%f", ref_period));
+
+    // a core_clk period names the PLL output, so the reference runs eight times slower
+    if (ref_period < 2.0)
+      ref_period = ref_period * 8.0;
+    core_half = $floor(ref_period * 1000.0 / 16.0) / 1000.0;
+    forever begin
+      ref_clk = 1'b1;
+      #(ref_period / 2.0);
+      ref_clk = 1'b0;
+      #(ref_period / 2.0);
+    end
+  end
+
+  logic clk = 1'b0;                        // bench copy of core_clk
+  always @(posedge ref_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      clk = 1'b1;
+      #(core_half);
+      clk = 1'b0;
+      #(core_half);
+    end
+  end
+
+  initial begin
+    #(3.3);
+    forever begin
+      reg_clk = 1'b1;
+      #5.0;
+      reg_clk = 1'b0;
+      #5.0;
+    end
+  end
+
+  longint edge_count = 0;
+  always @(posedge clk)
+    edge_count <= edge_count + 1;
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // MEMORY SHADOWS
+  logic [255:0] profile_shadow [PINS][PROFILES];
+  bit profile_known [PINS][PROFILES];
+  logic [127:0] target_shadow [POINTS];
+  logic [127:0] staged_shadow [POINTS];
+  logic [31:0] accum_shadow [PINS][POINTS];
+
+  // PATTERN GENERATOR
+  // Test threads change these only after a core_clk rising edge; the driver reads them at the
+  // falling edge.
+  bit traffic = 0;                         // valid cycles are driven
+  int gap_percent = 0;                     // chance of an invalid cycle while traffic is on
+  int select_force [PINS];                 // fixed select, or -1 to walk the pin's list
+  logic [5:0] select_list [PINS][4];
+  int select_list_length [PINS];
+  int segment_min = 8;
+  int segment_max = 40;
+  int segment_left [PINS];
+  logic [5:0] select_now [PINS];
+
+  // OUTPUT CHECK MODE
+  localparam int MODE_IGNORE = 0;          // before the first reset has acted
+  localparam int MODE_NORMAL = 1;          // every code against the model
+  localparam int MODE_EITHER = 2;          // a pin may already show reset codes
+  localparam int MODE_RESET = 3;           // every code must be 128
+  int out_mode = MODE_IGNORE;
+
+  // PIN MODEL
+  localparam int RING = 16;
+  logic [255:0] ring_sym [RING];
+  bit ring_valid [RING];
+  bit ring_tracked [RING];
+  logic [255:0] ring_word [RING][PINS];
+  bit ring_known [RING][PINS];
+  bit ring_flex [RING][PINS];
+
+  bit first_valid_pending [PINS];
+  bit reload_pending [PINS];
+  logic [5:0] last_select [PINS];
+  logic [5:0] active_profile [PINS];
+  logic [255:0] active_word [PINS];
+  bit active_known [PINS];
+  bit model_tracking = 0;
+  longint first_valid_edge = 0;
+  bit first_valid_seen = 0;
+
+  // LMS CANDIDATES
+  // During a sweep the adapted profile may play any update from the lowest one that matched so
+  // far onwards, because the bench cannot place the sweep to the cycle.
+  localparam int CANDIDATE_LIMIT = 8192;
+  logic [TAP_VECTOR-1:0] lms_candidate [CANDIDATE_LIMIT];
+  int lms_candidate_count = 0;
+  bit lms_flex = 0;
+  int lms_pin = 0;
+  int lms_profile = 0;
+  int lms_low = 0;
+  longint lms_change_edge = 0;
+  bit lms_strict = 0;                      // one pass with no memory access: one update a cycle
+
+  // FIGURES
+  bit window_open = 0;
+  longint window_codes = 0;
+  longint window_first_edge = 0;
+  longint window_last_edge = 0;
+  bit latency_armed = 0;
+  longint latency_seen [PINS];
+  int lms_latency_max = 0;
+  longint codes_checked = 0;
+
+  // VECTORS
+  localparam int VECTOR_LIMIT = 4096;
+  localparam int PROFILE_LINES = 1024;
+  logic [267:0] vector_profiles [PROFILE_LINES];
+  logic [307:0] vector_stimulus [VECTOR_LIMIT];
+  logic [1023:0] vector_expected [VECTOR_LIMIT];
+  bit vector_run = 0;
+  int vector_index = 0;
+  int vector_count = 0;
+  longint vector_first_edge = 0;
+
+  // MODEL
+  task automatic model_reset();
+    for (int p = 0; p < PINS; p++) begin
+      first_valid_pending[p] = 1;
+      reload_pending[p] = 0;
+      active_known[p] = 0;
+      active_word[p] = '0;
+      active_profile[p] = '0;
+      segment_left[p] = 0;
+    end
+    for (int i = 0; i < RING; i++) begin
+      ring_valid[i] = 0;
+      ring_tracked[i] = 0;
+    end
+    first_valid_seen = 0;
+    model_tracking = 1;
+  endtask
+
+  function automatic logic [95:0] pin_window(longint cycle, int pin);
+    logic [95:0] window;
+    for (int c = 0; c < 3; c++) begin
+      int slot;
+      slot = int'((cycle - 1 + c) % RING);
+      window[32*c +: 32] = ring_valid[slot] ? ring_sym[slot][32*pin +: 32] : 32'h0;
+    end
+    return window;
+  endfunction
+
+  function automatic logic [5:0] next_select(int pin);
+    int length;
+    length = select_list_length[pin];
+    if (select_force[pin] >= 0)
+      return 6'(select_force[pin]);
+    if (length <= 1)
+      return select_list[pin][0];
+    if (segment_left[pin] > 0)
+      return select_now[pin];
+    for (int i = 0; i < length; i++)
+      if (select_list[pin][i] == select_now[pin])
+        return select_list[pin][(i + 1 + $urandom_range(length - 2)) % length];
+    return select_list[pin][$urandom_range(length - 1)];
+  endfunction
+
+  task automatic drive_cycle(longint cycle);
+    int slot;
+    logic valid;
+    logic [255:0] symbols;
+    logic [47:0] selects;
+    slot = int'(cycle % RING);
+    symbols = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    for (int p = 0; p < PINS; p++)
+      selects[6*p +: 6] = 6'($urandom);
+    valid = traffic && ($urandom_range(99) >= gap_percent);
+
+    // selects of valid cycles
+    if (valid) begin
+      for (int p = 0; p < PINS; p++) begin
+        logic [5:0] pick;
+        pick = next_select(p);
+        if (pick != select_now[p] || segment_left[p] <= 0)
+          segment_left[p] = segment_min + $urandom_range(segment_max - segment_min);
+        segment_left[p]--;
+        select_now[p] = pick;
+        selects[6*p +: 6] = pick;
+      end
+    end
+
+    pat_valid = valid;
+    pat_sym = symbols;
+    pat_prof = selects;
+
+    // segments
+    ring_sym[slot] = symbols;
+    ring_valid[slot] = valid;
+    ring_tracked[slot] = model_tracking;
+    if (valid && !first_valid_seen) begin
+      first_valid_seen = 1;
+      first_valid_edge = cycle;
+    end
+    for (int p = 0; p < PINS; p++) begin
+      if (valid) begin
+        logic [5:0] pick;
+        pick = selects[6*p +: 6];
+        if (first_valid_pending[p] || pick != last_select[p] || reload_pending[p]) begin
+          active_profile[p] = pick;
+          active_word[p] = profile_shadow[p][pick];
+          active_known[p] = profile_known[p][pick];
+          first_valid_pending[p] = 0;
+          reload_pending[p] = 0;
+        end
+        last_select[p] = pick;
+      end
+      ring_word[slot][p] = active_word[p];
+      ring_known[slot][p] = active_known[p];
+      ring_flex[slot][p] = lms_flex && p == lms_pin && active_profile[p] == 6'(lms_profile);
+    end
+  endtask
+
+  // OUTPUT CHECK
+  function automatic bit all_mid(logic [127:0] codes);
+    return codes === {16{8'd128}};
+  endfunction
+
+  task automatic check_pin(longint edge_now, longint cycle, int pin, logic [127:0] seen);
+    int slot;
+    logic [127:0] expected;
+    slot = int'(cycle % RING);
+    if (!ring_valid[slot]) begin
+      expected = {16{8'd128}};
+    end else if (!ring_known[slot][pin]) begin
+      return;
+    end else if (ring_flex[slot][pin]) begin
+      logic [95:0] window;
+      window = pin_window(cycle, pin);
+
+      // once the first update shows, update i must show exactly i - 1 cycles later
+      if (lms_strict && lms_change_edge != 0) begin
+        longint index;
+        index = edge_now - lms_change_edge + 1;
+        if (index >= lms_candidate_count)
+          index = lms_candidate_count - 1;
+        expected = pin_codes(replace_taps(ring_word[slot][pin], lms_candidate[index]), window);
+        if (seen !== expected && !(out_mode == MODE_EITHER && all_mid(seen)))
+          fail($sformatf("pin %0d cycle %0d: codes %h, expected update %0d, %h", pin, cycle,
+                         seen, index, expected));
+        lms_low = int'(index);
+        codes_checked += 16;
+        return;
+      end
+
+      for (int i = lms_low; i < lms_candidate_count; i++) begin
+        expected = pin_codes(replace_taps(ring_word[slot][pin], lms_candidate[i]), window);
+        if (seen === expected) begin
+          if (i > 0 && lms_change_edge == 0) begin
+            lms_change_edge = edge_now;
+            if (lms_strict && i != 1)
+              fail($sformatf("pin %0d: the first code that changed shows update %0d", pin, i));
+          end
+          lms_low = i;
+          codes_checked += 16;
+          if (window_open)
+            window_codes += 16;
+          return;
+        end
+      end
+      if (out_mode == MODE_EITHER && all_mid(seen))
+        return;
+      fail($sformatf("pin %0d cycle %0d: codes %h match no LMS update from %0d of %0d",
+                     pin, cycle, seen, lms_low, lms_candidate_count));
+      return;
+    end else begin
+      expected = pin_codes(ring_word[slot][pin], pin_window(cycle, pin));
+    end
+    if (seen !== expected && !(out_mode == MODE_EITHER && all_mid(seen)))
+      fail($sformatf("pin %0d cycle %0d profile %0d: codes %h, expected %h", pin, cycle,
+                     active_profile[pin], seen, expected));
+    codes_checked += 16;
+    if (window_open)
+      window_codes += 16;
+  endtask
+
+  task automatic check_outputs(longint edge_now);
+    longint cycle;
+    cycle = edge_now - (LATENCY - 1);
+
+    // latency from the first valid cycle
+    if (latency_armed && first_valid_seen) begin
+      for (int p = 0; p < PINS; p++)
+        if (latency_seen[p] == 0 && !all_mid(dac_code[128*p +: 128]))
+          latency_seen[p] = edge_now;
+    end
+
+    if (out_mode == MODE_IGNORE)
+      return;
+    if (out_mode == MODE_RESET) begin
+      if (dac_code !== {128{8'd128}})
+        fail($sformatf("codes %h during core reset", dac_code));
+      return;
+    end
+    if (cycle < 1 || !ring_tracked[int'(cycle % RING)])
+      return;
+    for (int p = 0; p < PINS; p++)
+      check_pin(edge_now, cycle, p, dac_code[128*p +: 128]);
+  endtask
+
+  always @(negedge clk) begin
+    check_outputs(edge_count);
+    if (vector_run)
+      vector_cycle(edge_count);
+    else
+      drive_cycle(edge_count + 1);
+    if (window_open)
+      window_last_edge = edge_count;
+  end
+
+  // CAPTURE LOOP
+  // Each pin answers with a value of its own phase code, one cycle after the PLL model took it.
+  logic [63:0] phase_delayed = '0;
+
+  function automatic logic [11:0] capture_value(int pin, logic [7:0] point);
+    return 12'((int'(point) * 13 + pin * 301) % 4096 - 2048);
+  endfunction
+
+  always @(negedge clk) begin
+    for (int p = 0; p < PINS; p++)
+      cap_data[12*p +: 12] = capture_value(p, phase_delayed[8*p +: 8]);
+    cap_valid = 8'($urandom) | 8'($urandom);
+    phase_delayed = pll_phase_code;
+  end
+
+  // REGISTER PORT
+  localparam int STATUS_OK = 0;
+  localparam int STATUS_ABORTED = 1;
+  localparam int STATUS_HUNG = 2;
+  int access_limit = 400;                  // reg_clk cycles an access may wait for reg_ack
+  longint access_start_edge;
+  longint access_end_edge;
+  int writes_done = 0;
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output int status);
+    int count;
+    status = STATUS_OK;
+    read_data = 'x;
+    @(negedge reg_clk);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    access_start_edge = edge_count;
+    count = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_rst_n !== 1'b1) begin
+        status = STATUS_ABORTED;
+        break;
+      end
+      if (reg_ack === 1'b1) begin
+        read_data = reg_rdata;
+        break;
+      end
+      count++;
+      if (count > access_limit) begin
+        fail($sformatf("no reg_ack for %s of %h", write ? "write" : "read", address));
+        status = STATUS_HUNG;
+        break;
+      end
+    end
+    access_end_edge = edge_count;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    if (status == STATUS_OK) begin
+      count = 0;
+      while (reg_ack !== 1'b0 && reg_rst_n === 1'b1) begin
+        @(posedge reg_clk);
+        count++;
+        if (count > 3) begin
+          fail($sformatf("reg_ack stays high after the access to %h", address));
+          break;
+        end
+      end
+      if (write && read_data !== 32'h0)
+        fail($sformatf("write to %h returned read data %h", address, read_data));
+      if (write)
+        writes_done++;
+    end
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] read_data;
+    int status;
+    reg_access(1'b1, address, data, read_data, status);
+    if (status != STATUS_OK)
+      fail($sformatf("write to %h did not complete", address));
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    int status;
+    reg_access(1'b0, address, 32'h0, data, status);
+    if (status != STATUS_OK)
+      fail($sformatf("read of %h did not complete", address));
+  endtask
+
+  task automatic reg_check(logic [15:0] address, logic [31:0] expected, logic [31:0] mask,
+                           string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s at %h reads %h, expected %h (mask %h)", name, address, data, expected,
+                     mask));
+  endtask
+
+  // Handshake monitor: reg_ack may only be high for a request, for at most three reg_clk cycles
+  // after the request falls, and never once the register reset has passed its synchronizer.
+  int request_low_cycles = 0;
+  int reg_reset_cycles = 0;
+  bit ack_monitor = 0;
+  always @(posedge reg_clk) begin
+    request_low_cycles = reg_req ? 0 : request_low_cycles + 1;
+    reg_reset_cycles = reg_rst_n ? 0 : reg_reset_cycles + 1;
+    if (ack_monitor) begin
+      if (reg_reset_cycles > 3 && reg_ack !== 1'b0)
+        fail("reg_ack is not 0 during the register reset");
+      if (reg_rst_n && request_low_cycles > 3 && reg_ack !== 1'b0)
+        fail("reg_ack without a request");
+    end
+  end
+
+  // WIDE WORDS
+  task automatic write_profile(int pin, int profile, logic [255:0] word);
+    for (int s = 0; s < 8; s++)
+      reg_write(profile_address(pin, profile, s), word[32*s +: 32]);
+    profile_shadow[pin][profile] = word;
+    profile_known[pin][profile] = 1;
+  endtask
+
+  task automatic read_profile(input int pin, input int profile, output logic [255:0] word);
+    for (int s = 0; s < 8; s++) begin
+      logic [31:0] data;
+      reg_read(profile_address(pin, profile, s), data);
+      word[32*s +: 32] = data;
+    end
+  endtask
+
+  task automatic check_profile(int pin, int profile);
+    logic [255:0] word;
+    read_profile(pin, profile, word);
+    if (word !== profile_shadow[pin][profile])
+      fail($sformatf("pin %0d profile %0d reads %h, expected %h", pin, profile, word,
+                     profile_shadow[pin][profile]));
+  endtask
+
+  task automatic write_quad(logic [15:0] base, int point, logic [127:0] word);
+    for (int s = 0; s < 4; s++)
+      reg_write(base + 16'(4 * point + s), word[32*s +: 32]);
+  endtask
+
+  task automatic check_quad(logic [15:0] base, int point, logic [127:0] expected,
+                            logic [127:0] mask, string name);
+    logic [127:0] word;
+    for (int s = 0; s < 4; s++) begin
+      logic [31:0] data;
+      reg_read(base + 16'(4 * point + s), data);
+      word[32*s +: 32] = data;
+    end
+    if ((word & mask) !== (expected & mask))
+      fail($sformatf("%s word %0d reads %h, expected %h (mask %h)", name, point, word, expected,
+                     mask));
+  endtask
+
+  task automatic write_accum(int pin, int point, logic [31:0] value);
+    reg_write(accum_address(pin, point), value);
+    accum_shadow[pin][point] = value;
+  endtask
+
+  // PROFILES
+  function automatic logic [255:0] random_profile(int main_tap, int side = 80);
+    logic [255:0] word;
+    word = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    for (int k = 0; k < TAPS; k++) begin
+      int tap;
+      if (k == 2)
+        tap = main_tap;
+      else
+        tap = int'($urandom_range(2 * side)) - side;
+      word[10*k +: 10] = 10'(tap);
+    end
+    for (int i = 0; i < 16; i++)
+      word[128 + 8*i +: 8] = 8'(int'($urandom_range(40)) - 20);
+    return word;
+  endfunction
+
+  task automatic set_selects(int pin, int count, int first, int second = 0, int third = 0,
+                             int fourth = 0);
+    select_list_length[pin] = count;
+    select_list[pin][0] = 6'(first);
+    select_list[pin][1] = 6'(second);
+    select_list[pin][2] = 6'(third);
+    select_list[pin][3] = 6'(fourth);
+  endtask
+
+  // RESET SEQUENCES
+  task automatic start_up();
+    out_mode = MODE_IGNORE;
+    traffic = 0;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #40;
+    reg_rst_n = 1'b1;
+    #20;
+    core_rst_n = 1'b1;
+    ack_monitor = 1;
+    access_limit = 20000;
+    reg_check(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
+    access_limit = 400;
+    core_cycles(20);
+    model_reset();
+    out_mode = MODE_NORMAL;
+  endtask
+
+  // Brings the pattern to rest, marks every code as a reset code once the reset has had time
+  // to act, and resumes checked traffic well after the core has left reset.
+  task automatic core_reset_traffic(real length_ns, bit use_lock);
+    bit was_on;
+    was_on = traffic;
+    @(posedge clk);
+    out_mode = MODE_EITHER;
+    if (use_lock)
+      pll_hold_unlock = 1;
+    else
+      core_rst_n = 1'b0;
+    fork
+      begin
+        core_cycles(12);
+        out_mode = MODE_RESET;
+      end
+      begin
+        #(length_ns);
+        if (use_lock)
+          pll_hold_unlock = 0;
+        else
+          core_rst_n = 1'b1;
+      end
+    join
+    core_cycles(30);
+    traffic = 0;
+    core_cycles(110);
+    model_reset();
+    out_mode = MODE_NORMAL;
+    traffic = was_on;
+  endtask
+
+  task automatic wait_status(logic [15:0] address, logic [31:0] mask, logic [31:0] value,
+                             int limit, output logic [31:0] data);
+    for (int i = 0; i < limit; i++) begin
+      reg_read(address, data);
+      if ((data & mask) === value)
+        return;
+    end
+    fail($sformatf("status %h stays at %h", address, data));
+  endtask
+
+  // LMS SWEEPS
+  task automatic build_candidates(int pin, int profile, int first, int last, int passes,
+                                  int mu);
+    logic [32*TAPS-1:0] accumulators;
+    logic [TAP_VECTOR-1:0] seed;
+    seed = word_taps(profile_shadow[pin][profile]);
+    accumulators = lms_seed(seed);
+    lms_candidate[0] = seed;
+    lms_candidate_count = 1;
+    for (int pass = 0; pass < (passes == 0 ? 1 : passes); pass++)
+      for (int point = first; point <= last; point++) begin
+        int x;
+        int g;
+        x = int'($signed(staged_shadow[point][16*pin +: 16]));
+        g = int'($signed(target_shadow[point][15:0]));
+        accumulators = lms_point(accumulators, x, g, target_shadow[point][16 +: 11*TAPS], mu);
+        if (lms_candidate_count < CANDIDATE_LIMIT) begin
+          lms_candidate[lms_candidate_count] = lms_taps(accumulators);
+          lms_candidate_count++;
+        end
+      end
+  endtask
+
+  task automatic lms_start(int pin, int profile, int first, int last, int passes, int mu);
+    build_candidates(pin, profile, first, last, passes, mu);
+    @(posedge clk);
+    lms_strict = passes <= 1;
+    lms_pin = pin;
+    lms_profile = profile;
+    lms_low = 0;
+    lms_change_edge = 0;
+    lms_flex = 1;
+    reg_write(ADDR_LMS_RANGE, {16'h0, 8'(last), 8'(first)});
+    reg_write(ADDR_LMS_CTRL, {8'(passes), 8'(mu), 2'b00, 6'(profile), 1'b0, 3'(pin), 4'b0001});
+  endtask
+
+  // Places the first point in the bench's cycle count through the stamps, and measures the
+  // edge of the first code that shows an update.
+  task automatic lms_measure();
+    logic [31:0] pat_stamp;
+    logic [31:0] lms_stamp;
+    longint point_edge;
+    int latency;
+    reg_read(ADDR_PAT_STAMP, pat_stamp);
+    reg_read(ADDR_LMS_STAMP, lms_stamp);
+    if (lms_change_edge == 0) begin
+      fail("no code showed the first LMS update");
+      return;
+    end
+    point_edge = longint'(lms_stamp) + (first_valid_edge - longint'(pat_stamp));
+    latency = int'(lms_change_edge - point_edge + 1);
+    $display("lms: first point at edge %0d, first changed code at edge %0d, latency %0d",
+             point_edge, lms_change_edge, latency);
+    if (latency != LMS_LATENCY)
+      fail($sformatf("LMS latency %0d, expected %0d", latency, LMS_LATENCY));
+    if (latency > lms_latency_max)
+      lms_latency_max = latency;
+  endtask
+
+  // Checks the end of a sweep: status, LMS_TAP registers and the written-back word, and then
+  // lets the adapted profile play only the final taps.
+  task automatic lms_finish(int passes_expected, bit stopped);
+    logic [31:0] data;
+    logic [TAP_VECTOR-1:0] final_taps;
+    int index;
+    wait_status(ADDR_LMS_STATUS, 32'h3, 32'h2, 60, data);
+    if (passes_expected >= 0 && data[15:8] != 8'(passes_expected))
+      fail($sformatf("LMS_STATUS passes %0d, expected %0d", data[15:8], passes_expected));
+    for (int k = 0; k < TAPS; k++) begin
+      reg_read(ADDR_LMS_TAP + 16'(k), data);
+      final_taps[10*k +: 10] = data[9:0];
+    end
+    index = -1;
+    for (int i = lms_candidate_count - 1; i >= 0; i--)
+      if (lms_candidate[i] == final_taps) begin
+        index = i;
+        break;
+      end
+    if (!stopped && final_taps !== lms_candidate[lms_candidate_count - 1])
+      fail($sformatf("LMS_TAP %h, expected %h", final_taps,
+                     lms_candidate[lms_candidate_count - 1]));
+    if (stopped && (index < lms_low || index <= 0))
+      fail($sformatf("stopped sweep left taps %h, not an update at or after %0d", final_taps,
+                     lms_low));
+    @(posedge clk);
+    if (index >= 0) begin
+      lms_low = index;
+      lms_candidate_count = index + 1;
+    end
+    profile_shadow[lms_pin][lms_profile] = replace_taps(profile_shadow[lms_pin][lms_profile],
+                                                        final_taps);
+    if (active_profile[lms_pin] == 6'(lms_profile))
+      active_word[lms_pin] = replace_taps(active_word[lms_pin], final_taps);
+    check_profile(lms_pin, lms_profile);
+    reg_write(ADDR_LMS_STATUS, 32'h6);
+    reg_check(ADDR_LMS_STATUS, 32'h0, 32'h7, "LMS_STATUS after clearing");
+  endtask
+
+  // Cycles already marked for the candidates drain before the list is reused.
+  task automatic lms_release();
+    core_cycles(2);
+    lms_flex = 0;
+    core_cycles(12);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int profiles [3];
+    start_up();
+    for (int p = 0; p < PINS; p++) begin
+      profiles[0] = 1 + p;
+      profiles[1] = 20 + 3 * p;
+      profiles[2] = 63 - p;
+      for (int i = 0; i < (p == 0 ? 3 : 2); i++) begin
+        logic [255:0] word;
+        word = random_profile(int'($urandom_range(300)) + 120);
+        if (i == 0)
+          word[9:0] = 10'h200;
+        write_profile(p, profiles[i], word);
+      end
+      set_selects(p, p == 0 ? 3 : 2, profiles[0], profiles[1], profiles[2]);
+      select_force[p] = -1;
+    end
+
+    @(posedge clk);
+    segment_min = 8;
+    segment_max = 40;
+    gap_percent = 0;
+    latency_armed = 1;
+    traffic = 1;
+    core_cycles(40);
+    window_open = 1;
+    window_first_edge = edge_count;
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    core_cycles(3000);
+    window_open = 0;
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    traffic = 0;
+    core_cycles(20);
+
+    // figures
+    begin
+      longint cycles;
+      int latency;
+      cycles = window_last_edge - window_first_edge;
+      $display("FIGURE dac_codes_per_cycle %0d", window_codes / (cycles > 0 ? cycles : 1));
+      latency = int'(latency_seen[0] - first_valid_edge + 1);
+      for (int p = 0; p < PINS; p++)
+        if (latency_seen[p] - first_valid_edge + 1 != latency || latency_seen[p] == 0)
+          fail($sformatf("pin %0d latency %0d differs from pin 0's %0d", p,
+                         latency_seen[p] - first_valid_edge + 1, latency));
+      $display("FIGURE pattern_latency_cycles %0d", latency);
+      if (latency != LATENCY)
+        fail($sformatf("pattern latency %0d, expected %0d", latency, LATENCY));
+    end
+    reg_check(pin_address(3, PIN_STATUS), {18'h0, select_now[3], 8'h0}, 32'h00003F01,
+              "PIN_STATUS after the workload");
+  endtask
+
+  task automatic test_profiles();
+    logic [31:0] data;
+    int status;
+    start_up();
+
+    // one profile from reset with select 0
+    for (int p = 0; p < PINS; p++) begin
+      write_profile(p, 0, random_profile(250));
+      set_selects(p, 1, 0);
+      select_force[p] = -1;
+    end
+    @(posedge clk);
+    traffic = 1;
+    core_cycles(200);
+
+    // taps and offsets switch together on short segments
+    for (int p = 2; p <= 5; p += 3) begin
+      write_profile(p, 7, random_profile(-200));
+      write_profile(p, 12, random_profile(400));
+      set_selects(p, 3, 0, 7, 12);
+    end
+    @(posedge clk);
+    segment_min = 2;
+    segment_max = 6;
+    core_cycles(400);
+
+    // rewrite and reload of the active profile
+    @(posedge clk);
+    select_force[2] = 7;
+    select_force[3] = 0;
+    core_cycles(20);
+    write_profile(2, 7, random_profile(-320));
+    write_profile(3, 0, random_profile(180));
+    core_cycles(100);
+    @(posedge clk);
+    traffic = 0;
+    core_cycles(4);
+    reg_write(pin_address(2, PIN_CTRL), 32'h1);
+    reg_check(pin_address(2, PIN_CTRL), 32'h0, 32'h1, "PIN_CTRL");
+    @(posedge clk);
+    reload_pending[2] = 1;
+    traffic = 1;
+    core_cycles(100);
+    reg_check(pin_address(2, PIN_STATUS), 32'h0700, 32'h3F01, "PIN_STATUS of pin 2");
+
+    // time-out under a select change every cycle
+    write_profile(4, 7, random_profile(100));
+    write_profile(4, 12, random_profile(300));
+    @(posedge clk);
+    select_force[4] = -1;
+    set_selects(4, 2, 0, 7);
+    segment_min = 1;
+    segment_max = 1;
+    core_cycles(10);
+    reg_access(1'b0, profile_address(4, 12, 0), 32'h0, data, status);
+    if (status != STATUS_OK || data !== 32'h0)
+      fail($sformatf("profile read during select changes gave %h, expected a time-out", data));
+    reg_access(1'b1, profile_address(4, 12, 7), 32'hDEADBEEF, data, status);
+    if (status != STATUS_OK)
+      fail("commit during select changes did not end");
+    @(posedge clk);
+    segment_min = 2;
+    segment_max = 6;
+    select_force[4] = 7;
+    core_cycles(10);
+    reg_check(pin_address(4, PIN_STATUS), 32'h0701, 32'h3F01, "PIN_STATUS after a time-out");
+    reg_write(pin_address(4, PIN_STATUS), 32'h1);
+    reg_check(pin_address(4, PIN_STATUS), 32'h0700, 32'h3F01, "PIN_STATUS after clearing");
+    check_profile(4, 12);
+    for (int p = 0; p < PINS; p++)
+      if (p != 4)
+        reg_check(pin_address(p, PIN_STATUS), 32'h0, 32'h1, "PIN_STATUS of a quiet pin");
+
+    // switch after the time-out
+    @(posedge clk);
+    select_force[4] = 12;
+    core_cycles(60);
+    traffic = 0;
+    core_cycles(20);
+  endtask
+
+  task automatic test_gaps();
+    start_up();
+    for (int p = 0; p < PINS; p++) begin
+      write_profile(p, 3, random_profile(300));
+      write_profile(p, 40, random_profile(-150));
+      set_selects(p, 2, 3, 40);
+      select_force[p] = -1;
+    end
+    @(posedge clk);
+    segment_min = 2;
+    segment_max = 12;
+    gap_percent = 30;
+    traffic = 1;
+    core_cycles(600);
+
+    // Rewritten active words show any segment that the select of an invalid cycle started.
+    @(posedge clk);
+    for (int p = 0; p < PINS; p++)
+      select_force[p] = select_now[p];
+    core_cycles(10);
+    for (int p = 0; p < PINS; p += 3)
+      write_profile(p, select_now[p], random_profile(200));
+    gap_percent = 50;
+    core_cycles(300);
+
+    // long gaps and single valid cycles
+    gap_percent = 90;
+    core_cycles(300);
+    traffic = 0;
+    core_cycles(20);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] first_cycle;
+    logic [127:0] quad_a;
+    logic [127:0] quad_b;
+    logic [255:0] word_a;
+    logic [255:0] word_b;
+    logic [15:0] unmapped [13] = '{16'h0005, 16'h000F, 16'h0013, 16'h001A, 16'h001F,
+                                 16'h0020 + 16'(TAPS), 16'h00FF, 16'h0100, 16'h0FFF, 16'h1400,
+                                 16'h2400, 16'h3000, 16'h7FFF};
+    int local_unmapped [6] = '{'h004, 'h3FF, 'h600, 'h7FF, 'h900, 'hFFF};
+    start_up();
+
+    // top registers after reset
+    reg_check(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
+    reg_check(ADDR_STATUS, 32'h1, 32'h1, "STATUS");
+    reg_check(ADDR_LMS_STAMP, 32'h0, 32'hFFFFFFFF, "LMS_STAMP after reset");
+    reg_check(ADDR_LMS_STATUS, 32'h0, 32'hFF07, "LMS_STATUS after reset");
+    reg_check(ADDR_STG_STATUS, 32'h0, 32'h7, "STG_STATUS after reset");
+    reg_check(ADDR_STG_CTRL, 32'h0, 32'h1, "STG_CTRL");
+    reg_check(ADDR_LMS_CTRL, 32'h0, 32'h3, "LMS_CTRL");
+    for (int k = 0; k < TAPS; k++)
+      reg_check(ADDR_LMS_TAP + 16'(k), 32'h0, 32'h3FF, "LMS_TAP after reset");
+    reg_write(ADDR_LMS_RANGE, 32'h0000A512);
+    reg_check(ADDR_LMS_RANGE, 32'h0000A512, 32'h0000FFFF, "LMS_RANGE");
+
+    // CYCLE runs and agrees with PAT_STAMP
+    reg_read(ADDR_CYCLE, first_cycle);
+    reg_read(ADDR_CYCLE, data);
+    if (data - first_cycle < 5 || data - first_cycle > 1000)
+      fail($sformatf("CYCLE went from %0d to %0d over one access", first_cycle, data));
+    for (int p = 0; p < PINS; p++) begin
+      write_profile(p, 0, random_profile(200));
+      set_selects(p, 1, 0);
+      select_force[p] = -1;
+    end
+    @(posedge clk);
+    traffic = 1;
+    core_cycles(50);
+    reg_read(ADDR_PAT_STAMP, first_cycle);
+    reg_read(ADDR_CYCLE, data);
+    begin
+      longint offset;
+      offset = first_valid_edge - longint'(first_cycle);
+      if (longint'(data) < access_start_edge - offset || longint'(data) > access_end_edge - offset)
+        fail($sformatf("CYCLE %0d outside edges %0d to %0d with PAT_STAMP %0d", data,
+                       access_start_edge - offset, access_end_edge - offset, first_cycle));
+    end
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFFFFFF);
+      reg_check(unmapped[i], 32'h0, 32'hFFFFFFFF, "unmapped top address");
+    end
+
+    // pin registers
+    for (int p = 0; p < PINS; p++) begin
+      logic [31:0] control;
+      control = {8'h0, 8'(3 + p), 4'(p % 4), 4'(p % 5), 8'h0};
+      reg_check(pin_address(p, PIN_CTRL), 32'h0, 32'h1, "PIN_CTRL");
+      reg_check(pin_address(p, PIN_STATUS), 32'h0, 32'h3F01, "PIN_STATUS");
+      reg_write(pin_address(p, CAP_CTRL), control);
+      reg_check(pin_address(p, CAP_CTRL), control, 32'h00FFFF01, "CAP_CTRL");
+      reg_check(pin_address(p, CAP_STATUS), 32'h0, 32'h7, "CAP_STATUS");
+      if (p == 0 || p >= 6) begin
+        write_profile(p, 33 + p, random_profile(-50));
+        check_profile(p, 33 + p);
+      end else begin
+        check_profile(p, 0);
+      end
+      write_accum(p, 5, $urandom);
+      write_accum(p, 6, 32'h7FFFFFFF - 32'(p));
+      reg_check(accum_address(p, 5), accum_shadow[p][5], 32'hFFFFFFFF, "accumulator");
+      if (p == 0 || p == 7)
+        foreach (local_unmapped[i]) begin
+          reg_write(pin_address(p, local_unmapped[i]), 32'hFFFFFFFF);
+          reg_check(pin_address(p, local_unmapped[i]), 32'h0, 32'hFFFFFFFF,
+                    "unmapped pin address");
+        end
+    end
+    for (int p = 0; p < PINS; p++)
+      reg_write(pin_address(p, CAP_CTRL), 32'h0);
+    check_profile(0, 0);
+
+    // staging of words written straight into the accumulators
+    reg_write(ADDR_STG_CTRL, 32'h1);
+    wait_status(ADDR_STG_STATUS, 32'h3, 32'h2, 40, data);
+    for (int point = 5; point <= 6; point++) begin
+      for (int p = 0; p < PINS; p++)
+        staged_shadow[point][16*p +: 16] = stage_value(accum_shadow[p][point], 0);
+      check_quad(STAGED_BASE, point, staged_shadow[point], '1, "staged");
+    end
+    reg_write(ADDR_STG_STATUS, 32'h2);
+    reg_check(ADDR_STG_STATUS, 32'h0, 32'h7, "STG_STATUS after clearing");
+
+    // target and staged words, all slices
+    quad_a = {$urandom, $urandom, $urandom, $urandom};
+    write_quad(TARGET_BASE, 17, quad_a);
+    check_quad(TARGET_BASE, 17, quad_a, '1, "target");
+    reg_check(TARGET_BASE + 16'(4 * 17 + 2), quad_a[95:64], 32'hFFFFFFFF, "target slice again");
+    quad_b = {$urandom, $urandom, $urandom, $urandom};
+    write_quad(STAGED_BASE, 33, quad_b);
+    check_quad(STAGED_BASE, 33, quad_b, '1, "staged");
+
+    // a read of slice 0 between slice writes discards them
+    quad_b = {$urandom, $urandom, $urandom, $urandom};
+    reg_write(TARGET_BASE + 16'(4 * 17 + 0), quad_b[31:0]);
+    reg_write(TARGET_BASE + 16'(4 * 17 + 1), quad_b[63:32]);
+    reg_check(TARGET_BASE + 16'(4 * 17), quad_a[31:0], 32'hFFFFFFFF, "target slice 0");
+    reg_write(TARGET_BASE + 16'(4 * 17 + 2), quad_b[95:64]);
+    reg_write(TARGET_BASE + 16'(4 * 17 + 3), quad_b[127:96]);
+    check_quad(TARGET_BASE, 17, {quad_b[127:64], quad_a[63:0]}, '1, "target after a discard");
+    word_a = profile_shadow[6][39];
+    word_b = random_profile(10);
+    for (int s = 0; s < 4; s++)
+      reg_write(profile_address(6, 39, s), word_b[32*s +: 32]);
+    reg_check(profile_address(6, 39, 0), word_a[31:0], 32'hFFFFFFFF, "profile slice 0");
+    for (int s = 4; s < 8; s++)
+      reg_write(profile_address(6, 39, s), word_b[32*s +: 32]);
+    profile_shadow[6][39] = {word_b[255:128], word_a[127:0]};
+    check_profile(6, 39);
+
+    // the active profile field follows the selects
+    write_profile(5, 37, random_profile(90));
+    @(posedge clk);
+    select_force[5] = 37;
+    core_cycles(30);
+    reg_check(pin_address(5, PIN_STATUS), 32'h2500, 32'h3F01, "PIN_STATUS after a switch");
+    traffic = 0;
+    core_cycles(20);
+  endtask
+
+  task automatic test_lms();
+    logic [31:0] data;
+    logic [127:0] shared_target;
+    logic [127:0] shared_staged;
+    logic [11*TAPS-1:0] regressors;
+    start_up();
+
+    // profiles on pins 1 and 6
+    write_profile(1, 5, random_profile(200));
+    write_profile(1, 3, random_profile(-150));
+    write_profile(1, 7, random_profile(500));
+    write_profile(6, 2, random_profile(150));
+    write_profile(6, 9, random_profile(330));
+
+    // Points 0 to 7 have words of their own. Point 0 has a large error, so that the first
+    // update shows in the codes.
+    for (int point = 0; point < 8; point++) begin
+      for (int k = 0; k < TAPS; k++)
+        regressors[11*k +: 11] = 11'(int'($urandom_range(2047)) - 1024);
+      if (point == 0)
+        regressors[11*2 +: 11] = 11'(-900);
+      target_shadow[point] = target_word(point == 0 ? -15000 : int'($urandom_range(8000)) - 4000,
+                                         regressors);
+      for (int p = 0; p < PINS; p++)
+        staged_shadow[point][16*p +: 16] = point == 0 ? 16'(15000)
+                                                      : 16'(int'($urandom_range(8000)) - 4000);
+      write_quad(TARGET_BASE, point, target_shadow[point]);
+      write_quad(STAGED_BASE, point, staged_shadow[point]);
+    end
+
+    // Points 8 to 31 share one word. Each is committed by a write of slice 3 alone, which
+    // stores the holding register as the first point left it.
+    for (int k = 0; k < TAPS; k++)
+      regressors[11*k +: 11] = 11'(k == 2 ? 1000 : 20 * k - 70);
+    shared_target = target_word(12000, regressors);
+    for (int p = 0; p < PINS; p++)
+      shared_staged[16*p +: 16] = 16'(-12000);
+    write_quad(TARGET_BASE, 8, shared_target);
+    write_quad(STAGED_BASE, 8, shared_staged);
+    for (int point = 9; point < 32; point++) begin
+      reg_write(TARGET_BASE + 16'(4 * point + 3), shared_target[127:96]);
+      reg_write(STAGED_BASE + 16'(4 * point + 3), shared_staged[127:96]);
+    end
+    for (int point = 8; point < 32; point++) begin
+      target_shadow[point] = shared_target;
+      staged_shadow[point] = shared_staged;
+    end
+    check_quad(TARGET_BASE, 3, target_shadow[3], '1, "target");
+    check_quad(TARGET_BASE, 31, shared_target, '1, "target");
+    check_quad(STAGED_BASE, 20, shared_staged, '1, "staged");
+
+    for (int p = 0; p < PINS; p++) begin
+      set_selects(p, 1, 0);
+      select_force[p] = -1;
+    end
+    set_selects(1, 1, 5);
+    set_selects(6, 1, 2);
+    @(posedge clk);
+    segment_min = 3;
+    segment_max = 3;
+    traffic = 1;
+    core_cycles(20);
+
+    // sweep on pin 1 over the distinct points
+    lms_start(1, 5, 0, 7, 1, 120);
+    lms_finish(1, 0);
+    lms_measure();
+    lms_release();
+
+    // sweep on pin 6, two passes, switching away and back
+    set_selects(6, 2, 2, 9);
+    lms_start(6, 2, 2, 7, 2, 100);
+    lms_finish(2, 0);
+    lms_release();
+    set_selects(6, 1, 2);
+
+    // main tap into saturation
+    @(posedge clk);
+    select_force[1] = 7;
+    core_cycles(10);
+    lms_start(1, 7, 8, 15, 2, 200);
+    lms_finish(2, 0);
+    if (profile_shadow[1][7][29:20] !== 10'd511)
+      fail($sformatf("saturated main tap is %0d", $signed(profile_shadow[1][7][29:20])));
+    lms_release();
+
+    // A switch back to the adapted profile around the last update. The first changed code
+    // places the updates, so the load of the profile can be put at the edge of the last update
+    // plus the shift. Profile 11 has small taps, so that no lane saturates and every update
+    // shows in the codes.
+    write_profile(1, 11, random_profile(-90, 12));
+    for (int shift = -1; shift <= 3; shift++) begin
+      @(posedge clk);
+      select_force[1] = 11;
+      core_cycles(10);
+      fork
+        lms_start(1, 11, 8, 31, shift % 2 ? 0 : 1, 60);
+        begin
+          longint back_edge;
+          core_cycles(2);
+          for (int i = 0; i < 2000 && lms_change_edge == 0; i++) begin
+            @(posedge clk);
+            #0.1;
+          end
+          select_force[1] = 3;
+          back_edge = lms_change_edge + 24 - 8 + shift;
+          if (edge_count >= back_edge - 1)
+            fail("the switch back came too late to place");
+          do begin
+            @(posedge clk);
+            #0.1;
+          end while (edge_count < back_edge - 1);
+          select_force[1] = 11;
+        end
+      join
+      lms_finish(1, 0);
+      lms_measure();
+      core_cycles(30);
+      lms_release();
+    end
+
+    // a long sweep refuses starts and ends by a stop with a write-back
+    @(posedge clk);
+    select_force[6] = 2;
+    core_cycles(10);
+    lms_start(6, 2, 8, 31, 255, 3);
+    reg_write(ADDR_STG_CTRL, 32'h1);
+    reg_check(ADDR_STG_STATUS, 32'h4, 32'h7, "STG_STATUS, start during a sweep");
+    reg_write(ADDR_LMS_CTRL, {8'd1, 8'd9, 2'b00, 6'd2, 1'b0, 3'd6, 4'b0001});
+    reg_check(ADDR_LMS_STATUS, 32'h5, 32'h7, "LMS_STATUS, start while busy");
+
+    // memory accesses during the sweep
+    check_quad(TARGET_BASE, 12, shared_target, '1, "target during a sweep");
+    check_quad(STAGED_BASE, 30, shared_staged, '1, "staged during a sweep");
+    target_shadow[40] = {$urandom, $urandom, $urandom, $urandom};
+    write_quad(TARGET_BASE, 40, target_shadow[40]);
+    reg_check(ADDR_LMS_STATUS, 32'h5, 32'h7, "LMS_STATUS during a long sweep");
+    reg_write(ADDR_LMS_CTRL, 32'h2);
+    lms_finish(-1, 1);
+    lms_release();
+    reg_write(ADDR_STG_STATUS, 32'h4);
+    reg_check(ADDR_STG_STATUS, 32'h0, 32'h7, "STG_STATUS after clearing");
+
+    $display("FIGURE lms_latency_cycles %0d", lms_latency_max);
+    @(posedge clk);
+    traffic = 0;
+    core_cycles(20);
+  endtask
+
+  task automatic test_capture();
+    logic [31:0] data;
+    int points [5] = '{0, 1, 77, 128, 255};
+    start_up();
+
+    // averager on pin 3 with n = 1, m = 1, settle = 5
+    reg_write(pin_address(3, CAP_CTRL), 32'h00051101);
+    reg_check(pin_address(3, CAP_CTRL), 32'h00051100, 32'h00FFFF01, "CAP_CTRL while running");
+    reg_check(pin_address(3, CAP_STATUS), 32'h1, 32'h7, "CAP_STATUS while running");
+    reg_write(ADDR_STG_CTRL, 32'h1);
+    reg_check(ADDR_STG_STATUS, 32'h4, 32'h7, "STG_STATUS, start during an averager run");
+    reg_write(ADDR_STG_STATUS, 32'h4);
+    reg_read(accum_address(3, 10), data);
+    reg_read(accum_address(3, 11), data);
+    wait_status(pin_address(3, CAP_STATUS), 32'h3, 32'h2, 200, data);
+    core_cycles(4);
+    if (pll_phase_code[31:24] !== 8'd255)
+      fail($sformatf("pin 3 phase code %0d after the run", pll_phase_code[31:24]));
+    foreach (points[i])
+      reg_check(accum_address(3, points[i]), 32'($signed(capture_value(3, 8'(points[i])))) * 4,
+                32'hFFFFFFFF, "averaged sum");
+
+    // staging of averaged and written sums
+    for (int i = 0; i < 4; i++)
+      for (int p = 0; p < PINS; p++) begin
+        logic [31:0] value;
+        if (p == 3)
+          continue;
+        case (i)
+          0: value = 32'h00012345;
+          1: value = 32'hFFFF0000;
+          2: value = 32'(-5 - p);
+          default: value = $urandom_range(60000) - 30000;
+        endcase
+        write_accum(p, points[i + 1], value);
+      end
+    write_accum(3, 200, 32'(-7));
+    reg_write(ADDR_STG_CTRL, 32'h1);
+    reg_write(pin_address(5, CAP_CTRL), 32'h00020001);
+    reg_write(ADDR_LMS_CTRL, {8'd1, 8'd9, 2'b00, 6'd2, 1'b0, 3'd6, 4'b0001});
+    reg_read(STAGED_BASE + 16'(4 * 128), data);
+    reg_check(ADDR_LMS_STATUS, 32'h4, 32'h7, "LMS_STATUS, start during staging");
+    reg_check(pin_address(5, CAP_STATUS), 32'h4, 32'h7, "CAP_STATUS, start during staging");
+    wait_status(ADDR_STG_STATUS, 32'h3, 32'h2, 40, data);
+    for (int i = 1; i < 5; i++) begin
+      logic [127:0] mask;
+      int point;
+      point = points[i];
+      mask = '1;
+      for (int p = 0; p < PINS; p++)
+        if (p == 3)
+          staged_shadow[point][16*p +: 16] = 16'($signed(capture_value(3, 8'(point))));
+        else
+          staged_shadow[point][16*p +: 16] = stage_value(accum_shadow[p][point], 0);
+      check_quad(STAGED_BASE, point, staged_shadow[point], mask, "staged");
+    end
+    check_quad(STAGED_BASE, 200, {64'h0, 16'hFFFE, 48'h0}, {64'h0, 16'hFFFF, 48'h0},
+               "staged pin 3");
+
+    // refused averager start
+    reg_write(pin_address(3, CAP_STATUS), 32'h7);
+    reg_write(pin_address(3, CAP_CTRL), 32'h00026F01);
+    reg_check(pin_address(3, CAP_STATUS), 32'h4, 32'h7, "CAP_STATUS, n + m over 20");
+    reg_write(pin_address(3, CAP_STATUS), 32'h4);
+    reg_check(pin_address(3, CAP_STATUS), 32'h0, 32'h7, "CAP_STATUS after clearing");
+  endtask
+
+  // Reads one accumulator word that an interrupted access may have written, then writes a new
+  // value over it, so that a repeated write shows in the later reads.
+  task automatic check_no_repeat(input int pin, input int point, input logic [31:0] older,
+                                 input logic [31:0] newer, input string name,
+                                 inout logic [31:0] current);
+    logic [31:0] data;
+    reg_read(accum_address(pin, point), data);
+    if (data !== older && data !== newer)
+      fail($sformatf("%s: word reads %h, neither %h nor %h", name, data, older, newer));
+    current = current + 32'h00010001;
+    reg_write(accum_address(pin, point), current);
+    reg_check(accum_address(pin, point), current, 32'hFFFFFFFF, name);
+    core_cycles(200);
+    reg_check(accum_address(pin, point), current, 32'hFFFFFFFF, name);
+  endtask
+
+  // A start that the core reset ended must not run again once the core is back.
+  task automatic check_no_start(string name);
+    core_cycles(400);
+    reg_check(ADDR_STG_STATUS, 32'h0, 32'h7, name);
+  endtask
+
+  task automatic load_pin_profiles();
+    for (int p = 0; p < PINS; p++) begin
+      set_selects(p, 1, 0);
+      select_force[p] = -1;
+    end
+    for (int p = 0; p < 2; p++) begin
+      write_profile(p, 0, random_profile(220));
+      write_profile(p, 9, random_profile(-260));
+      set_selects(p, 2, 0, 9);
+    end
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [31:0] current;
+    int status;
+    start_up();
+    load_pin_profiles();
+    @(posedge clk);
+    traffic = 1;
+    core_cycles(100);
+    core_reset_traffic(30.0, 0);
+    core_cycles(100);
+
+    // reset in mid-access
+    write_accum(0, 10, 32'h11110000);
+    current = 32'h11110000;
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] value;
+      logic [31:0] previous_value;
+      value = 32'h22220000 + 32'(k);
+      previous_value = current;
+      fork
+        begin
+          if (k % 4 == 3) begin
+            reg_access(1'b1, ADDR_STG_CTRL, 32'h1, data, status);
+            if (status != STATUS_OK || data !== 32'h0)
+              fail($sformatf("start in flight at reset %0d ended with %0d, %h", k, status, data));
+          end else if (k % 2 == 0) begin
+            reg_access(1'b1, accum_address(0, 10), value, data, status);
+            if (status != STATUS_OK || data !== 32'h0)
+              fail($sformatf("write in flight at reset %0d ended with %0d, %h", k, status, data));
+          end else begin
+            reg_access(1'b0, accum_address(0, 10), 32'h0, data, status);
+            if (status != STATUS_OK || (data !== 32'h0 && data !== previous_value))
+              fail($sformatf("read in flight at reset %0d ended with %0d, %h", k, status, data));
+          end
+        end
+        begin
+          @(negedge reg_clk);
+          #(8.0 * k + 1.0);
+          core_reset_traffic(30.0, 0);
+        end
+      join
+      if (k % 4 == 3)
+        check_no_start("staging start in flight at a core reset");
+      else
+        check_no_repeat(0, 10, previous_value, k % 2 == 0 ? value : previous_value,
+                        "access in flight at a core reset", current);
+    end
+
+    // A request 5 ns into the reset may start before the register side sees the reset and is
+    // then ended with read data 0. Later requests wait for the core.
+    for (int k = 0; k < 11; k++) begin
+      longint release_edge;
+      @(posedge clk);
+      traffic = 0;
+      out_mode = MODE_EITHER;
+      core_rst_n = 1'b0;
+      core_cycles(12);
+      out_mode = MODE_RESET;
+      fork
+        begin
+          #(k == 1 ? 120.0 : 30.0);
+          core_rst_n = 1'b1;
+          release_edge = edge_count;
+        end
+        begin
+          if (k == 0) begin
+            #(5.0);
+          end else if (k == 1) begin
+            #(50.0);
+          end else begin
+            #(30.0);
+            repeat (k - 1) @(posedge reg_clk);
+          end
+          reg_access(1'b0, k % 2 ? ADDR_ID : accum_address(0, 10), 32'h0, data, status);
+          if (!(k == 0 && data === 32'h0)) begin
+            if (data !== (k % 2 ? ID_VALUE : current))
+              fail($sformatf("first access after a core reset read %h", data));
+            if (access_end_edge < release_edge + 64)
+              fail($sformatf("access acknowledged at edge %0d, reset released at %0d",
+                             access_end_edge, release_edge));
+          end
+        end
+      join
+      core_cycles(120);
+      model_reset();
+      out_mode = MODE_NORMAL;
+    end
+    @(posedge clk);
+    traffic = 1;
+    core_cycles(300);
+    traffic = 0;
+    core_cycles(20);
+  endtask
+
+  task automatic test_reset_reg();
+    logic [31:0] data;
+    logic [31:0] current;
+    int status;
+    start_up();
+    load_pin_profiles();
+    @(posedge clk);
+    traffic = 1;
+    write_accum(2, 30, 32'h33330000);
+    current = 32'h33330000;
+    for (int k = 0; k < 12; k++) begin
+      logic [31:0] value;
+      logic [31:0] older;
+      value = 32'h44440000 + 32'(k);
+      older = current;
+      fork
+        begin
+          if (k % 3 != 2)
+            reg_access(1'b1, accum_address(2, 30), value, data, status);
+          else
+            reg_access(1'b0, accum_address(2, 30), 32'h0, data, status);
+          if (status == STATUS_OK && k % 3 == 2 && data !== older)
+            fail($sformatf("read before a register reset gave %h", data));
+        end
+        begin
+          @(negedge reg_clk);
+          repeat (k) @(posedge reg_clk);
+          #(1.0);
+          reg_rst_n = 1'b0;
+          #(30.0);
+          reg_rst_n = 1'b1;
+        end
+      join
+      @(posedge reg_clk);
+      check_no_repeat(2, 30, older, k % 3 != 2 ? value : older, "access around a register reset",
+                      current);
+    end
+    core_cycles(100);
+    traffic = 0;
+    core_cycles(20);
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] data;
+    int status;
+    start_up();
+    load_pin_profiles();
+    @(posedge clk);
+    traffic = 1;
+    for (int round = 0; round < 3; round++) begin
+      reg_write(ADDR_LMS_RANGE, 32'h0000FF00);
+      reg_write(ADDR_LMS_CTRL, {8'd200, 8'd3, 2'b00, 6'd4, 1'b0, 3'd7, 4'b0001});
+      reg_write(pin_address(6, CAP_CTRL), 32'h00030001);
+      core_cycles(int'($urandom_range(80)));
+      fork
+        reg_access(1'b1, accum_address(1, 3), 32'h55550000 + 32'(round), data, status);
+        begin
+          #(real'($urandom_range(40)));
+          @(posedge clk);
+          out_mode = MODE_EITHER;
+          core_rst_n = 1'b0;
+          reg_rst_n = 1'b0;
+          fork
+            begin
+              core_cycles(12);
+              out_mode = MODE_RESET;
+            end
+            begin
+              #(30.0);
+              core_rst_n = 1'b1;
+              reg_rst_n = 1'b1;
+            end
+          join
+          core_cycles(30);
+          traffic = 0;
+          core_cycles(110);
+          model_reset();
+          out_mode = MODE_NORMAL;
+          traffic = 1;
+        end
+      join
+      reg_check(ADDR_LMS_STATUS, 32'h0, 32'hFF07, "LMS_STATUS after both resets");
+      reg_check(ADDR_STG_STATUS, 32'h0, 32'h7, "STG_STATUS after both resets");
+      reg_check(pin_address(6, CAP_STATUS), 32'h0, 32'h7, "CAP_STATUS after both resets");
+      reg_check(ADDR_LMS_STAMP, 32'h0, 32'hFFFFFFFF, "LMS_STAMP after both resets");
+      reg_check(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "ID after both resets");
+      write_accum(1, 3, 32'h66660000 + 32'(round));
+      reg_check(accum_address(1, 3), accum_shadow[1][3], 32'hFFFFFFFF, "write after both resets");
+      core_cycles(100);
+    end
+    traffic = 0;
+    core_cycles(20);
+  endtask
+
+  task automatic test_lock_loss();
+    logic [31:0] data;
+    logic [31:0] current;
+    int status;
+    start_up();
+    load_pin_profiles();
+    @(posedge clk);
+    traffic = 1;
+    write_accum(4, 50, 32'h77770000);
+    current = 32'h77770000;
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] value;
+      logic [31:0] older;
+      value = 32'h88880000 + 32'(k);
+      older = current;
+      fork
+        begin
+          reg_access(1'b1, k % 2 ? ADDR_STG_CTRL : accum_address(4, 50), k % 2 ? 32'h1 : value,
+                     data, status);
+          if (status != STATUS_OK || data !== 32'h0)
+            fail($sformatf("write in flight at lock loss %0d ended with %0d, %h", k, status,
+                           data));
+        end
+        begin
+          @(posedge reg_clk);
+          repeat (k) @(posedge reg_clk);
+          #(0.5);
+          core_reset_traffic(4.0, 1);
+        end
+      join
+      if (k % 2)
+        check_no_start("staging start around a lock loss");
+      else
+        check_no_repeat(4, 50, older, value, "write around a lock loss", current);
+      reg_check(ADDR_STATUS, 32'h1, 32'h1, "STATUS after a lock loss");
+    end
+    core_cycles(100);
+    traffic = 0;
+    core_cycles(20);
+  endtask
+
+  task automatic test_vectors();
+    int profile_count;
+    int lines_file;
+    start_up();
+    for (int i = 0; i < PROFILE_LINES; i++)
+      vector_profiles[i] = '1;
+    for (int i = 0; i < VECTOR_LIMIT; i++)
+      vector_stimulus[i] = '1;
+    $readmemh("tests/cases/vectors/profiles.hex", vector_profiles);
+    $readmemh("tests/cases/vectors/stimulus.hex", vector_stimulus);
+    $readmemh("tests/cases/vectors/expected.hex", vector_expected);
+    profile_count = 0;
+    while (profile_count < PROFILE_LINES && vector_profiles[profile_count][267:264] != 4'hF)
+      profile_count++;
+    vector_count = 0;
+    while (vector_count < VECTOR_LIMIT && vector_stimulus[vector_count][307:304] != 4'hF)
+      vector_count++;
+    lines_file = $fopen("tests/cases/vectors/count.txt", "r");
+    if (lines_file != 0) begin
+      int lines;
+      if ($fscanf(lines_file, "%d", lines) == 1 && lines != vector_count)
+        fail($sformatf("count.txt gives %0d lines, stimulus.hex has %0d", lines, vector_count));
+      $fclose(lines_file);
+    end
+    if (vector_count == 0) begin
+      fail("no vectors in tests/cases/vectors");
+      return;
+    end
+    $display("vectors: %0d profiles, %0d cycles", profile_count, vector_count);
+    for (int i = 0; i < profile_count; i++)
+      write_profile(int'(vector_profiles[i][267:264]), int'(vector_profiles[i][263:256]),
+                    vector_profiles[i][255:0]);
+    @(posedge clk);
+    vector_index = 0;
+    vector_run = 1;
+    wait (vector_run == 0);
+    core_cycles(20);
+  endtask
+
+  // Vector cycles replace the generator's; the bench model checks them as well.
+  task automatic vector_cycle(longint edge_now);
+    int slot;
+    longint line_index;
+    slot = int'((edge_now + 1) % RING);
+    if (vector_index == 0)
+      vector_first_edge = edge_now + 1;
+    if (vector_index < vector_count) begin
+      logic [307:0] line;
+      line = vector_stimulus[vector_index];
+      pat_valid = line[304];
+      pat_prof = line[303:256];
+      pat_sym = line[255:0];
+    end else begin
+      pat_valid = 1'b0;
+      pat_sym = '0;
+    end
+    ring_sym[slot] = pat_sym;
+    ring_valid[slot] = pat_valid;
+    ring_tracked[slot] = 1;
+    if (pat_valid && !first_valid_seen) begin
+      first_valid_seen = 1;
+      first_valid_edge = edge_now + 1;
+    end
+    for (int p = 0; p < PINS; p++) begin
+      if (pat_valid) begin
+        logic [5:0] pick;
+        pick = pat_prof[6*p +: 6];
+        if (first_valid_pending[p] || pick != last_select[p]) begin
+          active_profile[p] = pick;
+          active_word[p] = profile_shadow[p][pick];
+          active_known[p] = profile_known[p][pick];
+          first_valid_pending[p] = 0;
+        end
+        last_select[p] = pick;
+      end
+      ring_word[slot][p] = active_word[p];
+      ring_known[slot][p] = active_known[p];
+      ring_flex[slot][p] = 0;
+    end
+
+    line_index = edge_now - (LATENCY - 1) - vector_first_edge;
+    if (line_index >= 0 && line_index < vector_count) begin
+      if (dac_code !== vector_expected[line_index])
+        fail($sformatf("vector line %0d: codes %h, expected %h", line_index, dac_code,
+                       vector_expected[line_index]));
+      if (line_index == vector_count - 1)
+        vector_run = 0;
+    end
+    vector_index++;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(80_000.0);
+    $display("BENCH FAIL watchdog: %s still running at %0t ns", test_name, $realtime);
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    for (int p = 0; p < PINS; p++) begin
+      select_force[p] = -1;
+      select_list_length[p] = 1;
+      select_list[p][0] = '0;
+      select_now[p] = '0;
+      latency_seen[p] = 0;
+      for (int q = 0; q < PROFILES; q++)
+        profile_known[p][q] = 0;
+    end
+    pll_hold_unlock = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("bench: test %s, ref_clk %0.3f ns", test_name, ref_period);
+    case (test_name)
+      "workload": test_workload();
+      "profiles": test_profiles();
+      "gaps": test_gaps();
+      "registers": test_registers();
+      "lms": test_lms();
+      "capture": test_capture();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_both": test_reset_both();
+      "lock_loss": test_lock_loss();
+      "vectors": test_vectors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("bench: %0d codes checked, %0d register writes", codes_checked, writes_done);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in %s", error_count, test_name);
+    $finish;
+  end
+
+endmodule

@@ -22,7 +22,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 LEVEL_VARS := DESIGN_NAME SDC_FILE RTL_FILES BLACKBOX_MODULES KEEP_MASTERS \
 	FLOW_DONT_USE SYNTH_EXTRA_DONT_USE SYNTH_PLACED_PORTS \
-	SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS RESULTS_DIR PLATFORM_DIR
+	SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS RESULTS_DIR PLATFORM_DIR \
+	FAST_LIB_FILES TYP_LIB_FILES MAX_ROUTING_LAYER VIEW_ENV BLOCK_LEVELS BLOCK_VIEWS
 
 $(BUILD)/config.vars: $(CONFIG) tools/tools.mk Makefile
 	@mkdir -p $(@D)
@@ -51,7 +52,7 @@ endef
 
 FLOW_SCRIPTS = $(sort $(wildcard flow/common/* flow/$(LEVEL)/* tools/hooks/*)) tools/tools.mk
 
-$(eval $(call stamp,synth,$(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk $(CONFIG),$(SYNTH_LIBS) $(SYNTH_SETTINGS)))
+$(eval $(call stamp,synth,$(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk $(CONFIG) $(CFG_BLOCK_VIEWS),$(SYNTH_LIBS) $(SYNTH_SETTINGS)))
 $(eval $(call stamp,floorplan,$(BUILD)/synth.v $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_FLOW_ARGS)))
 $(eval $(call stamp,place,$(BUILD)/floorplan.odb $(FLOW_SCRIPTS),$(PNR_FLOW_ARGS)))
 $(eval $(call stamp,cts,$(BUILD)/place.odb $(FLOW_SCRIPTS),$(PNR_FLOW_ARGS)))
@@ -73,6 +74,17 @@ define report_stage
 	ODB_FILE=$(BUILD)/$(1).odb REPORT_FILE=$(BUILD)/$(1)_cells.txt \
 		$(PNR_BATCH) flow/common/report_cells.tcl > /dev/null 2>&1
 endef
+
+# VIEWS OF HARDENED BLOCKS
+# A level that instantiates hardened blocks synthesizes against their views,
+# which each block's own level brings up to date first.
+.PHONY: block_views
+block_views:
+	$(foreach level,$(CFG_BLOCK_LEVELS),$(MAKE) --no-print-directory abstract LEVEL=$(level) &&) true
+
+ifneq ($(CFG_BLOCK_VIEWS),)
+$(CFG_BLOCK_VIEWS): block_views
+endif
 
 # SYNTHESIS
 # The netlist and a wrapper SDC go straight into the flow's results, so the
@@ -114,8 +126,8 @@ $(BUILD)/place.png: $(BUILD)/place.def flow/common/picture.tcl
 $(BUILD)/place.def: $(BUILD)/place.odb
 
 # LATER STAGES
-# The tree step has run on the pair. Routing, finish and the abstract follow
-# the same pattern and have not been run yet.
+# The tree step has run on the pair. Routing and finish follow the same
+# pattern and have not been run yet.
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/cts.odb: $(BUILD)/.cts.hash
@@ -135,8 +147,34 @@ $(BUILD)/final.odb: $(BUILD)/.finish.hash
 	$(ORFS) do-finish
 	$(call save_stage,6_final,final)
 
-abstract: $(BUILD)/final.odb
-	$(ORFS) do-generate_abstract
+# ABSTRACT
+# The LEF and one Liberty view a corner, each in a session of its own, from the
+# level's SDC with the level's view settings (no assumed input drivers). The
+# views follow the placed block until ABSTRACT_SOURCE names a later stage.
+ABSTRACT_SOURCE ?= place
+VIEWS := $(BUILD)/views
+VIEW_CLOCKS = $(if $(filter place,$(ABSTRACT_SOURCE)),ideal,propagated)
+VIEW_LIBS_ss = $(CFG_SLOW_LIB_FILES)
+VIEW_LIBS_tt = $(CFG_TYP_LIB_FILES)
+VIEW_LIBS_ff = $(CFG_FAST_LIB_FILES)
+
+$(eval $(call stamp,abstract,$(BUILD)/$(ABSTRACT_SOURCE).odb flow/common/abstract.tcl $(wildcard constraints/*.sdc),$(ABSTRACT_SOURCE) $(CFG_VIEW_ENV)))
+
+abstract: $(VIEWS)/$(CFG_DESIGN_NAME).lef $(foreach corner,ss tt ff,$(VIEWS)/$(CFG_DESIGN_NAME)_$(corner).lib)
+
+$(VIEWS)/$(CFG_DESIGN_NAME).lef: $(BUILD)/.abstract.hash
+	mkdir -p $(@D)
+	LIB_FILES= LIB_FILE= LEF_FILE=$@ ODB_FILE=$(BUILD)/$(ABSTRACT_SOURCE).odb \
+		MAX_ROUTING_LAYER=$(CFG_MAX_ROUTING_LAYER) $(PNR_BATCH) flow/common/abstract.tcl > $@.log 2>&1
+
+$(VIEWS)/$(CFG_DESIGN_NAME)_%.lib: $(BUILD)/.abstract.hash
+	mkdir -p $(@D)
+	$(CFG_VIEW_ENV) LIB_FILES='$(VIEW_LIBS_$*)' LIB_FILE=$@ LIB_NAME=$(CFG_DESIGN_NAME)_$* LEF_FILE= \
+		ODB_FILE=$(BUILD)/$(ABSTRACT_SOURCE).odb SPEF_FILE=$(BUILD)/$(ABSTRACT_SOURCE).spef \
+		VIEW_SDC=$(CFG_SDC_FILE) VIEW_CLOCKS=$(VIEW_CLOCKS) PLATFORM_DIR=$(CFG_PLATFORM_DIR) \
+		$(PNR_BATCH) flow/common/abstract.tcl > $@.log 2>&1
 
 clean:
 	rm -rf $(BUILD)
+
+include ci.mk

@@ -65,3 +65,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by placement, after synthesis"
+
+# BENCH CONTEXT
+# The pair is tested inside the top's bench, which also needs the top's
+# memories and the PLL model.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "txffe_pll"
+lef = "views/txffe_pll.lef"
+lib = { slow = "views/txffe_pll_ss.lib", typical = "views/txffe_pll_tt.lib", fast = "views/txffe_pll_ff.lib" }
+model = ["views/txffe_pll_model.sv"]

@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+
+def pending_rows(path):
+    rows = {}
+    with open(path) as pending:
+        for line in pending:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            key, _, reason = line.partition(" ")
+            rows[key] = reason.strip()
+    return rows
+
+
+def read_figures(path):
+    figures = {}
+    patterns = {
+        "wns": r"^wns max (-?\d+(?:\.\d+)?)",
+        "tns": r"^tns max (-?\d+(?:\.\d+)?)",
+        "hold": r"^worst slack min (-?\d+(?:\.\d+)?)",
+    }
+    with open(path) as report:
+        text = report.read()
+    for name, pattern in patterns.items():
+        match = re.search(pattern, text, re.M)
+        if not match:
+            raise ValueError(f"{path}: no line for {name}")
+        figures[name] = float(match.group(1))
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--stage", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    arguments = parser.parse_args()
+
+    try:
+        figures = read_figures(arguments.report)
+        rows = pending_rows(arguments.pending)
+    except (OSError, ValueError) as error:
+        print(f"FAIL cannot check {arguments.level} {arguments.stage} slack: {error}")
+        return 1
+
+    failed = 0
+    for check, value in (("setup", figures["wns"]), ("hold", figures["hold"])):
+        key = f"{arguments.stage}_{check}_{arguments.level}"
+        if value >= 0:
+            print(f"pass {key} {value:.1f} ps")
+        elif key in rows:
+            print(f"open {key} {value:.1f} ps, listed: {rows[key]}")
+        else:
+            print(f"FAIL {key} {value:.1f} ps, not listed in {arguments.pending}")
+            failed += 1
+    print(f"TNS {figures['tns']:.1f} ps")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

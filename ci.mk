@@ -1,0 +1,42 @@
+# CONTINUOUS INTEGRATION
+# Each step fails the run on its own; signoff rows in signoff/pending and
+# tb/pending keep a known miss open without hiding a new one.
+CI_OUT := build/ci
+CI_LEFS := --lef build/pair/views/txffe_pair.lef --lef views/txffe_pll.lef
+
+.PHONY: ci ci-model ci-views ci-bench ci-flow ci-checks ci-early
+
+ci: ci-model ci-views ci-bench ci-flow ci-checks ci-early
+	@echo "ci: every step passed"
+
+# MODEL AND VIEWS
+ci-model:
+	python3 -m pytest -q tests
+
+ci-views:
+	python3 views/check_pll_views.py
+
+# BENCH AND MUTANTS
+ci-bench:
+	signoff lock
+	signoff run signoff/txffe_pair.toml --only lock,design,bench --out $(CI_OUT)/pair_bench
+	signoff run signoff/txffe.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_bench
+
+# FLOW AT FULL SIZE
+ci-flow:
+	$(MAKE) place LEVEL=pair
+	$(MAKE) abstract LEVEL=pair
+	$(MAKE) place LEVEL=top
+	$(MAKE) image LEVEL=pair
+	$(MAKE) image LEVEL=top
+
+ci-checks:
+	python3 checks/stage_slack.py --report build/pair/place.rpt --level txffe_pair --stage placed
+	python3 checks/stage_slack.py --report build/top/place.rpt --level txffe --stage placed
+	python3 checks/floorplan_check.py --level pair --def build/pair/place.def --start-def build/pair/synth.def --config flow/pair/config.mk
+	python3 checks/floorplan_check.py --level top --def build/top/place.def --config flow/top/config.mk $(CI_LEFS)
+
+# CONSTRAINTS ON THE PLACED LEVELS
+ci-early:
+	signoff run signoff/txffe_pair.toml --early build/pair/place.def --out $(CI_OUT)/pair_early
+	signoff run signoff/txffe.toml --early build/top/place.def --out $(CI_OUT)/top_early

@@ -11,6 +11,7 @@ module txffe_capture_mem
   output logic        reg_done,
   output logic        reg_written,
   output logic [31:0] reg_rdata,
+  input  logic        stg_active,     // registered in the pair
   input  logic        stg_req,        // from the top register, unregistered here
   input  logic [7:0]  stg_point,
   input  logic [4:0]  stg_shift,
@@ -31,19 +32,22 @@ module txffe_capture_mem
   logic [7:0]  addr;
   logic [31:0] wd;
   logic signed [31:0] scaled;
+  logic [31:0] high_mask;
+  logic        overflow;
 
   // ARBITRATION
   // A register access goes first. Staging never meets it or the averager, as the top keeps them apart.
+  // The port goes to staging for the whole of stg_active, so stg_req reaches only the chip enable.
   assign reg_access = reg_valid && !reg_data;
-  assign avg_grant = (avg_read || avg_write) && !reg_access && !stg_req;
+  assign avg_grant = (avg_read || avg_write) && !reg_access && !stg_active;
 
   assign ce = reg_access || stg_req || avg_grant;
-  assign we = reg_access ? reg_write : !stg_req && avg_write;
+  assign we = reg_access ? reg_write : !stg_active && avg_write;
 
   always_comb begin
     if (reg_access) begin
       addr = reg_point;
-    end else if (stg_req) begin
+    end else if (stg_active) begin
       addr = stg_point;
     end else begin
       addr = avg_point;
@@ -83,16 +87,18 @@ module txffe_capture_mem
     end
   end
 
+  // The scaled word fits 16 bits when every bit from 15 + shift up equals the sign. That test
+  // runs beside the shifter, since the word arrives late from the memory.
+  assign high_mask = 32'hFFFF_FFFF << (6'd15 + 6'(stg_shift));
+  assign overflow = |((word ^ {32{word[31]}}) & high_mask);
   assign scaled = signed'(word) >>> stg_shift;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stg_value <= '0;
     end else if (stg_data) begin
-      if (scaled > 32'sd32767) begin
-        stg_value <= 16'h7FFF;
-      end else if (scaled < -32'sd32768) begin
-        stg_value <= 16'h8000;
+      if (overflow) begin
+        stg_value <= {word[31], {15{!word[31]}}};
       end else begin
         stg_value <= scaled[15:0];
       end

@@ -1,30 +1,29 @@
-// Rounding, offset and saturation into the DAC register of one pin.
+// Final add, scaling and saturation into the DAC register of one pin.
 module txffe_dac_stage
   import txffe_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 valid,
-  input  logic [16*LANES-1:0]  sums,       // y + 2
-  input  logic [8*LANES-1:0]   bias,       // 128 + offset
+  input  logic [16*LANES-1:0]  sums,       // sum + carry = y + 2 + 4 (128 + offset)
+  input  logic [16*LANES-1:0]  carries,
   output logic [8*LANES-1:0]   dac_code
 );
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
-    logic signed [15:0] sum;
-    logic signed [15:0] level;
-    logic [7:0]         code;
+    logic [15:0] total;
+    logic [7:0]  code;
 
-    assign sum = sums[16*j +: 16];
-    assign level = (sum >>> 2) + signed'({8'b0, bias[8*j +: 8]});
+    assign total = sums[16*j +: 16] + carries[16*j +: 16];
 
+    // The code is total / 4, held to 0 to 255.
     always_comb begin
-      if (level < 0) begin
+      if (total[15]) begin
         code = 8'd0;
-      end else if (level > 255) begin
+      end else if (|total[14:10]) begin
         code = 8'd255;
       end else begin
-        code = level[7:0];
+        code = total[9:2];
       end
     end
 

@@ -11,14 +11,13 @@ module txffe_edge_shaper
   input  logic                   changed,
   input  logic                   changed_late,
   input  logic [2*(LANES+1)-1:0] symbols,        // last symbol of the previous cycle, then lanes 0 to 15
-  output logic [8*LANES-1:0]     bias            // 128 + offset, unsigned
+  output logic [8*LANES-1:0]     bias            // 128 + offset, unsigned, lookup stage
 );
 
   localparam int LANES_PER_COPY = LANES / COPIES;
 
   logic [127:0]   biased;
   logic [7:0]     lookup [LANES];
-  logic [7:0]     aligned [LANES];
   logic           stage_clk;
 
   // BIASED OFFSETS
@@ -42,8 +41,8 @@ module txffe_edge_shaper
 
   // COPIES AND LOOKUP
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
-    logic         copy_clk;
-    logic [127:0] copy;
+    logic       copy_clk;
+    logic [7:0] copy [16];
 
     txffe_clock_gate u_copy_gate (
       .clk         (clk),
@@ -53,10 +52,12 @@ module txffe_edge_shaper
     );
 
     always_ff @(posedge copy_clk) begin
-      if (!rst_n) begin
-        copy <= {16{8'h80}};
-      end else begin
-        copy <= biased;
+      for (int i = 0; i < 16; i++) begin
+        if (!rst_n) begin
+          copy[i] <= 8'h80;
+        end else begin
+          copy[i] <= biased[8*i +: 8];
+        end
       end
     end
 
@@ -71,25 +72,15 @@ module txffe_edge_shaper
         if (!rst_n) begin
           lookup[J] <= 8'h80;
         end else begin
-          lookup[J] <= copy[8*index +: 8];
+          lookup[J] <= copy[index];
         end
       end
     end
   end
 
-  // ALIGN WITH THE LANE SUMS
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < LANES; j++) begin
-      if (!rst_n) begin
-        aligned[j] <= 8'h80;
-      end else begin
-        aligned[j] <= lookup[j];
-      end
-    end
-  end
-
+  // The lanes add the offset into their own sums, so it leaves at the lookup stage.
   for (genvar j = 0; j < LANES; j++) begin : g_bias
-    assign bias[8*j +: 8] = aligned[j];
+    assign bias[8*j +: 8] = lookup[j];
   end
 
 endmodule

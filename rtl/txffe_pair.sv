@@ -35,6 +35,8 @@ module txffe_pair
   output logic [15:0]               phase_code
 );
 
+  logic                      bus_rst_n;          // register bus and staging flags
+  logic                      lms_rst_n;
   logic [4*LANES-1:0]        sym;
   logic [2*PROFILE_BITS-1:0] prof;
   logic                      valid;
@@ -61,12 +63,23 @@ module txffe_pair
   logic [1:0]                seed_ready;
   logic [2*TAP_VECTOR-1:0]   seed_taps;
   logic [1:0]                write_back_done;
+  logic [15:0]               cap_point;
 
   // SCAN
   // The chains are stitched after placement.
   assign scan_out = '0;
 
+  // RESET COPIES
+  // The reset port is registered here and in each pin, and every other flop resets from
+  // one of these copies, so that each copy can drive a tree of its own.
+  always_ff @(posedge clk) begin
+    bus_rst_n <= rst_n;
+    lms_rst_n <= rst_n;
+  end
+
   // INPUT REGISTERS
+  // The pattern input register resets straight from the port, so it takes the first valid
+  // cycle after the reset at the same edge as the top's PAT_STAMP.
   txffe_pair_input u_input (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -79,7 +92,7 @@ module txffe_pair
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!bus_rst_n) begin
       stg_active_q <= 1'b0;
     end else begin
       stg_active_q <= stg_active;
@@ -89,7 +102,7 @@ module txffe_pair
   // REGISTER BUS
   txffe_pair_regs u_regs (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (bus_rst_n),
     .rb_req       (rb_req),
     .rb_we        (rb_we),
     .rb_addr      (rb_addr),
@@ -112,13 +125,13 @@ module txffe_pair
     .cap_busy     (cap_busy),
     .cap_finished (cap_finished),
     .cap_refused  (cap_refused),
-    .cap_point    (phase_code)
+    .cap_point    (cap_point)
   );
 
   // LMS
   txffe_lms_port u_lms_port (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (lms_rst_n),
     .scan_en         (scan_en),
     .lms_valid       (lms_valid),
     .lms_op          (lms_op),
@@ -170,6 +183,7 @@ module txffe_pair
       .cap_busy        (cap_busy[p]),
       .cap_finished    (cap_finished[p]),
       .cap_refused     (cap_refused[p]),
+      .point           (cap_point[8*p +: 8]),
       .phase_code      (phase_code[8*p +: 8]),
       .stg_req         (stg_req),
       .stg_point       (stg_point),
@@ -179,7 +193,7 @@ module txffe_pair
 
   // AVERAGER STATUS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!bus_rst_n) begin
       stg_busy <= 1'b0;
     end else begin
       stg_busy <= |cap_busy;

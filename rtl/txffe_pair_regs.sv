@@ -39,6 +39,10 @@ module txffe_pair_regs
   logic        select_acc;
   logic        done;
   logic [31:0] read_data;
+  logic [PROFILE_BITS-1:0] pin_prof;
+  logic [7:0]  pin_point;
+  logic [31:0] pin_prof_rdata;
+  logic [31:0] pin_acc_rdata;
   logic [1:0]  timeout_flag;
   logic [1:0]  finished_flag;
   logic [1:0]  refused_flag;
@@ -89,11 +93,16 @@ module txffe_pair_regs
   end
 
   // READ DATA
+  assign pin_prof = pin ? active_prof[2*PROFILE_BITS-1:PROFILE_BITS] : active_prof[PROFILE_BITS-1:0];
+  assign pin_point = pin ? cap_point[15:8] : cap_point[7:0];
+  assign pin_prof_rdata = pin ? prof_rdata[63:32] : prof_rdata[31:0];
+  assign pin_acc_rdata = pin ? acc_rdata[63:32] : acc_rdata[31:0];
+
   always_comb begin
     read_data = '0;
     if (select_status) begin
       read_data[0] = timeout_flag[pin];
-      read_data[13:8] = active_prof[PROFILE_BITS*pin +: PROFILE_BITS];
+      read_data[13:8] = pin_prof;
     end
     if (select_cap_ctrl) begin
       read_data[11:8] = cap_n[pin];
@@ -104,13 +113,13 @@ module txffe_pair_regs
       read_data[0] = cap_busy[pin];
       read_data[1] = finished_flag[pin];
       read_data[2] = refused_flag[pin];
-      read_data[15:8] = cap_point[8*pin +: 8];
+      read_data[15:8] = pin_point;
     end
     if (select_prof) begin
-      read_data = prof_rdata[32*pin +: 32];
+      read_data = pin_prof_rdata;
     end
     if (select_acc) begin
-      read_data = acc_rdata[32*pin +: 32];
+      read_data = pin_acc_rdata;
     end
   end
 

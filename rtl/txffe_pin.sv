@@ -3,7 +3,7 @@ module txffe_pin
   import txffe_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    rst_n,
+  input  logic                    rst_n,          // port reset of the pair
   input  logic                    scan_en,
   input  logic [2*LANES-1:0]      sym,            // input register
   input  logic [PROFILE_BITS-1:0] prof,
@@ -36,7 +36,8 @@ module txffe_pin
   output logic                    cap_busy,
   output logic                    cap_finished,
   output logic                    cap_refused,
-  output logic [7:0]              phase_code,
+  output logic [7:0]              point,          // averager point
+  output logic [7:0]              phase_code,     // copy of point for the port
   input  logic                    stg_req,
   input  logic [7:0]              stg_point,
   output logic [15:0]             stg_value
@@ -47,6 +48,14 @@ module txffe_pin
   localparam int PAST = TAPS - 3;                 // symbols taken from the previous cycle
   localparam int WINDOW = PAST + LANES + 2;
 
+  logic                    memory_rst_n;   // sequencer and profile memory
+  logic                    tap_rst_n;      // tap set and table strobes
+  logic                    delay_rst_n;    // symbol delay
+  logic [GROUPS-1:0]       table_rst_n;
+  logic [COPIES-1:0]       lane_rst_n;
+  logic                    shaper_rst_n;
+  logic                    dac_rst_n;
+  logic                    capture_rst_n;  // averager and capture memory
   logic                    seq_read;
   logic                    load;
   logic [PROFILE_BITS-1:0] load_prof;
@@ -65,6 +74,7 @@ module txffe_pin
   logic [COPIES*192-1:0]   group_tables [GROUPS];
   logic [GROUPS*192-1:0]   copy_tables [COPIES];
   logic [16*LANES-1:0]     sums;
+  logic [16*LANES-1:0]     carries;
   logic [8*LANES-1:0]      bias;
   logic                    acc_read;
   logic                    acc_write;
@@ -74,10 +84,22 @@ module txffe_pin
   logic [31:0]             acc_word;
   logic [4:0]              stg_shift;
 
+  // RESET COPIES
+  always_ff @(posedge clk) begin
+    memory_rst_n <= rst_n;
+    tap_rst_n <= rst_n;
+    delay_rst_n <= rst_n;
+    table_rst_n <= {GROUPS{rst_n}};
+    lane_rst_n <= {COPIES{rst_n}};
+    shaper_rst_n <= rst_n;
+    dac_rst_n <= rst_n;
+    capture_rst_n <= rst_n;
+  end
+
   // SEQUENCER AND PROFILE MEMORY
   txffe_sequencer u_sequencer (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (memory_rst_n),
     .prof      (prof),
     .valid     (valid),
     .reload    (reload),
@@ -88,7 +110,7 @@ module txffe_pin
 
   txffe_profile_mem u_profile_mem (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (memory_rst_n),
     .scan_en         (scan_en),
     .seq_read        (seq_read),
     .seq_prof        (prof),
@@ -115,7 +137,7 @@ module txffe_pin
   // TAP SET
   txffe_tap_set u_tap_set (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (tap_rst_n),
     .scan_en     (scan_en),
     .load        (load),
     .load_prof   (load_prof),
@@ -134,7 +156,7 @@ module txffe_pin
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tap_rst_n) begin
       changed_late <= 1'b0;
     end else begin
       changed_late <= changed;
@@ -150,7 +172,7 @@ module txffe_pin
       .COPIES     (COPIES)
     ) u_table (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (table_rst_n[g]),
       .scan_en      (scan_en),
       .taps         (taps[4*g*TAP_BITS +: GROUP_TAPS*TAP_BITS]),
       .changed      (changed),
@@ -167,7 +189,7 @@ module txffe_pin
   // Symbols wait four edges to meet their tables. The window of a cycle takes its first two
   // symbols from the next cycle and its last PAST symbols from the previous one.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!delay_rst_n) begin
       delay[2] <= '0;
       delay[3] <= '0;
       delay[4] <= '0;
@@ -190,10 +212,12 @@ module txffe_pin
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     txffe_fir_lane u_lane (
       .clk     (clk),
-      .rst_n   (rst_n),
+      .rst_n   (lane_rst_n[j / LANES_PER_COPY]),
       .symbols (window[2*j +: 2*TAPS]),
       .tables  (copy_tables[j / LANES_PER_COPY]),
-      .sum     (sums[16*j +: 16])
+      .bias    (bias[8*j +: 8]),
+      .sum     (sums[16*j +: 16]),
+      .carry   (carries[16*j +: 16])
     );
   end
 
@@ -201,7 +225,7 @@ module txffe_pin
     .COPIES (COPIES)
   ) u_edge_shaper (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (shaper_rst_n),
     .scan_en      (scan_en),
     .offsets      (offsets),
     .changed      (changed),
@@ -212,17 +236,17 @@ module txffe_pin
 
   txffe_dac_stage u_dac_stage (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (dac_rst_n),
     .valid    (valid_delay[7]),
     .sums     (sums),
-    .bias     (bias),
+    .carries  (carries),
     .dac_code (dac_code)
   );
 
   // CAPTURE
   txffe_averager u_averager (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (capture_rst_n),
     .cap_data     (cap_data),
     .cap_valid    (cap_valid),
     .stg_active   (stg_active),
@@ -233,7 +257,8 @@ module txffe_pin
     .busy         (cap_busy),
     .finished     (cap_finished),
     .refused      (cap_refused),
-    .point        (phase_code),
+    .point        (point),
+    .phase_code   (phase_code),
     .shift        (stg_shift),
     .acc_read     (acc_read),
     .acc_write    (acc_write),
@@ -245,7 +270,7 @@ module txffe_pin
 
   txffe_capture_mem u_capture_mem (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (capture_rst_n),
     .reg_valid   (acc_valid),
     .reg_write   (reg_write),
     .reg_point   (reg_addr[7:0]),
@@ -253,13 +278,14 @@ module txffe_pin
     .reg_done    (acc_done),
     .reg_written (acc_written),
     .reg_rdata   (acc_rdata),
+    .stg_active  (stg_active),
     .stg_req     (stg_req),
     .stg_point   (stg_point),
     .stg_shift   (stg_shift),
     .stg_value   (stg_value),
     .avg_read    (acc_read),
     .avg_write   (acc_write),
-    .avg_point   (phase_code),
+    .avg_point   (point),
     .avg_wdata   (acc_wdata),
     .avg_grant   (acc_grant),
     .word        (acc_word)

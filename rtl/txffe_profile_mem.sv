@@ -41,6 +41,7 @@ module txffe_profile_mem
   logic [TAP_VECTOR-1:0]   merge_taps;
   logic [255:TAP_VECTOR]   merge_rest;
   logic [255:0]            holding;
+  logic [31:0]             holding_slice;
   logic                    reg_memory;
   logic                    reg_grant;
   logic                    reg_wait;
@@ -178,9 +179,18 @@ module txffe_profile_mem
     if (reg_data) begin
       reg_rdata = word[31:0];
     end else if (reg_valid && !reg_write && !reg_memory) begin
-      reg_rdata = holding[32*reg_slice +: 32];
+      reg_rdata = holding_slice;
     end else begin
       reg_rdata = '0;
+    end
+  end
+
+  always_comb begin
+    holding_slice = holding[31:0];
+    for (int s = 1; s < 8; s++) begin
+      if (reg_slice == 3'(s)) begin
+        holding_slice = holding[32*s +: 32];
+      end
     end
   end
 

@@ -65,15 +65,24 @@ module txffe_wide_mem (
   end
 
   always_ff @(posedge holding_clk) begin
-    if (!rst_n) begin
-      holding <= '0;
-    end else if (capture) begin
-      holding <= read_data;
-    end else begin
-      holding[32 * host_slice +: 32] <= host_wdata;
+    for (int s = 0; s < 4; s++) begin
+      if (!rst_n) begin
+        holding[32*s +: 32] <= '0;
+      end else if (capture) begin
+        holding[32*s +: 32] <= read_data[32*s +: 32];
+      end else if (host_slice == 2'(s)) begin
+        holding[32*s +: 32] <= host_wdata;
+      end
     end
   end
 
-  assign host_rdata = holding[32 * host_slice +: 32];
+  always_comb begin
+    case (host_slice)
+      2'd0: host_rdata = holding[31:0];
+      2'd1: host_rdata = holding[63:32];
+      2'd2: host_rdata = holding[95:64];
+      default: host_rdata = holding[127:96];
+    endcase
+  end
 
 endmodule

@@ -7,7 +7,7 @@ This document gives everything that can be seen at the ports of ``txffe`` and of
 its partition ``txffe_pair``, and the register map. A bench written from it alone
 must be able to predict every output code, register value and handshake.
 
-``TAPS`` is a package parameter (``txffe_pkg::TAPS``), 8 in this build, legal
+``TAPS`` is a package parameter (``txffe_pkg::TAPS``), 10 in this build, legal
 from 4 to 10. Taps 0 and 1 are pre-cursors, tap 2 is the main cursor and taps 3
 to ``TAPS-1`` are post-cursors.
 
@@ -228,7 +228,10 @@ bit order.
 
 Every pair port is registered inside the pair, except ``lms_*`` into the tap
 set (see the LMS latency below), and ``stg_req`` and ``stg_point`` into the
-accumulator address.
+accumulator address. ``rst_n`` is registered into several copies, so the pair
+enters and leaves reset one edge after its port, except for the pattern input
+register, which resets from the port so that the first valid cycle after the
+reset reaches the pair at the edge that ``PAT_STAMP`` records.
 
 The register bus carries one access at a time. ``rb_req`` is a one-cycle pulse
 with ``rb_we``, ``rb_addr`` (bit 12 the pin of the pair, bits 11 to 0 the local

@@ -23,3 +23,8 @@ PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE)
 # SIMULATION AND EQUIVALENCE
 SIM_EXE ?= poppy
 EQUIV_EXE ?= eqcheck
+
+# run_sim: file list, top, plusargs, seed, log
+define run_sim
+	$(SIM_EXE) sim -f $(1) --top $(2) --timescale 1ps/1ps --seed $(4) $(3) > $(5) 2>&1 || { tail -5 $(5); exit 1; }
+endef

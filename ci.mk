@@ -40,3 +40,26 @@ ci-checks:
 ci-early:
 	signoff run signoff/txffe_pair.toml --early build/pair/place.def --out $(CI_OUT)/pair_early
 	signoff run signoff/txffe.toml --early build/top/place.def --out $(CI_OUT)/top_early
+
+# FOUR-STATE SIMULATION
+# Every bench run in the project's simulator, with the kit cells' own models.
+SIM_TESTS := workload profiles gaps registers lms capture reset_core reset_reg reset_both lock_loss vectors
+SIM_SEED ?= 1
+SIM_OUT := build/sim
+
+$(SIM_OUT)/files.f: design.json $(wildcard sim/*.sv)
+	@mkdir -p $(@D)
+	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files']))" > $@
+	ls sim/*.sv >> $@
+	echo views/txffe_pll_model.sv >> $@
+	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['bench']['files']))" >> $@
+
+SIM_SOURCES := $(wildcard rtl/*.sv sim/*.sv tb/*.sv) views/txffe_pll_model.sv
+
+$(SIM_OUT)/%.log: $(SIM_OUT)/files.f $(SIM_SOURCES)
+	$(call run_sim,$(SIM_OUT)/files.f,txffe_tb,+test=$*,$(SIM_SEED),$@)
+	@grep -q "BENCH PASS" $@ || { echo "$@: no BENCH PASS"; exit 1; }
+
+.PHONY: sim
+sim: $(addprefix $(SIM_OUT)/,$(addsuffix .log,$(SIM_TESTS)))
+	@echo "sim: every run passed"

@@ -55,22 +55,36 @@ module txffe_lms
   logic                  issue;
   logic                  empty;
   logic                  send_write_back;
-  logic                  seed_load;
+  logic                  seed_load_next;
   logic                  more_passes;
   logic                  done_q;
   logic [TAP_VECTOR-1:0] seed_q;
   logic                  datapath_clk;
-  logic [15:0]           capture_q;
-  logic [15:0]           target_q;
+  logic [15:0]           capture;
+  logic [15:0]           target;
+  logic [16:0]           error;
 
-  assign pair = pin[2:1];
   assign busy = (state != IDLE);
+
+  // PAIR SELECT
+  // The pair index follows lms_pin one cycle late, so the 400-bit seed select
+  // starts from a local register. lms_pin only changes with the start pulse,
+  // and what is taken from the pair before the SEED state is never used.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair <= '0;
+    end else begin
+      pair <= pin[2:1];
+    end
+  end
 
   // SWEEP CONTROL
   assign issue = (state == RUN) & ~stop_q & ~mem_claim;
   assign empty = ~(read_enable | valid_mem | (|valid));
   assign send_write_back = (state == DRAIN) & empty;
-  assign seed_load = (state == SEED_WAIT) & done_q;
+  // The taps register the seed strobe themselves, so it is formed one cycle
+  // early: the state entering SEED_WAIT with lms_done arriving for done_q.
+  assign seed_load_next = ((state == SEED) | ((state == SEED_WAIT) & ~done_q)) & lms_done[pair];
   assign more_passes = ({1'b0, passes_done} + 9'd1) < ((passes == 8'd0) ? 9'd1 : {1'b0, passes});
 
   always_ff @(posedge clk) begin
@@ -207,28 +221,23 @@ module txffe_lms
     .gated_clk   (datapath_clk)
   );
 
-  always_ff @(posedge datapath_clk) begin
-    if (!rst_n) begin
-      capture_q <= '0;
-      target_q <= '0;
-    end else begin
-      capture_q <= staged_word[16 * pin +: 16];
-      target_q <= target_word[TARGET_BITS-1:0];
-    end
-  end
+  // The error e = x - g is formed straight from the memory outputs. Each tap
+  // registers its own copy at E1, so the multipliers at E2 share no fan-out.
+  assign capture = staged_word[16 * pin +: 16];
+  assign target = target_word[TARGET_BITS-1:0];
+  assign error = {capture[15], capture} - {target[15], target};
 
   for (genvar k = 0; k < TAPS; k++) begin : gen_tap
     txffe_lms_tap u_tap (
-      .clk       (datapath_clk),
-      .rst_n     (rst_n),
-      .regressor (target_word[TARGET_BITS + REGRESSOR_BITS * k +: REGRESSOR_BITS]),
-      .capture   (capture_q),
-      .target    (target_q),
-      .mu        (mu),
-      .update    (valid[5]),
-      .seed_load (seed_load),
-      .seed      (seed_q[TAP_BITS * k +: TAP_BITS]),
-      .tap       (taps[TAP_BITS * k +: TAP_BITS])
+      .clk            (datapath_clk),
+      .rst_n          (rst_n),
+      .regressor      (target_word[TARGET_BITS + REGRESSOR_BITS * k +: REGRESSOR_BITS]),
+      .error          (error),
+      .mu             (mu),
+      .update_next    (valid[4]),
+      .seed_load_next (seed_load_next),
+      .seed           (seed_q[TAP_BITS * k +: TAP_BITS]),
+      .tap            (taps[TAP_BITS * k +: TAP_BITS])
     );
   end
 

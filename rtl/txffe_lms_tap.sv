@@ -3,17 +3,16 @@ module txffe_lms_tap (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [10:0] regressor,        // memory word, registered here at E1
-  input  logic [15:0] capture,          // x, E1
-  input  logic [15:0] target,           // g, E1
+  input  logic [16:0] error,            // e = x - g, registered here at E1
   input  logic [7:0]  mu,
-  input  logic        update,           // step valid at E5, accumulate at E6
-  input  logic        seed_load,
+  input  logic        update_next,      // step valid at E4, registered here for E6
+  input  logic        seed_load_next,   // registered here as the seed strobe
   input  logic [9:0]  seed,
   output logic [9:0]  tap               // rounded tap, E7
 );
 
   logic signed [10:0] regressor_q;
-  logic signed [16:0] error;
+  logic signed [16:0] error_q;
   logic signed [22:0] product_low;
   logic signed [21:0] product_high;
   logic signed [27:0] product;
@@ -23,27 +22,29 @@ module txffe_lms_tap (
   logic signed [23:0] accumulator;
   logic signed [24:0] difference;
   logic signed [10:0] quotient;
+  logic               update;
+  logic               seed_load;
 
-  // E1 REGRESSOR
+  // E1 REGRESSOR AND ERROR
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       regressor_q <= '0;
+      error_q <= '0;
     end else begin
       regressor_q <= regressor;
+      error_q <= error;
     end
   end
 
-  // E2 ERROR AND PARTIAL PRODUCTS
+  // E2 PARTIAL PRODUCTS
   // e * r is split on r[5:0] (unsigned) and r[10:6] (signed) and summed at E3.
-  assign error = $signed({capture[15], capture}) - $signed({target[15], target});
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_low <= '0;
       product_high <= '0;
     end else begin
-      product_low <= error * $signed({1'b0, regressor_q[5:0]});
-      product_high <= error * $signed(regressor_q[10:6]);
+      product_low <= error_q * $signed({1'b0, regressor_q[5:0]});
+      product_high <= error_q * $signed(regressor_q[10:6]);
     end
   end
 
@@ -73,6 +74,19 @@ module txffe_lms_tap (
       step_shifted <= '0;
     end else begin
       step_shifted <= 20'(((36'(step_high) <<< 4) + 36'(step_low)) >>> 16);
+    end
+  end
+
+  // ACCUMULATOR STROBES
+  // Each tap keeps its own copies of the accumulate and seed strobes, so that
+  // neither has to reach the accumulators of all taps within the cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update <= 1'b0;
+      seed_load <= 1'b0;
+    end else begin
+      update <= update_next;
+      seed_load <= seed_load_next;
     end
   end
 

@@ -8,7 +8,7 @@ CONFIG := flow/$(LEVEL)/config.mk
 BUILD := build/$(LEVEL)
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
 
-.PHONY: all synth floorplan place image cts route finish abstract clean FORCE
+.PHONY: all synth floorplan place image congestion power_sources cts route finish abstract clean FORCE
 .DELETE_ON_ERROR:
 
 all: image
@@ -23,7 +23,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LEVEL_VARS := DESIGN_NAME SDC_FILE RTL_FILES BLACKBOX_MODULES KEEP_MASTERS \
 	FLOW_DONT_USE SYNTH_EXTRA_DONT_USE SYNTH_PLACED_PORTS \
 	SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS RESULTS_DIR PLATFORM_DIR \
-	FAST_LIB_FILES TYP_LIB_FILES MAX_ROUTING_LAYER VIEW_ENV BLOCK_LEVELS BLOCK_VIEWS
+	FAST_LIB_FILES TYP_LIB_FILES MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER \
+	VIEW_ENV BLOCK_LEVELS BLOCK_VIEWS
 
 $(BUILD)/config.vars: $(CONFIG) tools/tools.mk Makefile
 	@mkdir -p $(@D)
@@ -125,6 +126,24 @@ $(BUILD)/place.png: $(BUILD)/place.def flow/common/picture.tcl
 
 $(BUILD)/place.def: $(BUILD)/place.odb
 
+# CONGESTION
+# A global route of the placed level with the level's own report script.
+congestion: $(BUILD)/congestion.rpt
+
+$(BUILD)/congestion.rpt: $(BUILD)/place.odb flow/$(LEVEL)/congestion.tcl
+	$(PNR_ENV) ODB_FILE=$< REPORT_FILE=$@ MIN_ROUTING_LAYER=$(CFG_MIN_ROUTING_LAYER) \
+		MIN_CLK_ROUTING_LAYER=$(CFG_MIN_CLK_ROUTING_LAYER) MAX_ROUTING_LAYER=$(CFG_MAX_ROUTING_LAYER) \
+		$(PNR_BATCH) flow/$(LEVEL)/congestion.tcl > $(BUILD)/congestion.log 2>&1
+
+# POWER SOURCES
+# The grid step writes the bump feed points as a [power] table. Sign-off reads
+# the copy under build/signoff, which follows the current floorplan.
+power_sources: build/signoff/$(CFG_DESIGN_NAME)_power.toml
+
+build/signoff/$(CFG_DESIGN_NAME)_power.toml: $(BUILD)/floorplan.odb
+	mkdir -p $(@D)
+	cp $(RESULTS)/power_sources.toml $@
+
 # LATER STAGES
 # The tree step has run on the pair. Routing and finish follow the same
 # pattern and have not been run yet.
@@ -154,6 +173,7 @@ $(BUILD)/final.odb: $(BUILD)/.finish.hash
 ABSTRACT_SOURCE ?= place
 VIEWS := $(BUILD)/views
 VIEW_CLOCKS = $(if $(filter place,$(ABSTRACT_SOURCE)),ideal,propagated)
+VIEW_SPEF = $(if $(filter final,$(ABSTRACT_SOURCE)),$(RESULTS)/6_final.spef)
 VIEW_LIBS_ss = $(CFG_SLOW_LIB_FILES)
 VIEW_LIBS_tt = $(CFG_TYP_LIB_FILES)
 VIEW_LIBS_ff = $(CFG_FAST_LIB_FILES)
@@ -170,7 +190,7 @@ $(VIEWS)/$(CFG_DESIGN_NAME).lef: $(BUILD)/.abstract.hash
 $(VIEWS)/$(CFG_DESIGN_NAME)_%.lib: $(BUILD)/.abstract.hash
 	mkdir -p $(@D)
 	$(CFG_VIEW_ENV) LIB_FILES='$(VIEW_LIBS_$*)' LIB_FILE=$@ LIB_NAME=$(CFG_DESIGN_NAME)_$* LEF_FILE= \
-		ODB_FILE=$(BUILD)/$(ABSTRACT_SOURCE).odb SPEF_FILE=$(BUILD)/$(ABSTRACT_SOURCE).spef \
+		ODB_FILE=$(BUILD)/$(ABSTRACT_SOURCE).odb SPEF_FILE=$(VIEW_SPEF) \
 		VIEW_SDC=$(CFG_SDC_FILE) VIEW_CLOCKS=$(VIEW_CLOCKS) PLATFORM_DIR=$(CFG_PLATFORM_DIR) \
 		$(PNR_BATCH) flow/common/abstract.tcl > $@.log 2>&1
 

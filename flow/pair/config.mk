@@ -16,6 +16,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Flops without a scan twin, and latches, are barred everywhere. Synthesis also
 # keeps to LVT flops, which the scan swap carries over to SDFH.
@@ -53,3 +54,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/cts_timing.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# VIEWS
+# The timing views are written without the SDC's assumed input drivers, so
+# the top's own buffers set the slews at the pair's inputs.
+export VIEW_ENV = PAIR_VIEW=1

@@ -5,15 +5,19 @@ export PLATFORM = asap7
 # SOURCES
 # The pairs are hardened, so synthesis sees only their Liberty view and the
 # top's own RTL.
-export RTL_TOP_FILES = rtl/txffe.sv
+export RTL_FILES = rtl/txffe_pkg.sv rtl/txffe.sv
+export BLACKBOX_MODULES = txffe_pair
 export SDC_FILE = constraints/txffe_func.sdc
 
 # PAIR VIEWS
-# The pair's abstract and timing views, one Liberty file a corner.
-PAIR_VIEWS ?= build/top_flow/pair_standin
+# The pair level writes its abstract and one Liberty view a corner, and top
+# synthesis waits for them.
+PAIR_VIEWS ?= build/pair/views
 export PAIR_LEF ?= $(PAIR_VIEWS)/txffe_pair.lef
-export PAIR_SLOW_LIB ?= $(PAIR_VIEWS)/txffe_pair_SS.lib
-export PAIR_FAST_LIB ?= $(PAIR_VIEWS)/txffe_pair_FF.lib
+export PAIR_SLOW_LIB ?= $(PAIR_VIEWS)/txffe_pair_ss.lib
+export PAIR_FAST_LIB ?= $(PAIR_VIEWS)/txffe_pair_ff.lib
+export BLOCK_LEVELS = pair
+export BLOCK_VIEWS = $(PAIR_LEF) $(PAIR_SLOW_LIB) $(PAIR_FAST_LIB)
 
 # LIBRARIES
 # LVT leads, so flops, ties and clock buffers come from it. The 256x128
@@ -53,8 +57,11 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 # The top's cells are few against its area, so the density is set for short
 # wires rather than for the core. Port buffers from the stock flow give each
-# pattern, DAC and capture port its one top buffer in the strips.
+# pattern, DAC and capture port its one top buffer, which the hook after global
+# placement puts back beside its pin. Setup is repaired after legalization.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/top/place.tcl
+export POST_GLOBAL_PLACE_TCL = flow/top/port_buffers.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/place_timing.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1

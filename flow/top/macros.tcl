@@ -33,6 +33,17 @@ set pll [lindex [instances_of txffe_pll] 0]
 place_macro -macro_name $pll -location [list $pll_x $pll_y] -orientation R0 -exact
 block_area $pll_x $pll_y $pll_width $pll_height
 
+# GAPS BESIDE THE PLL
+# The gaps on either side of the PLL are the only way up from the centre column
+# to the north strip, since only M7 crosses the pairs and it runs north-south.
+# The placer keeps cells out of them and leaves them to the router. The
+# blockages are soft, since the row end caps and taps go inside them.
+set gap_west [block_area $column_left $pll_y [expr {$pll_x - $column_left}] [expr {$die_height - $pll_y}]]
+set gap_east [block_area [expr {$pll_x + $pll_width}] $pll_y [expr {$column_right - $pll_x - $pll_width}] \
+  [expr {$die_height - $pll_y}]]
+$gap_west setSoft
+$gap_east setSoft
+
 # TOP MEMORIES
 # Both sit at the foot of the centre column. The kit puts their pins on the
 # west side, so the west copy is mirrored and both face the LMS logic between

@@ -388,7 +388,7 @@ LMS latency is the number of core edges from the memory's read edge of a point
 ``LMS_STAMP`` records) to the edge that loads the DAC register with the first
 code computed with that point's update. The read edge itself is edge 0. The
 latency is 13 cycles: data register (1),
-product stages (2 and 3, the error subtract merged into 2), step stages (4, 5),
+product stages (2 and 3; the error subtract is done with the data register), step stages (4, 5),
 accumulate (6), top output register (7), tap set in the pair (8), tables (9, 10),
 lookup (11), sums (12), DAC (13).
 

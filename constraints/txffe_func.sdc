@@ -63,6 +63,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # scan_in is held at 0 because the chain inputs are static in this mode, and with scan_en at 0
 # no flop would capture them anyway.
 set_case_analysis 0 [get_ports scan_in*]
-set_output_delay 0 -clock core_clk [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 370 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # scan_out carries chain data, which the tester reads only in the shift mode.
 set_false_path -to [get_ports scan_out*]

@@ -45,6 +45,21 @@ lib = { slow = "views/txffe_pll_ss.lib", typical = "views/txffe_pll_tt.lib", fas
 model = ["views/txffe_pll_model.sv"]
 
 # PORTS WITHOUT A LOCKED BUDGET
+# In shift mode only the scan ports carry the specification's budget; every
+# other port gets the same 4 ns, as the shift SDC sets it.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# The scan outputs are read only in shift mode; in func mode the SDC gives
+# them half a period and a false path.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.370]
+
 # Clocks, resets and the test controls get the specification's driver and load.
 [[timing.port]]
 name = ["*"]

@@ -30,3 +30,8 @@ puts [format "pair outline: %.0f um2 of cells at %.0f%%, core %.3f x %.3f um, di
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $core_margin $core_margin \
   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+# CELLS BARRED FROM REPAIR
+# The floorplan step repairs timing before any later hook runs, so the level's
+# don't-use list is set here; without it that repair picks the weak xp cells.
+set_dont_use $::env(DONT_USE_CELLS)

@@ -579,3 +579,39 @@ Cell estimates
 Sign-off on this machine fits about 110,000 synthesized cells in one level. The
 pair's ceiling is above that, so a pair that synthesizes above 110,000 cells
 takes a lower ``TAPS``.
+
+Sizes after the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis (runs/sizing.rst) gave 44,423 cells a pair and 20,319 at
+the top at ``TAPS`` = 8, 198,000 in all. No value in the range reaches the
+estimate, and 10 comes nearest, so the design is built at ``TAPS`` = 10. After
+the timing fixes of the first placements, synthesis gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned size, corrected
+     - synthesized cells at TAPS = 10
+     - registers
+   * - pair
+     - 54,000
+     - 54,302
+     - 11,636
+   * - top
+     - 23,000
+     - 23,332
+     - 3,245
+   * - in all
+     - 240,000
+     - 240,540
+     -
+
+These are the planned sizes from now on. The estimate of 0.14 um2 a cell also
+moves: synthesis gives 8,050 um2 of standard cells a pair, 0.148 um2 a cell.
+Nothing was added to reach the first estimate and no function was cut.
+
+The pair's outline is now computed from the synthesized area at 56% by the
+floorplan script, which gives 114.9 x 190.1 um at ``TAPS`` = 10, and the top
+follows it at 560.5 x 216.8 um (2.59:1).

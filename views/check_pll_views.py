@@ -52,6 +52,19 @@ def read_tech(path):
     return layers, grid
 
 
+def read_tracks(path, layers):
+    """The flow's routing tracks replace the tech LEF's offsets and pitches."""
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) < 2 or words[0] != "make_tracks":
+            continue
+        options = dict(zip(words[2::2], words[3::2]))
+        rule = layers.setdefault(words[1], {})
+        axis = "x" if rule.get("DIRECTION") == "VERTICAL" else "y"
+        rule["OFFSET"] = float(options[f"-{axis}_offset"])
+        rule["PITCH"] = float(options[f"-{axis}_pitch"])
+
+
 def read_macro(path):
     macro = {"pins": {}, "obs": {}, "site": None}
     inside, pin, port, layer, in_obs = False, None, None, None, False
@@ -272,10 +285,12 @@ def main():
     parser.add_argument("--lef", default=str(here / f"{CELL}.lef"))
     parser.add_argument("--lib", nargs="*", default=[str(here / f"{CELL}_{corner}.lib") for corner in CORNERS])
     parser.add_argument("--tech", default=os.path.expandvars("$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef"))
+    parser.add_argument("--tracks", default=os.path.expandvars("$FLOW_HOME/platforms/asap7/openRoad/make_tracks.tcl"))
     options = parser.parse_args()
 
     report = Report()
     layers, grid = read_tech(options.tech)
+    read_tracks(options.tracks, layers)
     macro = read_macro(options.lef)
     check_lef(report, macro, layers, grid)
     for path in options.lib:

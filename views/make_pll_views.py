@@ -13,7 +13,8 @@ CORE = (RING, RING, WIDTH - RING, HEIGHT - RING)
 
 # SIGNAL PINS
 PIN_LAYER = "M5"
-TRACK = 0.048                 # M5 pitch, offset 0
+TRACK = 0.048                 # M5 pitch
+TRACK_OFFSET = 0.012          # the flow's M5 tracks, with the macro on a 0.432 um grid
 PIN_WIDTH = 0.024
 PIN_LENGTH = 0.240
 CLEARANCE = 0.024             # M5 minimum spacing
@@ -45,7 +46,7 @@ def signal_pins():
     for slot, entry in enumerate(order):
         if entry is None:
             continue
-        centre = round((first + slot * SLOT) * TRACK, 3)
+        centre = round(TRACK_OFFSET + (first + slot * SLOT) * TRACK, 3)
         box = (centre - PIN_WIDTH / 2, 0.0, centre + PIN_WIDTH / 2, PIN_LENGTH)
         pins.append((*entry, box))
     return pins

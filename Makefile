@@ -53,8 +53,12 @@ endef
 
 FLOW_SCRIPTS = $(sort $(wildcard flow/common/* flow/$(LEVEL)/* tools/hooks/*)) tools/tools.mk
 
-$(eval $(call stamp,synth,$(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk $(CONFIG) $(CFG_BLOCK_VIEWS),$(SYNTH_LIBS) $(SYNTH_SETTINGS)))
-$(eval $(call stamp,floorplan,$(BUILD)/synth.v $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc),$(PNR_FLOW_ARGS)))
+# The project's own macro views that a level reads (the PLL's, at the top)
+# count as inputs of synthesis and of the floorplan, beside the pair's views.
+OWN_VIEWS = $(filter views/%,$(CFG_ADDITIONAL_LEFS) $(CFG_SLOW_LIB_FILES))
+
+$(eval $(call stamp,synth,$(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk $(CONFIG) $(OWN_VIEWS) $(CFG_BLOCK_VIEWS),$(SYNTH_LIBS) $(SYNTH_SETTINGS)))
+$(eval $(call stamp,floorplan,$(BUILD)/synth.v $(FLOW_SCRIPTS) $(wildcard constraints/*.sdc) $(OWN_VIEWS) $(CFG_BLOCK_VIEWS),$(PNR_FLOW_ARGS)))
 $(eval $(call stamp,place,$(BUILD)/floorplan.odb $(FLOW_SCRIPTS),$(PNR_FLOW_ARGS)))
 $(eval $(call stamp,cts,$(BUILD)/place.odb $(FLOW_SCRIPTS),$(PNR_FLOW_ARGS)))
 $(eval $(call stamp,route,$(BUILD)/cts.odb $(FLOW_SCRIPTS),$(PNR_FLOW_ARGS)))
@@ -68,9 +72,9 @@ define save_stage
 		> $(BUILD)/$(2).def.log 2>&1
 endef
 
-# report: stage name
+# report: stage name, parasitics file (empty for placement estimates)
 define report_stage
-	$(PNR_ENV) ODB_FILE=$(BUILD)/$(1).odb SDC_FILE=$(BUILD)/$(1).sdc REPORT_FILE=$(BUILD)/$(1).rpt \
+	$(PNR_ENV) ODB_FILE=$(BUILD)/$(1).odb SDC_FILE=$(BUILD)/$(1).sdc REPORT_FILE=$(BUILD)/$(1).rpt SPEF_FILE=$(2) \
 		$(PNR_BATCH) flow/common/report_timing.tcl > $(BUILD)/$(1).rpt.log 2>&1
 	ODB_FILE=$(BUILD)/$(1).odb REPORT_FILE=$(BUILD)/$(1)_cells.txt \
 		$(PNR_BATCH) flow/common/report_cells.tcl > /dev/null 2>&1
@@ -145,8 +149,8 @@ build/signoff/$(CFG_DESIGN_NAME)_power.toml: $(BUILD)/floorplan.odb
 	cp $(RESULTS)/power_sources.toml $@
 
 # LATER STAGES
-# The tree step has run on the pair. Routing and finish follow the same
-# pattern and have not been run yet.
+# Each saves its database; the router's violations stay in the flow's
+# reports, and the finished layout is timed on its extracted parasitics.
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/cts.odb: $(BUILD)/.cts.hash
@@ -159,18 +163,21 @@ route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/.route.hash
 	$(ORFS) do-route
 	$(call save_stage,5_route,route)
+	cp $(subst /results/,/reports/,$(RESULTS))/5_route_drc.rpt $(BUILD)/route_drc.rpt
 
 finish: $(BUILD)/final.odb
 
 $(BUILD)/final.odb: $(BUILD)/.finish.hash
 	$(ORFS) do-finish
 	$(call save_stage,6_final,final)
+	$(call report_stage,final,$(RESULTS)/6_final.spef)
 
 # ABSTRACT
 # The LEF and one Liberty view a corner, each in a session of its own, from the
 # level's SDC with the level's view settings (no assumed input drivers). The
-# views follow the placed block until ABSTRACT_SOURCE names a later stage.
-ABSTRACT_SOURCE ?= place
+# views come from the routed block, whose clock pin then drives its own tree;
+# ABSTRACT_SOURCE=place gives early views with ideal clocks.
+ABSTRACT_SOURCE ?= final
 VIEWS := $(BUILD)/views
 VIEW_CLOCKS = $(if $(filter place,$(ABSTRACT_SOURCE)),ideal,propagated)
 VIEW_SPEF = $(if $(filter final,$(ABSTRACT_SOURCE)),$(RESULTS)/6_final.spef)

@@ -23,16 +23,20 @@ ci-bench:
 	signoff run signoff/txffe.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_bench
 
 # FLOW AT FULL SIZE
+# The pair is built through routing first, since the top reads its views.
 ci-flow:
-	$(MAKE) place LEVEL=pair
-	$(MAKE) abstract LEVEL=pair
-	$(MAKE) place LEVEL=top
+	$(MAKE) finish LEVEL=pair
+	$(MAKE) finish LEVEL=top
 	$(MAKE) image LEVEL=pair
 	$(MAKE) image LEVEL=top
 
 ci-checks:
-	python3 checks/stage_slack.py --report build/pair/place.rpt --level txffe_pair --stage placed
-	python3 checks/stage_slack.py --report build/top/place.rpt --level txffe --stage placed
+	python3 checks/stage_slack.py --report build/pair/place.rpt --level txffe_pair --stage place
+	python3 checks/stage_slack.py --report build/pair/final.rpt --level txffe_pair --stage final
+	python3 checks/stage_slack.py --report build/top/place.rpt --level txffe --stage place
+	python3 checks/stage_slack.py --report build/top/final.rpt --level txffe --stage final
+	python3 checks/route_drc.py --report build/pair/route_drc.rpt --level txffe_pair
+	python3 checks/route_drc.py --report build/top/route_drc.rpt --level txffe
 	python3 checks/floorplan_check.py --level pair --def build/pair/place.def --start-def build/pair/synth.def --config flow/pair/config.mk
 	python3 checks/floorplan_check.py --level top --def build/top/place.def --config flow/top/config.mk $(CI_LEFS)
 

@@ -19,7 +19,7 @@ def pending_rows(path):
 def read_figures(path):
     figures = {}
     patterns = {
-        "wns": r"^wns max (-?\d+(?:\.\d+)?)",
+        "setup": r"^worst slack max (-?\d+(?:\.\d+)?)",
         "tns": r"^tns max (-?\d+(?:\.\d+)?)",
         "hold": r"^worst slack min (-?\d+(?:\.\d+)?)",
     }
@@ -49,7 +49,7 @@ def main():
         return 1
 
     failed = 0
-    for check, value in (("setup", figures["wns"]), ("hold", figures["hold"])):
+    for check, value in (("setup", figures["setup"]), ("hold", figures["hold"])):
         key = f"{arguments.stage}_{check}_{arguments.level}"
         if value >= 0:
             print(f"pass {key} {value:.1f} ps")

@@ -77,18 +77,11 @@ def straps():
 
 
 def pin_obstruction(pins):
-    """The whole footprint on the pin layer, less each pin and one spacing around it."""
-    cuts = sorted((box[0] - CLEARANCE, box[2] + CLEARANCE) for *_, box in pins)
-    below = PIN_LENGTH + CLEARANCE
-    boxes = [(0.0, below, WIDTH, HEIGHT)]
-    edge = 0.0
-    for left, right in cuts:
-        if left > edge:
-            boxes.append((edge, 0.0, left, below))
-        edge = right
-    if edge < WIDTH:
-        boxes.append((edge, 0.0, WIDTH, below))
-    return boxes
+    """The whole footprint on the pin layer, pins included, as the flow's own
+    abstracts draw it. Cut-outs of one spacing around each pin left the router
+    no access point: the end of each pin then faced the obstruction closer than
+    the end-of-line rule allows."""
+    return [(0.0, 0.0, WIDTH, HEIGHT)]
 
 
 def lef():

@@ -4,7 +4,13 @@ foreach lib $::env(LIB_FILES) {
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# The finished layout is timed on its extracted parasitics, earlier stages on
+# placement estimates.
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  estimate_parasitics -placement
+}
 
 set report $::env(REPORT_FILE)
 report_wns > $report

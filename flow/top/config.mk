@@ -65,3 +65,17 @@ export POST_DETAIL_PLACE_TCL = flow/common/place_timing.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The SDC is read again once the tree exists, so that the port budgets count
+# from the registers' mean clock arrival, and setup is repaired after that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/common/cts_timing.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+# The repair after global routing buffered 45,000 of 47,000 nets against
+# limits that they already met and overflowed the route; the top keeps the
+# repairs of placement and of the tree instead.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -25,7 +25,9 @@ set bump_pitch 40.0
 set strap_width 1.6
 set m8_spacing 3.2
 set core_bottom $edge_margin
-set pll_vdd_y [expr {$pll_y + 28.8}]
+# pdngen places a strap by its centre line, so the offset is taken from the
+# centre of the PLL's VDD strip (28.8 to 30.4 um up the macro).
+set pll_vdd_y [expr {$pll_y + 28.8 + $strap_width / 2.0}]
 set m8_offset [expr {fmod($pll_vdd_y - $core_bottom, $bump_pitch)}]
 set m9_offset 8.0
 

@@ -46,7 +46,11 @@ foreach net_name {VDD VSS} {
   if {$west eq "" || $east eq ""} {
     utl::error FLW 914 "no M8 $net_name strap on both sides of the PLL"
   }
-  odb::dbSBox_create [lindex [$net getSWires] 0] $m8 [$west xMax] [$west yMin] [$east xMin] [$east yMax] STRIPE
+  # The join takes only the height that both straps share, so it stays within
+  # M8's maximum width where the two straps are offset.
+  set bottom [expr {max([$west yMin], [$east yMin])}]
+  set top [expr {min([$west yMax], [$east yMax])}]
+  odb::dbSBox_create [lindex [$net getSWires] 0] $m8 [$west xMax] $bottom [$east xMin] $top STRIPE
 }
 set first_row 20.0
 

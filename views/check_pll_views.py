@@ -162,14 +162,13 @@ def check_lef(report, macro, layers, grid):
             report.expect(all(core[0] <= b[0] and core[1] <= b[1] and b[2] <= core[2] and b[3] <= core[3] for port in pin["ports"] for _, b in port),
                           f"{name} bumps are not over the core")
 
+    # The obstruction covers the whole footprint on M1 to M7, pins included, as
+    # the flow's own abstracts draw it: cut-outs round the pins left the router
+    # no access point.
     for layer in OBS_LAYERS:
-        spacing = round(layers.get(layer, {}).get("SPACING", 0) * NM)
         boxes = macro["obs"].get(layer, [])
-        cleared = [(b[0] - spacing, b[1] - spacing, b[2] + spacing, b[3] + spacing) for b in shapes.get(layer, [])]
-        gap = uncovered((0, 0, width, height), boxes + cleared)
+        gap = uncovered((0, 0, width, height), boxes)
         report.expect(boxes and gap == 0, f"OBS on {layer} leaves {gap / NM / NM:.6f} um2 of the footprint open")
-        overlap = [b for b in boxes for p in shapes.get(layer, []) if b[0] < p[2] and p[0] < b[2] and b[1] < p[3] and p[1] < b[3]]
-        report.expect(not overlap, f"OBS on {layer} covers a pin shape")
 
 
 # LIBERTY

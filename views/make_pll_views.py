@@ -17,7 +17,6 @@ TRACK = 0.048                 # M5 pitch
 TRACK_OFFSET = 0.012          # the flow's M5 tracks, with the macro on a 0.432 um grid
 PIN_WIDTH = 0.024
 PIN_LENGTH = 0.240
-CLEARANCE = 0.024             # M5 minimum spacing
 SLOT = 4                      # tracks between pin centres
 PHASE_BITS = 64
 OBS_LAYERS = [f"M{n}" for n in range(1, 8)]

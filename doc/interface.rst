@@ -491,7 +491,8 @@ While the core is in reset, or the register side has not yet seen the core leave
 reset, the port starts no access: a request waits, without ``reg_ack``, and starts
 once the core is out of reset. An access in flight when the core reset starts is
 ended with ``reg_ack`` and ``reg_rdata`` = 0 once the register side sees the
-reset. A write ended so may or may not have taken effect; it is never repeated.
+reset, by the third ``reg_clk`` edge after the reset reaches the core domain's
+registers. A write ended so may or may not have taken effect; it is never repeated.
 
 While the register side is in reset ``reg_ack`` is 0. An access that the core was
 performing for it completes inside the core, but its completion is discarded and

@@ -131,6 +131,13 @@ module txffe_tb;
   int segment_left [PINS];
   logic [5:0] select_now [PINS];
 
+  // A hogged pin starts a segment in every valid cycle from hog_first to hog_last, switching
+  // between two profiles, and then keeps its last select.
+  int hog_pin = -1;
+  logic [5:0] hog_profiles [2];
+  longint hog_first = 0;
+  longint hog_last = -1;
+
   // OUTPUT CHECK MODE
   localparam int MODE_IGNORE = 0;          // before the first reset has acted
   localparam int MODE_NORMAL = 1;          // every code against the model
@@ -169,6 +176,7 @@ module txffe_tb;
   int lms_low = 0;
   longint lms_change_edge = 0;
   bit lms_strict = 0;                      // one pass with no memory access: one update a cycle
+  int lms_points = 1;                      // points in a pass
 
   // FIGURES
   bit window_open = 0;
@@ -250,6 +258,11 @@ module txffe_tb;
       for (int p = 0; p < PINS; p++) begin
         logic [5:0] pick;
         pick = next_select(p);
+        if (p == hog_pin) begin
+          pick = select_now[p];
+          if (cycle >= hog_first && cycle <= hog_last)
+            pick = select_now[p] == hog_profiles[0] ? hog_profiles[1] : hog_profiles[0];
+        end
         if (pick != select_now[p] || segment_left[p] <= 0)
           segment_left[p] = segment_min + $urandom_range(segment_max - segment_min);
         segment_left[p]--;
@@ -408,7 +421,23 @@ module txffe_tb;
   int access_limit = 400;                  // reg_clk cycles an access may wait for reg_ack
   longint access_start_edge;
   longint access_end_edge;
+  longint request_edge;                    // last core edge before the port took the request
+  real request_time;
+  int completed_accesses = 0;
+  bit align_requests = 0;                  // keep the taking reg_clk edge clear of core edges
+  event request_taken;
   int writes_done = 0;
+
+  // The bench's core edges run up to 6 ps apart from the PLL model's, so a reg_clk edge is
+  // only placed against core edges when it is well clear of both.
+  function automatic bit clear_of_core_edges(real when);
+    real phase;
+    real step;
+    step = ref_period / 8.0;
+    phase = when - $floor(when / ref_period) * ref_period;
+    phase = phase - $floor(phase / step) * step;
+    return phase > 0.03 && step - phase > 0.03;
+  endfunction
 
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output int status);
@@ -416,6 +445,8 @@ module txffe_tb;
     status = STATUS_OK;
     read_data = 'x;
     @(negedge reg_clk);
+    while (align_requests && !clear_of_core_edges($realtime + 5.0))
+      @(negedge reg_clk);
     reg_we = write;
     reg_addr = address;
     reg_wdata = data;
@@ -424,6 +455,11 @@ module txffe_tb;
     count = 0;
     forever begin
       @(posedge reg_clk);
+      if (count == 0) begin
+        request_edge = edge_count;
+        request_time = $realtime;
+        -> request_taken;
+      end
       if (reg_rst_n !== 1'b1) begin
         status = STATUS_ABORTED;
         break;
@@ -454,6 +490,7 @@ module txffe_tb;
       end
       if (write && read_data !== 32'h0)
         fail($sformatf("write to %h returned read data %h", address, read_data));
+      completed_accesses++;
       if (write)
         writes_done++;
     end
@@ -496,6 +533,42 @@ module txffe_tb;
         fail("reg_ack is not 0 during the register reset");
       if (reg_rst_n && request_low_cycles > 3 && reg_ack !== 1'b0)
         fail("reg_ack without a request");
+    end
+  end
+
+  // The core reset passes two core_clk flops and its own register, and its state two reg_clk
+  // flops. An access in flight must have reg_ack by the reg_clk edge after the second of those.
+  int reset_acks_checked = 0;
+  bit request_before_edge;                 // reg_req and reg_ack 2 ns before each reg_clk edge
+  bit ack_before_edge;
+  always @(negedge reg_clk) begin
+    #3.0;
+    request_before_edge = reg_req === 1'b1;
+    ack_before_edge = reg_ack === 1'b1;
+  end
+
+  always @(negedge core_rst_n) begin
+    real asserted;
+    bit in_flight;
+    bit acknowledged;
+    if (ack_monitor && reg_rst_n === 1'b1 && clear_of_core_edges($realtime)) begin
+      repeat (3) @(posedge clk);
+      asserted = $realtime;
+      @(posedge reg_clk);
+      in_flight = request_before_edge && !ack_before_edge;
+      acknowledged = 0;
+      if ($realtime - asserted > 0.03 && $realtime - asserted < 9.97) begin
+        for (int edge_index = 0; edge_index < 3; edge_index++) begin
+          @(negedge reg_clk);
+          #1.0;
+          acknowledged |= reg_ack === 1'b1;
+        end
+        if (in_flight && reg_rst_n === 1'b1) begin
+          reset_acks_checked++;
+          if (!acknowledged)
+            fail("an access in flight at a core reset has no reg_ack by the third reg_clk edge");
+        end
+      end
     end
   end
 
@@ -593,10 +666,13 @@ module txffe_tb;
 
   // Brings the pattern to rest, marks every code as a reset code once the reset has had time
   // to act, and resumes checked traffic well after the core has left reset.
-  task automatic core_reset_traffic(real length_ns, bit use_lock);
+  task automatic core_reset_traffic(real length_ns, bit use_lock, bit placed = 0);
     bit was_on;
     was_on = traffic;
-    @(posedge clk);
+    if (!placed) begin
+      @(posedge clk);
+      #0.2;
+    end
     out_mode = MODE_EITHER;
     if (use_lock)
       pll_hold_unlock = 1;
@@ -660,6 +736,7 @@ module txffe_tb;
     build_candidates(pin, profile, first, last, passes, mu);
     @(posedge clk);
     lms_strict = passes <= 1;
+    lms_points = last - first + 1;
     lms_pin = pin;
     lms_profile = profile;
     lms_low = 0;
@@ -683,7 +760,7 @@ module txffe_tb;
       return;
     end
     point_edge = longint'(lms_stamp) + (first_valid_edge - longint'(pat_stamp));
-    latency = int'(lms_change_edge - point_edge + 1);
+    latency = int'(lms_change_edge - point_edge);
     $display("lms: first point at edge %0d, first changed code at edge %0d, latency %0d",
              point_edge, lms_change_edge, latency);
     if (latency != LMS_LATENCY)
@@ -698,12 +775,27 @@ module txffe_tb;
     logic [31:0] data;
     logic [TAP_VECTOR-1:0] final_taps;
     int index;
-    wait_status(ADDR_LMS_STATUS, 32'h3, 32'h2, 60, data);
-    if (passes_expected >= 0 && data[15:8] != 8'(passes_expected))
-      fail($sformatf("LMS_STATUS passes %0d, expected %0d", data[15:8], passes_expected));
+    logic [7:0] passes_done;
+    wait_status(ADDR_LMS_STATUS, 32'h3, 32'h2, 200, data);
+    passes_done = data[15:8];
+    if (passes_expected >= 0 && passes_done != 8'(passes_expected))
+      fail($sformatf("LMS_STATUS passes %0d, expected %0d", passes_done, passes_expected));
     for (int k = 0; k < TAPS; k++) begin
       reg_read(ADDR_LMS_TAP + 16'(k), data);
       final_taps[10*k +: 10] = data[9:0];
+    end
+
+    // A stop that meets the last point of a pass may or may not count that pass.
+    if (stopped) begin
+      bit placed;
+      placed = 0;
+      for (int i = lms_low > 1 ? lms_low : 1; i < lms_candidate_count; i++)
+        if (lms_candidate[i] == final_taps && (passes_done == 8'((i - 1) / lms_points) ||
+            (i % lms_points == 0 && passes_done == 8'(i / lms_points))))
+          placed = 1;
+      if (!placed)
+        fail($sformatf("stopped sweep reports %0d passes, which no update with taps %h fits",
+                       passes_done, final_taps));
     end
     index = -1;
     for (int i = lms_candidate_count - 1; i >= 0; i--)
@@ -869,8 +961,109 @@ module txffe_tb;
     @(posedge clk);
     select_force[4] = 12;
     core_cycles(60);
+
+    // exact time-out count
+    timeout_count();
     traffic = 0;
     core_cycles(20);
+  endtask
+
+  // One read of slice 0 of a pin 4 profile while pin 4 is hogged over the cycles from the
+  // request edge plus first to plus last. The outcome is checked against PIN_STATUS.
+  task automatic timeout_trial(int first, int last, int profile, output bit timed_out,
+                               input int pin = 4);
+    logic [31:0] data;
+    logic [31:0] status_word;
+    int status;
+    align_requests = 1;
+    fork
+      reg_access(1'b0, profile_address(pin, profile, 0), 32'h0, data, status);
+      begin
+        @(request_taken);
+        hog_first = request_edge + first;
+        hog_last = request_edge + last;
+      end
+    join
+    align_requests = 0;
+    while (edge_count <= hog_last + 2)
+      @(posedge clk);
+    reg_read(pin_address(pin, PIN_STATUS), status_word);
+    timed_out = status_word[0];
+    if (status != STATUS_OK)
+      fail("profile read under a hog did not end");
+    else if (timed_out && data !== 32'h0)
+      fail($sformatf("timed-out read returned %h", data));
+    else if (!timed_out && data !== profile_shadow[pin][profile][31:0])
+      fail($sformatf("read under a hog returned %h, expected %h", data,
+                     profile_shadow[pin][profile][31:0]));
+    if (timed_out)
+      reg_write(pin_address(pin, PIN_STATUS), 32'h1);
+  endtask
+
+  // A request taken at edge b reaches the pair at a fixed edge b + d. Hogs that start later
+  // and later place d, as the last start that still times the read out. Then a hog over d to
+  // d + 62 refuses the read 63 times, which must not time it out, and one to d + 63 must.
+  task automatic timeout_count();
+    bit timed_out;
+    int arrival;
+    int served_in_row;
+    logic [255:0] word;
+    word = random_profile(150);
+    word[31:0] = 32'hC0DE0000 | 32'($urandom_range(65535));
+    write_profile(4, 20, word);
+    @(posedge clk);
+    select_force[4] = 7;
+    core_cycles(10);
+    hog_profiles[0] = 6'd7;
+    hog_profiles[1] = 6'd12;
+    hog_pin = 4;
+
+    arrival = -1;
+    served_in_row = 0;
+    for (int first = 2; first < 30 && served_in_row < 3; first++) begin
+      timeout_trial(first, first + 90, 20, timed_out);
+      if (timed_out && served_in_row > 0)
+        fail($sformatf("hog from request edge + %0d timed out after a later start served", first));
+      if (timed_out)
+        arrival = first;
+      else
+        served_in_row++;
+    end
+    if (arrival < 0) begin
+      fail("no hog timed the read out, so the arrival edge is not placed");
+    end else begin
+      $display("profiles: the pair takes a request %0d edges after the reg_clk edge", arrival);
+      timeout_trial(2, arrival + 62, 20, timed_out);
+      if (timed_out)
+        fail("a read refused 63 times in a row timed out");
+      timeout_trial(2, arrival + 63, 12, timed_out);
+      if (!timed_out)
+        fail("a read refused 64 times in a row was served");
+      reg_check(profile_address(4, 12, 1), word[63:32], 32'hFFFFFFFF,
+                "holding register after a time-out");
+    end
+    hog_pin = -1;
+
+    // every pin: a short hog is waited out, a long one times out
+    for (int p = 0; p < PINS && arrival >= 0; p++) begin
+      logic [255:0] other;
+      other = random_profile(100);
+      write_profile(p, 21, random_profile(-100));
+      write_profile(p, 22, other);
+      @(posedge clk);
+      select_force[p] = 21;
+      core_cycles(4);
+      hog_profiles[0] = 6'd21;
+      hog_profiles[1] = 6'd22;
+      hog_pin = p;
+      timeout_trial(2, arrival + 12, 22, timed_out, p);
+      if (timed_out)
+        fail($sformatf("pin %0d: a read refused 13 times timed out", p));
+      timeout_trial(2, arrival + 80, 21, timed_out, p);
+      if (!timed_out)
+        fail($sformatf("pin %0d: a read refused 81 times was served", p));
+      hog_pin = -1;
+    end
   endtask
 
   task automatic test_gaps();
@@ -922,6 +1115,7 @@ module txffe_tb;
     reg_check(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
     reg_check(ADDR_STATUS, 32'h1, 32'h1, "STATUS");
     reg_check(ADDR_LMS_STAMP, 32'h0, 32'hFFFFFFFF, "LMS_STAMP after reset");
+    reg_check(ADDR_PAT_STAMP, 32'h0, 32'hFFFFFFFF, "PAT_STAMP before the first valid cycle");
     reg_check(ADDR_LMS_STATUS, 32'h0, 32'hFF07, "LMS_STATUS after reset");
     reg_check(ADDR_STG_STATUS, 32'h0, 32'h7, "STG_STATUS after reset");
     reg_check(ADDR_STG_CTRL, 32'h0, 32'h1, "STG_CTRL");
@@ -985,8 +1179,11 @@ module txffe_tb;
                     "unmapped pin address");
         end
     end
-    for (int p = 0; p < PINS; p++)
+    for (int p = 0; p < PINS; p++) begin
+      reg_check(pin_address(p, CAP_CTRL), {8'h0, 8'(3 + p), 4'(p % 4), 4'(p % 5), 8'h0},
+                32'h00FFFF01, "CAP_CTRL after other accesses");
       reg_write(pin_address(p, CAP_CTRL), 32'h0);
+    end
     check_profile(0, 0);
 
     // staging of words written straight into the accumulators
@@ -997,6 +1194,8 @@ module txffe_tb;
         staged_shadow[point][16*p +: 16] = stage_value(accum_shadow[p][point], 0);
       check_quad(STAGED_BASE, point, staged_shadow[point], '1, "staged");
     end
+    reg_write(ADDR_STG_STATUS, 32'h4);
+    reg_check(ADDR_STG_STATUS, 32'h2, 32'h7, "STG_STATUS after writing 0 to done");
     reg_write(ADDR_STG_STATUS, 32'h2);
     reg_check(ADDR_STG_STATUS, 32'h0, 32'h7, "STG_STATUS after clearing");
 
@@ -1037,8 +1236,51 @@ module txffe_tb;
     core_cycles(20);
   endtask
 
+  // Pin 4 starts a segment every cycle, so the seed waits for the profile memory while the
+  // stop is written. The seeded taps are written back, with -512 read as -511.
+  task automatic lms_seed_stop();
+    logic [31:0] data;
+    logic [31:0] stamp;
+    logic [255:0] word;
+    logic [TAP_VECTOR-1:0] seeded;
+    word = random_profile(260);
+    word[10*3 +: 10] = 10'h200;
+    write_profile(4, 20, word);
+    write_profile(4, 7, random_profile(120));
+    write_profile(4, 12, random_profile(-140));
+    for (int k = 0; k < TAPS; k++)
+      seeded[10*k +: 10] = 10'(read_tap(word[10*k +: 10]));
+    @(posedge clk);
+    select_force[4] = 7;
+    core_cycles(10);
+    reg_read(ADDR_LMS_STAMP, stamp);
+    hog_profiles[0] = 6'd7;
+    hog_profiles[1] = 6'd12;
+    hog_first = edge_count + 4;
+    hog_last = 64'h7FFFFFFFFFFFFFFF;
+    hog_pin = 4;
+    core_cycles(10);
+    reg_write(ADDR_LMS_RANGE, 32'h00000F08);
+    reg_write(ADDR_LMS_CTRL, {8'd3, 8'd50, 2'b00, 6'd20, 1'b0, 3'd4, 4'b0001});
+    reg_write(ADDR_LMS_CTRL, 32'h2);
+    reg_check(ADDR_LMS_STATUS, 32'h1, 32'h7, "LMS_STATUS, stop written during a held seed");
+    hog_last = edge_count + 3;
+    wait_status(ADDR_LMS_STATUS, 32'h3, 32'h2, 20, data);
+    if (data[15:8] != 8'd0)
+      fail($sformatf("sweep stopped in its seed reports %0d passes", data[15:8]));
+    for (int k = 0; k < TAPS; k++)
+      reg_check(ADDR_LMS_TAP + 16'(k), 32'(seeded[10*k +: 10]), 32'h3FF,
+                "LMS_TAP after a stop in the seed");
+    reg_check(ADDR_LMS_STAMP, stamp, 32'hFFFFFFFF, "LMS_STAMP after a stop in the seed");
+    profile_shadow[4][20] = replace_taps(word, seeded);
+    check_profile(4, 20);
+    reg_write(ADDR_LMS_STATUS, 32'h6);
+    hog_pin = -1;
+  endtask
+
   task automatic test_lms();
     logic [31:0] data;
+    int high_points [8] = '{8'h54, 8'h55, 8'h56, 8'h57, 8'hA8, 8'hA9, 8'hAA, 8'hAB};
     logic [127:0] shared_target;
     logic [127:0] shared_staged;
     logic [11*TAPS-1:0] regressors;
@@ -1158,6 +1400,37 @@ module txffe_tb;
       lms_release();
     end
 
+    // High range bits, profiles and pass counts. The two points of each range cancel, and the
+    // points beside a range would pull the taps far, so a range one point too wide shows.
+    write_profile(5, 53, random_profile(210));
+    write_profile(2, 42, random_profile(-170));
+    for (int k = 0; k < TAPS; k++)
+      regressors[11*k +: 11] = 11'(k == 2 ? 1000 : 150 * k - 600);
+    foreach (high_points[i]) begin
+      int point;
+      int error;
+      point = high_points[i];
+      error = i % 4 == 1 ? 6000 : i % 4 == 2 ? -6000 : 15000;
+      target_shadow[point] = target_word(-error, regressors);
+      for (int p = 0; p < PINS; p++)
+        staged_shadow[point][16*p +: 16] = 16'(error);
+      write_quad(TARGET_BASE, point, target_shadow[point]);
+      write_quad(STAGED_BASE, point, staged_shadow[point]);
+    end
+    set_selects(5, 1, 53);
+    set_selects(2, 1, 42);
+    core_cycles(20);
+    lms_start(5, 53, 8'h55, 8'h56, 8'hA5, 200);
+    lms_finish(8'hA5, 0);
+    lms_release();
+    lms_start(2, 42, 8'hA9, 8'hAA, 8'h5A, 170);
+    lms_finish(8'h5A, 0);
+    lms_release();
+    reg_check(ADDR_LMS_RANGE, 32'h0000AAA9, 32'hFFFFFFFF, "LMS_RANGE after the sweeps");
+
+    // a stop during a seed that the sequencer holds off
+    lms_seed_stop();
+
     // a long sweep refuses starts and ends by a stop with a write-back
     @(posedge clk);
     select_force[6] = 2;
@@ -1174,6 +1447,11 @@ module txffe_tb;
     target_shadow[40] = {$urandom, $urandom, $urandom, $urandom};
     write_quad(TARGET_BASE, 40, target_shadow[40]);
     reg_check(ADDR_LMS_STATUS, 32'h5, 32'h7, "LMS_STATUS during a long sweep");
+
+    // Another profile on the memory output must not reach the codes with the next updates.
+    reg_check(profile_address(6, 9, 0), profile_shadow[6][9][31:0], 32'hFFFFFFFF,
+              "profile read during a sweep");
+    core_cycles(40);
     reg_write(ADDR_LMS_CTRL, 32'h2);
     lms_finish(-1, 1);
     lms_release();
@@ -1186,27 +1464,99 @@ module txffe_tb;
     core_cycles(20);
   endtask
 
+  // The phase code may move while the read is in flight, and the check is exact only when
+  // it held still.
+  task automatic check_point(int pin, output bit exact);
+    logic [31:0] data;
+    logic [7:0] code_before;
+    logic [7:0] code_after;
+    int status;
+    fork
+      reg_access(1'b0, pin_address(pin, CAP_STATUS), 32'h0, data, status);
+      begin
+        @(request_taken);
+        code_before = pll_phase_code[8*pin +: 8];
+      end
+    join
+    code_after = pll_phase_code[8*pin +: 8];
+    exact = code_before == code_after;
+    if (exact && data[15:8] !== code_before)
+      fail($sformatf("pin %0d CAP_STATUS point %0d, phase code %0d", pin, data[15:8],
+                     code_before));
+    if (!exact && !(code_before <= code_after ? data[15:8] >= code_before &&
+                                                data[15:8] <= code_after
+                                              : data[15:8] >= code_before ||
+                                                data[15:8] <= code_after))
+      fail($sformatf("pin %0d CAP_STATUS point %0d outside phase codes %0d to %0d", pin,
+                     data[15:8], code_before, code_after));
+  endtask
+
+  // CYCLE as read by an access whose request was taken clear of core edges, against the edge
+  // that took it. The difference is fixed while no staging read is in flight.
+  task automatic cycle_offset(output longint offset);
+    logic [31:0] data;
+    align_requests = 1;
+    reg_read(ADDR_CYCLE, data);
+    align_requests = 0;
+    offset = longint'(data) - request_edge;
+  endtask
+
   task automatic test_capture();
     logic [31:0] data;
+    bit exact;
+    int exact_count;
+    longint offset;
+    longint idle_low;
+    longint idle_high;
     int points [5] = '{0, 1, 77, 128, 255};
+    int shift [PINS];
     start_up();
 
-    // averager on pin 3 with n = 1, m = 1, settle = 5
+    // averagers on every pin, n = 1 on odd pins but pin 5, m = 1
     reg_write(pin_address(3, CAP_CTRL), 32'h00051101);
     reg_check(pin_address(3, CAP_CTRL), 32'h00051100, 32'h00FFFF01, "CAP_CTRL while running");
     reg_check(pin_address(3, CAP_STATUS), 32'h1, 32'h7, "CAP_STATUS while running");
+    for (int p = 0; p < PINS; p++) begin
+      shift[p] = p % 2 == 1 && p != 5 ? 2 : 1;
+      if (p != 3)
+        reg_write(pin_address(p, CAP_CTRL), {8'h0, 8'd5, 4'd1, 4'(shift[p] - 1), 8'h01});
+    end
     reg_write(ADDR_STG_CTRL, 32'h1);
     reg_check(ADDR_STG_STATUS, 32'h4, 32'h7, "STG_STATUS, start during an averager run");
     reg_write(ADDR_STG_STATUS, 32'h4);
+
+    // a start while running is refused and leaves n and m as they were
+    reg_write(pin_address(3, CAP_CTRL), 32'h00072201);
+    reg_check(pin_address(3, CAP_STATUS), 32'h5, 32'h7, "CAP_STATUS, start while running");
+    reg_check(pin_address(3, CAP_CTRL), 32'h00072200, 32'h00FFFF01, "CAP_CTRL after a refusal");
+    reg_write(pin_address(3, CAP_STATUS), 32'h4);
     reg_read(accum_address(3, 10), data);
     reg_read(accum_address(3, 11), data);
-    wait_status(pin_address(3, CAP_STATUS), 32'h3, 32'h2, 200, data);
+    exact_count = 0;
+    for (int i = 0; i < 6; i++)
+      check_point(3, exact);
+    for (int p = 0; p < PINS; p++)
+      wait_status(pin_address(p, CAP_STATUS), 32'h3, 32'h2, 200, data);
     core_cycles(4);
-    if (pll_phase_code[31:24] !== 8'd255)
-      fail($sformatf("pin 3 phase code %0d after the run", pll_phase_code[31:24]));
+    if (pll_phase_code !== {PINS{8'd255}})
+      fail($sformatf("phase codes %h after the runs", pll_phase_code));
     foreach (points[i])
       reg_check(accum_address(3, points[i]), 32'($signed(capture_value(3, 8'(points[i])))) * 4,
                 32'hFFFFFFFF, "averaged sum");
+    reg_check(accum_address(5, 200), 32'($signed(capture_value(5, 8'd200))) * 2, 32'hFFFFFFFF,
+              "averaged sum");
+
+    // done stays through other accesses and clears only by a 1
+    for (int p = 0; p < PINS; p++) begin
+      write_accum(p ^ 1, 254, 32'h00000006);
+      reg_check(pin_address(p, CAP_STATUS), 32'h0000FF02, 32'h0000FF07, "CAP_STATUS after the run");
+      reg_write(pin_address(p, CAP_STATUS), 32'h4);
+      reg_check(pin_address(p, CAP_STATUS), 32'h0000FF02, 32'h0000FF07,
+                "CAP_STATUS after writing 0 to done");
+      reg_write(pin_address(p, CAP_STATUS), 32'h2);
+      reg_check(pin_address(p, CAP_STATUS), 32'h0000FF00, 32'h0000FF07,
+                "CAP_STATUS after clearing done");
+    end
 
     // staging of averaged and written sums
     for (int i = 0; i < 4; i++)
@@ -1223,34 +1573,92 @@ module txffe_tb;
         write_accum(p, points[i + 1], value);
       end
     write_accum(3, 200, 32'(-7));
+
     reg_write(ADDR_STG_CTRL, 32'h1);
     reg_write(pin_address(5, CAP_CTRL), 32'h00020001);
     reg_write(ADDR_LMS_CTRL, {8'd1, 8'd9, 2'b00, 6'd2, 1'b0, 3'd6, 4'b0001});
     reg_read(STAGED_BASE + 16'(4 * 128), data);
     reg_check(ADDR_LMS_STATUS, 32'h4, 32'h7, "LMS_STATUS, start during staging");
-    reg_check(pin_address(5, CAP_STATUS), 32'h4, 32'h7, "CAP_STATUS, start during staging");
     wait_status(ADDR_STG_STATUS, 32'h3, 32'h2, 40, data);
+
+    // averaged pins stage back to their samples
+    for (int point = 0; point < POINTS; point += 5) begin
+      if (point == 200 || point == 255)
+        continue;
+      for (int p = 0; p < PINS; p++)
+        staged_shadow[point][16*p +: 16] = 16'($signed(capture_value(p, 8'(point))));
+      check_quad(STAGED_BASE, point, staged_shadow[point], '1, "staged average");
+    end
     for (int i = 1; i < 5; i++) begin
-      logic [127:0] mask;
       int point;
       point = points[i];
-      mask = '1;
       for (int p = 0; p < PINS; p++)
         if (p == 3)
           staged_shadow[point][16*p +: 16] = 16'($signed(capture_value(3, 8'(point))));
         else
-          staged_shadow[point][16*p +: 16] = stage_value(accum_shadow[p][point], 0);
-      check_quad(STAGED_BASE, point, staged_shadow[point], mask, "staged");
+          staged_shadow[point][16*p +: 16] = stage_value(accum_shadow[p][point], shift[p]);
+      check_quad(STAGED_BASE, point, staged_shadow[point], '1, "staged");
     end
     check_quad(STAGED_BASE, 200, {64'h0, 16'hFFFE, 48'h0}, {64'h0, 16'hFFFF, 48'h0},
                "staged pin 3");
+    reg_check(pin_address(5, CAP_CTRL), 32'h00020000, 32'h00FFFF01, "CAP_CTRL of pin 5");
 
-    // refused averager start
+    // a start refused for n + m over 20 keeps n and m too
     reg_write(pin_address(3, CAP_STATUS), 32'h7);
     reg_write(pin_address(3, CAP_CTRL), 32'h00026F01);
     reg_check(pin_address(3, CAP_STATUS), 32'h4, 32'h7, "CAP_STATUS, n + m over 20");
+    reg_check(pin_address(3, CAP_CTRL), 32'h00026F00, 32'h00FFFF01, "CAP_CTRL after n + m over 20");
     reg_write(pin_address(3, CAP_STATUS), 32'h4);
     reg_check(pin_address(3, CAP_STATUS), 32'h0, 32'h7, "CAP_STATUS after clearing");
+    write_accum(3, 9, 32'h0001234F);
+    write_accum(5, 9, 32'hFFFEDCB3);
+
+    // access wait during staging
+    idle_low = 64'h7FFFFFFFFFFFFFFF;
+    idle_high = -idle_low;
+    for (int i = 0; i < 4; i++) begin
+      cycle_offset(offset);
+      idle_low = offset < idle_low ? offset : idle_low;
+      idle_high = offset > idle_high ? offset : idle_high;
+    end
+    if (idle_high - idle_low > 1)
+      fail($sformatf("idle CYCLE reads lag their requests by %0d to %0d edges", idle_low,
+                     idle_high));
+    reg_write(ADDR_STG_CTRL, 32'h1);
+    for (int i = 0; i < 2; i++) begin
+      cycle_offset(offset);
+      if (offset < idle_low || offset > idle_high + 4)
+        fail($sformatf("CYCLE read during staging lags %0d edges, %0d to %0d when idle", offset,
+                       idle_low, idle_high));
+      if (i == 0)
+        reg_check(ADDR_STG_STATUS, 32'h1, 32'h1, "STG_STATUS after a read meant to meet staging");
+    end
+    wait_status(ADDR_STG_STATUS, 32'h3, 32'h2, 40, data);
+    staged_shadow[9][16*3 +: 16] = stage_value(accum_shadow[3][9], 2);
+    staged_shadow[9][16*5 +: 16] = stage_value(accum_shadow[5][9], 1);
+    check_quad(STAGED_BASE, 9, staged_shadow[9], {32'h0, 16'hFFFF, 16'h0, 16'hFFFF, 48'h0},
+               "staged after refused starts");
+
+    // current point of a slow run on pin 2, which alone holds staging off
+    reg_write(pin_address(2, CAP_CTRL), 32'h00FF0301);
+    reg_write(ADDR_STG_CTRL, 32'h1);
+    reg_check(ADDR_STG_STATUS, 32'h4, 32'h5, "STG_STATUS, start during a run on pin 2");
+    reg_write(ADDR_STG_STATUS, 32'h4);
+    core_cycles(300);
+    exact_count = 0;
+    for (int i = 0; i < 8; i++) begin
+      check_point(2, exact);
+      exact_count += exact;
+    end
+    if (exact_count < 4)
+      fail($sformatf("only %0d CAP_STATUS reads met a steady phase code", exact_count));
+
+    // the core reset clears the phase codes and stops the run
+    core_reset_traffic(30.0, 0);
+    if (pll_phase_code !== '0)
+      fail($sformatf("phase codes %h after a core reset", pll_phase_code));
+    for (int p = 0; p < PINS; p++)
+      reg_check(pin_address(p, CAP_STATUS), 32'h0, 32'hFF07, "CAP_STATUS after a core reset");
   endtask
 
   // Reads one accumulator word that an interrupted access may have written, then writes a new
@@ -1284,6 +1692,43 @@ module txffe_tb;
       write_profile(p, 0, random_profile(220));
       write_profile(p, 9, random_profile(-260));
       set_selects(p, 2, 0, 9);
+    end
+  endtask
+
+  // The core reset register acts 0.15 to 0.6 ns before a reg_clk edge, so one core edge more
+  // on the way moves reg_ack by a whole reg_clk cycle.
+  task automatic reset_before_reg_edge();
+    logic [31:0] data;
+    int status;
+    for (int trial = 0; trial < 3; trial++) begin
+      fork
+        begin
+          reg_access(1'b0, ADDR_ID, 32'h0, data, status);
+          if (status != STATUS_OK || (data !== 32'h0 && data !== ID_VALUE))
+            fail($sformatf("read ended by a placed core reset gave %0d, %h", status, data));
+        end
+        begin
+          real reg_edge;
+          real lead;
+          @(request_taken);
+          reg_edge = request_time + 10.0;
+          do begin
+            @(posedge clk);
+            lead = reg_edge - ($realtime + 3.0 * ref_period / 8.0);
+          end while (lead > 0.6);
+          if (lead < 0.15) begin
+            @(posedge reg_clk);
+            reg_edge = $realtime + 10.0;
+            do begin
+              @(posedge clk);
+              lead = reg_edge - ($realtime + 3.0 * ref_period / 8.0);
+            end while (lead > 0.6);
+          end
+          #0.2;
+          core_reset_traffic(30.0, 0, 1);
+        end
+      join
+      core_cycles(50);
     end
   endtask
 
@@ -1343,6 +1788,7 @@ module txffe_tb;
       @(posedge clk);
       traffic = 0;
       out_mode = MODE_EITHER;
+      #0.2;
       core_rst_n = 1'b0;
       core_cycles(12);
       out_mode = MODE_RESET;
@@ -1375,6 +1821,11 @@ module txffe_tb;
       model_reset();
       out_mode = MODE_NORMAL;
     end
+    reset_before_reg_edge();
+    $display("reset_core: %0d accesses in flight at a core reset had their reg_ack timed",
+             reset_acks_checked);
+    if (reset_acks_checked < 4)
+      fail($sformatf("only %0d accesses were in flight at a core reset", reset_acks_checked));
     @(posedge clk);
     traffic = 1;
     core_cycles(300);
@@ -1419,9 +1870,111 @@ module txffe_tb;
       check_no_repeat(2, 30, older, k % 3 != 2 ? value : older, "access around a register reset",
                       current);
     end
+    staging_across_reset();
     core_cycles(100);
     traffic = 0;
     core_cycles(20);
+  endtask
+
+  // STAGING ACROSS A REGISTER RESET
+  // A register reset performs no register access, so it must not delay staging, whatever the
+  // number of accesses that the core completed before it. Each trial starts staging, resets
+  // the register side, may make one read, and reads STG_STATUS a set number of reg_clk cycles
+  // after the start.
+  int accesses_at_reset = 0;
+
+  task automatic reg_reset_pulse();
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    accesses_at_reset = completed_accesses;
+    #(30.0);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic stage_trial(int parity, logic [15:0] address, int probe_cycles,
+                             output longint distance, output bit done_seen, output bit placed);
+    logic [31:0] data;
+    longint start_edge;
+    real probe_time;
+    reg_write(ADDR_STG_STATUS, 32'h7);
+    if ((completed_accesses - accesses_at_reset + 1) % 2 != parity)
+      reg_read(ADDR_ID, data);
+    align_requests = 1;
+    reg_write(ADDR_STG_CTRL, 32'h1);
+    align_requests = 0;
+    start_edge = request_edge;
+    probe_time = request_time + 10.0 * probe_cycles;
+    reg_reset_pulse();
+    if (address != 16'hFFFF)
+      reg_read(address, data);
+    else
+      repeat (3) @(posedge reg_clk);
+    placed = $realtime < probe_time - 6.0;
+    if (placed) begin
+      #(probe_time - 6.0 - $realtime);
+      align_requests = 1;
+      reg_read(ADDR_STG_STATUS, data);
+      align_requests = 0;
+      distance = request_edge - start_edge;
+      done_seen = data[1];
+    end
+    wait_status(ADDR_STG_STATUS, 32'h3, 32'h2, 40, data);
+  endtask
+
+  // Each kind of read pauses staging for its own number of cycles, which moves the end of
+  // staging against the reg_clk grid of the STG_STATUS reads.
+  task automatic staging_across_reset();
+    logic [15:0] reads [5];
+    longint plain_done;
+    bit paused;
+    reads[0] = 16'hFFFF;
+    reads[1] = ADDR_ID;
+    reads[2] = STAGED_BASE + 16'(4 * 250);
+    reads[3] = pin_address(1, CAP_STATUS);
+    reads[4] = accum_address(6, 3);
+    plain_done = 0;
+    paused = 0;
+    foreach (reads[i]) begin
+      longint busy_high;
+      longint done_low;
+      busy_high = -1;
+      done_low = 64'h7FFFFFFFFFFFFFFF;
+      for (int probe = 14; probe < 30; probe++) begin
+        bit all_done;
+        all_done = 1;
+        for (int parity = 0; parity < 2; parity++) begin
+          longint distance;
+          bit done_seen;
+          bit placed;
+          stage_trial(parity, reads[i], probe, distance, done_seen, placed);
+          if (!placed) begin
+            all_done = 0;
+            continue;
+          end
+          if (done_seen && distance < done_low)
+            done_low = distance;
+          if (!done_seen && distance > busy_high)
+            busy_high = distance;
+          all_done &= done_seen;
+        end
+        if (all_done)
+          break;
+      end
+      $display("reset_reg: read of %h, staging busy up to %0d edges, done from %0d", reads[i],
+               busy_high, done_low);
+      if (busy_high < 0 || done_low > 100000)
+        fail($sformatf("STG_STATUS reads did not meet the end of staging with a read of %h",
+                       reads[i]));
+      else if (busy_high >= done_low)
+        fail($sformatf("staging with a read of %h ends later after some register resets",
+                       reads[i]));
+      if (i == 0)
+        plain_done = done_low;
+      else if (busy_high >= plain_done)
+        paused = 1;
+    end
+    if (!paused)
+      fail("no read during staging moved its end");
   endtask
 
   task automatic test_reset_both();

@@ -3,7 +3,10 @@ Runs
 
 One row a run that decided something. Times and slacks are at SS (0.63 V,
 100 C) with the SDC's OCV derates and uncertainty; placed figures use ideal
-clocks. "-" is a stage the run did not reach.
+clocks, routed figures the flow's extracted parasitics (the flow's report, not
+the sign-off command's). "-" is a stage the run did not reach. The routed rows
+come from the flow at commit 760a66a, run again from a clean checkout with the
+same figures.
 
 .. list-table::
    :header-rows: 1
@@ -52,3 +55,36 @@ clocks. "-" is a stage the run did not reach.
      - -
      - 109,778 die
      - top_place_1.rst
+   * - pair place 2
+     - pair
+     - 10
+     - placement
+     - +10.7
+     - 0
+     - +32.6
+     - -
+     - -
+     - 13,026
+     - pair_place_2.rst
+   * - both routed
+     - pair
+     - 10
+     - finished layout
+     - +7.9
+     - 0
+     - +29.4
+     - 0
+     - 0
+     - 13,339
+     - top_route_1.rst
+   * - both routed
+     - top
+     - 10
+     - finished layout
+     - -142.8
+     - -5.8
+     - +19.5
+     - 0
+     - 0
+     - 97,535 (macros included)
+     - top_route_1.rst

@@ -6,7 +6,7 @@ CI_LEFS := --lef build/pair/views/txffe_pair.lef --lef views/txffe_pll.lef
 
 .PHONY: ci ci-model ci-views ci-bench ci-flow ci-checks ci-early
 
-ci: ci-model ci-views ci-bench ci-flow ci-checks ci-early
+ci: ci-model ci-views sim ci-bench ci-flow ci-checks ci-early
 	@echo "ci: every step passed"
 
 # MODEL AND VIEWS

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/top/synth/txffe.v"
-def = "build/top/final/txffe.def"
-gds = "build/top/final/txffe.gds"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
 
 # MODES
 [[mode]]
@@ -20,7 +20,7 @@ sdc = ["constraints/txffe_shift.sdc"]
 [[macro]]
 name = "txffe_pair"
 lef = "build/pair/views/txffe_pair.lef"
-gds = "build/pair/final/txffe_pair.gds"
+gds = "build/pair/final.gds"
 lib = { slow = "build/pair/views/txffe_pair_ss.lib", typical = "build/pair/views/txffe_pair_tt.lib", fast = "build/pair/views/txffe_pair_ff.lib" }
 report = "build/signoff/txffe_pair/report.json"
 

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/pair/synth/txffe_pair.v"
-def = "build/pair/final/txffe_pair.def"
-gds = "build/pair/final/txffe_pair.gds"
+def = "build/pair/final.def"
+gds = "build/pair/final.gds"
 
 # MODES
 [[mode]]

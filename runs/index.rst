@@ -88,3 +88,14 @@ same figures.
      - 0
      - 97,535 (macros included)
      - top_route_1.rst
+   * - top region under the PLL
+     - top
+     - 10
+     - finished layout
+     - -106.0
+     - -3.7
+     - +18.1
+     - 0
+     - 0
+     - 97,535 (macros included)
+     - top_route_2.rst

@@ -87,13 +87,13 @@ The engine sits in the centre column. For a sweep it seeds its 24-bit
 accumulators from the pin's pair (``lms_op`` seed, answered on ``lms_seed``),
 then reads one point a cycle from the staged-capture and target memories. Each
 tap has two multipliers, ``e * r_k`` (17 x 11 bits) and ``p_k * mu`` (28 x 8
-bits), which makes 16 at ``TAPS`` = 8. Each takes two pipeline stages. The error
+bits), which makes 20 at ``TAPS`` = 10. Each takes two pipeline stages. The error
 and the products do not depend on the accumulators. Only the saturating subtract
 into ``c_k`` closes a loop, and it completes in one cycle.
 
-The update latency is counted from the edge that registers a point out of the
-staged-capture memory to the edge that loads the DAC register with the first
-code computed with that point's update:
+The update latency is counted from the memory's read edge of a point (edge 0)
+to the edge that loads the DAC register with the first code computed with that
+point's update:
 
 .. list-table::
    :header-rows: 1
@@ -102,10 +102,10 @@ code computed with that point's update:
      - stage
      - place
    * - 1
-     - data register
+     - data register, with ``e = x - g`` formed into it
      - top
    * - 2, 3
-     - product ``e * r_k``, with ``e = x - g`` formed in stage 2
+     - product ``e * r_k``
      - top
    * - 4, 5
      - step ``p_k * mu``

@@ -8,7 +8,7 @@ CONFIG := flow/$(LEVEL)/config.mk
 BUILD := build/$(LEVEL)
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
 
-.PHONY: all synth floorplan place image congestion power_sources cts route finish abstract clean FORCE
+.PHONY: all synth floorplan place image congestion power_sources cts route finish gds abstract clean FORCE
 .DELETE_ON_ERROR:
 
 all: image
@@ -171,6 +171,14 @@ $(BUILD)/final.odb: $(BUILD)/.finish.hash
 	$(ORFS) do-finish
 	$(call save_stage,6_final,final)
 	$(call report_stage,final,$(RESULTS)/6_final.spef)
+
+# GDS
+# The stock flow streams the finished layout with the cells' and macros' GDS.
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.gds $@
 
 # ABSTRACT
 # The LEF and one Liberty view a corner, each in a session of its own, from the

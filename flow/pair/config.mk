@@ -49,6 +49,13 @@ export PRE_GLOBAL_PLACE_TCL = flow/pair/place.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
+# REPAIR MARGINS
+# Routed parasitics raised 17 slews 16 ps over the 320 ps limit at SS, after a
+# repair that had aimed at the limit itself on estimates; the repairs keep 10%
+# in hand.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/cts_timing.tcl

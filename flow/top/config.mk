@@ -66,6 +66,12 @@ export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
+# GDS
+# The pairs' own GDS goes into the top's; the PLL is a black box with no
+# layout, and the memories' abstracts have none either.
+export ADDITIONAL_GDS = $(PAIR_VIEWS)/../final.gds
+export GDS_ALLOW_EMPTY = fakeram.*|txffe_pll
+
 # CLOCK TREE
 # The SDC is read again once the tree exists, so that the port budgets count
 # from the registers' mean clock arrival, and setup is repaired after that.

@@ -401,16 +401,30 @@ module txffe_tb;
 
   // CAPTURE LOOP
   // Each pin answers with a value of its own phase code, one cycle after the PLL model took it.
+  // With pass_samples set the value also depends on the pin's sweep count, which moves each
+  // time its phase code returns to point 0, so the passes of a run add different samples.
   logic [63:0] phase_delayed = '0;
+  bit pass_samples = 0;
+  int sweep_count [PINS];
 
   function automatic logic [11:0] capture_value(int pin, logic [7:0] point);
     return 12'((int'(point) * 13 + pin * 301) % 4096 - 2048);
   endfunction
 
+  function automatic logic [11:0] pass_value(int pin, logic [7:0] point, int sweep);
+    logic [31:0] mixed;
+    mixed = 32'(int'(point) * 2897 + pin * 301 + sweep * 1733 + 17) * 32'd2654435761;
+    return mixed[27:16];
+  endfunction
+
   always @(negedge clk) begin
     for (int p = 0; p < PINS; p++)
-      cap_data[12*p +: 12] = capture_value(p, phase_delayed[8*p +: 8]);
+      cap_data[12*p +: 12] = pass_samples ? pass_value(p, phase_delayed[8*p +: 8], sweep_count[p])
+                                          : capture_value(p, phase_delayed[8*p +: 8]);
     cap_valid = 8'($urandom) | 8'($urandom);
+    for (int p = 0; p < PINS; p++)
+      if (pll_phase_code[8*p +: 8] == 8'd0 && phase_delayed[8*p +: 8] != 8'd0)
+        sweep_count[p]++;
     phase_delayed = pll_phase_code;
   end
 
@@ -1464,6 +1478,71 @@ module txffe_tb;
     core_cycles(20);
   endtask
 
+  // AVERAGER PASSES
+  // Every pass adds samples of its own, so each add of the write-back has two different
+  // operands, and a run that follows another on the same pin starts from non-zero words.
+  int run_n [PINS];
+  int run_m [PINS];
+  int run_sweep [PINS];
+
+  function automatic logic [31:0] point_sum(int pin, int point);
+    logic [31:0] sum;
+    sum = '0;
+    for (int k = 0; k < (1 << run_m[pin]); k++)
+      sum += 32'($signed(pass_value(pin, 8'(point), run_sweep[pin] + k))) << run_n[pin];
+    return sum;
+  endfunction
+
+  // A pin left at point 255 counts a sweep when its first pass moves the phase code to 0.
+  task automatic averager_run(int settle);
+    logic [31:0] data;
+    for (int p = 0; p < PINS; p++) begin
+      run_sweep[p] = sweep_count[p] + (phase_delayed[8*p +: 8] != 8'd0 ? 1 : 0);
+      reg_write(pin_address(p, CAP_CTRL), {8'h0, 8'(settle), 4'(run_m[p]), 4'(run_n[p]), 8'h01});
+    end
+    for (int p = 0; p < PINS; p++)
+      wait_status(pin_address(p, CAP_STATUS), 32'h3, 32'h2, 400, data);
+    core_cycles(4);
+    for (int p = 0; p < PINS; p++)
+      reg_write(pin_address(p, CAP_STATUS), 32'h2);
+  endtask
+
+  task automatic check_sums(int pin, int stride, string name);
+    for (int point = pin % stride; point < POINTS; point += stride)
+      reg_check(accum_address(pin, point), point_sum(pin, point), 32'hFFFFFFFF, name);
+    reg_check(accum_address(pin, 255), point_sum(pin, 255), 32'hFFFFFFFF, name);
+  endtask
+
+  task automatic averager_passes();
+    int first_n [PINS] = '{1, 2, 0, 0, 2, 1, 0, 1};
+    int first_m [PINS] = '{2, 0, 2, 0, 0, 2, 1, 0};
+    int second_n [PINS] = '{2, 0, 0, 0, 1, 2, 1, 0};
+    int second_m [PINS] = '{0, 2, 0, 2, 1, 0, 0, 2};
+    pass_samples = 1;
+
+    // words left from before, which the first pass must replace
+    for (int p = 0; p < PINS; p++) begin
+      for (int point = p % 64; point < POINTS; point += 128)
+        write_accum(p, point, 32'h5A5A0000 + 32'(257 * p + point));
+      write_accum(p, 255, 32'hA5A50000 + 32'(p));
+    end
+
+    // m of 0 to 2, n of 0 on pins 2 and 3
+    run_n = first_n;
+    run_m = first_m;
+    averager_run(4);
+    for (int p = 0; p < PINS; p++)
+      check_sums(p, p == 2 ? 16 : 64, "sum of the first run");
+
+    // the same pins again, single-pass runs after multi-pass ones and the reverse
+    run_n = second_n;
+    run_m = second_m;
+    averager_run(4);
+    for (int p = 0; p < PINS; p++)
+      check_sums(p, p == 2 || p == 3 ? 32 : 64, "sum of the second run");
+    pass_samples = 0;
+  endtask
+
   // The phase code may move while the read is in flight, and the check is exact only when
   // it held still.
   task automatic check_point(int pin, output bit exact);
@@ -1511,6 +1590,7 @@ module txffe_tb;
     int points [5] = '{0, 1, 77, 128, 255};
     int shift [PINS];
     start_up();
+    averager_passes();
 
     // averagers on every pin, n = 1 on odd pins but pin 5, m = 1
     reg_write(pin_address(3, CAP_CTRL), 32'h00051101);
@@ -1732,6 +1812,76 @@ module txffe_tb;
     end
   endtask
 
+  // RESET ENTRY
+  // core_rst_n falls clear of core edges with the PLL locked. The next two edges pass the
+  // synchronizer, the third loads the core reset register, the fourth the pairs' copies and the
+  // fifth the DAC registers, so the codes follow the model up to that edge and are all 128 from
+  // it on. Registers written before the reset read their reset value after it.
+  localparam int RESET_ENTRY_EDGES = 5;
+
+  task automatic reset_entry(int trial);
+    logic [31:0] data;
+    logic [31:0] range;
+    logic [31:0] stamp;
+    int status;
+    longint entry_edge;
+    longint rise_edge;
+    longint origin;
+    real fall_time;
+    range = 32'h0000C3A5 + 32'(trial);
+    reg_write(ADDR_LMS_RANGE, range);
+    reg_write(pin_address(1, CAP_CTRL), 32'h00072300);
+    reg_check(ADDR_LMS_RANGE, range, 32'h0000FFFF, "LMS_RANGE before a core reset");
+    fork
+      begin
+        reg_access(1'b0, ADDR_LMS_RANGE, 32'h0, data, status);
+        if (status != STATUS_OK || (data !== 32'h0 && data !== range))
+          fail($sformatf("read in flight at reset entry %0d ended with %0d, %h", trial, status,
+                         data));
+      end
+      begin
+        @(request_taken);
+        #(2.0);
+        @(posedge clk);
+        #(0.2 + 0.15 * trial);
+        core_rst_n = 1'b0;
+        fall_time = $realtime;
+        entry_edge = edge_count + RESET_ENTRY_EDGES;
+        do begin
+          @(posedge clk);
+          #0.1;
+        end while (edge_count < entry_edge);
+        out_mode = MODE_RESET;
+        #(30.0 - ($realtime - fall_time));
+        @(posedge clk);
+        #0.2;
+        core_rst_n = 1'b1;
+        rise_edge = edge_count + 1;
+        core_cycles(30);
+        traffic = 0;
+        core_cycles(110);
+        model_reset();
+        out_mode = MODE_NORMAL;
+        traffic = 1;
+      end
+    join
+    core_cycles(20);
+
+    // reset values, lock and the restarted CYCLE
+    reg_check(ADDR_STATUS, 32'h1, 32'h1, "STATUS after a core reset");
+    reg_check(ADDR_LMS_RANGE, 32'h0, 32'hFFFFFFFF, "LMS_RANGE after a core reset");
+    reg_check(pin_address(1, CAP_CTRL), 32'h0, 32'h00FFFF01, "CAP_CTRL after a core reset");
+    reg_read(ADDR_PAT_STAMP, stamp);
+    origin = first_valid_edge - longint'(stamp);
+    if (origin < rise_edge + 64 || origin > rise_edge + 72)
+      fail($sformatf("CYCLE restarted at edge %0d, core_rst_n rose at edge %0d", origin,
+                     rise_edge));
+    reg_read(ADDR_CYCLE, data);
+    if (longint'(data) < access_start_edge - origin || longint'(data) > access_end_edge - origin)
+      fail($sformatf("CYCLE %0d outside edges %0d to %0d after a core reset", data,
+                     access_start_edge - origin, access_end_edge - origin));
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] data;
     logic [31:0] current;
@@ -1743,6 +1893,8 @@ module txffe_tb;
     core_cycles(100);
     core_reset_traffic(30.0, 0);
     core_cycles(100);
+    for (int trial = 0; trial < 3; trial++)
+      reset_entry(trial);
 
     // reset in mid-access
     write_accum(0, 10, 32'h11110000);
@@ -2176,6 +2328,7 @@ module txffe_tb;
       select_list[p][0] = '0;
       select_now[p] = '0;
       latency_seen[p] = 0;
+      sweep_count[p] = 0;
       for (int q = 0; q < PROFILES; q++)
         profile_known[p][q] = 0;
     end

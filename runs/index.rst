@@ -99,3 +99,14 @@ same figures.
      - 0
      - 97,535 (macros included)
      - top_route_2.rst
+   * - pair sign-off 1
+     - pair
+     - 10
+     - whole sign-off run
+     - +11.8
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0 (DRC deck passes)
+     - 21,842 die
+     - pair_signoff_1.rst

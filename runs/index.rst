@@ -110,3 +110,14 @@ same figures.
      - 0 (DRC deck passes)
      - 21,842 die
      - pair_signoff_1.rst
+   * - region taken out, pair with margins
+     - top
+     - 10
+     - finished layout
+     - -92.9
+     - -6.9
+     - +26.3
+     - 0
+     - 0
+     - 97,535 (macros included)
+     - top_route_2.rst

@@ -43,3 +43,17 @@ into pair 3 (-106.0 ps) and the register bus and ``lms_taps`` into pair 3.
 They wait for the clock structure of the plan: the top's registers balanced to
 the pairs' register arrival and the early branch for the lock and phase-code
 registers, which are not built yet.
+
+Taken out again
+---------------
+
+With the pair rebuilt under its 10% repair margins, its views changed a little,
+and the same region then left the top's global route with 2,731 overflows,
+the tightest spot at the PLL's south-west corner (147% of what detailed
+routing can fill), and the route stopped (GRT-0116). The 64 phase-code nets
+come from all four pairs, and the region drew those of pairs 0 and 1 through
+the west gap to the middle of the PLL's south edge. Without the region, the
+same netlist and views route with no violation and a worst slack of -92.9 ps
+(TNS -6.9 ns), again on the phase code and on one LMS product stage
+(-80.1 ps). The region is dropped until the lock and phase-code registers get
+their early branch and a place that does not crowd the gap.

@@ -41,23 +41,3 @@ foreach {left right} [list $region_right $column_left $column_right $core_right]
     [expr {round($right * $dbu)}] [expr {round($buffer_rows_bottom * $dbu)}]]
   $blockage setSoft
 }
-
-# LOCK AND PHASE-CODE REGISTERS
-# The phase code must reach the PLL 80 ps before its clock edge, which arrives
-# early at the PLL, so its registers stand right under the PLL's pins. The
-# block holds registers only, so the region keeps nothing from its logic.
-set pins_left [expr {$pll_x + 16.0}]
-set pins_right [expr {$pll_x + $pll_width - 16.0}]
-set region [odb::dbRegion_create $block lock_phase]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($pins_left * $dbu)}] [expr {round(($pll_y - 6.0) * $dbu)}] \
-  [expr {round($pins_right * $dbu)}] [expr {round($pll_y * $dbu)}]
-set group [odb::dbGroup_create $region lock_phase]
-set count 0
-foreach inst [$block getInsts] {
-  if {[string match u_lock_phase.* [$inst getName]]} {
-    $group addInst $inst
-    incr count
-  }
-}
-utl::info FLW 913 "region lock_phase holds $count cells"

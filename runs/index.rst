@@ -119,5 +119,5 @@ same figures.
      - +26.3
      - 0
      - 0
-     - 97,535 (macros included)
+     - 97,577 (macros included)
      - top_route_2.rst

@@ -121,3 +121,14 @@ same figures.
      - 0
      - 97,577 (macros included)
      - top_route_2.rst
+   * - pair sign-off 2
+     - pair
+     - 10
+     - whole sign-off run
+     - +17.8
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (DRC deck passes)
+     - 21,842 die
+     - pair_signoff_1.rst

@@ -61,3 +61,21 @@ Causes and what follows:
   10% of the slew and capacitance limits in hand.
 - record: runs/signoff.csv does not exist yet; it is written with ``--record``
   once the run passes.
+
+Second run, with the margins
+----------------------------
+
+Run: the same command on the pair built at commit 7dff97b, with the 10% repair
+margins, in a clean checkout (16 minutes). Verdict ``SIGNOFF OPEN`` with every
+failure on the pending list: 23 checks pass, setup +17.8 ps at SS and hold
++7.0 ps at FF.
+
+The margins did not cure the slews::
+
+   fail slew/func/SS: 17 pins over; worst rebuffer1304/A 0.3449 ns (at most 0.32),
+        u_regs.timeout_flag[0]$_DFFE_PP_/SE 0.3448 ns (at most 0.32)
+
+The second pin is a scan-enable input. The repairs leave nets under case
+analysis alone, and ``scan_en`` is held by case analysis in both modes' SDC, so
+the first diagnosis (estimates against routed parasitics) was wrong for these
+pins. The scan-enable net gets its own buffer tree with the scan stitching.

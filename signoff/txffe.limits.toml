@@ -108,6 +108,13 @@ modes = ["shift"]
 output_ns = [0.0, 4.0]
 load_ff = 5
 
+# OUTLINE
+# Four pairs at their 56% start utilization, the channels and the centre
+# column, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 124000
+
 # BENCH FIGURES
 [[goal]]
 figure = "bench_dac_codes_per_cycle"

@@ -25,3 +25,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# OUTLINE
+# The pair's outline at its 56% start utilization, fixed at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 22100

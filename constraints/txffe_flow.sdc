@@ -19,3 +19,24 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[49] scan_in[50] scan
 set reg_outside [at_mean_arrival reg_clk]
 set_input_delay {*}$reg_outside -max 4000 [get_ports {scan_in[48]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[48]}]
+
+# SHIFT-MODE PORT BUDGETS
+# The flow repairs hold once, so the shift mode's clock and port budgets stand
+# here beside the functional ones. scan_clk and core_clk share the tree
+# behind the clock mux but never run together, so they are physically
+# exclusive and no path between them is timed. Hold repair then pads the
+# capture and pattern inputs for both clocks.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 22 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+set_clock_groups -physically_exclusive -group [get_clocks core_clk] -group [get_clocks scan_clk]
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 4000 -add_delay [get_ports {pat_* cap_*}]
+set_input_delay {*}$scan_outside -min 0 -add_delay [get_ports {pat_* cap_*}]
+set_output_delay {*}$scan_outside -max 4000 -add_delay [get_ports dac_code*]
+set_output_delay {*}$scan_outside -min 0 -add_delay [get_ports dac_code*]
+# The same bounds on the register port crossings as in the shift mode.
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks scan_clk]
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks reg_clk]

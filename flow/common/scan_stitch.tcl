@@ -214,6 +214,47 @@ foreach item $domain_order {
       set order [lreverse $order]
     }
 
+    # Registers on a clock branch of their own (SCAN_GROUP, glob patterns)
+    # shift as one run, put in where it lengthens the chain least, with a
+    # register of the balanced tree after them. Hold repair then pads one hop
+    # out of the branch, not one per register.
+    if {[info exists ::env(SCAN_GROUP)] && $::env(SCAN_GROUP) ne ""} {
+      set grouped {}
+      set rest {}
+      foreach flop $order {
+        set member 0
+        foreach pattern $::env(SCAN_GROUP) {
+          if {[string match $pattern $flop]} {
+            set member 1
+            break
+          }
+        }
+        if {$member} {
+          lappend grouped $flop
+        } else {
+          lappend rest $flop
+        }
+      }
+      if {[llength $grouped] && [llength $rest] > 1} {
+        lassign [dict get $locations [lindex $grouped 0]] first_x first_y
+        lassign [dict get $locations [lindex $grouped end]] last_x last_y
+        set best 1
+        set best_cost ""
+        for {set at 1} {$at < [llength $rest]} {incr at} {
+          lassign [dict get $locations [lindex $rest [expr {$at - 1}]]] before_x before_y
+          lassign [dict get $locations [lindex $rest $at]] after_x after_y
+          set cost [expr {abs($before_x - $first_x) + abs($before_y - $first_y) \
+            + abs($last_x - $after_x) + abs($last_y - $after_y) \
+            - abs($before_x - $after_x) - abs($before_y - $after_y)}]
+          if {$best_cost eq "" || $cost < $best_cost} {
+            set best $at
+            set best_cost $cost
+          }
+        }
+        set order [concat [lrange $rest 0 [expr {$best - 1}]] $grouped [lrange $rest $best end]]
+      }
+    }
+
     # A synchronizer's first stage must not drive scan_out, so the nearest
     # other flop takes the last place.
     if {[scan_first_stage [lindex $order end]]} {

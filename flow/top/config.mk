@@ -87,16 +87,23 @@ export GDS_ALLOW_EMPTY = fakeram.*|txffe_pll
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/cts_timing.tcl
 export LEVEL_SDC = $(FLOW_SDC)
-export HOLD_SLACK_MARGIN = 10
+# Flat timing reads hold into the pairs 5 to 10 ps worse than the pair's view
+# does, so the top keeps 20 ps in hand.
+export HOLD_SLACK_MARGIN = 20
 
 # The tree builder copied the clock mux five times and drove the copies from
 # a tree of its own, 170 ps ahead of the real root. The mux stays single.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_gate_clones
 
-# The lock and phase-code registers are clocked early (flow/top/early_taps.tcl).
-# Each group gets a new leaf buffer two levels up (flow/top/early_taps.tcl).
+# The phase-code and lock registers leave the tree for a branch of their own
+# at the root (flow/top/early_taps.tcl), inside their region under the PLL's
+# pins (flow/top/place.tcl). They shift as one run in their chain.
 export CTS_EDIT_TCL = flow/top/early_taps.tcl
-export EARLY_TAP_LEVELS = 2
+export EARLY_BRANCH_ROOT = u_clocking.u_clock_mux.u_select
+export EARLY_BRANCH_SINKS = u_lock_phase.pll_phase_code* u_lock_phase.lock*
+export EARLY_BRANCH_BUFFER = BUFx12f_ASAP7_75t_R
+export PHASE_REGION_ROWS = 16
+export SCAN_GROUP = $(EARLY_BRANCH_SINKS)
 
 # ROUTING
 # The repair after global routing buffered 45,000 of 47,000 nets against

@@ -41,10 +41,19 @@ for {set k 0} {$k < 4} {incr k} {
     put_pin "pat_prof\[[expr {12 * $k + $i}]\]" [expr {$pair_x($k) + [pair_pin_x "pat_prof\[$i\]"]}] $die_height
   }
 }
-put_pin pat_valid [expr {$pair_x(1) + [pair_pin_x pat_valid]}] $die_height
 
-# REFERENCE CLOCK
+# REFERENCE CLOCK AND PATTERN VALID
+# pat_valid feeds all four pairs, so it enters beside the PLL, midway between
+# the outer pairs' pins.
 put_pin ref_clk [expr {$pll_x - 2.0}] $die_height
+put_pin pat_valid [expr {$pll_x - 2.0 - 2 * $pin_step}] $die_height
+
+# TEST CLOCK
+# scan_clk enters the gap east of the PLL, straight above the clock mux beside
+# the PLL's clock output. From the west end its wire took about 290 ps ahead of
+# the mux, and the derates on that wire cost the capture inputs their hold in
+# the shift mode.
+put_row {scan_clk test_mode} [expr {$pll_x + $pll_width + 2.0}] $die_height $pin_step
 
 # WEST END
 # Register port, resets, test controls and the scan ports of pairs 0 and 1
@@ -54,7 +63,7 @@ foreach name [concat [bits pat_sym 0 31] [bits pat_prof 0 5]] {
   set pattern_0_end [expr {max($pattern_0_end, [pair_pin_x $name])}]
 }
 set west [concat reg_clk reg_rst_n reg_req reg_we [bits reg_addr 0 15] [bits reg_wdata 0 31] \
-  reg_ack [bits reg_rdata 0 31] core_rst_n test_mode scan_en scan_clk \
+  reg_ack [bits reg_rdata 0 31] core_rst_n scan_en \
   [bits scan_in 0 23] [bits scan_out 0 23] [bits scan_in 48 51] [bits scan_out 48 51]]
 put_row $west [expr {$pair_x(0) + $pattern_0_end + 1.0}] $die_height $pin_step
 

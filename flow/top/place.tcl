@@ -41,3 +41,72 @@ foreach {left right} [list $region_right $column_left $column_right $core_right]
     [expr {round($right * $dbu)}] [expr {round($buffer_rows_bottom * $dbu)}]]
   $blockage setSoft
 }
+
+# PHASE-CODE AND LOCK REGISTERS
+# The registers that drive the PLL's phase_code pins and the one that takes
+# its lock output launch on an early branch
+# of the clock (flow/top/early_taps.tcl), so they must stand within a few
+# micrometres of those pins. An earlier region of 52 x 20 um under the whole
+# PLL overflowed the routes through the gaps beside it. This one spans only the
+# pins' own stretch of the PLL's south edge, plus a pitch or so each side,
+# and is a few rows deep.
+set phase_pins {}
+foreach mterm [[[ord::get_db] findMaster txffe_pll] getMTerms] {
+  if {[string match {phase_code*} [$mterm getName]]} {
+    set box [$mterm getBBox]
+    lappend phase_pins [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+  }
+}
+set phase_left [expr {$pll_x + [tcl::mathfunc::min {*}$phase_pins] - 2.0}]
+set phase_right [expr {$pll_x + [tcl::mathfunc::max {*}$phase_pins] + 2.0}]
+set phase_top [expr {$pll_y - 0.54}]
+set phase_bottom [expr {$phase_top - $::env(PHASE_REGION_ROWS) * $row_height}]
+set region [odb::dbRegion_create $block phase_code]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($phase_left * $dbu)}] [expr {round($phase_bottom * $dbu)}] \
+  [expr {round($phase_right * $dbu)}] [expr {round($phase_top * $dbu)}]
+set group [odb::dbGroup_create $region phase_code]
+set count 0
+foreach inst [$block getInsts] {
+  foreach pattern $::env(EARLY_BRANCH_SINKS) {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+      break
+    }
+  }
+}
+if {$count == 0} {
+  utl::error FLW 913 "region phase_code: no register matches $::env(EARLY_BRANCH_SINKS)"
+}
+utl::info FLW 914 "region phase_code holds $count cells in [format %.1f $phase_left]-[format %.1f $phase_right] x [format %.1f $phase_bottom]-[format %.1f $phase_top] um"
+
+# CLOCK MUX
+# The mux is the root of every core clock path, so it stands fixed beside the
+# PLL's clock output, just east of the phase-code region. Left to the placer,
+# the test clock's pins pulled it 65 um north, behind a long wire from the PLL.
+set clock_pin [[[ord::get_db] findMaster txffe_pll] findMTerm clk_out]
+set clock_x [expr {$pll_x + [[$clock_pin getBBox] xMax] / double($dbu)}]
+set mux [$block findInst u_clocking.u_clock_mux.u_select]
+if {$mux eq "NULL"} {
+  utl::error FLW 915 "clock mux u_clocking.u_clock_mux.u_select not found"
+}
+set mux_x [expr {round(max($clock_x, $phase_right) * $dbu)}]
+set mux_row ""
+foreach row [$block getRows] {
+  set row_y [lindex [$row getOrigin] 1]
+  set row_box [$row getBBox]
+  if {$mux_x < [$row_box xMin] || $mux_x + [[$mux getMaster] getWidth] > [$row_box xMax]} {
+    continue
+  }
+  if {$row_y + [[$row getSite] getHeight] <= round($phase_top * $dbu) && ($mux_row eq "" || $row_y > [lindex [$mux_row getOrigin] 1])} {
+    set mux_row $row
+  }
+}
+set site_width [[$mux_row getSite] getWidth]
+set row_x [lindex [$mux_row getOrigin] 0]
+set mux_x [expr {$row_x + (($mux_x - $row_x + $site_width - 1) / $site_width) * $site_width}]
+$mux setOrient [$mux_row getOrient]
+$mux setLocation $mux_x [lindex [$mux_row getOrigin] 1]
+$mux setPlacementStatus FIRM
+utl::info FLW 917 "clock mux fixed at [format %.3f [expr {$mux_x / double($dbu)}]] [format %.3f [expr {[lindex [$mux_row getOrigin] 1] / double($dbu)}]] um"

@@ -437,8 +437,15 @@ lands between the averager's read and write of a point makes it read again.
 
 The phase code changes at one edge and stays until the next point. A sample is
 eligible from the ``settle + 1``-th cycle after the phase code changed, counted
-at the pair's capture input register. The analog side must answer within
-``settle`` cycles. After the last point the phase code keeps its last value.
+at the pair's capture input register. After the last point the phase code keeps
+its last value.
+
+For a step at edge W the PLL's pins carry the new code from edge W + 2 (see
+PLL), and the first eligible sample is the one registered at edge
+W + ``settle`` + 1. The analog side must therefore answer within ``settle`` - 1
+cycles of the code reaching the PLL's pins. With ``settle`` at 2 or less the
+first eligible samples are registered no later than the edge at which the PLL
+takes the new code, so they belong to the previous point.
 
 Staging
 -------
@@ -694,5 +701,10 @@ PLL
 lock register that feeds the core reset is cleared by the synchronized
 ``core_rst_n`` alone, since the core reset itself waits for lock. The
 phase code must meet 80 ps of setup and 20 ps of hold to ``clk_out``, and lock
-is valid 150 ps after the ``clk_out`` edge. The phase code comes from registers
-beside the PLL, one cycle after the pair's ``phase_code``.
+is valid 150 ps after the ``clk_out`` edge.
+
+The phase code passes two registers in the top on its way from a pair's
+``phase_code`` to the PLL: a stage register, and the register beside the PLL
+that drives the pins. A step of a pair's ``phase_code`` at edge W is on the
+PLL's ``phase_code`` pins from edge W + 2, a latency of 2 core cycles, and the
+PLL takes it at edge W + 3.

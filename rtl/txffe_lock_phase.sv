@@ -1,4 +1,4 @@
-// Lock and capture phase-code registers placed beside the PLL.
+// Lock register and the two-stage phase-code path from the pairs to the PLL.
 module txffe_lock_phase (
   input  logic        clk,
   input  logic        rst_n,
@@ -8,6 +8,8 @@ module txffe_lock_phase (
   output logic        lock,
   output logic [63:0] pll_phase_code
 );
+
+  logic [63:0] phase_stage;     // on the balanced tree, between the pairs and the PLL
 
   // LOCK
   // Cleared by the synchronized pin reset rather than the core reset, because
@@ -21,11 +23,16 @@ module txffe_lock_phase (
   end
 
   // PHASE CODES
+  // pll_phase_code sits beside the PLL on an early clock, which leaves too
+  // little of the cycle for the wire from the pairs. phase_stage takes that
+  // wire on the normal clock, at the cost of one cycle to the PLL.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      phase_stage <= '0;
       pll_phase_code <= '0;
     end else begin
-      pll_phase_code <= pair_phase_code;
+      phase_stage <= pair_phase_code;
+      pll_phase_code <= phase_stage;
     end
   end
 

@@ -389,10 +389,9 @@ LMS latency is the number of core edges from the memory's read edge of a point
 (the edge at which the macro registers the point onto its output, which
 ``LMS_STAMP`` records) to the edge that loads the DAC register with the first
 code computed with that point's update. The read edge itself is edge 0. The
-latency is 13 cycles: data register (1),
-product stages (2 and 3; the error subtract is done with the data register), step stages (4, 5),
-accumulate (6), top output register (7), tap set in the pair (8), tables (9, 10),
-lookup (11), sums (12), DAC (13).
+latency is 14 cycles: data register with the error subtract (1), product
+stages (2, 3 and 4), step stages (5, 6), accumulate (7), top output register
+(8), tap set in the pair (9), tables (10, 11), lookup (12), sums (13), DAC (14).
 
 The target memory word holds the target and the regressors, and the
 staged-capture word the eight pins' averages:

@@ -51,7 +51,7 @@ module txffe_lms
   logic                  first_read;
   logic                  first_mem;
   logic                  valid_mem;
-  logic [6:1]            valid;
+  logic [7:1]            valid;
   logic                  issue;
   logic                  empty;
   logic                  send_write_back;
@@ -182,12 +182,12 @@ module txffe_lms
       first_read <= issue & sweep_first;
       valid_mem <= read_enable;
       first_mem <= first_read;
-      valid <= {valid[5:1], valid_mem};
+      valid <= {valid[6:1], valid_mem};
     end
   end
 
   // PAIR COMMANDS
-  // Updates leave from the E7 registers. Seed and write-back use the same
+  // Updates leave from the E8 registers. Seed and write-back use the same
   // registers and never meet an update, since write-back waits for the
   // pipeline to empty.
   always_ff @(posedge clk) begin
@@ -198,7 +198,7 @@ module txffe_lms
       seed_q <= '0;
     end else begin
       lms_valid <= '0;
-      if (valid[6]) begin
+      if (valid[7]) begin
         lms_valid[pair] <= 1'b1;
         lms_op <= LMS_UPDATE;
       end else if (state == SEED) begin
@@ -234,7 +234,7 @@ module txffe_lms
       .regressor      (target_word[TARGET_BITS + REGRESSOR_BITS * k +: REGRESSOR_BITS]),
       .error          (error),
       .mu             (mu),
-      .update_next    (valid[4]),
+      .update_next    (valid[5]),
       .seed_load_next (seed_load_next),
       .seed           (seed_q[TAP_BITS * k +: TAP_BITS]),
       .tap            (taps[TAP_BITS * k +: TAP_BITS])

@@ -4,18 +4,22 @@ module txffe_lms_tap (
   input  logic        rst_n,
   input  logic [10:0] regressor,        // memory word, registered here at E1
   input  logic [16:0] error,            // e = x - g, registered here at E1
-  input  logic [7:0]  mu,
-  input  logic        update_next,      // step valid at E4, registered here for E6
+  input  logic [7:0]  mu,               // copied here with the seed
+  input  logic        update_next,      // step valid at E5, registered here for E7
   input  logic        seed_load_next,   // registered here as the seed strobe
   input  logic [9:0]  seed,
-  output logic [9:0]  tap               // rounded tap, E7
+  output logic [9:0]  tap               // rounded tap, E8
 );
 
   logic signed [10:0] regressor_q;
   logic signed [16:0] error_q;
-  logic signed [22:0] product_low;
-  logic signed [21:0] product_high;
+  logic signed [20:0] partial_low;
+  logic signed [20:0] partial_middle;
+  logic signed [19:0] partial_high;
+  logic signed [24:0] product_low;
+  logic signed [19:0] product_high;
   logic signed [27:0] product;
+  logic        [7:0]  step_size;
   logic signed [31:0] step_low;
   logic signed [31:0] step_high;
   logic signed [19:0] step_shifted;
@@ -37,38 +41,64 @@ module txffe_lms_tap (
   end
 
   // E2 PARTIAL PRODUCTS
-  // e * r is split on r[5:0] (unsigned) and r[10:6] (signed) and summed at E3.
+  // e * r is split on r[3:0] and r[7:4] (unsigned) and r[10:8] (signed), and
+  // summed over E3 and E4.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_low <= '0;
+      partial_middle <= '0;
+      partial_high <= '0;
+    end else begin
+      partial_low <= error_q * $signed({1'b0, regressor_q[3:0]});
+      partial_middle <= error_q * $signed({1'b0, regressor_q[7:4]});
+      partial_high <= error_q * $signed(regressor_q[10:8]);
+    end
+  end
+
+  // E3 LOW PRODUCT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_low <= '0;
       product_high <= '0;
     end else begin
-      product_low <= error_q * $signed({1'b0, regressor_q[5:0]});
-      product_high <= error_q * $signed(regressor_q[10:6]);
+      product_low <= (25'(partial_middle) <<< 4) + 25'(partial_low);
+      product_high <= partial_high;
     end
   end
 
-  // E3 PRODUCT
+  // E4 PRODUCT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product <= '0;
     end else begin
-      product <= (28'(product_high) <<< 6) + 28'(product_low);
+      product <= (28'(product_high) <<< 8) + 28'(product_low);
     end
   end
 
-  // E4 STEP PARTIAL PRODUCTS
+  // STEP SIZE
+  // Each tap keeps its own copy of mu beside its multipliers. It is taken with
+  // the seed, before the first point, and the top's register cannot change
+  // while the engine is busy, so every point of the sweep uses the mu of its start.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_size <= '0;
+    end else if (seed_load) begin
+      step_size <= mu;
+    end
+  end
+
+  // E5 STEP PARTIAL PRODUCTS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_low <= '0;
       step_high <= '0;
     end else begin
-      step_low <= product * $signed({1'b0, mu[3:0]});
-      step_high <= product * $signed({1'b0, mu[7:4]});
+      step_low <= product * $signed({1'b0, step_size[3:0]});
+      step_high <= product * $signed({1'b0, step_size[7:4]});
     end
   end
 
-  // E5 STEP
+  // E6 STEP
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_shifted <= '0;
@@ -90,7 +120,7 @@ module txffe_lms_tap (
     end
   end
 
-  // E6 ACCUMULATE
+  // E7 ACCUMULATE
   assign difference = 25'(accumulator) - 25'(step_shifted);
 
   always_ff @(posedge clk) begin
@@ -107,7 +137,7 @@ module txffe_lms_tap (
     end
   end
 
-  // E7 ROUNDED TAP
+  // E8 ROUNDED TAP
   assign quotient = 11'((25'(accumulator) + 25'sd8192) >>> 14);
 
   always_ff @(posedge clk) begin

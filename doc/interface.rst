@@ -389,10 +389,9 @@ LMS latency is the number of core edges from the memory's read edge of a point
 (the edge at which the macro registers the point onto its output, which
 ``LMS_STAMP`` records) to the edge that loads the DAC register with the first
 code computed with that point's update. The read edge itself is edge 0. The
-latency is 13 cycles: data register (1),
-product stages (2 and 3; the error subtract is done with the data register), step stages (4, 5),
-accumulate (6), top output register (7), tap set in the pair (8), tables (9, 10),
-lookup (11), sums (12), DAC (13).
+latency is 14 cycles: data register with the error subtract (1), product
+stages (2, 3 and 4), step stages (5, 6), accumulate (7), top output register
+(8), tap set in the pair (9), tables (10, 11), lookup (12), sums (13), DAC (14).
 
 The target memory word holds the target and the regressors, and the
 staged-capture word the eight pins' averages:
@@ -437,8 +436,15 @@ lands between the averager's read and write of a point makes it read again.
 
 The phase code changes at one edge and stays until the next point. A sample is
 eligible from the ``settle + 1``-th cycle after the phase code changed, counted
-at the pair's capture input register. The analog side must answer within
-``settle`` cycles. After the last point the phase code keeps its last value.
+at the pair's capture input register. After the last point the phase code keeps
+its last value.
+
+For a step at edge W the PLL's pins carry the new code from edge W + 2 (see
+PLL), and the first eligible sample is the one registered at edge
+W + ``settle`` + 1. The analog side must therefore answer within ``settle`` - 1
+cycles of the code reaching the PLL's pins. With ``settle`` at 2 or less the
+first eligible samples are registered no later than the edge at which the PLL
+takes the new code, so they belong to the previous point.
 
 Staging
 -------
@@ -694,5 +700,10 @@ PLL
 lock register that feeds the core reset is cleared by the synchronized
 ``core_rst_n`` alone, since the core reset itself waits for lock. The
 phase code must meet 80 ps of setup and 20 ps of hold to ``clk_out``, and lock
-is valid 150 ps after the ``clk_out`` edge. The phase code comes from registers
-beside the PLL, one cycle after the pair's ``phase_code``.
+is valid 150 ps after the ``clk_out`` edge.
+
+The phase code passes two registers in the top on its way from a pair's
+``phase_code`` to the PLL: a stage register, and the register beside the PLL
+that drives the pins. A step of a pair's ``phase_code`` at edge W is on the
+PLL's ``phase_code`` pins from edge W + 2, a latency of 2 core cycles, and the
+PLL takes it at edge W + 3.

@@ -4,20 +4,27 @@ module txffe_lms_tap (
   input  logic        rst_n,
   input  logic [10:0] regressor,        // memory word, registered here at E1
   input  logic [16:0] error,            // e = x - g, registered here at E1
-  input  logic [7:0]  mu,
-  input  logic        update_next,      // step valid at E4, registered here for E6
+  input  logic [7:0]  mu,               // copied here with the seed
+  input  logic        update_next,      // step valid at E5, registered here for E7
   input  logic        seed_load_next,   // registered here as the seed strobe
   input  logic [9:0]  seed,
-  output logic [9:0]  tap               // rounded tap, E7
+  output logic [9:0]  tap               // rounded tap, E8
 );
 
   logic signed [10:0] regressor_q;
   logic signed [16:0] error_q;
-  logic signed [22:0] product_low;
-  logic signed [21:0] product_high;
+  logic signed [20:0] partial_low;
+  logic signed [20:0] partial_middle;
+  logic signed [19:0] partial_high;
+  logic signed [24:0] product_low;
+  logic signed [19:0] product_high;
   logic signed [27:0] product;
-  logic signed [31:0] step_low;
-  logic signed [31:0] step_high;
+  logic        [7:0]  step_size;
+  logic [7:0][35:0]   step_rows;
+  logic        [71:0] step_words;
+  logic        [35:0] step_sum;
+  logic        [35:5] step_carry;     // bits 4 to 0 of the carry word are always 0
+  logic signed [35:0] step;
   logic signed [19:0] step_shifted;
   logic signed [23:0] accumulator;
   logic signed [24:0] difference;
@@ -37,43 +44,80 @@ module txffe_lms_tap (
   end
 
   // E2 PARTIAL PRODUCTS
-  // e * r is split on r[5:0] (unsigned) and r[10:6] (signed) and summed at E3.
+  // e * r is split on r[3:0] and r[7:4] (unsigned) and r[10:8] (signed), and
+  // summed over E3 and E4.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_low <= '0;
+      partial_middle <= '0;
+      partial_high <= '0;
+    end else begin
+      partial_low <= error_q * $signed({1'b0, regressor_q[3:0]});
+      partial_middle <= error_q * $signed({1'b0, regressor_q[7:4]});
+      partial_high <= error_q * $signed(regressor_q[10:8]);
+    end
+  end
+
+  // E3 LOW PRODUCT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_low <= '0;
       product_high <= '0;
     end else begin
-      product_low <= error_q * $signed({1'b0, regressor_q[5:0]});
-      product_high <= error_q * $signed(regressor_q[10:6]);
+      product_low <= (25'(partial_middle) <<< 4) + 25'(partial_low);
+      product_high <= partial_high;
     end
   end
 
-  // E3 PRODUCT
+  // E4 PRODUCT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product <= '0;
     end else begin
-      product <= (28'(product_high) <<< 6) + 28'(product_low);
+      product <= (28'(product_high) <<< 8) + 28'(product_low);
     end
   end
 
-  // E4 STEP PARTIAL PRODUCTS
+  // STEP SIZE
+  // Each tap keeps its own copy of mu beside its multipliers. It is taken with
+  // the seed, before the first point, and the top's register cannot change
+  // while the engine is busy, so every point of the sweep uses the mu of its start.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step_low <= '0;
-      step_high <= '0;
-    end else begin
-      step_low <= product * $signed({1'b0, mu[3:0]});
-      step_high <= product * $signed({1'b0, mu[7:4]});
+      step_size <= '0;
+    end else if (seed_load) begin
+      step_size <= mu;
     end
   end
 
-  // E5 STEP
+  // E5 STEP ROWS
+  // The eight rows of p * mu are reduced to a sum and a carry word by four
+  // levels of 3:2 compressors, because the rows and a full add do not fit one
+  // cycle. The one carry-propagate add is done at E6. The words wrap at 36
+  // bits, which holds every |p * mu| below 2^34.
+  for (genvar i = 0; i < 8; i++) begin : gen_step_row
+    assign step_rows[i] = step_size[i] ? 36'(product) << i : 36'd0;
+  end
+
+  assign step_words = reduce_rows(step_rows);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_sum <= '0;
+      step_carry <= '0;
+    end else begin
+      {step_sum, step_carry} <= step_words[71:5];
+    end
+  end
+
+  // E6 STEP
+  assign step = step_sum + {step_carry, 5'd0};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_shifted <= '0;
     end else begin
-      step_shifted <= 20'(((36'(step_high) <<< 4) + 36'(step_low)) >>> 16);
+      step_shifted <= 20'(step >>> 16);
     end
   end
 
@@ -90,7 +134,7 @@ module txffe_lms_tap (
     end
   end
 
-  // E6 ACCUMULATE
+  // E7 ACCUMULATE
   assign difference = 25'(accumulator) - 25'(step_shifted);
 
   always_ff @(posedge clk) begin
@@ -107,7 +151,7 @@ module txffe_lms_tap (
     end
   end
 
-  // E7 ROUNDED TAP
+  // E8 ROUNDED TAP
   assign quotient = 11'((25'(accumulator) + 25'sd8192) >>> 14);
 
   always_ff @(posedge clk) begin
@@ -121,5 +165,25 @@ module txffe_lms_tap (
       tap <= quotient[9:0];
     end
   end
+
+  // CARRY-SAVE REDUCTION
+  function automatic logic [71:0] compress(input logic [35:0] a, input logic [35:0] b,
+                                           input logic [35:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  function automatic logic [71:0] reduce_rows(input logic [7:0][35:0] rows);
+    logic [71:0] first;
+    logic [71:0] second;
+    logic [71:0] third;
+    logic [71:0] fourth;
+    logic [71:0] fifth;
+    first = compress(rows[0], rows[1], rows[2]);
+    second = compress(rows[3], rows[4], rows[5]);
+    third = compress(first[71:36], first[35:0], second[71:36]);
+    fourth = compress(second[35:0], rows[6], rows[7]);
+    fifth = compress(third[71:36], third[35:0], fourth[71:36]);
+    return compress(fifth[71:36], fifth[35:0], fourth[35:0]);
+  endfunction
 
 endmodule

@@ -20,8 +20,11 @@ module txffe_lms_tap (
   logic signed [19:0] product_high;
   logic signed [27:0] product;
   logic        [7:0]  step_size;
-  logic signed [31:0] step_low;
-  logic signed [31:0] step_high;
+  logic [7:0][35:0]   step_rows;
+  logic        [71:0] step_words;
+  logic        [35:0] step_sum;
+  logic        [35:5] step_carry;     // bits 4 to 0 of the carry word are always 0
+  logic signed [35:0] step;
   logic signed [19:0] step_shifted;
   logic signed [23:0] accumulator;
   logic signed [24:0] difference;
@@ -87,23 +90,34 @@ module txffe_lms_tap (
     end
   end
 
-  // E5 STEP PARTIAL PRODUCTS
+  // E5 STEP ROWS
+  // The eight rows of p * mu are reduced to a sum and a carry word by four
+  // levels of 3:2 compressors, because the rows and a full add do not fit one
+  // cycle. The one carry-propagate add is done at E6. The words wrap at 36
+  // bits, which holds every |p * mu| below 2^34.
+  for (genvar i = 0; i < 8; i++) begin : gen_step_row
+    assign step_rows[i] = step_size[i] ? 36'(product) << i : 36'd0;
+  end
+
+  assign step_words = reduce_rows(step_rows);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step_low <= '0;
-      step_high <= '0;
+      step_sum <= '0;
+      step_carry <= '0;
     end else begin
-      step_low <= product * $signed({1'b0, step_size[3:0]});
-      step_high <= product * $signed({1'b0, step_size[7:4]});
+      {step_sum, step_carry} <= step_words[71:5];
     end
   end
 
   // E6 STEP
+  assign step = step_sum + {step_carry, 5'd0};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_shifted <= '0;
     end else begin
-      step_shifted <= 20'(((36'(step_high) <<< 4) + 36'(step_low)) >>> 16);
+      step_shifted <= 20'(step >>> 16);
     end
   end
 
@@ -151,5 +165,25 @@ module txffe_lms_tap (
       tap <= quotient[9:0];
     end
   end
+
+  // CARRY-SAVE REDUCTION
+  function automatic logic [71:0] compress(input logic [35:0] a, input logic [35:0] b,
+                                           input logic [35:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  function automatic logic [71:0] reduce_rows(input logic [7:0][35:0] rows);
+    logic [71:0] first;
+    logic [71:0] second;
+    logic [71:0] third;
+    logic [71:0] fourth;
+    logic [71:0] fifth;
+    first = compress(rows[0], rows[1], rows[2]);
+    second = compress(rows[3], rows[4], rows[5]);
+    third = compress(first[71:36], first[35:0], second[71:36]);
+    fourth = compress(second[35:0], rows[6], rows[7]);
+    fifth = compress(third[71:36], third[35:0], fourth[71:36]);
+    return compress(fifth[71:36], fifth[35:0], fourth[35:0]);
+  endfunction
 
 endmodule

@@ -58,7 +58,7 @@ module txffe_lms_tap (
     end
   end
 
-  // E3 LOW PRODUCT
+  // E3 PRODUCT HALVES
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_low <= '0;

@@ -22,9 +22,9 @@ module txffe_lms_tap (
   logic        [7:0]  step_size;
   logic [7:0][35:0]   step_rows;
   logic        [71:0] step_words;
-  logic        [35:0] step_sum;
-  logic        [35:5] step_carry;     // bits 4 to 0 of the carry word are always 0
-  logic signed [35:0] step;
+  logic        [35:5] step_sum;       // bits 4 to 0 reach neither the result nor a carry
+  logic        [35:5] step_carry;     // bits 4 to 0 are always 0
+  logic signed [35:5] step;
   logic signed [19:0] step_shifted;
   logic signed [23:0] accumulator;
   logic signed [24:0] difference;
@@ -106,18 +106,18 @@ module txffe_lms_tap (
       step_sum <= '0;
       step_carry <= '0;
     end else begin
-      {step_sum, step_carry} <= step_words[71:5];
+      {step_sum, step_carry} <= {step_words[71:41], step_words[35:5]};
     end
   end
 
   // E6 STEP
-  assign step = step_sum + {step_carry, 5'd0};
+  assign step = step_sum + step_carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_shifted <= '0;
     end else begin
-      step_shifted <= 20'(step >>> 16);
+      step_shifted <= 20'(step >>> 11);
     end
   end
 

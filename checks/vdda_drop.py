@@ -122,6 +122,12 @@ def main():
             raise CheckError(f"the analysis stopped (exit {run.returncode}), see {log_path}")
         vdda = report(log, "VDDA")
         vssa = report(log, "VSSA")
+        for net in ("VDDA", "VSSA"):
+            if not re.search(rf"^vdda_drop: covered {net} ", log, re.M):
+                raise CheckError(f"no list of the {net} metal in the analysis")
+            landings = re.findall(rf"^vdda_drop: bump {net} ", log, re.M)
+            if len(landings) != len(sources[net]):
+                raise CheckError(f"{len(landings)} {net} bump landings reported for {len(sources[net])} bumps")
     except (OSError, KeyError, TypeError, ValueError, CheckError) as error:
         print(f"FAIL cannot compute the VDDA drop: {error}")
         return 1
@@ -143,7 +149,10 @@ def main():
           f"{estimate * 1e3:.3f} mV ({estimate / supply * 100:.3f}%)")
     if estimate / supply * 100 > LIMIT:
         failed = True
-    print(f"bump and package resistance are not included; log in {log_path}, {time.time() - started:.0f} s")
+    print(f"covered: the top's own VDDA and VSSA wiring listed above, from {len(sources['VDDA'])} + "
+          f"{len(sources['VSSA'])} analog bumps to the PLL's pins, at the PLL's {power * 1e3:.2f} mW")
+    print("left out: the PLL's own wiring from its pins inward, the bumps and the package")
+    print(f"log in {log_path}, {time.time() - started:.0f} s")
     if failed:
         print("FAIL VDDA drop")
         return 1

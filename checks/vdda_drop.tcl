@@ -111,6 +111,60 @@ foreach net_name {VDDA VSSA} {
     }
   }
   puts "vdda_drop: every $net_name source lies on M9 of $net_name"
+
+  # METAL IN THE ANALYSIS
+  # Every wire and via of the net that the analysis keeps is listed by layer,
+  # so the figure shows which metal between the bumps and the pins it covers.
+  set covered [dict create]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [$wire getTechVia]
+        if {$via eq "NULL"} {
+          set via [$wire getBlockVia]
+        }
+        set cut [[$via getBottomLayer] getName]-[[$via getTopLayer] getName]
+        dict incr covered "via $cut"
+        continue
+      }
+      set width [expr {min([$wire getDX], [$wire getDY]) / double($dbu)}]
+      set length [expr {max([$wire getDX], [$wire getDY]) / double($dbu)}]
+      set layer [[$wire getTechLayer] getName]
+      dict incr covered "wire $layer"
+      dict lappend lengths($net_name) $layer $length
+      dict lappend widths($net_name) $layer $width
+    }
+  }
+  if {[dict size $covered] == 0} {
+    puts "vdda_drop: covered $net_name none, the bumps land on the PLL's pins alone"
+  }
+  dict for {key count} $covered {
+    lassign $key kind layer
+    if {$kind eq "via"} {
+      puts "vdda_drop: covered $net_name via $layer count $count"
+    } else {
+      set total [tcl::mathop::+ {*}[dict get $lengths($net_name) $layer]]
+      set narrowest [tcl::mathfunc::min {*}[dict get $widths($net_name) $layer]]
+      puts [format "vdda_drop: covered %s wire %s count %d length %.3f narrowest %.3f" \
+        $net_name $layer $count $total $narrowest]
+    }
+  }
+
+  # BUMP LANDINGS
+  foreach {x y} $::env(VDDA_SOURCES_$net_name) {
+    set nearest ""
+    foreach pin $pins {
+      lassign $pin pin_layer x0 y0 x1 y1
+      set dx [expr {max($x0 / double($dbu) - $x, 0.0, $x - $x1 / double($dbu))}]
+      set dy [expr {max($y0 / double($dbu) - $y, 0.0, $y - $y1 / double($dbu))}]
+      set distance [expr {hypot($dx, $dy)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    puts [format "vdda_drop: bump %s at (%.3f, %.3f), %.3f um from the nearest PLL pin of its net" \
+      $net_name $x $y $nearest]
+  }
 }
 
 # ANALYSIS

@@ -1,0 +1,467 @@
+Millom-TXFFE integration notes
+==============================
+
+``txffe`` is a hard macro of 562.0 x 216.5 um in ASAP7, with its signal pins
+on M5 at the north and south edges and its supplies on an M9 bump field. It
+holds four hardened pairs (``txffe_pair``, ``u_pair0`` to ``u_pair3`` from west
+to east), the PLL (``u_pll``, a black box of the analog team), the LMS engine,
+the two 256x128 memories, the clocking and the register port. The ports,
+registers and their behaviour are given in doc/interface.rst, and these notes
+add what chip integration needs beyond them. Figures of the layout are from
+the layouts of commit 7028b46 (pair of commit 5e9816d) and their sign-off runs
+(runs/top_signoff_2.rst, runs/pair_signoff_2.rst), unless a section names
+another run.
+
+Hand-off views
+--------------
+
+``make handoff THREADS=4`` rebuilds every view from the sources into
+build/handoff/ and fails when an input is missing. It builds both levels to
+GDS, the pair's abstract views and the flat timing, runs the sign-off command
+on each level for its parasitics and timing only (``--only
+parasitics,slack``), and then copies and writes the files below. It ends with
+two checks: checks/handoff_gds.py on the GDS before it is copied, and
+checks/handoff_manifest.py on the finished folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - files
+     - made from
+   * - ``gds/``
+     - ``txffe.gds``, ``txffe_pair.gds``
+     - the flow's final GDS of each level
+   * - ``netlist/``
+     - ``txffe.v``, ``txffe_pair.v`` without taps, fillers and decaps;
+       ``txffe_physical.v``, ``txffe_pair_physical.v`` with them
+     - the routed database of each level, written by the router's
+       ``write_verilog`` (scripts/handoff_netlist.tcl)
+   * - ``sdc/``
+     - ``<design>_func.sdc``, ``<design>_shift.sdc`` and the files they source
+     - constraints/, as the sign-off configurations name them by mode
+   * - ``sdc/effective/``
+     - ``<design>_<mode>_<corner>.sdc``
+     - the constraints as the sign-off timer read them on the finished layout
+   * - ``lef/``, ``lib/``
+     - ``txffe_pair.lef``; ``txffe_pair_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the pair's abstract (``make abstract LEVEL=pair``)
+   * - ``spef/``
+     - ``<design>_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - the sign-off command's extraction of each level
+   * - ``pll/``
+     - ``txffe_pll.lef``, ``txffe_pll_ss.lib``, ``_tt.lib``, ``_ff.lib``,
+       ``txffe_pll_model.sv``, ``make_pll_views.py``
+     - views/, with the script that wrote them
+   * - ``timing/``
+     - ``<mode>_setup_ss.rpt``, ``<mode>_hold_ss.rpt``,
+       ``<mode>_hold_ff.rpt``, ``summary.txt``
+     - ``make flat_timing``
+   * - ``pins/``
+     - ``txffe_pins.csv``, ``txffe_pair_pins.csv``
+     - the routed DEF of each level (scripts/pin_map.py)
+   * - ``MANIFEST.txt``
+     - every file above with its size and sha256
+     - scripts/handoff_manifest.py
+
+The manifest names the commit of the checkout (``git rev-parse HEAD``) and
+whether its tree was clean, and gives that commit on every file line. The
+stages are rebuilt whenever the content of their inputs changes, so a file
+built under an earlier commit with the same inputs is the same file. The
+manifest check fails on a missing, changed or unlisted file, a missing part, a
+netlist with the wrong cells, and a tree with uncommitted changes
+(``HANDOFF_DRAFT=1`` accepts one, for a trial). ``make handoff-cases`` shows it
+failing on tests/cases/handoff/missing_file, a manifest that names a file the
+folder lacks.
+
+GDS
+~~
+
+The flow streams the top with the pair's own GDS merged in
+(``ADDITIONAL_GDS`` in flow/top/config.mk). checks/handoff_gds.py reads both
+files with KLayout and requires that the top places ``txffe_pair`` four times
+and that this cell equals the pair's GDS: its own shapes and placements one for
+one, and the area of every layer in each of the 250 cells below it. The stream
+step merges cells of one name from the kit's GDS and from the pair's, so 244
+library cells in the top hold each of their shapes twice over. The geometry is
+the same, and DRC and LVS passed on that GDS.
+
+``txffe_pll``, ``fakeram_256x128``, ``fakeram7_64x256`` and
+``fakeram7_256x32`` are empty cells in both files. The kit has no layout for
+its memories, and the PLL's layout comes from the analog team, so these cells
+must be replaced at the chip level. Sign-off's DRC and LVS took them as their
+LEF pins.
+
+Netlists
+~~~~~~~~
+
+Both netlists are the routed databases, with the scan chains stitched and the
+clock trees and repair buffers in place. The top names each pair by its module,
+``txffe_pair``, and the PLL and the memories by theirs. Taps
+(``TAPCELL*``), fillers (``FILLER*``) and decaps (``DECAP*``) appear only in
+the ``_physical`` netlists. Supply pins are not written.
+
+Constraints
+~~~~~~~~~~~
+
+The committed SDCs count port budgets from the mean clock arrival at the
+block's registers through the sign-off command's ``at_mean_arrival``, which is
+only defined on a machine with that command. The effective SDCs carry the same
+constraints as the timer read them, with each budget tied by
+``-reference_pin`` to a register at the mean arrival of that corner, in ns.
+Use the effective set outside this project.
+
+Parasitics
+~~~~~~~~~~
+
+The flow extracts one corner (``6_final.spef`` under each level's results).
+ASAP7 has one set of RC rules, so the sign-off command's SPEF files for SS, TT
+and FF are the same extraction written three times. The hand-off takes those,
+with the via resistance that sign-off sets.
+
+Pin map
+-------
+
+Every signal pin is on M5, 0.024 x 0.288 um, on the north or the south edge,
+and none on the west or east edge. The DAC codes run in serializer order from
+west to east: pin p, lane j at ``dac_code[128p+8j+7:128p+8j]``, so the south
+edge carries pins 0 to 7 in order, each pin's lanes 0 to 15 from west to
+east, with each pair's capture ports on the outer side of its two DAC groups.
+The pattern ports of pins 0 to 7 sit on the north edge straight above their
+pairs, pins 0 to 3 west of the PLL and 4 to 7 east of it. The register port,
+resets, test controls and the scan ports of pairs 0 and 1 and of the top are at
+the west end of the north edge, and the scan ports of pairs 2 and 3 at the east
+end. flow/top/pins.tcl places them.
+
+The table below gives each run of a bus in edge order, with the x position of
+its first and last pin. scripts/pin_map.py writes it from the routed DEF
+(``python3 scripts/pin_map.py --def build/top/final.def --table
+doc/pin_map.inc``), and every pin with its position is in
+build/handoff/pins/txffe_pins.csv.
+
+.. include:: pin_map.inc
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - notes
+   * - ``ref_clk``
+     - ``ref_clk``
+     - 5.926 ns (168.75 MHz)
+     - PLL reference only
+   * - ``core_clk``
+     - made by the PLL
+     - 740.7 ps (8 x ``ref_clk``)
+     - 50 ps source latency at the PLL's output, about 520 ps mean insertion at
+       SS to the registers
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 10 ns
+     - register port, asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10 ns
+     - replaces ``core_clk`` while ``test_mode`` is 1
+
+The functional mode (``func``) holds ``test_mode`` and ``scan_en`` at 0. The
+shift mode (``shift``) holds both at 1, and every core register then shifts on
+``scan_clk`` and the register-port registers on ``reg_clk``.
+
+``test_mode`` must be static. The clock mux in front of the core tree is a
+plain gate mux (one AO22 with an inverter, rtl/txffe_clock_mux.sv), which is
+free of glitches only while ``test_mode`` holds still. Change it only with
+``scan_clk`` stopped and ``core_rst_n`` low, and keep ``core_rst_n`` low for at
+least 30 ns after the change, so that every core register is reset again on
+clean edges. The PLL's clock keeps running through the change, so a runt
+pulse at the mux cannot be ruled out.
+
+Resets
+------
+
+Both reset pins are asynchronous and active low, and each enters a two-flop
+synchronizer of its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``core_rst_n`` low
+     - 30 ns (three ``reg_clk`` periods)
+     - every core-domain register, the pairs and the LMS engine; the memories
+       keep their contents
+   * - PLL lock low
+     - any length
+     - as ``core_rst_n``
+   * - ``reg_rst_n`` low
+     - 30 ns
+     - the register-port registers
+
+The power-up sequence is:
+
+- run ``ref_clk`` and ``reg_clk``, with ``test_mode`` and ``scan_en`` at 0;
+- hold ``core_rst_n`` and ``reg_rst_n`` low for at least 30 ns each;
+- release them in either order. The core leaves reset 64 core cycles
+  (47.4 ns) after ``core_rst_n`` is high and the PLL reports lock;
+- read ``STATUS`` (lock) and ``CYCLE`` over the register port. A request made
+  while the core is still in reset waits without ``reg_ack`` and is served
+  once the core is out of reset.
+
+A loss of lock holds the core in reset for as long as it lasts and then for
+64 more core cycles, as a core reset would, while ``clk_out`` keeps running.
+The register side sees that reset through its synchronizer: a register access
+in flight ends with ``reg_ack`` and ``reg_rdata`` = 0 by the third ``reg_clk``
+edge after the reset reaches the core registers, and a write ended so may or
+may not have taken effect. The lock register itself is cleared only by
+``core_rst_n``. Pattern and capture inputs are ignored during the reset, every
+DAC code is 128, and the first valid pattern cycle afterwards starts a segment.
+
+Partition budgets
+-----------------
+
+The pair is timed alone against the budgets below, which are its share of the
+top's. They count from the mean clock arrival at the pair's registers, with 22
+ps of setup and 8 ps of hold uncertainty and a minimum of 0 ps on every port.
+constraints/txffe_pair_func.sdc and constraints/txffe_pair_shift.sdc are their
+executable form, and flat timing over both levels (runs/flat_timing.rst) checks
+the split.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - pair ports
+     - pair's external delay (ps)
+     - left inside the pair (ps)
+     - left for the top (ps)
+   * - func
+     - ``pat_sym``, ``pat_prof`` in
+     - 380
+     - 338.7
+     - 50, the north strip (top port budget 330)
+   * - func
+     - ``pat_valid`` in
+     - 500
+     - 218.7
+     - 170, one top port to all four pairs (top port budget 330)
+   * - func
+     - ``cap_data``, ``cap_valid`` in
+     - 400
+     - 318.7
+     - 30, the south strip (top port budget 370)
+   * - func
+     - ``dac_code`` out
+     - 510
+     - 208.7
+     - 30, the south strip (top port budget 480)
+   * - func
+     - ``rb_*``, ``lms_*``, ``stg_*``, ``rst_n`` in
+     - 370
+     - 348.7
+     - 370, clock-to-output and the route through the column, gap and strip
+   * - func
+     - ``rb_*``, ``lms_*``, ``stg_*``, ``phase_code`` out
+     - 370
+     - 348.7
+     - 370
+   * - func
+     - ``scan_in`` in, ``scan_out`` out
+     - held at 0; false path
+     -
+     -
+   * - shift
+     - every data port, in and out, on ``scan_clk``
+     - 5,000
+     - 4,978
+     - 5,000 (top port budget 4,000)
+
+In flat timing of the layouts of commit 7028b46, ``pat_valid`` into the outer
+pairs and pair 0's LMS seed and read data still miss at SS (signoff/pending,
+``flat_setup_func_ss``).
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - supply
+     - carries
+   * - ``VDD``, ``VSS``
+     - 0.70 V (0.63 V at SS)
+     - all logic, the pairs, the memories, and 1.5 mW of the PLL
+   * - ``VDDA``, ``VSSA``
+     - 0.70 V
+     - the PLL alone, 6 mW
+
+VDD and VSS come from a staggered bump array over the whole die, on a 40 um
+pitch with rows every 20 um. VDD bumps sit on the VDD M9 straps in the rows at
+y = 60, 100 and 140 um (x = 9.08 + 40k), and VSS bumps on the VSS straps at
+y = 40, 80, 120 and 160 um (x = 29.08 + 40k), which gives 41 VDD and 54 VSS
+bumps. No bump lands on the PLL's footprint. The four analog bumps sit on the
+centres of the PLL's own 10 x 10 um VDDA and VSSA pins, with the PLL placed R0
+at (255.312, 151.460):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bumps at (um)
+   * - ``VDDA``
+     - (272.312, 171.460), (290.312, 195.460)
+   * - ``VSSA``
+     - (290.312, 171.460), (272.312, 195.460)
+
+signoff/txffe_power.toml holds the feed points, written by the grid step of
+the flow (flow/top/pdn_finish.tcl). Each VDD and VSS bump is three points 6 um
+apart along its strap, which stand for the width of its pad, and each analog
+bump one point. ``make power_sources LEVEL=top`` fails when the committed table
+differs from the current floorplan's.
+
+The top's grid runs M1 and M2 rails, M5 to M7 straps and M8 and M9 straps on
+the bump pitch, with M9 at 1.8 um (the deck allows 2 um). M7 and M9 stop at the
+PLL. The M8 VDD and VSS pair lined up with the PLL's own M8 supply pins is
+joined across the macro, which is how the PLL's VDD and VSS are fed. The
+analog nets have no grid: an M9 strip 1.8 um wide lies across the middle of
+each analog pin, and the bump lands on it.
+
+Workload power
+~~~~~~~~~~~~~~
+
+From the sign-off power check of the top (run of commit dd184a4 on the layout
+of commit 7028b46), on the bench's sustained workload in func mode at TT, over
+12.06 us:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+     - source of the figure
+   * - four pairs
+     - 166.2
+     - 41.56 each, the pair's own sign-off run (commit 5e9816d)
+   * - two 256x128 memories
+     - 10.0
+     - the stated 5 mW each
+   * - PLL
+     - 7.5
+     - its Liberty, 6.0 on VDDA and 1.5 on VDD
+   * - the top's own cells
+     - 10.8
+     - simulated activity, without glitches
+   * - in all
+     - 194.5
+     -
+
+By net, VDD and VSS carry 188.5 mW and VDDA and VSSA 6.0 mW. The sign-off IR
+check loads the PLL's whole 7.5 mW on each of its supply nets, so it puts
+194.5 mW on VDD and 7.5 mW on VDDA, a little above both. Its static drops are
+9.2% on VDD and 12.3% on VSS at the PLL's own supply pins, 3.4% and 6.4% at
+pair 1's centre, and 0.0007% on VDDA and VSSA. Only the analog figure is within
+its limit (signoff/pending, ``txffe:ir``).
+
+VDDA drop
+~~~~~~~~~
+
+checks/vdda_drop.py analyses VDDA and VSSA on the final DEF with the PLL's
+6 mW from its Liberty, fed at the four analog bumps, with the M8 and M9
+resistance of the grid script and the via resistance of the platform. It lists
+the top's VDDA and VSSA wiring that the analysis holds, layer by layer, and the
+distance from each bump to the nearest PLL pin of its net, so the figure shows
+the metal it covers. On the layout of commit 7028b46 that metal is the two M9
+strips of each net, 10 um long and 1.8 um wide, on which the bumps land
+directly: there is no M8 of the top on either net, and every bump is 0 um from
+its pin. The worst drop is 0.0043 mV (0.0006% of 0.70 V) on VDDA and the same
+rise on VSSA, against 2%. The figure leaves out the PLL's own wiring from its
+pins inward, the bumps and the package.
+
+PLL views
+---------
+
+The PLL's views are the block team's, written by views/make_pll_views.py from
+the figures stated for the macro, and are to be replaced by the analog team's
+views when they exist. views/check_pll_views.py checks the files against the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - view
+   * - macro, with its keep-out ring
+     - 36 x 48 um inside an 8 um ring, written as 52 x 64 um
+     - LEF
+   * - obstructions
+     - M1 to M7 over the whole footprint
+     - LEF
+   * - signal pins
+     - M5 on the ring's south edge: ``ref_clk``, ``phase_code[63:0]``,
+       ``lock``, ``clk_out``
+     - LEF
+   * - supply pins
+     - VDDA and VSSA as two 10 x 10 um squares each on M8 and M9; VDD and VSS
+       as 1.6 um M8 strips across the macro
+     - LEF
+   * - ``phase_code`` to ``clk_out``
+     - 80 ps setup, 20 ps hold
+     - Liberty
+   * - ``lock`` after ``clk_out``
+     - 150 ps
+     - Liberty
+   * - ``clk_out`` source latency
+     - 50 ps
+     - the top's SDC (``set_clock_latency -source``)
+   * - power
+     - 6 mW on VDDA, 1.5 mW on VDD, as leakage
+     - Liberty
+   * - corners
+     - the same figures at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), so the top's SDC derates the PLL by 10% like a
+       typical-only view
+     - Liberty
+   * - behaviour
+     - ``clk_out`` at 8 x ``ref_clk``, lock after 8 reference cycles and
+       150 ps after a ``clk_out`` edge; it reads the bench's package for its
+       unlock control
+     - txffe_pll_model.sv
+
+Not checked
+-----------
+
+- The top is not signed off. Its last whole run ended SIGNOFF OPEN with
+  setup at -119.3 ps at SS (the PLL phase code), hold in shift mode at
+  -36.7 ps at SS, three slews over the limit and the static IR drop on VDD and
+  VSS open (signoff/pending, runs/top_signoff_2.rst). The pair is signed off.
+- Flat timing is open on func setup at SS (-92.6 ps, the phase code into the
+  PLL) and shift hold at SS and FF (-15.3 and -11.5 ps). It runs setup at SS
+  and hold at SS and FF, and not TT, which only the sign-off timing covers.
+- Timing, power and IR of the memories and the PLL rest on typical-only or
+  stated views and are estimates. The PLL views are not the analog team's.
+- The memories and the PLL have no layout in the GDS, so DRC and LVS saw only
+  their LEF pins. ASAP7 has no LVS deck: sign-off traced metal and vias to the
+  cells' pins and extracted no device, and at the top the pairs were traced to
+  their pins only. Sign-off's DRC ran on 251 of the top's 1,254 windows, and
+  ASAP7 has no antenna rules.
+- One RC rule set serves every corner, so the SPEF files do not differ between
+  corners.
+- Equivalence and sign-off's comparison of the final netlist with the RTL
+  held ``scan_en`` and ``test_mode`` at 0 and left out ``scan_out``. In that
+  comparison at the top, 189 of 12,279 compare points rest on 20,000 random
+  cycles rather than a proof.
+- The shift simulation checks the chains' connectivity and polarity without
+  cell timing. Shift timing is covered by the sign-off shift mode.
+- Power leaves out glitches, since the activity comes from a simulation
+  without cell delays, and counts each pair at its own run's figure.
+- The clock-domain crossings were searched in func mode only, and by
+  structure; data stability is left to the bench.
+- The VDDA figure leaves out the PLL's own wiring, the bumps and the package.

@@ -35,9 +35,12 @@ def edge_of(pin, die):
     raise ParseError(f"pin at ({pin['x']}, {pin['y']}) lies on no die edge")
 
 
+# Supply pins are straps across the block, not edge pins, and stay out.
 def ordered_pins(design):
     rows = []
     for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
         if pin["x"] is None:
             raise ParseError(f"pin {name} is not placed")
         edge = edge_of(pin, design["die"])

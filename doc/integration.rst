@@ -10,7 +10,8 @@ registers and their behaviour are given in doc/interface.rst, and these notes
 add what chip integration needs beyond them. Figures of the layout are from
 the layouts of commit 7028b46 (pair of commit 5e9816d) and their sign-off runs
 (runs/top_signoff_2.rst, runs/pair_signoff_2.rst), unless a section names
-another run.
+another run. A build of commit eb6ab09 gives the same DEF of both levels, byte
+for byte, and the hand-off in runs/handoff.rst was made from it.
 
 Hand-off views
 --------------
@@ -21,7 +22,9 @@ GDS, the pair's abstract views and the flat timing, runs the sign-off command
 on each level for its parasitics and timing only (``--only
 parasitics,slack``), and then copies and writes the files below. It ends with
 two checks: checks/handoff_gds.py on the GDS before it is copied, and
-checks/handoff_manifest.py on the finished folder.
+checks/handoff_manifest.py on the finished folder. On commit 718e175 it took 11.5
+minutes with 4 threads and wrote 50 files, 780 MB, of which 513 MB are SPEF
+(runs/handoff.rst).
 
 .. list-table::
    :header-rows: 1
@@ -304,9 +307,10 @@ Power
 
 VDD and VSS come from a staggered bump array over the whole die, on a 40 um
 pitch with rows every 20 um. VDD bumps sit on the VDD M9 straps in the rows at
-y = 60, 100 and 140 um (x = 9.08 + 40k), and VSS bumps on the VSS straps at
-y = 40, 80, 120 and 160 um (x = 29.08 + 40k), which gives 41 VDD and 54 VSS
-bumps. No bump lands on the PLL's footprint. The four analog bumps sit on the
+y = 60, 100 and 140 um (x = 9.08 + 40k um, k from 0 to 13), and VSS bumps on
+the VSS straps at y = 40, 80, 120 and 160 um (x = 29.08 + 40k um). One VDD and
+two VSS sites beside the PLL, where the M9 straps stop, have none, which
+leaves 41 VDD and 54 VSS bumps, none of them over the PLL. The four analog bumps sit on the
 centres of the PLL's own 10 x 10 um VDDA and VSSA pins, with the PLL placed R0
 at (255.312, 151.460):
 
@@ -381,8 +385,14 @@ the metal it covers. On the layout of commit 7028b46 that metal is the two M9
 strips of each net, 10 um long and 1.8 um wide, on which the bumps land
 directly: there is no M8 of the top on either net, and every bump is 0 um from
 its pin. The worst drop is 0.0043 mV (0.0006% of 0.70 V) on VDDA and the same
-rise on VSSA, against 2%. The figure leaves out the PLL's own wiring from its
-pins inward, the bumps and the package.
+rise on VSSA, against 2%. The analysis gives the same figure with no strips at
+all (tests/cases/layout/vdda_pll_only.def), because the current enters the pin
+where the bump lands, so the figure is the pin metal under each bump. It grows
+only when the grid puts metal between a bump and its pin: the case
+tests/cases/layout/vdda_m8_feed.def feeds one VDDA bump 35 um away over 40.9
+um of 1.8 um M8 and 100 V8 cuts, and the check lists that metal and fails at
+57.8 mV (8.3%). The figure leaves out the PLL's own wiring from its pins
+inward, the bumps and the package.
 
 PLL views
 ---------

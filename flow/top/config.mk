@@ -99,8 +99,11 @@ export CTS_EDIT_TCL = flow/top/early_taps.tcl
 export EARLY_TAP_LEVELS = 2
 
 # ROUTING
-# The repair after global routing buffered 45,000 of 47,000 nets against
-# limits that they already met and overflowed the route; the top keeps the
-# repairs of placement and of the tree instead.
+# The top repairs on global routes in its own hook instead of the stock step,
+# which would take the placement's 20% margins. There, and in the ECO on the
+# routed layout, repairs keep no margin, so they mend the nets that miss a
+# limit and those that the detailed route's detours would push over.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/top/route_repair.tcl
+export ROUTE_SLEW_MARGIN = 0
+export ROUTE_CAP_MARGIN = 0

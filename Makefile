@@ -176,9 +176,38 @@ $(BUILD)/route.odb: $(BUILD)/.route.hash
 	$(call save_stage,5_route,route)
 	cp $(subst /results/,/reports/,$(RESULTS))/5_route_drc.rpt $(BUILD)/route_drc.rpt
 
+# A level with its own eco.tcl repairs limits, setup and hold on its routed and
+# extracted layout, and finish starts from that layout instead of the route's.
+ECO_SCRIPT := $(wildcard flow/$(LEVEL)/eco.tcl)
+ECO_REPORTS = $(subst /results/,/reports/,$(RESULTS))
+
+$(eval $(call stamp,eco,$(BUILD)/route.odb $(BUILD)/route.sdc $(FLOW_SCRIPTS) $(LEVEL_SDCS),$(PNR_FLOW_ARGS)))
+
+.PHONY: eco
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.odb: $(BUILD)/.eco.hash
+	test -n "$(ECO_SCRIPT)" || { echo "flow/$(LEVEL) has no eco.tcl"; exit 1; }
+	rm -f $(RESULTS)/5_4_eco.odb
+	ECO_SOURCE_ODB=$(CURDIR)/$(BUILD)/route.odb ECO_SOURCE_SDC=$(CURDIR)/$(BUILD)/route.sdc \
+		ECO_RESULT_ODB=$(RESULTS)/5_4_eco.odb \
+		ECO_DRC_REPORT=$(ECO_REPORTS)/5_4_eco_drc.rpt \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco > $(BUILD)/eco.log 2>&1 \
+		|| { tail -20 $(BUILD)/eco.log; exit 1; }
+	cp $(ECO_REPORTS)/5_4_eco_drc.rpt $(BUILD)/eco_drc.rpt
+	cp $(BUILD)/route.sdc $(RESULTS)/5_4_eco.sdc
+	$(call save_stage,5_4_eco,eco)
+	$(call report_stage,eco,$(RESULTS)/5_4_eco.spef)
+
 finish: $(BUILD)/final.odb
 
+ifneq ($(ECO_SCRIPT),)
+$(BUILD)/final.odb: $(BUILD)/eco.odb
+endif
+
 $(BUILD)/final.odb: $(BUILD)/.finish.hash
+	$(if $(ECO_SCRIPT),cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb)
+	$(if $(ECO_SCRIPT),cp $(BUILD)/eco.sdc $(RESULTS)/5_route.sdc)
 	$(ORFS) do-finish
 	$(call save_stage,6_final,final)
 	$(call report_stage,final,$(RESULTS)/6_final.spef)

@@ -107,3 +107,4 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/top/route_repair.tcl
 export ROUTE_SLEW_MARGIN = 0
 export ROUTE_CAP_MARGIN = 0
+export ECO_ROUNDS = 3

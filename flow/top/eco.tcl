@@ -1,0 +1,149 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+proc extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+proc limit_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+    + [sta::max_fanout_violation_count]}]
+}
+
+proc report_state {title} {
+  puts "ECO $title: slew [sta::max_slew_violation_count], capacitance\
+    [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count]"
+  report_check_types -max_slew -violators
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    puts [format "ECO %s: %s setup %.1f ps, hold %.1f ps" $title $name \
+      [worst_slack -max -corner $name] [worst_slack -min -corner $name]]
+  }
+}
+
+proc count_violations {report} {
+  if {![file exists $report]} {
+    error "ECO: the router wrote no report $report"
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+proc lock_kept_cells {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+# Repairs run between the two calls. Cells that kept their master are locked
+# through legalization, so only new and resized ones move. A net whose pins
+# changed, moved or were resized loses its wires, and the router takes it up
+# again from new guides.
+proc start_edits {} {
+  set ::start_pins [net_pins]
+  set ::start_masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::start_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+}
+
+proc route_edits {title} {
+  set locked [lock_kept_cells $::start_masters]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  set end [net_pins]
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $end $name]} continue
+    if {[dict exists $::start_pins $name] && [dict get $::start_pins $name] eq [dict get $end $name]} continue
+    incr changed
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO $title: $changed nets to route again"
+  global_route -end_incremental
+
+  file delete $::env(ECO_DRC_REPORT)
+  detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+  set violations [count_violations $::env(ECO_DRC_REPORT)]
+  puts "ECO $title: $violations router violations"
+  return $violations
+}
+
+# LOAD THE ROUTED LEVEL
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE_ODB)
+read_sdc $::env(ECO_SOURCE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+
+# EXTRACTED WIRES
+# Repairs are judged on the flow's extraction of the routed wires. Estimates on
+# the global routes counted 26 to 34 slew misses where extraction found 3.
+set spef [file rootname $::env(ECO_RESULT_ODB)].spef
+extract $spef
+report_state before
+remove_fillers
+
+# ROUNDS
+# A buffer that a round adds on a long wire is placed by estimate, and its own
+# routed input can still miss the limit, so rounds go on while limits fail.
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  start_edits
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+  set violations [route_edits "round $round"]
+  extract $spef
+  report_state "round $round"
+  if {$violations > 0 || [limit_misses] == 0} break
+}
+
+# FILL AND SAVE
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(ECO_RESULT_ODB)
+
+if {$violations > 0} {
+  error "ECO: $violations router violations in $::env(ECO_DRC_REPORT)"
+}

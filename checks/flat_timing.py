@@ -8,6 +8,7 @@ import signal
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 SCRIPT = "checks/flat_timing.tcl"
@@ -52,6 +53,22 @@ def read_config(path):
 def final_spef(level_dir, config):
     platform = Path(config["CFG_PLATFORM_DIR"][0]).name
     return level_dir / "orfs" / "results" / platform / config["CFG_DESIGN_NAME"][0] / "base" / "6_final.spef"
+
+
+# Each mode's SDC files as the level's sign-off configuration names them.
+def signoff_sdcs(name, modes):
+    path = Path("signoff") / f"{name}.toml"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    listed = {mode.get("name"): mode.get("sdc", []) for mode in config.get("mode", [])}
+    sdcs = {}
+    for mode in modes:
+        if not listed.get(mode):
+            raise CheckError(f"{path} has no [[mode]] {mode} with SDC files")
+        sdcs[mode] = [need_file(sdc, f"{name} constraints") for sdc in listed[mode]]
+    return sdcs
 
 
 def need_file(path, what):
@@ -132,6 +149,8 @@ def parse_report(path, mode):
     if missing:
         raise CheckError(f"{path}: no section {', '.join(missing)}")
     result = {"path": path}
+    session = sections["session"]
+    result["derates"] = [line[7:] for line in session if line.startswith("derate ")]
     annotation = sections["annotation"]
     for key in ("unannotated_drivers", "unannotated_loaded", "unannotated_dangling", "partial_drivers"):
         result[key] = int(number(annotation, key, path))
@@ -234,7 +253,8 @@ def main():
         top_spef = need_file(final_spef(top_dir, top), "top parasitics")
         block_spef = need_file(arguments.block_spef or final_spef(block_dir, block), "block parasitics")
         libs = {corner: corner_libs(block, top, corner) for corner in CORNER_LIBS}
-        sdcs = {mode: need_file(f"constraints/{top_name}_{mode}.sdc", "constraints") for mode in arguments.modes}
+        sdcs = signoff_sdcs(top_name, arguments.modes)
+        block_sdcs = signoff_sdcs(block_name, arguments.modes)
         need_file(SCRIPT, "session script")
 
         # NETLISTS
@@ -260,7 +280,8 @@ def main():
                     "NETLIST_FILES": " ".join(netlists), "DESIGN_NAME": top_name,
                     "BLOCK_NAME": block_name, "PLL_NAME": arguments.pll,
                     "SPEF_FILE": top_spef, "BLOCK_SPEF_FILE": block_spef,
-                    "SDC_FILE": sdcs[mode], "REPORT_FILE": str(out / f"{name}.rpt"),
+                    "SDC_FILES": " ".join(sdcs[mode]),
+                    "BLOCK_SDC_FILES": " ".join(block_sdcs[mode]), "REPORT_FILE": str(out / f"{name}.rpt"),
                 },
             })
     for job in jobs:
@@ -326,6 +347,7 @@ def main():
         lines += ["", f"== {result['name']} ({result['wall']:.0f} s, {result['rss'] / 1024:.0f} MB)", ""]
         lines += [f"group {group['name']} wns {group['wns']:.2f} tns {group['tns']:.2f} failing {group['failing']}"
                   for group in result["groups"]]
+        lines += ["", "block derates:"] + [f"  {line}" for line in result["derates"]]
         lines += ["", "worst paths:"] + [f"  {path}" for path in result["paths"]]
         lines += ["", "block ports:"] + [f"  {port}" for port in result["ports"]]
         lines += ["", "inside each block:"] + [f"  {line}" for line in result["internal"]]

@@ -109,15 +109,75 @@ foreach block $block_names {
 # CONSTRAINTS
 # The SDC puts its port budgets at the mean clock arrival of the built tree.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 # OpenSTA times a load set after the parasitics wrongly until they are read
 # again, and the SDC sets the output loads, so the top's file is read once more.
 read_spef $::env(SPEF_FILE)
 
+# BLOCK DERATES
+# The block's SDC is run in a child interpreter that only records
+# set_timing_derate. Its derates on library cells are set again on the block's
+# own instances, which take precedence over the top's, so the pair's memories
+# keep the 10% of their own sign-off. Global derates must equal the top's.
+proc sdc_derates {files} {
+  set reader [interp create]
+  $reader eval {
+    set derates {}
+    proc set_timing_derate {args} { lappend ::derates $args }
+    proc get_lib_cells {args} { list lib_cells [lindex $args end] }
+    proc get_cells {args} { list cells [lindex $args end] }
+    proc unknown {args} { return {} }
+  }
+  foreach file $files {
+    $reader eval [list source $file]
+  }
+  set derates [$reader eval {set derates}]
+  interp delete $reader
+  return $derates
+}
+
+set top_derates [sdc_derates $::env(SDC_FILES)]
+set block_derates {}
+foreach derate [sdc_derates $::env(BLOCK_SDC_FILES)] {
+  set objects [lindex $derate end]
+  if {[lindex $objects 0] ni {lib_cells cells}} {
+    if {$derate ni $top_derates} {
+      error "the block's derate '$derate' is global and the top's SDC has no equal one"
+    }
+    continue
+  }
+  lassign $objects kind patterns
+  set options [lrange $derate 0 end-1]
+  foreach block $block_names {
+    set cells {}
+    if {$kind eq "lib_cells"} {
+      foreach lib_cell [get_lib_cells $patterns] {
+        lappend cells {*}[get_cells -quiet -filter "ref_name == [get_name $lib_cell]" $block/*]
+      }
+    } else {
+      foreach pattern $patterns {
+        lappend cells {*}[get_cells $block/$pattern]
+      }
+    }
+    if {![llength $cells]} {
+      error "the block's derate '$derate' matches no instance in $block"
+    }
+    set_timing_derate {*}$options $cells
+    lappend block_derates [list $block [llength $cells] $options $patterns]
+  }
+}
+
 section session
 emit "design $::env(DESIGN_NAME)"
-emit "sdc $::env(SDC_FILE)"
+emit "sdc $::env(SDC_FILES)"
+emit "block_sdc $::env(BLOCK_SDC_FILES)"
+foreach entry $block_derates {
+  lassign $entry block count options patterns
+  emit "derate $block [join $options] on $count cells ([join $patterns])"
+}
 emit "check $check"
 emit "blocks [join $block_names { }]"
 emit "pll $pll"

@@ -150,7 +150,13 @@ def parse_report(path, mode):
         raise CheckError(f"{path}: no section {', '.join(missing)}")
     result = {"path": path}
     session = sections["session"]
+    result["blocks"] = next((line.split()[1:] for line in session if line.startswith("blocks ")), [])
+    if not result["blocks"]:
+        raise CheckError(f"{path}: no blocks line")
     result["derates"] = [line[7:] for line in session if line.startswith("derate ")]
+    result["references"] = [line[10:] for line in session if line.startswith("reference ")]
+    if not result["references"]:
+        raise CheckError(f"{path}: no clock reference lines")
     annotation = sections["annotation"]
     for key in ("unannotated_drivers", "unannotated_loaded", "unannotated_dangling", "partial_drivers"):
         result[key] = int(number(annotation, key, path))
@@ -309,6 +315,10 @@ def main():
         result.update(job)
         results.append(result)
 
+        for reference in result["references"]:
+            words = reference.split()
+            if len(words) > 2 and any(words[2].startswith(block + "/") for block in result["blocks"]):
+                problems.append(f"{label}: port budgets of {words[0]} count from {words[2]}, inside a block")
         if result["unannotated_loaded"] or result["partial_drivers"]:
             problems.append(f"{label}: {result['unannotated_loaded']} loaded nets without parasitics and "
                             f"{result['partial_drivers']} in part, e.g. {' '.join(result['unannotated_names'][:3])}")
@@ -347,6 +357,7 @@ def main():
         lines += ["", f"== {result['name']} ({result['wall']:.0f} s, {result['rss'] / 1024:.0f} MB)", ""]
         lines += [f"group {group['name']} wns {group['wns']:.2f} tns {group['tns']:.2f} failing {group['failing']}"
                   for group in result["groups"]]
+        lines += ["", "port budgets count from:"] + [f"  {line}" for line in result["references"]]
         lines += ["", "block derates:"] + [f"  {line}" for line in result["derates"]]
         lines += ["", "worst paths:"] + [f"  {path}" for path in result["paths"]]
         lines += ["", "block ports:"] + [f"  {port}" for port in result["ports"]]

@@ -106,11 +106,36 @@ foreach block $block_names {
   read_spef -path $block $::env(BLOCK_SPEF_FILE)
 }
 
+# PORT BUDGETS
+# The top's sign-off reads the pairs as macros, so its port budgets count from
+# the mean clock arrival at the top's own registers. Here the pairs' registers
+# are flat too and would pull that mean towards their own later arrival. Each
+# time the SDC loads the sign-off helper, its list of tree sinks is therefore
+# cut to the registers outside the blocks.
+set top_sinks_body {
+  dict map {corner pins} [every_sink $clock] {
+    dict filter $pins script {pin time} { expr {[region_of $pin] eq "top"} }
+  }
+}
+proc keep_top_sinks {command code result op} {
+  if {[info procs ::clock_arrival::sinks] eq ""} return
+  if {[info body ::clock_arrival::sinks] eq $::top_sinks_body} return
+  if {[info procs ::clock_arrival::every_sink] ne ""} {
+    rename ::clock_arrival::every_sink {}
+  }
+  rename ::clock_arrival::sinks ::clock_arrival::every_sink
+  proc ::clock_arrival::sinks {clock} $::top_sinks_body
+}
+trace add execution source leave keep_top_sinks
+
 # CONSTRAINTS
 # The SDC puts its port budgets at the mean clock arrival of the built tree.
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
+}
+if {[info procs ::clock_arrival::sinks] eq "" || [info body ::clock_arrival::sinks] ne $top_sinks_body} {
+  error "the SDC loaded no clock arrival helper with a list of tree sinks, so its port budgets can't be kept to the top's registers"
 }
 set_propagated_clock [all_clocks]
 # OpenSTA times a load set after the parasitics wrongly until they are read
@@ -177,6 +202,15 @@ emit "block_sdc $::env(BLOCK_SDC_FILES)"
 foreach entry $block_derates {
   lassign $entry block count options patterns
   emit "derate $block [join $options] on $count cells ([join $patterns])"
+}
+foreach clock [all_clocks] {
+  set words [at_mean_arrival [get_name $clock]]
+  if {[set at [lsearch $words -reference_pin]] < 0} {
+    emit "reference [get_name $clock] none"
+    continue
+  }
+  emit [format "reference %s pin %s mean %.2f" [get_name $clock] [name [lindex $words $at+1]] \
+    [mean_clock_arrival [get_name $clock]]]
 }
 emit "check $check"
 emit "blocks [join $block_names { }]"

@@ -30,10 +30,14 @@ ci-flow:
 	$(MAKE) image LEVEL=pair
 	$(MAKE) image LEVEL=top
 
+# Placement is timed with ideal clocks and before hold repair, so hold is
+# judged from the tree on, and placement is held to setup only.
 ci-checks:
-	python3 checks/stage_slack.py --report build/pair/place.rpt --level txffe_pair --stage place
+	python3 checks/stage_slack.py --report build/pair/place.rpt --level txffe_pair --stage place --checks setup
+	python3 checks/stage_slack.py --report build/pair/cts.rpt --level txffe_pair --stage cts --checks hold
 	python3 checks/stage_slack.py --report build/pair/final.rpt --level txffe_pair --stage final
-	python3 checks/stage_slack.py --report build/top/place.rpt --level txffe --stage place
+	python3 checks/stage_slack.py --report build/top/place.rpt --level txffe --stage place --checks setup
+	python3 checks/stage_slack.py --report build/top/cts.rpt --level txffe --stage cts --checks hold
 	python3 checks/stage_slack.py --report build/top/final.rpt --level txffe --stage final
 	python3 checks/route_drc.py --report build/pair/route_drc.rpt --level txffe_pair
 	python3 checks/route_drc.py --report build/top/route_drc.rpt --level txffe
@@ -45,8 +49,9 @@ ci-checks:
 
 # LAYOUT OF THE ROUTED LEVELS
 # Macros, supply connections and routing of both finished levels, then the
-# own layout checks' failing cases, each of which must fail.
+# own checks' failing cases.
 LAYOUT_CASES := tests/cases/layout
+SLACK_CASES := tests/cases/slack
 ci-layout:
 	signoff run signoff/txffe_pair.toml --only macros,grid,routing --out $(CI_OUT)/pair_layout
 	signoff run signoff/txffe.toml --only macros,grid,routing --out $(CI_OUT)/top_layout
@@ -59,6 +64,12 @@ ci-layout:
 	! python3 checks/layout_targets.py --top $(LAYOUT_CASES)/targets_signal_m8.def --lef views/txffe_pll.lef --lef $(LAYOUT_CASES)/txffe_pair_stub.lef
 	! python3 checks/vdda_drop.py --def $(LAYOUT_CASES)/vdda_pll_only.def --lef views/txffe_pll.lef --out build/checks/vdda_case \
 		--sources $(LAYOUT_CASES)/vdda_off_pin.toml
+	! python3 checks/stage_slack.py --report $(SLACK_CASES)/hold_miss.rpt --level txffe_pair --stage cts --checks hold \
+		--pending $(SLACK_CASES)/pending_empty
+	! python3 checks/stage_slack.py --report $(SLACK_CASES)/hold_miss.rpt --level txffe_pair --stage place --checks setup \
+		--pending $(SLACK_CASES)/pending_place_hold
+	! python3 checks/stage_slack.py --report $(SLACK_CASES)/no_hold_line.rpt --level txffe_pair --stage cts --checks hold \
+		--pending $(SLACK_CASES)/pending_empty
 
 # CONSTRAINTS ON THE PLACED LEVELS
 ci-early:

@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+CHECKS = ("setup", "hold")
+
 
 def pending_rows(path):
     rows = {}
@@ -38,6 +40,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--level", required=True)
     parser.add_argument("--stage", required=True)
+    parser.add_argument("--checks", nargs="+", choices=CHECKS, default=list(CHECKS))
     parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
@@ -49,9 +52,19 @@ def main():
         return 1
 
     failed = 0
-    for check, value in (("setup", figures["setup"]), ("hold", figures["hold"])):
+    for check in CHECKS:
         key = f"{arguments.stage}_{check}_{arguments.level}"
-        if value >= 0:
+        value = figures[check]
+        if check not in arguments.checks:
+            if key in rows:
+                print(f"FAIL {key} is listed in {arguments.pending}, but this stage's {check} is not judged")
+                failed += 1
+            else:
+                print(f"not judged {key} {value:.1f} ps")
+        elif value >= 0 and key in rows:
+            print(f"FAIL {key} {value:.1f} ps passes, so its row in {arguments.pending} must go")
+            failed += 1
+        elif value >= 0:
             print(f"pass {key} {value:.1f} ps")
         elif key in rows:
             print(f"open {key} {value:.1f} ps, listed: {rows[key]}")
@@ -59,6 +72,7 @@ def main():
             print(f"FAIL {key} {value:.1f} ps, not listed in {arguments.pending}")
             failed += 1
     print(f"TNS {figures['tns']:.1f} ps")
+    print(f"{'FAIL' if failed else 'PASS'} {arguments.level} {arguments.stage} slack: {failed} problems")
     return 1 if failed else 0
 
 

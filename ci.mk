@@ -4,10 +4,26 @@
 CI_OUT := build/ci
 CI_LEFS := --lef build/pair/views/txffe_pair.lef --lef views/txffe_pll.lef
 
-.PHONY: ci ci-model ci-views ci-bench ci-flow ci-checks ci-layout ci-early
+# The steps run side by side, so each job gets a share of the machine. The
+# mutants are the longest step, and get more cores than the other sign-off runs.
+CI_JOBS ?= 5
+CI_THREADS ?= 4
+CI_CORES ?= 4
+CI_MUTANT_CORES ?= 6
+CI_STEP = @echo "$@ done at $$(date +%T)"
 
-ci: ci-model ci-views sim reset_check ci-reset-bad ci-bench ci-flow ci-checks ci-equiv ci-layout ci-early
-	@echo "ci: every step passed"
+.PHONY: ci ci-steps ci-model ci-views ci-lock ci-pair-bench ci-top-bench ci-cases \
+	ci-pair-place ci-pair-flow ci-pair-early ci-pair-checks ci-pair-equiv ci-pair-layout \
+	ci-top-place ci-top-flow ci-top-early ci-top-checks ci-top-equiv ci-top-layout
+
+ci:
+	@echo "ci started at $$(date +%T)"
+	$(MAKE) --no-print-directory --output-sync=target -j $(CI_JOBS) ci-steps THREADS=$(CI_THREADS)
+	@echo "ci: every step passed at $$(date +%T)"
+
+# The mutants and the chain of both flows are the longest, so they start first.
+ci-steps: ci-top-bench ci-top-layout ci-pair-early ci-pair-layout ci-top-early ci-pair-checks ci-top-checks \
+	ci-pair-equiv ci-top-equiv ci-pair-bench ci-model ci-views sim reset_check ci-reset-bad ci-cases
 
 # MODEL AND VIEWS
 ci-model:
@@ -17,44 +33,96 @@ ci-views:
 	python3 views/check_pll_views.py
 
 # BENCH AND MUTANTS
-ci-bench:
+ci-lock:
 	signoff lock
-	signoff run signoff/txffe_pair.toml --only lock,design,bench --out $(CI_OUT)/pair_bench
-	signoff run signoff/txffe.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_bench
+
+ci-pair-bench: ci-lock
+	signoff run signoff/txffe_pair.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_OUT)/pair_bench
+	$(CI_STEP)
+
+ci-top-bench: ci-lock
+	signoff run signoff/txffe.toml -j $(CI_MUTANT_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_bench
+	$(CI_STEP)
 
 # FLOW AT FULL SIZE
-# The pair is built through routing first, since the top reads its views.
-ci-flow:
-	$(MAKE) finish LEVEL=pair
-	$(MAKE) finish LEVEL=top
-	$(MAKE) image LEVEL=pair
-	$(MAKE) image LEVEL=top
+# Every make call on a level rewrites that level's stage stamps, so two calls
+# on one level never run at once. The pair is finished, with its views and
+# picture, before the top's flow starts, since the top reads those views and
+# brings them up to date first. The early runs need only the placed level.
+ci-pair-place:
+	$(MAKE) place LEVEL=pair
+	$(CI_STEP)
 
+ci-pair-flow: ci-pair-place
+	$(MAKE) finish LEVEL=pair
+	$(MAKE) abstract LEVEL=pair
+	$(MAKE) image LEVEL=pair
+	$(CI_STEP)
+
+ci-top-place: ci-pair-flow
+	$(MAKE) place LEVEL=top
+	$(CI_STEP)
+
+ci-top-flow: ci-top-place
+	$(MAKE) finish LEVEL=top
+	$(MAKE) image LEVEL=top
+	$(CI_STEP)
+
+# SLACK, ROUTER AND FLOORPLAN CHECKS
 # Placement is timed with ideal clocks and before hold repair, so hold is
 # judged from the tree on, and placement is held to setup only.
-ci-checks:
+ci-pair-checks: ci-pair-flow
 	python3 checks/stage_slack.py --report build/pair/place.rpt --level txffe_pair --stage place --checks setup
 	python3 checks/stage_slack.py --report build/pair/cts.rpt --level txffe_pair --stage cts --checks hold
 	python3 checks/stage_slack.py --report build/pair/final.rpt --level txffe_pair --stage final
+	python3 checks/route_drc.py --report build/pair/route_drc.rpt --level txffe_pair
+	python3 checks/floorplan_check.py --level pair --def build/pair/place.def --start-def build/pair/synth.def --config flow/pair/config.mk \
+		--chains build/pair/orfs/results/asap7/txffe_pair/base/scan_chains.json
+	python3 checks/scan_shift.py --level pair --build build --threads $(CI_THREADS)
+	$(CI_STEP)
+
+ci-top-checks: ci-top-flow
 	python3 checks/stage_slack.py --report build/top/place.rpt --level txffe --stage place --checks setup
 	python3 checks/stage_slack.py --report build/top/cts.rpt --level txffe --stage cts --checks hold
 	python3 checks/stage_slack.py --report build/top/final.rpt --level txffe --stage final
-	python3 checks/route_drc.py --report build/pair/route_drc.rpt --level txffe_pair
 	python3 checks/route_drc.py --report build/top/route_drc.rpt --level txffe
-	python3 checks/floorplan_check.py --level pair --def build/pair/place.def --start-def build/pair/synth.def --config flow/pair/config.mk \
-		--chains build/pair/orfs/results/asap7/txffe_pair/base/scan_chains.json
 	python3 checks/floorplan_check.py --level top --def build/top/place.def --config flow/top/config.mk $(CI_LEFS) \
 		--chains build/top/orfs/results/asap7/txffe/base/scan_chains.json
-	python3 checks/scan_shift.py --level pair --build build
+	$(CI_STEP)
+
+# EQUIVALENCE
+ci-pair-equiv: ci-pair-flow
+	$(MAKE) equiv LEVEL=pair
+	$(CI_STEP)
+
+ci-top-equiv: ci-top-flow
+	$(MAKE) equiv LEVEL=top
+	$(CI_STEP)
 
 # LAYOUT OF THE ROUTED LEVELS
-# Macros, supply connections and routing of both finished levels, then the
-# own checks' failing cases.
+# Macros, supply connections and routing of both finished levels.
+ci-pair-layout: ci-pair-flow
+	signoff run signoff/txffe_pair.toml -j $(CI_CORES) --only macros,grid,routing --out $(CI_OUT)/pair_layout
+	$(CI_STEP)
+
+ci-top-layout: ci-top-flow
+	signoff run signoff/txffe.toml -j $(CI_CORES) --only macros,grid,routing --out $(CI_OUT)/top_layout
+	$(CI_STEP)
+
+# CONSTRAINTS ON THE PLACED LEVELS
+ci-pair-early: ci-pair-place
+	signoff run signoff/txffe_pair.toml -j $(CI_CORES) --early build/pair/place.def --out $(CI_OUT)/pair_early
+	$(CI_STEP)
+
+ci-top-early: ci-top-place
+	signoff run signoff/txffe.toml -j $(CI_CORES) --early build/top/place.def --out $(CI_OUT)/top_early
+	$(CI_STEP)
+
+# FAILING CASES OF THE OWN CHECKS
+# Each case marked ! must fail. The PLL pin-access case is lawful and must pass.
 LAYOUT_CASES := tests/cases/layout
 SLACK_CASES := tests/cases/slack
-ci-layout:
-	signoff run signoff/txffe_pair.toml --only macros,grid,routing --out $(CI_OUT)/pair_layout
-	signoff run signoff/txffe.toml --only macros,grid,routing --out $(CI_OUT)/top_layout
+ci-cases:
 	! python3 checks/pll_keepout.py --def $(LAYOUT_CASES)/pll_cell_in_ring.def --lef views/txffe_pll.lef
 	! python3 checks/pll_keepout.py --def $(LAYOUT_CASES)/pll_wires.def --lef views/txffe_pll.lef
 	python3 checks/pll_keepout.py --def $(LAYOUT_CASES)/pll_pin_access.def --lef views/txffe_pll.lef
@@ -70,11 +138,7 @@ ci-layout:
 		--pending $(SLACK_CASES)/pending_place_hold
 	! python3 checks/stage_slack.py --report $(SLACK_CASES)/no_hold_line.rpt --level txffe_pair --stage cts --checks hold \
 		--pending $(SLACK_CASES)/pending_empty
-
-# CONSTRAINTS ON THE PLACED LEVELS
-ci-early:
-	signoff run signoff/txffe_pair.toml --early build/pair/place.def --out $(CI_OUT)/pair_early
-	signoff run signoff/txffe.toml --early build/top/place.def --out $(CI_OUT)/top_early
+	$(CI_STEP)
 
 # FOUR-STATE SIMULATION
 # Every bench run in the project's simulator, with the kit cells' own models.
@@ -117,10 +181,3 @@ reset_check:
 	$(call run_sim,$(RESET_CHECK_OUT)/files.f,txffe_reset_check,,$(SIM_SEED),$(RESET_CHECK_OUT)/reset_check.log)
 	@grep -q "RESET CHECK PASS" $(RESET_CHECK_OUT)/reset_check.log || { echo "$(RESET_CHECK_OUT)/reset_check.log: no RESET CHECK PASS"; exit 1; }
 	@echo "reset_check: RESET CHECK PASS"
-
-# EQUIVALENCE
-# Run after ci-flow, on the finished levels that it leaves.
-.PHONY: ci-equiv
-ci-equiv:
-	$(MAKE) equiv LEVEL=pair
-	$(MAKE) equiv LEVEL=top

@@ -56,8 +56,8 @@ def final_spef(level_dir, config):
 
 
 # Each mode's SDC files as the level's sign-off configuration names them.
-def signoff_sdcs(name, modes):
-    path = Path("signoff") / f"{name}.toml"
+def signoff_sdcs(folder, name, modes):
+    path = Path(folder) / f"{name}.toml"
     if not path.is_file():
         raise CheckError(f"{path} is missing")
     with open(path, "rb") as handle:
@@ -232,6 +232,7 @@ def main():
     parser.add_argument("--top-level", default="top")
     parser.add_argument("--out", default="build/flat")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--signoff", default="signoff", help="folder of the levels' sign-off configurations")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--pll", default="txffe_pll", help="master of the PLL")
     parser.add_argument("--block-spef", help="parasitics of the block, in place of its finished layout's")
@@ -259,8 +260,8 @@ def main():
         top_spef = need_file(final_spef(top_dir, top), "top parasitics")
         block_spef = need_file(arguments.block_spef or final_spef(block_dir, block), "block parasitics")
         libs = {corner: corner_libs(block, top, corner) for corner in CORNER_LIBS}
-        sdcs = signoff_sdcs(top_name, arguments.modes)
-        block_sdcs = signoff_sdcs(block_name, arguments.modes)
+        sdcs = signoff_sdcs(arguments.signoff, top_name, arguments.modes)
+        block_sdcs = signoff_sdcs(arguments.signoff, block_name, arguments.modes)
         need_file(SCRIPT, "session script")
 
         # NETLISTS

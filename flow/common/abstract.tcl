@@ -18,9 +18,9 @@ if {$::env(LIB_FILE) ne ""} {
     set ::clock_tree_built 1
   }
   read_sdc $::env(VIEW_SDC)
-  # The parent sets the mode. An input held here by case analysis gets no arcs
-  # in the view, so that the parent's shift mode would time no chain hop into
-  # the block. Every input is therefore released before the view is written.
+  # The parent sets the mode. An input that this SDC holds by case analysis
+  # would get no arcs in the view, and the parent's shift mode would then time
+  # no chain hop into the block, so every input is released first.
   unset_case_analysis [all_inputs]
   source $::env(PLATFORM_DIR)/setRC.tcl
   if {$::env(SPEF_FILE) ne ""} {

@@ -45,6 +45,39 @@ PLL and of the lock out of it.
   ``u_lms.gen_tap[8].u_tap.step_high[26]$_DFF_P_/CLK`` at SS and
   ``u_lms.gen_tap[8].u_tap.step_low[15]$_DFF_P_/CLK`` at FF.
 
+Against sign-off
+----------------
+
+On the same layouts we ran sign-off's slack check of the top alone
+(``signoff run signoff/txffe.toml --only slack``, 204 s), which times the pairs
+by their new views. It ends open on four of 36 items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - sign-off, pairs as views
+     - flat timing
+   * - setup func SS
+     - -105.67 (299)
+     - -111.68 (404)
+   * - hold shift SS
+     - -22.49 (35)
+     - -22.86 (35)
+   * - hold shift TT
+     - -19.28 (96)
+     - not timed
+   * - hold shift FF
+     - -16.05 (381)
+     - -14.80 (374)
+
+Worst slack in ps, failing endpoints in brackets. Func hold passes at every
+corner in both. Most shift hold misses are the capture and pattern inputs
+into the pairs. With the new views sign-off also times the 48 chain hops into
+the pairs, which the old views left out: they meet hold at SS (+11.7 ps at
+worst), and miss at TT (1, -3.3 ps) and FF (18, -11.9 ps at
+``u_pair3/scan_in[0]``).
+
 Fidelity fixes
 --------------
 
@@ -220,6 +253,7 @@ Not checked:
 
 - The pending rows ``flat_setup_func_ss``, ``flat_hold_shift_ss`` and
   ``flat_hold_shift_ff`` still name the figures of the old top.
-- The top's whole sign-off was not run on the new top or with the new views,
-  so shift hold on the chain hops into the pairs is not yet judged there.
+- The top's whole sign-off was not run on the new top, only its slack
+  check. The chain hops that miss hold at TT and FF are not listed in
+  signoff/pending.
 - 266 dangling adder outputs have no parasitics. They drive nothing.

@@ -37,10 +37,10 @@ PLL and of the lock out of it.
 - Setup: the LMS step stage now leads (-111.7 ps from
   ``u_top_regs.lms_mu[6]`` into ``u_lms.gen_tap[8]``), ahead of the phase code
   (-75.5 ps), and the pairs' outputs into the top miss by up to 19.4 ps.
-- Hold: func hold is met at both corners. In shift mode the capture and
-  pattern inputs into all four pairs miss by up to 22.9 ps at SS and 14.8 ps
-  at FF, on their D pins, which the flow's hold repair does not see since it
-  times the functional clock only.
+- Hold: func hold is met at both corners. In shift mode inputs into all four
+  pairs miss, by up to 22.9 ps at SS and 14.8 ps at FF, the worst on the D
+  pins behind the capture and pattern inputs, which the flow's hold repair
+  does not see since it times the functional clock only.
 - Port budgets of the top count from
   ``u_lms.gen_tap[8].u_tap.step_high[26]$_DFF_P_/CLK`` at SS and
   ``u_lms.gen_tap[8].u_tap.step_low[15]$_DFF_P_/CLK`` at FF.
@@ -86,15 +86,15 @@ measured on the layouts of commit 7028b46, which a fresh build at commit
 eb6ab09 reproduced exactly (same summary as the earlier flat run).
 
 Memory derates. The flat session read only the top's SDC, so the pair's
-memories (``fakeram7_64x256``, ``fakeram7_256x32``) had the global 5% where the
-pair's own SDC, and so its sign-off, gives them 10%. The session now runs
-each block SDC in a child interpreter that records only
-``set_timing_derate``, and sets the block's derates on library cells again on
-the block's own instances of them (an early and a late derate on the 4 memories of
-each pair). A
-global derate of the block that differs from the top's stops the session. The
-worst paths do not pass through the memories, so the summary did not move.
-A probe of the read path out of ``u_pair0``'s profile memory showed the effect:
+memories (``fakeram7_64x256``, ``fakeram7_256x32``) had the global 5% where
+the pair's own SDC, and so its sign-off, gives them 10%. The session now runs
+each block SDC in a child interpreter that records only ``set_timing_derate``,
+and sets the block's derates on library cells again on the block's own
+instances of them (an early and a late derate on the 4 memories of each pair).
+A global derate of the block that differs from the top's stops the session.
+The worst paths do not pass through the memories, so the summary did not move.
+A probe of the read path out of ``u_pair0``'s profile memory showed the
+effect:
 
 .. list-table::
    :header-rows: 1

@@ -180,8 +180,8 @@ The pair's Liberty views are written one corner a session, from the pair's
 functional SDC without its driving cells (``PAIR_VIEW=1``). We checked both
 points. With the driving cells kept, and with a ``BUFx2_ASAP7_75t_R`` set on
 ``clk`` alone, the SS view came out byte for byte the same as without, so the
-25 ps of a clock port's driver does not reach these views. Removing every
-derate did not change the view either.
+25 ps of a clock port's driver does not reach these views. With the derates
+unset, the view did not change either.
 
 Every output has two clock-to-output arcs. The one with an ``sdf_cond`` holds
 the early times and the other the late ones, as the view's header says.
@@ -254,6 +254,6 @@ Not checked:
 - The pending rows ``flat_setup_func_ss``, ``flat_hold_shift_ss`` and
   ``flat_hold_shift_ff`` still name the figures of the old top.
 - The top's whole sign-off was not run on the new top, only its slack
-  check. The chain hops that miss hold at TT and FF are not listed in
-  signoff/pending.
+  check. The chain hops that miss hold at TT and FF fall under the
+  ``txffe:slack`` row of signoff/pending, whose text does not name them.
 - 266 dangling adder outputs have no parasitics. They drive nothing.

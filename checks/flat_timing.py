@@ -8,6 +8,7 @@ import signal
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 SCRIPT = "checks/flat_timing.tcl"
@@ -52,6 +53,22 @@ def read_config(path):
 def final_spef(level_dir, config):
     platform = Path(config["CFG_PLATFORM_DIR"][0]).name
     return level_dir / "orfs" / "results" / platform / config["CFG_DESIGN_NAME"][0] / "base" / "6_final.spef"
+
+
+# Each mode's SDC files as the level's sign-off configuration names them.
+def signoff_sdcs(folder, name, modes):
+    path = Path(folder) / f"{name}.toml"
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    listed = {mode.get("name"): mode.get("sdc", []) for mode in config.get("mode", [])}
+    sdcs = {}
+    for mode in modes:
+        if not listed.get(mode):
+            raise CheckError(f"{path} has no [[mode]] {mode} with SDC files")
+        sdcs[mode] = [need_file(sdc, f"{name} constraints") for sdc in listed[mode]]
+    return sdcs
 
 
 def need_file(path, what):
@@ -132,6 +149,14 @@ def parse_report(path, mode):
     if missing:
         raise CheckError(f"{path}: no section {', '.join(missing)}")
     result = {"path": path}
+    session = sections["session"]
+    result["blocks"] = next((line.split()[1:] for line in session if line.startswith("blocks ")), [])
+    if not result["blocks"]:
+        raise CheckError(f"{path}: no blocks line")
+    result["derates"] = [line[7:] for line in session if line.startswith("derate ")]
+    result["references"] = [line[10:] for line in session if line.startswith("reference ")]
+    if not result["references"]:
+        raise CheckError(f"{path}: no clock reference lines")
     annotation = sections["annotation"]
     for key in ("unannotated_drivers", "unannotated_loaded", "unannotated_dangling", "partial_drivers"):
         result[key] = int(number(annotation, key, path))
@@ -207,6 +232,7 @@ def main():
     parser.add_argument("--top-level", default="top")
     parser.add_argument("--out", default="build/flat")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--signoff", default="signoff", help="folder of the levels' sign-off configurations")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--pll", default="txffe_pll", help="master of the PLL")
     parser.add_argument("--block-spef", help="parasitics of the block, in place of its finished layout's")
@@ -234,7 +260,8 @@ def main():
         top_spef = need_file(final_spef(top_dir, top), "top parasitics")
         block_spef = need_file(arguments.block_spef or final_spef(block_dir, block), "block parasitics")
         libs = {corner: corner_libs(block, top, corner) for corner in CORNER_LIBS}
-        sdcs = {mode: need_file(f"constraints/{top_name}_{mode}.sdc", "constraints") for mode in arguments.modes}
+        sdcs = signoff_sdcs(arguments.signoff, top_name, arguments.modes)
+        block_sdcs = signoff_sdcs(arguments.signoff, block_name, arguments.modes)
         need_file(SCRIPT, "session script")
 
         # NETLISTS
@@ -260,7 +287,8 @@ def main():
                     "NETLIST_FILES": " ".join(netlists), "DESIGN_NAME": top_name,
                     "BLOCK_NAME": block_name, "PLL_NAME": arguments.pll,
                     "SPEF_FILE": top_spef, "BLOCK_SPEF_FILE": block_spef,
-                    "SDC_FILE": sdcs[mode], "REPORT_FILE": str(out / f"{name}.rpt"),
+                    "SDC_FILES": " ".join(sdcs[mode]),
+                    "BLOCK_SDC_FILES": " ".join(block_sdcs[mode]), "REPORT_FILE": str(out / f"{name}.rpt"),
                 },
             })
     for job in jobs:
@@ -288,6 +316,10 @@ def main():
         result.update(job)
         results.append(result)
 
+        for reference in result["references"]:
+            words = reference.split()
+            if len(words) > 2 and any(words[2].startswith(block + "/") for block in result["blocks"]):
+                problems.append(f"{label}: port budgets of {words[0]} count from {words[2]}, inside a block")
         if result["unannotated_loaded"] or result["partial_drivers"]:
             problems.append(f"{label}: {result['unannotated_loaded']} loaded nets without parasitics and "
                             f"{result['partial_drivers']} in part, e.g. {' '.join(result['unannotated_names'][:3])}")
@@ -326,6 +358,8 @@ def main():
         lines += ["", f"== {result['name']} ({result['wall']:.0f} s, {result['rss'] / 1024:.0f} MB)", ""]
         lines += [f"group {group['name']} wns {group['wns']:.2f} tns {group['tns']:.2f} failing {group['failing']}"
                   for group in result["groups"]]
+        lines += ["", "port budgets count from:"] + [f"  {line}" for line in result["references"]]
+        lines += ["", "block derates:"] + [f"  {line}" for line in result["derates"]]
         lines += ["", "worst paths:"] + [f"  {path}" for path in result["paths"]]
         lines += ["", "block ports:"] + [f"  {port}" for port in result["ports"]]
         lines += ["", "inside each block:"] + [f"  {line}" for line in result["internal"]]

@@ -106,18 +106,112 @@ foreach block $block_names {
   read_spef -path $block $::env(BLOCK_SPEF_FILE)
 }
 
+# PORT BUDGETS
+# The top's sign-off reads the pairs as macros, so its port budgets count from
+# the mean clock arrival at the top's own registers. Here the pairs' registers
+# are flat too and would pull that mean towards their own later arrival. Each
+# time the SDC loads the sign-off helper, its list of tree sinks is therefore
+# cut to the registers outside the blocks.
+set top_sinks_body {
+  dict map {corner pins} [every_sink $clock] {
+    dict filter $pins script {pin time} { expr {[region_of $pin] eq "top"} }
+  }
+}
+proc keep_top_sinks {command code result op} {
+  if {[info procs ::clock_arrival::sinks] eq ""} return
+  if {[info body ::clock_arrival::sinks] eq $::top_sinks_body} return
+  if {[info procs ::clock_arrival::every_sink] ne ""} {
+    rename ::clock_arrival::every_sink {}
+  }
+  rename ::clock_arrival::sinks ::clock_arrival::every_sink
+  proc ::clock_arrival::sinks {clock} $::top_sinks_body
+}
+trace add execution source leave keep_top_sinks
+
 # CONSTRAINTS
 # The SDC puts its port budgets at the mean clock arrival of the built tree.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+if {[info procs ::clock_arrival::sinks] eq "" || [info body ::clock_arrival::sinks] ne $top_sinks_body} {
+  error "the SDC loaded no clock arrival helper with a list of tree sinks, so its port budgets can't be kept to the top's registers"
+}
 set_propagated_clock [all_clocks]
 # OpenSTA times a load set after the parasitics wrongly until they are read
 # again, and the SDC sets the output loads, so the top's file is read once more.
 read_spef $::env(SPEF_FILE)
 
+# BLOCK DERATES
+# The block's SDC is run in a child interpreter that only records
+# set_timing_derate. Its derates on library cells are set again on the block's
+# own instances, which take precedence over the top's, so the pair's memories
+# keep the 10% of their own sign-off. Global derates must equal the top's.
+proc sdc_derates {files} {
+  set reader [interp create]
+  $reader eval {
+    set derates {}
+    proc set_timing_derate {args} { lappend ::derates $args }
+    proc get_lib_cells {args} { list lib_cells [lindex $args end] }
+    proc get_cells {args} { list cells [lindex $args end] }
+    proc unknown {args} { return {} }
+  }
+  foreach file $files {
+    $reader eval [list source $file]
+  }
+  set derates [$reader eval {set derates}]
+  interp delete $reader
+  return $derates
+}
+
+set top_derates [sdc_derates $::env(SDC_FILES)]
+set block_derates {}
+foreach derate [sdc_derates $::env(BLOCK_SDC_FILES)] {
+  set objects [lindex $derate end]
+  if {[lindex $objects 0] ni {lib_cells cells}} {
+    if {$derate ni $top_derates} {
+      error "the block's derate '$derate' is global and the top's SDC has no equal one"
+    }
+    continue
+  }
+  lassign $objects kind patterns
+  set options [lrange $derate 0 end-1]
+  foreach block $block_names {
+    set cells {}
+    if {$kind eq "lib_cells"} {
+      foreach lib_cell [get_lib_cells $patterns] {
+        lappend cells {*}[get_cells -quiet -filter "ref_name == [get_name $lib_cell]" $block/*]
+      }
+    } else {
+      foreach pattern $patterns {
+        lappend cells {*}[get_cells $block/$pattern]
+      }
+    }
+    if {![llength $cells]} {
+      error "the block's derate '$derate' matches no instance in $block"
+    }
+    set_timing_derate {*}$options $cells
+    lappend block_derates [list $block [llength $cells] $options $patterns]
+  }
+}
+
 section session
 emit "design $::env(DESIGN_NAME)"
-emit "sdc $::env(SDC_FILE)"
+emit "sdc $::env(SDC_FILES)"
+emit "block_sdc $::env(BLOCK_SDC_FILES)"
+foreach entry $block_derates {
+  lassign $entry block count options patterns
+  emit "derate $block [join $options] on $count cells ([join $patterns])"
+}
+foreach clock [all_clocks] {
+  set words [at_mean_arrival [get_name $clock]]
+  if {[set at [lsearch $words -reference_pin]] < 0} {
+    emit "reference [get_name $clock] none"
+    continue
+  }
+  emit [format "reference %s pin %s mean %.2f" [get_name $clock] [name [lindex $words $at+1]] \
+    [mean_clock_arrival [get_name $clock]]]
+}
 emit "check $check"
 emit "blocks [join $block_names { }]"
 emit "pll $pll"

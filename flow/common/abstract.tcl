@@ -18,6 +18,10 @@ if {$::env(LIB_FILE) ne ""} {
     set ::clock_tree_built 1
   }
   read_sdc $::env(VIEW_SDC)
+  # The parent sets the mode. An input that this SDC holds by case analysis
+  # would get no arcs in the view, and the parent's shift mode would then time
+  # no chain hop into the block, so every input is released first.
+  unset_case_analysis [all_inputs]
   source $::env(PLATFORM_DIR)/setRC.tcl
   if {$::env(SPEF_FILE) ne ""} {
     read_spef $::env(SPEF_FILE)

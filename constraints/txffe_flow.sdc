@@ -40,3 +40,10 @@ set_max_delay 740.7 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cl
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks reg_clk]
+
+# HOLD INTO THE PAIRS
+# Flat timing reads hold from the pattern and capture ports into the pairs 5 to
+# 10 ps worse than the pair's timing view does, so repair works to 10 ps less
+# of minimum delay on those ports than sign-off allows.
+set_input_delay {*}$core_outside -min -10 -add_delay [get_ports {pat_* cap_*}]
+set_input_delay {*}$scan_outside -min -10 -add_delay [get_ports {pat_* cap_*}]

@@ -84,23 +84,26 @@ export GDS_ALLOW_EMPTY = fakeram.*|txffe_pll
 # CLOCK TREE
 # The SDC is read again once the tree exists, so that the port budgets count
 # from the registers' mean clock arrival, and setup is repaired after that.
+export PRE_CTS_TCL = flow/top/cts_wires.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/cts_timing.tcl
 export LEVEL_SDC = $(FLOW_SDC)
-# Flat timing reads hold into the pairs 5 to 10 ps worse than the pair's view
-# does, so the top keeps 20 ps in hand.
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # The tree builder copied the clock mux five times and drove the copies from
 # a tree of its own, 170 ps ahead of the real root. The mux stays single.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_gate_clones
 
-# The phase-code and lock registers leave the tree for a branch of their own
-# at the root (flow/top/early_taps.tcl), inside their region under the PLL's
-# pins (flow/top/place.tcl). They shift as one run in their chain.
+# The phase-code and lock registers stand in a region under the PLL's pins
+# (flow/top/place.tcl). The phase-code registers leave the tree for a branch
+# of their own at the root (flow/top/early_taps.tcl) and shift as one run in
+# their chain. The lock register stays on the tree: on the early branch, the
+# hold padding after it fell into the reset counter's setup paths (-174 ps),
+# while on the tree it pads only the PLL's lock net.
+export PHASE_REGION_CELLS = u_lock_phase.pll_phase_code* u_lock_phase.lock*
 export CTS_EDIT_TCL = flow/top/early_taps.tcl
 export EARLY_BRANCH_ROOT = u_clocking.u_clock_mux.u_select
-export EARLY_BRANCH_SINKS = u_lock_phase.pll_phase_code* u_lock_phase.lock*
+export EARLY_BRANCH_SINKS = u_lock_phase.pll_phase_code*
 export EARLY_BRANCH_BUFFER = BUFx12f_ASAP7_75t_R
 export PHASE_REGION_ROWS = 16
 export SCAN_GROUP = $(EARLY_BRANCH_SINKS)

@@ -43,8 +43,7 @@ foreach {left right} [list $region_right $column_left $column_right $core_right]
 }
 
 # PHASE-CODE AND LOCK REGISTERS
-# The registers that drive the PLL's phase_code pins and the one that takes
-# its lock output launch on an early branch
+# The registers that drive the PLL's phase_code pins launch on an early branch
 # of the clock (flow/top/early_taps.tcl), so they must stand within a few
 # micrometres of those pins. An earlier region of 52 x 20 um under the whole
 # PLL overflowed the routes through the gaps beside it. This one spans only the
@@ -68,7 +67,7 @@ odb::dbBox_create $region [expr {round($phase_left * $dbu)}] [expr {round($phase
 set group [odb::dbGroup_create $region phase_code]
 set count 0
 foreach inst [$block getInsts] {
-  foreach pattern $::env(EARLY_BRANCH_SINKS) {
+  foreach pattern $::env(PHASE_REGION_CELLS) {
     if {[string match $pattern [$inst getName]]} {
       $group addInst $inst
       incr count
@@ -77,7 +76,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$count == 0} {
-  utl::error FLW 913 "region phase_code: no register matches $::env(EARLY_BRANCH_SINKS)"
+  utl::error FLW 913 "region phase_code: no register matches $::env(PHASE_REGION_CELLS)"
 }
 utl::info FLW 914 "region phase_code holds $count cells in [format %.1f $phase_left]-[format %.1f $phase_right] x [format %.1f $phase_bottom]-[format %.1f $phase_top] um"
 

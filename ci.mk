@@ -132,6 +132,9 @@ ci-cases:
 	! python3 checks/layout_targets.py --top $(LAYOUT_CASES)/targets_signal_m8.def --lef views/txffe_pll.lef --lef $(LAYOUT_CASES)/txffe_pair_stub.lef
 	! python3 checks/vdda_drop.py --def $(LAYOUT_CASES)/vdda_pll_only.def --lef views/txffe_pll.lef --out build/checks/vdda_case \
 		--sources $(LAYOUT_CASES)/vdda_off_pin.toml
+	! python3 checks/vdda_drop.py --def $(LAYOUT_CASES)/vdda_m8_feed.def --lef views/txffe_pll.lef --out build/checks/vdda_case_m8 \
+		--sources $(LAYOUT_CASES)/vdda_m8_feed.toml
+	$(MAKE) --no-print-directory handoff-cases
 	! python3 checks/stage_slack.py --report $(SLACK_CASES)/hold_miss.rpt --level txffe_pair --stage cts --checks hold \
 		--pending $(SLACK_CASES)/pending_empty
 	! python3 checks/stage_slack.py --report $(SLACK_CASES)/hold_miss.rpt --level txffe_pair --stage place --checks setup \

@@ -10,7 +10,7 @@ package txffe_bench_pkg;
   localparam int PROFILES = 64;
   localparam int POINTS = 256;
   localparam int LATENCY = 8;
-  localparam int LMS_LATENCY = 13;
+  localparam int LMS_LATENCY = 14;
   localparam int TIME_OUT_CYCLES = 64;
   localparam logic [31:0] ID_VALUE = {24'h7FFE00, 8'(TAPS)};
 

@@ -403,8 +403,12 @@ module txffe_tb;
   // Each pin answers with a value of its own phase code, one cycle after the PLL model took it.
   // With pass_samples set the value also depends on the pin's sweep count, which moves each
   // time its phase code returns to point 0, so the passes of a run add different samples.
+  // With capture_prompt set the answer comes a cycle earlier, in the cycle after the PLL took
+  // the code, which is the earliest an analog side can answer.
   logic [63:0] phase_delayed = '0;
   bit pass_samples = 0;
+  bit capture_prompt = 0;
+  bit capture_steady = 0;                  // every sample valid
   int sweep_count [PINS];
 
   function automatic logic [11:0] capture_value(int pin, logic [7:0] point);
@@ -418,10 +422,12 @@ module txffe_tb;
   endfunction
 
   always @(negedge clk) begin
+    logic [63:0] answered;
+    answered = capture_prompt ? pll_phase_code : phase_delayed;
     for (int p = 0; p < PINS; p++)
-      cap_data[12*p +: 12] = pass_samples ? pass_value(p, phase_delayed[8*p +: 8], sweep_count[p])
-                                          : capture_value(p, phase_delayed[8*p +: 8]);
-    cap_valid = 8'($urandom) | 8'($urandom);
+      cap_data[12*p +: 12] = pass_samples ? pass_value(p, answered[8*p +: 8], sweep_count[p])
+                                          : capture_value(p, answered[8*p +: 8]);
+    cap_valid = capture_steady ? 8'hFF : 8'($urandom) | 8'($urandom);
     for (int p = 0; p < PINS; p++)
       if (pll_phase_code[8*p +: 8] == 8'd0 && phase_delayed[8*p +: 8] != 8'd0)
         sweep_count[p]++;
@@ -1292,6 +1298,139 @@ module txffe_tb;
     hog_pin = -1;
   endtask
 
+  // LMS ARITHMETIC ON ROUNDING EDGES
+  // Each block ends with a corner point (|e| = 65535, |r| up to 1024, mu = 255) that moves every
+  // tap. One point per tap before it sets that tap's accumulator so that the corner step leaves
+  // it exactly on a rounding edge: at 8192 modulo 16384 where d is negative, so that a step one
+  // too high lowers the tap, and at 8191 where d is positive, so that one too low raises it.
+  localparam int EDGE_FIRST_POINT = 176;
+  localparam int EDGE_MU = 255;
+  int edge_regressors [10] = '{1023, -1024, 1, -1, 1000, -999, 3, -3, 513, -512};
+
+  function automatic longint floor_step(longint error, longint regressor, longint mu);
+    return (error * regressor * mu) >>> 16;
+  endfunction
+
+  // Finds e and r with floor(e r mu / 2^16) = step, trying the largest r first.
+  function automatic bit reach_step(longint step, int mu, output int error, output int regressor);
+    longint low;
+    low = step * 65536;
+    for (int r = 1023; r >= 1; r--) begin
+      longint unit;
+      longint e;
+      unit = longint'(r) * mu;
+      e = low >= 0 ? (low + unit - 1) / unit : -((-low) / unit);
+      if (e * unit <= low + 65535 && e >= -65535 && e <= 65535) begin
+        error = int'(e);
+        regressor = r;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // The staged word differs between points only in slice 3, which holds pin 7, so after the
+  // first point a write of slice 3 commits each word.
+  task automatic edge_point(int point, int error, logic [11*TAPS-1:0] regressors,
+                            inout logic [32*TAPS-1:0] accumulators);
+    int x;
+    int g;
+    x = error >>> 1;
+    g = x - error;
+    target_shadow[point] = target_word(g, regressors);
+    write_quad(TARGET_BASE, point, target_shadow[point]);
+    staged_shadow[point] = staged_shadow[EDGE_FIRST_POINT];
+    staged_shadow[point][127:112] = 16'(x);
+    if (point == EDGE_FIRST_POINT)
+      write_quad(STAGED_BASE, point, staged_shadow[point]);
+    else
+      reg_write(STAGED_BASE + 16'(4 * point + 3), staged_shadow[point][127:96]);
+    accumulators = lms_point(accumulators, x, g, regressors, EDGE_MU);
+  endtask
+
+  task automatic lms_rounding_edges();
+    logic [255:0] word;
+    logic [32*TAPS-1:0] accumulators;
+    int point;
+    word = random_profile(24, 6);
+    write_profile(7, 30, word);
+    accumulators = lms_seed(word_taps(word));
+    staged_shadow[EDGE_FIRST_POINT] = {$urandom, $urandom, $urandom, $urandom};
+    point = EDGE_FIRST_POINT;
+    for (int block = 0; block < 2; block++) begin
+      int corner_error;
+      logic [11*TAPS-1:0] corner;
+      corner_error = block == 0 ? -65535 : 65535;
+      for (int k = 0; k < TAPS; k++)
+        corner[11*k +: 11] = 11'(edge_regressors[(k + 2 * block) % 10]);
+
+      // one point per tap to place its accumulator
+      for (int j = 0; j < TAPS; j++) begin
+        longint corner_step;
+        longint wanted;
+        longint base;
+        longint step;
+        int error;
+        int regressor;
+        logic [11*TAPS-1:0] regressors;
+        corner_step = floor_step(corner_error, edge_regressors[(j + 2 * block) % 10], EDGE_MU);
+        wanted = corner_step < 0 ? 8192 : 8191;
+        base = longint'($signed(accumulators[32*j +: 32])) - wanted - corner_step;
+        base = ((base % 16384) + 16384) % 16384;
+
+        // The first point moves tap 0 by at least 5, so that the first update shows in every
+        // lane and places the latency.
+        if (point == EDGE_FIRST_POINT)
+          step = base + 5 * 16384;
+        else
+          step = j % 2 == 0 ? base + 16384 : base - 32768;
+        if (!reach_step(step, EDGE_MU, error, regressor)) begin
+          fail($sformatf("no e and r give an LMS step of %0d", step));
+          return;
+        end
+        regressors = '0;
+        regressors[11*j +: 11] = 11'(regressor);
+        edge_point(point, error, regressors, accumulators);
+        point++;
+      end
+
+      // the corner point
+      edge_point(point, corner_error, corner, accumulators);
+      for (int k = 0; k < TAPS; k++) begin
+        longint value;
+        value = longint'($signed(accumulators[32*k +: 32]));
+        if (((value % 16384) + 16384) % 16384 != (floor_step(corner_error, $signed(corner[11*k +: 11]),
+                                                              EDGE_MU) < 0 ? 8192 : 8191))
+          fail($sformatf("tap %0d: accumulator %0d after corner point %0d is off its edge", k,
+                         value, point));
+      end
+      point++;
+    end
+
+    @(posedge clk);
+    select_force[7] = 30;
+    core_cycles(10);
+    lms_start(7, 30, EDGE_FIRST_POINT, point - 1, 1, EDGE_MU);
+    lms_finish(1, 0);
+    lms_measure();
+    lms_release();
+  endtask
+
+  // A sweep keeps the mu of its start through a refused start and a write of LMS_CTRL without
+  // start, both with another mu. The sweep before it ran with mu 255, so a start whose mu did
+  // not reach the taps shows too.
+  task automatic lms_mu_held();
+    @(posedge clk);
+    select_force[6] = 2;
+    core_cycles(10);
+    lms_start(6, 2, 8, 31, 40, 5);
+    reg_write(ADDR_LMS_CTRL, {8'd1, 8'd250, 2'b00, 6'd2, 1'b0, 3'd6, 4'b0001});
+    reg_write(ADDR_LMS_CTRL, {8'd1, 8'd250, 2'b00, 6'd2, 1'b0, 3'd6, 4'b0000});
+    reg_check(ADDR_LMS_STATUS, 32'h5, 32'h7, "LMS_STATUS after writes of another mu in a sweep");
+    lms_finish(40, 0);
+    lms_release();
+  endtask
+
   task automatic test_lms();
     logic [31:0] data;
     int high_points [8] = '{8'h54, 8'h55, 8'h56, 8'h57, 8'hA8, 8'hA9, 8'hAA, 8'hAB};
@@ -1472,6 +1611,9 @@ module txffe_tb;
     reg_write(ADDR_STG_STATUS, 32'h4);
     reg_check(ADDR_STG_STATUS, 32'h0, 32'h7, "STG_STATUS after clearing");
 
+    lms_rounding_edges();
+    lms_mu_held();
+
     $display("FIGURE lms_latency_cycles %0d", lms_latency_max);
     @(posedge clk);
     traffic = 0;
@@ -1541,6 +1683,43 @@ module txffe_tb;
     for (int p = 0; p < PINS; p++)
       check_sums(p, p == 2 || p == 3 ? 32 : 64, "sum of the second run");
     pass_samples = 0;
+  endtask
+
+  // SETTLE BOUNDARY
+  // A pair's phase-code step at edge W is on the PLL's pins from W + 2, and the PLL takes it at
+  // W + 3. With the prompt answer and every sample valid, the first eligible sample, registered
+  // at W + settle + 1, carries the new point with settle 3 and the previous one with settle 2.
+  // Point 0 follows the code that the pin held before the start.
+  task automatic settle_boundary();
+    logic [31:0] data;
+    logic [7:0] held [PINS];
+    int points [3] = '{0, 97, 255};
+    capture_prompt = 1;
+    capture_steady = 1;
+    for (int settle = 3; settle >= 2; settle--) begin
+      for (int p = 0; p < PINS; p++) begin
+        held[p] = pll_phase_code[8*p +: 8];
+        reg_write(pin_address(p, CAP_CTRL), {8'h0, 8'(settle), 4'd0, 4'(1 + p % 3), 8'h01});
+      end
+      for (int p = 0; p < PINS; p++)
+        wait_status(pin_address(p, CAP_STATUS), 32'h3, 32'h2, 400, data);
+      for (int p = 0; p < PINS; p++) begin
+        reg_write(pin_address(p, CAP_STATUS), 32'h2);
+        foreach (points[i]) begin
+          int count;
+          int first;
+          logic [7:0] previous;
+          count = 1 << (1 + p % 3);
+          previous = points[i] == 0 ? held[p] : 8'(points[i] - 1);
+          first = int'($signed(capture_value(p, settle == 2 ? previous : 8'(points[i]))));
+          reg_check(accum_address(p, points[i]),
+                    32'(first + (count - 1) * int'($signed(capture_value(p, 8'(points[i]))))),
+                    32'hFFFFFFFF, $sformatf("sum with settle %0d", settle));
+        end
+      end
+    end
+    capture_prompt = 0;
+    capture_steady = 0;
   endtask
 
   // The phase code may move while the read is in flight, and the check is exact only when
@@ -1739,6 +1918,7 @@ module txffe_tb;
       fail($sformatf("phase codes %h after a core reset", pll_phase_code));
     for (int p = 0; p < PINS; p++)
       reg_check(pin_address(p, CAP_STATUS), 32'h0, 32'hFF07, "CAP_STATUS after a core reset");
+    settle_boundary();
   endtask
 
   // Reads one accumulator word that an interrupted access may have written, then writes a new

@@ -10,6 +10,13 @@ revised plan, and its cases are S1 to S5, with their fixes now in the interface
 specification (doc/interface.rst). A serious finding gives wrong codes, data or
 handshakes, and a minor one costs margin or flow effort.
 
+The top's RTL changes for setup at SS (commits 2cd1efa to 7184956: the
+phase-code stage register, the taps' copies of mu, the three product stages
+and the carry-save step stage) were reviewed against the specification and
+the model by an engineer who had no part in them. Cases T1 to T8 hold the
+questions asked and their answers. None shows a fault in the RTL. T4 and T7
+found gaps in the tests, which the bench and the tap bench now close.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 32 20
@@ -157,3 +164,99 @@ handshakes, and a minor one costs margin or flow effort.
      - Every lane of an invalid cycle gives code 128, its symbols count as 00 in
        neighbouring windows, and its select is ignored.
      - test=gaps, test=vectors
+   * - T1
+     - Can a write of ``LMS_CTRL`` with another mu during a sweep, as a
+       refused start or without the start bit, change the taps' copies of
+       mu? Can a start with a new mu be missed?
+     - none
+     - No. ``lms_mu`` is loaded only by an accepted start, and a start is
+       refused while the engine is busy or starting. Each tap copies it at
+       the seed strobe, which every accepted start produces (a stop during the
+       seed included) before the first point, and later passes reuse the
+       copy. The copy is the value the specification latches at the start.
+     - test=lms (a 40-pass sweep at mu 5 through a refused start and a plain
+       write at mu 250, after a sweep at mu 255, exact final taps and
+       write-back), tap bench (the copy holds while its input is inverted)
+   * - T2
+     - Does every new register reset, and does the reset reach the taps'
+       registers on the gated clock?
+     - none
+     - Yes. ``phase_stage``, the partial products, the product halves,
+       ``step_size``, ``step_sum``, ``step_carry`` and ``valid[7]`` take the
+       synchronous reset. The datapath clock gate is enabled while ``rst_n``
+       is low, so the taps' registers see reset edges.
+     - ``make reset_check`` (the PLL's phase code and the LMS commands are
+       among its checked signals), test=capture (phase codes 0 after a core
+       reset)
+   * - T3
+     - Are the widths and signs of the product and step stages right at the
+       corners (``|e|`` 65535, ``r`` -1024 and 1023, mu 255, negative
+       products), and is the floor kept where the low bits are dropped?
+     - none
+     - Yes. ``|p|`` is at most 67,107,840 (below 2^26) and ``|d|`` at most
+       17,112,499,200 (below 2^34), so the 36-bit words lose nothing. Bit k of
+       every compressor word depends only on bits k and below of the rows, and
+       carry bits 4 to 0 are 0 for all 1,024 values of ``p[4:0]`` and
+       ``mu[4:0]``, so dropping ``step_sum[4:0]`` loses no carry. Bits 35 to 5
+       of the sum and carry words add to ``floor(d / 32)``, and the arithmetic
+       shift by 11 gives ``floor(d / 2^16)``, which rounds negative steps down
+       as the specification does.
+     - tap bench (561,152 steps over every mu), test=lms (sweep on rounding
+       edges)
+   * - T4
+     - Would the bench see an error in ``d`` below 2^16, or an error of one
+       in the step?
+     - minor
+     - Not before this review. The ports show only rounded taps, so a step
+       error of one shows only where an accumulator sits on a rounding edge,
+       and an error in ``d`` only where it also changes the step. With
+       ``step_carry[5]`` forced to 0 the lms run still passes. That run now
+       sets every accumulator so that each corner step leaves it on a
+       rounding edge, which catches a truncated floor, a ceiling and a step
+       off by one. The
+       tap bench compares the step itself and catches the lost carry. It runs
+       under pytest, so the sign-off mutants do not see it.
+     - test=lms, tests/test_lms_tap.py
+   * - T5
+     - With the extra stage, can the write-back or the last update of a sweep
+       (S3, S4) leave before the last point's taps, or meet an update?
+     - none
+     - No. ``empty`` includes ``valid[7]``, so the write-back goes out at
+       least one edge after the last update, with the taps registered at E8.
+       Updates, seed and write-back share the command registers and never
+       meet, since the write-back waits for the pipeline to empty and the seed
+       comes before the first read. The pair's last-update and write-back
+       logic is unchanged.
+     - test=lms (switch back around the last update, placed from the measured
+       first change, and the write-back of every sweep)
+   * - T6
+     - Does the LMS latency stay within the requirement?
+     - none
+     - Yes, 14 cycles, which is the limit, so no cycle is left for another
+       stage in the engine or in the pair's tap path. The accumulate still
+       completes in one cycle (E7).
+     - test=lms, ``lms_latency_cycles`` 14 on seven sweeps
+   * - T7
+     - Does the bench pin the phase-code latency and the settle rule?
+     - minor
+     - Not before this review. Its capture model answered 3 cycles after the
+       PLL's pins changed and the runs used settle 4 and more, so the RTL
+       passed with ``phase_stage`` removed. The earliest answer an analog side
+       can give, in the cycle after the PLL takes the code, is registered at
+       W + 4, so settle 3 is now the smallest that gives only new samples (it
+       was 2). With that answer the bench now runs settle 3, where every
+       sample is new, and settle 2, where the first sample belongs to the
+       previous point. Without ``phase_stage`` the settle 2 sums fail, and
+       with one more stage the settle 4 sums of the first averager run fail.
+     - test=capture (settle boundary)
+   * - T8
+     - Do the new registers change scan or test behaviour?
+     - none
+     - No. They are plain flops with synchronous reset on the core clock (the
+       taps' through the datapath gate, which ``scan_en`` opens), so placement
+       swaps and stitches them like the others. Synthesis of commit 7184956
+       keeps 785 more flops at the top (4,030), so the top's four chains are
+       longer. In shift mode
+       the PLL's phase-code pins toggle with the chain data, as they did
+       before.
+     - not run here: the shift simulation and chain check need a new layout

@@ -87,7 +87,10 @@ The engine sits in the centre column. For a sweep it seeds its 24-bit
 accumulators from the pin's pair (``lms_op`` seed, answered on ``lms_seed``),
 then reads one point a cycle from the staged-capture and target memories. Each
 tap has two multipliers, ``e * r_k`` (17 x 11 bits) and ``p_k * mu`` (28 x 8
-bits), which makes 20 at ``TAPS`` = 10. Each takes two pipeline stages. The error
+bits), which makes 20 at ``TAPS`` = 10. The product ``e * r_k`` takes three
+pipeline stages and the step ``p_k * mu`` two, the first of them ending in a
+sum and a carry word. Each tap keeps its own copy of ``mu``, loaded with the
+seed, so the step multipliers do not share one register across the column. The error
 and the products do not depend on the accumulators. Only the saturating subtract
 into ``c_k`` closes a loop, and it completes in one cycle.
 
@@ -104,35 +107,37 @@ point's update:
    * - 1
      - data register, with ``e = x - g`` formed into it
      - top
-   * - 2, 3
+   * - 2, 3, 4
      - product ``e * r_k``
      - top
-   * - 4, 5
+   * - 5, 6
      - step ``p_k * mu``
      - top
-   * - 6
+   * - 7
      - accumulate ``c_k``
      - top
-   * - 7
+   * - 8
      - rounded taps into the output register
      - top
-   * - 8
+   * - 9
      - tap set
      - pair
-   * - 9, 10
+   * - 10, 11
      - tables
      - pair
-   * - 11
+   * - 12
      - lookup
      - pair
-   * - 12
+   * - 13
      - sums
      - pair
-   * - 13
+   * - 14
      - DAC register
      - pair
 
-That is 13 cycles, one inside the specification's limit of 14. The ``lms_``
+That is 14 cycles, the specification's limit. The third product stage took
+the cycle that was spare, since the product missed setup at SS by 50 ps in two
+(runs/top_rtl_closure.rst). The ``lms_``
 inputs go straight into the tap set without a port register, and the update path
 is timed across the boundary with the half-period budgets below.
 
@@ -157,8 +162,10 @@ sums by that pin's ``n + m`` and saturates them to 16 bits before they leave.
 The staged-capture word then holds the average of one sample whatever the pass
 count. A full staging takes about 256 cycles.
 
-The pair's ``phase_code`` goes to registers beside the PLL, which drive its
-``phase_code`` pins one cycle later.
+The pair's ``phase_code`` passes a stage register in the top and then the
+registers beside the PLL, which drive its ``phase_code`` pins two cycles after
+the pair's code moves. ``settle`` counts at the pair, so the analog side has
+``settle`` - 1 cycles after the PLL's pins change.
 
 Register port and bus
 ~~~~~~~~~~~~~~~~~~~~~
@@ -246,16 +253,17 @@ and the tree's root is the mux output.
   balanced tree would miss hold.
 - ``reg_clk`` has its own tree in the register-port area at the west end.
 
-As built, the tree's root is the single clock mux, and the trunk reaches the
-four pair clock pins at about 250 ps at SS. The lock and phase-code registers
-are grouped by leaf buffer, and each group gets a new leaf driven two tree
-levels up, instead of a branch of their own: one buffer for all of them lost
-more on its long wire than it gained (runs/top_clock.rst). The gain is small,
-and the phase code still misses the PLL's setup by 93 ps in flat timing. The
-lock's hold at its register is met with delay cells. The flow has no balance
-step of its own for the top's registers: the one that was tried broke the
-tree. As the tree builder leaves them, flat timing puts the top's registers at
-a mean of 549 ps at SS against 561 to 589 ps inside the four pairs.
+As built, the tree's root is the single clock mux, fixed beside the PLL's
+clock output. The 64 registers that drive the PLL's ``phase_code`` pins stand in
+a region of 16 rows under those pins and hang on one buffer at the mux output,
+so they launch about 130 ps after the source. Their data come from the
+``phase_stage`` registers on the balanced tree. The lock register stands in
+the same region but stays on the balanced tree: on the early branch, the hold
+padding after it fell into the reset counter's setup paths. Its hold against
+the PLL's lock output is met with delay cells on that one net. The flow has no
+balance step of its own for the top's registers. As the tree builder leaves
+them, flat timing puts the pairs' registers 25 to 35 ps after the top's mean at
+SS (runs/top_closure.rst).
 
 ``core_clk`` and ``reg_clk`` are asynchronous. Every crossing is a two-flop
 synchronizer or data qualified by one. We bound each crossing path with
@@ -524,7 +532,7 @@ is therefore outside them but skew is not, so the port registers must sit within
        the branch delay, which itself covers the hold
    * - PLL lock
      - valid 150 ps after the PLL edge
-     - captured on the early branch, whose clock must arrive well inside 150 ps
+     - captured on the balanced tree, with delay cells for hold on the lock net
 
 Pair budgets
 ~~~~~~~~~~~~

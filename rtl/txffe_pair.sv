@@ -78,8 +78,8 @@ module txffe_pair
   end
 
   // INPUT REGISTERS
-  // The pattern input register resets straight from the port, so it takes the first valid
-  // cycle after the reset at the same edge as the top's PAT_STAMP.
+  // The pattern input register takes its reset state straight from the port, so the first
+  // valid cycle after the reset is registered at the same edge as the top's PAT_STAMP.
   txffe_pair_input u_input (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -12,16 +12,37 @@ module txffe_pair_input
   output logic                      valid
 );
 
+  logic valid_sample;  // pat_valid as sampled, never reset
+  logic running;       // 0 in reset, 1 from the first edge after it
+
+  // SYMBOLS AND SELECTS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sym <= '0;
       prof <= '0;
-      valid <= 1'b0;
     end else begin
       sym <= pat_sym;
       prof <= pat_prof;
-      valid <= pat_valid;
     end
   end
+
+  // VALID
+  // pat_valid enters its flop with no reset gate ahead of D, which leaves the
+  // port's budget to the long wire from the top. The reset is applied after
+  // the flop instead. running samples the port reset at the same edge, so a
+  // cycle sampled in reset still reads as invalid, with no added latency.
+  always_ff @(posedge clk) begin
+    valid_sample <= pat_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
+  assign valid = valid_sample && running;
 
 endmodule

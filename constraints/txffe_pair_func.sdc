@@ -17,9 +17,13 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 380 [get_ports {pat_sym* pat_prof*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {pat_sym* pat_prof*}]
-# pat_valid reaches all four pairs from one top port, so the top keeps 170 ps
-# of its route across the north strip and the pair gets the rest.
-set_input_delay {*}$core_outside -max 500 [get_ports pat_valid]
+# pat_valid reaches all four pairs from one top port, so the top keeps 180 ps
+# of its route across the north strip and the pair gets the rest. The port
+# enters its flop with no gate ahead of D, yet with the 0 ps minimum the flow
+# still puts about 100 ps of hold buffers (at SS) in front of it. 510 ps leaves
+# 23 ps of setup slack on the routed pair. 513 ps left only 5 ps, because
+# the hold buffers then came out slower.
+set_input_delay {*}$core_outside -max 510 [get_ports pat_valid]
 set_input_delay {*}$core_outside -min 0 [get_ports pat_valid]
 
 # CAPTURE INPUT

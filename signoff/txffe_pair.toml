@@ -30,7 +30,7 @@ model = ["sim/fakeram7_256x32.sv"]
 [[timing.port]]
 name = ["pat_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.510]
 
 [[timing.port]]
 name = ["pat_*"]

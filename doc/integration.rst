@@ -251,9 +251,9 @@ the split.
      - 50, the north strip (top port budget 330)
    * - func
      - ``pat_valid`` in
-     - 500
-     - 218.7
-     - 170, one top port to all four pairs (top port budget 330)
+     - 510
+     - 208.7
+     - 180, one top port to all four pairs (top port budget 330)
    * - func
      - ``cap_data``, ``cap_valid`` in
      - 400

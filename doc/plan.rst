@@ -539,10 +539,14 @@ extracted parasitics decides.
      - pair constraint
      - left inside the pair
      - left for the top
-   * - ``pat_*``
+   * - ``pat_sym``, ``pat_prof``
      - 380 ps input delay
      - 338.7 ps
      - 50 ps (north strip)
+   * - ``pat_valid``
+     - 510 ps input delay
+     - 208.7 ps
+     - 180 ps, one top port to all four pairs
    * - ``cap_*``
      - 400 ps input delay
      - 318.7 ps
@@ -555,6 +559,11 @@ extracted parasitics decides.
      - 370.35 ps (half a period) in or out
      - 348.35 ps
      - 370.35 ps, clock-to-Q and the route through the column, gap and strip
+
+``pat_valid`` enters its flop beside the pin with no gate ahead of D. Its
+minimum input delay is 0 ps, so hold repair still puts about 100 ps (at SS) of
+buffers in front of that flop, and this sets its budget at 510 ps
+(runs/pair_pat_valid.rst).
 
 Sizing parameter TAPS
 ---------------------

@@ -220,3 +220,14 @@ same figures.
      - 0 (DRC deck passes)
      - 121,702 die
      - top_signoff_2.rst
+   * - pair ``pat_valid`` flop without reset gate, budget 510 ps (12c9b08)
+     - pair
+     - 10
+     - finished layout
+     - +18.6
+     - 0
+     - +23.8
+     - 0
+     - 0
+     - 13,327
+     - pair_pat_valid.rst

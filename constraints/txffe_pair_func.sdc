@@ -17,21 +17,23 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 380 [get_ports {pat_sym* pat_prof*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {pat_sym* pat_prof*}]
-# pat_valid reaches all four pairs from one top port, so the top keeps 180 ps
-# of its route across the north strip and the pair gets the rest. The port
-# enters its flop with no gate ahead of D, yet with the 0 ps minimum the flow
-# still puts about 100 ps of hold buffers (at SS) in front of it. 510 ps leaves
-# 23 ps of setup slack on the routed pair. 513 ps left only 5 ps, because
-# the hold buffers then came out slower.
-set_input_delay {*}$core_outside -max 510 [get_ports pat_valid]
-set_input_delay {*}$core_outside -min 0 [get_ports pat_valid]
+# pat_valid reaches all four pairs from one top port over 100 um or more of
+# the north strip, so it is never at the pin before 100 ps after the mean
+# arrival, and the pair takes that as its minimum. With 0 ps the flow put about
+# 100 ps of hold buffers in front of the flop, which stands beside the pin with
+# no gate ahead of D. The maximum leaves the top 270 ps for its route.
+set_input_delay {*}$core_outside -max 600 [get_ports pat_valid]
+set_input_delay {*}$core_outside -min 100 [get_ports pat_valid]
 
 # CAPTURE INPUT
 set_input_delay {*}$core_outside -max 400 [get_ports cap_*]
 set_input_delay {*}$core_outside -min 0 [get_ports cap_*]
 
 # DAC OUTPUT
-set_output_delay {*}$core_outside -max 510 [get_ports dac_code*]
+# The top gives its DAC ports 480 ps and takes about 25 ps for its buffer and
+# wire. The top's tree leaves the pairs' registers 25 to 35 ps after its own
+# mean, which comes out of the pair's share as well.
+set_output_delay {*}$core_outside -max 560 [get_ports dac_code*]
 set_output_delay {*}$core_outside -min 0 [get_ports dac_code*]
 
 # REGISTER BUS, LMS, STAGING AND PHASE CODE

@@ -30,10 +30,10 @@ model = ["sim/fakeram7_256x32.sv"]
 [[timing.port]]
 name = ["pat_valid"]
 modes = ["func"]
-input_ns = [0.0, 0.510]
+input_ns = [0.100, 0.600]
 
 [[timing.port]]
-name = ["pat_*"]
+name = ["pat_sym*", "pat_prof*"]
 modes = ["func"]
 input_ns = [0.0, 0.380]
 
@@ -45,7 +45,7 @@ input_ns = [0.0, 0.400]
 [[timing.port]]
 name = ["dac_code*"]
 modes = ["func"]
-output_ns = [0.0, 0.510]
+output_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = ["rb_*", "lms_*", "stg_*", "phase_code*", "rst_n"]

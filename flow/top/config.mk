@@ -89,6 +89,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/cts_timing.tcl
 export LEVEL_SDC = $(FLOW_SDC)
 export HOLD_SLACK_MARGIN = 10
+# The flow times both corners in one session, where the signoff helper picks
+# the port reference nearest the mean of both. Sign-off and flat timing time SS
+# alone, and their reference fell up to 19 ps earlier, so DAC outputs that the
+# flow met by 1.6 ps missed there by 16 ps. Setup repair keeps 20 ps in hand.
+export SETUP_SLACK_MARGIN = 20
 
 # The tree builder copied the clock mux five times and drove the copies from
 # a tree of its own, 170 ps ahead of the real root. The mux stays single.

@@ -235,10 +235,20 @@ We also had the stage repair hold a second time under the shift-mode
 constraints, in a mode of their own after the functional rounds. Sign-off's
 shift hold then passed at every corner (+26.6, +20.9 and +13.8 ps), but that
 repair knows only the shift mode's 10 ns clocks, and it padded the DAC
-outputs and the pattern inputs of the pairs: functional setup fell to
+outputs and the pattern inputs of the pairs. Functional setup fell to
 -144.3 ps at SS (``pat_valid`` into pair 3), 536 DAC outputs missed by up to
-66 ps, and setup at TT failed. Shift hold stays open until the hold repair
-can see both modes at once.
+66 ps, and setup at TT failed.
+
+A second try repaired hold in the shift mode only on paths from the capture
+ports (``cap_*``), with every other path's hold set false for that repair.
+It added 160 hold buffers, and sign-off's shift hold passed (+16.0, +8.8 and
++2.4 ps) with functional hold and the worst setup unchanged. The capture
+inputs then missed functional setup instead: 132 endpoints failed at SS
+instead of 85, and TNS went from -3.16 to -4.04 ns, with our own timing
+showing 32 capture inputs of the pairs at up to -14.8 ps. These inputs have
+almost no room between functional setup and shift hold, which the port
+budgets and the clock arrival at the pairs in the two modes set, so buffers
+alone do not cure them. The stage does not repair shift hold.
 
 Open points
 -----------
@@ -248,8 +258,11 @@ Open points
 - Shift hold into the pairs' capture inputs is open: -10.5 ps at SS
   (``cap_data[87]`` into pair 3, 14 endpoints) and -0.4 ps at TT. The flow's
   hold repair times the functional clocks only.
-- Detailed routing after the ECO was checked by the router's own report only.
-  DRC, LVS and antennas of the new layout were not run.
+- On the finished layout of commit 4cd8467, sign-off's drc, lvs, macros,
+  grid, routing and placement checks pass, and equivalence to the RTL passes
+  (``make equiv LEVEL=top``). A first drc run ended in an error when the disk
+  filled up, and passed when run again (40 minutes). IR drop, clocks and the
+  other checks were not run on the new layout.
 - The table of repair settings comes from one layout, and the stage was run
   on two. The router's stop on a pin without access point, seen on other
   designs after an ECO, never came up, so its cure is untried.

@@ -535,6 +535,7 @@ def prove(folder, timeout):
         except subprocess.TimeoutExpired:
             return "undecided", f"bounded run still going after {timeout + 120} s", time.time() - started
     text = open(log).read()
+    log = os.path.relpath(log)
     status = re.findall(r"DONE \((\w+), rc=\d+\)", text)
     if status == ["FAIL"]:
         failed = re.findall(r"failed assertion \S+?same_(\w+) at \S+ step (\d+)", text)
@@ -558,6 +559,7 @@ def prove(folder, timeout):
         except subprocess.TimeoutExpired:
             return "undecided", f"no answer in {timeout} s", time.time() - started
     text = open(log).read()
+    log = os.path.relpath(log)
     seconds = time.time() - started
     if re.search(r"^Networks are equivalent", text, re.M):
         return "equivalent", "", seconds

@@ -1,6 +1,6 @@
 # Written by flow/top/pdn_finish.tcl from the top's floorplan; make power_sources LEVEL=top compares it.
 [power]
-sources.VDD = [["M9", 529.080, 54.000], ["M9", 529.080, 60.000], ["M9", 529.080, 66.000], ["M9", 489.080, 54.000], ["M9", 489.080, 60.000], ["M9", 489.080, 66.000], ["M9", 449.080, 54.000], ["M9", 449.080, 60.000], ["M9", 449.080, 66.000], ["M9", 409.080, 54.000], ["M9", 409.080, 60.000], ["M9", 409.080, 66.000], ["M9", 369.080, 54.000], ["M9", 369.080, 60.000], ["M9", 369.080, 66.000], ["M9", 329.080, 54.000], ["M9", 329.080, 60.000], ["M9", 329.080, 66.000], ["M9", 289.080, 54.000], ["M9", 289.080, 60.000], ["M9", 289.080, 66.000], ["M9", 249.080, 54.000], ["M9", 249.080, 60.000], ["M9", 249.080, 66.000], ["M9", 209.080, 54.000], ["M9", 209.080, 60.000], ["M9", 209.080, 66.000], ["M9", 169.080, 54.000], ["M9", 169.080, 60.000], ["M9", 169.080, 66.000], ["M9", 129.080, 54.000], ["M9", 129.080, 60.000], ["M9", 129.080, 66.000], ["M9", 89.080, 54.000], ["M9", 89.080, 60.000], ["M9", 89.080, 66.000], ["M9", 49.080, 54.000], ["M9", 49.080, 60.000], ["M9", 49.080, 66.000], ["M9", 9.080, 54.000], ["M9", 9.080, 60.000], ["M9", 9.080, 66.000], ["M9", 529.080, 94.000], ["M9", 529.080, 100.000], ["M9", 529.080, 106.000], ["M9", 489.080, 94.000], ["M9", 489.080, 100.000], ["M9", 489.080, 106.000], ["M9", 449.080, 94.000], ["M9", 449.080, 100.000], ["M9", 449.080, 106.000], ["M9", 409.080, 94.000], ["M9", 409.080, 100.000], ["M9", 409.080, 106.000], ["M9", 369.080, 94.000], ["M9", 369.080, 100.000], ["M9", 369.080, 106.000], ["M9", 329.080, 94.000], ["M9", 329.080, 100.000], ["M9", 329.080, 106.000], ["M9", 289.080, 94.000], ["M9", 289.080, 100.000], ["M9", 289.080, 106.000], ["M9", 249.080, 94.000], ["M9", 249.080, 100.000], ["M9", 249.080, 106.000], ["M9", 209.080, 94.000], ["M9", 209.080, 100.000], ["M9", 209.080, 106.000], ["M9", 169.080, 94.000], ["M9", 169.080, 100.000], ["M9", 169.080, 106.000], ["M9", 129.080, 94.000], ["M9", 129.080, 100.000], ["M9", 129.080, 106.000], ["M9", 89.080, 94.000], ["M9", 89.080, 100.000], ["M9", 89.080, 106.000], ["M9", 49.080, 94.000], ["M9", 49.080, 100.000], ["M9", 49.080, 106.000], ["M9", 9.080, 94.000], ["M9", 9.080, 100.000], ["M9", 9.080, 106.000], ["M9", 529.080, 134.000], ["M9", 529.080, 140.000], ["M9", 529.080, 146.000], ["M9", 489.080, 134.000], ["M9", 489.080, 140.000], ["M9", 489.080, 146.000], ["M9", 449.080, 134.000], ["M9", 449.080, 140.000], ["M9", 449.080, 146.000], ["M9", 409.080, 134.000], ["M9", 409.080, 140.000], ["M9", 409.080, 146.000], ["M9", 369.080, 134.000], ["M9", 369.080, 140.000], ["M9", 369.080, 146.000], ["M9", 329.080, 134.000], ["M9", 329.080, 140.000], ["M9", 329.080, 146.000], ["M9", 249.080, 134.000], ["M9", 249.080, 140.000], ["M9", 249.080, 146.000], ["M9", 209.080, 134.000], ["M9", 209.080, 140.000], ["M9", 209.080, 146.000], ["M9", 169.080, 134.000], ["M9", 169.080, 140.000], ["M9", 169.080, 146.000], ["M9", 129.080, 134.000], ["M9", 129.080, 140.000], ["M9", 129.080, 146.000], ["M9", 89.080, 134.000], ["M9", 89.080, 140.000], ["M9", 89.080, 146.000], ["M9", 49.080, 134.000], ["M9", 49.080, 140.000], ["M9", 49.080, 146.000], ["M9", 9.080, 134.000], ["M9", 9.080, 140.000], ["M9", 9.080, 146.000]]
-sources.VSS = [["M9", 549.080, 34.000], ["M9", 549.080, 40.000], ["M9", 549.080, 46.000], ["M9", 509.080, 34.000], ["M9", 509.080, 40.000], ["M9", 509.080, 46.000], ["M9", 469.080, 34.000], ["M9", 469.080, 40.000], ["M9", 469.080, 46.000], ["M9", 429.080, 34.000], ["M9", 429.080, 40.000], ["M9", 429.080, 46.000], ["M9", 389.080, 34.000], ["M9", 389.080, 40.000], ["M9", 389.080, 46.000], ["M9", 349.080, 34.000], ["M9", 349.080, 40.000], ["M9", 349.080, 46.000], ["M9", 309.080, 34.000], ["M9", 309.080, 40.000], ["M9", 309.080, 46.000], ["M9", 269.080, 34.000], ["M9", 269.080, 40.000], ["M9", 269.080, 46.000], ["M9", 229.080, 34.000], ["M9", 229.080, 40.000], ["M9", 229.080, 46.000], ["M9", 189.080, 34.000], ["M9", 189.080, 40.000], ["M9", 189.080, 46.000], ["M9", 149.080, 34.000], ["M9", 149.080, 40.000], ["M9", 149.080, 46.000], ["M9", 109.080, 34.000], ["M9", 109.080, 40.000], ["M9", 109.080, 46.000], ["M9", 69.080, 34.000], ["M9", 69.080, 40.000], ["M9", 69.080, 46.000], ["M9", 29.080, 34.000], ["M9", 29.080, 40.000], ["M9", 29.080, 46.000], ["M9", 549.080, 74.000], ["M9", 549.080, 80.000], ["M9", 549.080, 86.000], ["M9", 509.080, 74.000], ["M9", 509.080, 80.000], ["M9", 509.080, 86.000], ["M9", 469.080, 74.000], ["M9", 469.080, 80.000], ["M9", 469.080, 86.000], ["M9", 429.080, 74.000], ["M9", 429.080, 80.000], ["M9", 429.080, 86.000], ["M9", 389.080, 74.000], ["M9", 389.080, 80.000], ["M9", 389.080, 86.000], ["M9", 349.080, 74.000], ["M9", 349.080, 80.000], ["M9", 349.080, 86.000], ["M9", 309.080, 74.000], ["M9", 309.080, 80.000], ["M9", 309.080, 86.000], ["M9", 269.080, 74.000], ["M9", 269.080, 80.000], ["M9", 269.080, 86.000], ["M9", 229.080, 74.000], ["M9", 229.080, 80.000], ["M9", 229.080, 86.000], ["M9", 189.080, 74.000], ["M9", 189.080, 80.000], ["M9", 189.080, 86.000], ["M9", 149.080, 74.000], ["M9", 149.080, 80.000], ["M9", 149.080, 86.000], ["M9", 109.080, 74.000], ["M9", 109.080, 80.000], ["M9", 109.080, 86.000], ["M9", 69.080, 74.000], ["M9", 69.080, 80.000], ["M9", 69.080, 86.000], ["M9", 29.080, 74.000], ["M9", 29.080, 80.000], ["M9", 29.080, 86.000], ["M9", 549.080, 114.000], ["M9", 549.080, 120.000], ["M9", 549.080, 126.000], ["M9", 509.080, 114.000], ["M9", 509.080, 120.000], ["M9", 509.080, 126.000], ["M9", 469.080, 114.000], ["M9", 469.080, 120.000], ["M9", 469.080, 126.000], ["M9", 429.080, 114.000], ["M9", 429.080, 120.000], ["M9", 429.080, 126.000], ["M9", 389.080, 114.000], ["M9", 389.080, 120.000], ["M9", 389.080, 126.000], ["M9", 349.080, 114.000], ["M9", 349.080, 120.000], ["M9", 349.080, 126.000], ["M9", 309.080, 114.000], ["M9", 309.080, 120.000], ["M9", 309.080, 126.000], ["M9", 269.080, 114.000], ["M9", 269.080, 120.000], ["M9", 269.080, 126.000], ["M9", 229.080, 114.000], ["M9", 229.080, 120.000], ["M9", 229.080, 126.000], ["M9", 189.080, 114.000], ["M9", 189.080, 120.000], ["M9", 189.080, 126.000], ["M9", 149.080, 114.000], ["M9", 149.080, 120.000], ["M9", 149.080, 126.000], ["M9", 109.080, 114.000], ["M9", 109.080, 120.000], ["M9", 109.080, 126.000], ["M9", 69.080, 114.000], ["M9", 69.080, 120.000], ["M9", 69.080, 126.000], ["M9", 29.080, 114.000], ["M9", 29.080, 120.000], ["M9", 29.080, 126.000], ["M9", 549.080, 154.000], ["M9", 549.080, 160.000], ["M9", 549.080, 166.000], ["M9", 509.080, 154.000], ["M9", 509.080, 160.000], ["M9", 509.080, 166.000], ["M9", 469.080, 154.000], ["M9", 469.080, 160.000], ["M9", 469.080, 166.000], ["M9", 429.080, 154.000], ["M9", 429.080, 160.000], ["M9", 429.080, 166.000], ["M9", 389.080, 154.000], ["M9", 389.080, 160.000], ["M9", 389.080, 166.000], ["M9", 349.080, 154.000], ["M9", 349.080, 160.000], ["M9", 349.080, 166.000], ["M9", 229.080, 154.000], ["M9", 229.080, 160.000], ["M9", 229.080, 166.000], ["M9", 189.080, 154.000], ["M9", 189.080, 160.000], ["M9", 189.080, 166.000], ["M9", 149.080, 154.000], ["M9", 149.080, 160.000], ["M9", 149.080, 166.000], ["M9", 109.080, 154.000], ["M9", 109.080, 160.000], ["M9", 109.080, 166.000], ["M9", 69.080, 154.000], ["M9", 69.080, 160.000], ["M9", 69.080, 166.000], ["M9", 29.080, 154.000], ["M9", 29.080, 160.000], ["M9", 29.080, 166.000]]
+sources.VDD = [["M9", 21.312, 23.170], ["M9", 21.312, 28.270], ["M9", 21.312, 33.370], ["M9", 61.312, 23.170], ["M9", 61.312, 28.270], ["M9", 61.312, 33.370], ["M9", 101.312, 23.170], ["M9", 101.312, 28.270], ["M9", 101.312, 33.370], ["M9", 141.312, 23.170], ["M9", 141.312, 28.270], ["M9", 141.312, 33.370], ["M9", 181.312, 23.170], ["M9", 181.312, 28.270], ["M9", 181.312, 33.370], ["M9", 221.312, 23.170], ["M9", 221.312, 28.270], ["M9", 221.312, 33.370], ["M9", 261.312, 23.170], ["M9", 261.312, 28.270], ["M9", 261.312, 33.370], ["M9", 301.312, 23.170], ["M9", 301.312, 28.270], ["M9", 301.312, 33.370], ["M9", 341.312, 23.170], ["M9", 341.312, 28.270], ["M9", 341.312, 33.370], ["M9", 381.312, 23.170], ["M9", 381.312, 28.270], ["M9", 381.312, 33.370], ["M9", 421.312, 23.170], ["M9", 421.312, 28.270], ["M9", 421.312, 33.370], ["M9", 461.312, 23.170], ["M9", 461.312, 28.270], ["M9", 461.312, 33.370], ["M9", 501.312, 23.170], ["M9", 501.312, 28.270], ["M9", 501.312, 33.370], ["M9", 541.312, 23.170], ["M9", 541.312, 28.270], ["M9", 541.312, 33.370], ["M9", 21.312, 63.170], ["M9", 21.312, 68.270], ["M9", 21.312, 73.370], ["M9", 61.312, 63.170], ["M9", 61.312, 68.270], ["M9", 61.312, 73.370], ["M9", 101.312, 63.170], ["M9", 101.312, 68.270], ["M9", 101.312, 73.370], ["M9", 141.312, 63.170], ["M9", 141.312, 68.270], ["M9", 141.312, 73.370], ["M9", 181.312, 63.170], ["M9", 181.312, 68.270], ["M9", 181.312, 73.370], ["M9", 221.312, 63.170], ["M9", 221.312, 68.270], ["M9", 221.312, 73.370], ["M9", 261.312, 63.170], ["M9", 261.312, 68.270], ["M9", 261.312, 73.370], ["M9", 301.312, 63.170], ["M9", 301.312, 68.270], ["M9", 301.312, 73.370], ["M9", 341.312, 63.170], ["M9", 341.312, 68.270], ["M9", 341.312, 73.370], ["M9", 381.312, 63.170], ["M9", 381.312, 68.270], ["M9", 381.312, 73.370], ["M9", 421.312, 63.170], ["M9", 421.312, 68.270], ["M9", 421.312, 73.370], ["M9", 461.312, 63.170], ["M9", 461.312, 68.270], ["M9", 461.312, 73.370], ["M9", 501.312, 63.170], ["M9", 501.312, 68.270], ["M9", 501.312, 73.370], ["M9", 541.312, 63.170], ["M9", 541.312, 68.270], ["M9", 541.312, 73.370], ["M9", 21.312, 103.170], ["M9", 21.312, 108.270], ["M9", 21.312, 113.370], ["M9", 61.312, 103.170], ["M9", 61.312, 108.270], ["M9", 61.312, 113.370], ["M9", 101.312, 103.170], ["M9", 101.312, 108.270], ["M9", 101.312, 113.370], ["M9", 141.312, 103.170], ["M9", 141.312, 108.270], ["M9", 141.312, 113.370], ["M9", 181.312, 103.170], ["M9", 181.312, 108.270], ["M9", 181.312, 113.370], ["M9", 221.312, 103.170], ["M9", 221.312, 108.270], ["M9", 221.312, 113.370], ["M9", 261.312, 103.170], ["M9", 261.312, 108.270], ["M9", 261.312, 113.370], ["M9", 301.312, 103.170], ["M9", 301.312, 108.270], ["M9", 301.312, 113.370], ["M9", 341.312, 103.170], ["M9", 341.312, 108.270], ["M9", 341.312, 113.370], ["M9", 381.312, 103.170], ["M9", 381.312, 108.270], ["M9", 381.312, 113.370], ["M9", 421.312, 103.170], ["M9", 421.312, 108.270], ["M9", 421.312, 113.370], ["M9", 461.312, 103.170], ["M9", 461.312, 108.270], ["M9", 461.312, 113.370], ["M9", 501.312, 103.170], ["M9", 501.312, 108.270], ["M9", 501.312, 113.370], ["M9", 541.312, 103.170], ["M9", 541.312, 108.270], ["M9", 541.312, 113.370], ["M9", 21.312, 143.170], ["M9", 21.312, 148.270], ["M9", 21.312, 153.370], ["M9", 61.312, 143.170], ["M9", 61.312, 148.270], ["M9", 61.312, 153.370], ["M9", 101.312, 143.170], ["M9", 101.312, 148.270], ["M9", 101.312, 153.370], ["M9", 141.312, 143.170], ["M9", 141.312, 148.270], ["M9", 141.312, 153.370], ["M9", 181.312, 143.170], ["M9", 181.312, 148.270], ["M9", 181.312, 153.370], ["M9", 221.312, 143.170], ["M9", 221.312, 148.270], ["M9", 221.312, 153.370], ["M9", 245.312, 143.170], ["M9", 245.312, 148.270], ["M9", 245.312, 153.370], ["M9", 317.312, 143.170], ["M9", 317.312, 148.270], ["M9", 317.312, 153.370], ["M9", 341.312, 143.170], ["M9", 341.312, 148.270], ["M9", 341.312, 153.370], ["M9", 381.312, 143.170], ["M9", 381.312, 148.270], ["M9", 381.312, 153.370], ["M9", 421.312, 143.170], ["M9", 421.312, 148.270], ["M9", 421.312, 153.370], ["M9", 461.312, 143.170], ["M9", 461.312, 148.270], ["M9", 461.312, 153.370], ["M9", 501.312, 143.170], ["M9", 501.312, 148.270], ["M9", 501.312, 153.370], ["M9", 541.312, 143.170], ["M9", 541.312, 148.270], ["M9", 541.312, 153.370], ["M9", 21.312, 183.170], ["M9", 21.312, 188.270], ["M9", 21.312, 193.370], ["M9", 61.312, 183.170], ["M9", 61.312, 188.270], ["M9", 61.312, 193.370], ["M9", 101.312, 183.170], ["M9", 101.312, 188.270], ["M9", 101.312, 193.370], ["M9", 141.312, 183.170], ["M9", 141.312, 188.270], ["M9", 141.312, 193.370], ["M9", 181.312, 183.170], ["M9", 181.312, 188.270], ["M9", 181.312, 193.370], ["M9", 221.312, 183.170], ["M9", 221.312, 188.270], ["M9", 221.312, 193.370], ["M9", 245.312, 183.170], ["M9", 245.312, 188.270], ["M9", 245.312, 193.370], ["M9", 317.312, 183.170], ["M9", 317.312, 188.270], ["M9", 317.312, 193.370], ["M9", 341.312, 183.170], ["M9", 341.312, 188.270], ["M9", 341.312, 193.370], ["M9", 381.312, 183.170], ["M9", 381.312, 188.270], ["M9", 381.312, 193.370], ["M9", 421.312, 183.170], ["M9", 421.312, 188.270], ["M9", 421.312, 193.370], ["M9", 461.312, 183.170], ["M9", 461.312, 188.270], ["M9", 461.312, 193.370], ["M9", 501.312, 183.170], ["M9", 501.312, 188.270], ["M9", 501.312, 193.370], ["M9", 541.312, 183.170], ["M9", 541.312, 188.270], ["M9", 541.312, 193.370]]
+sources.VSS = [["M9", 41.312, 8.270], ["M9", 41.312, 13.370], ["M9", 81.312, 8.270], ["M9", 81.312, 13.370], ["M9", 121.312, 8.270], ["M9", 121.312, 13.370], ["M9", 161.312, 8.270], ["M9", 161.312, 13.370], ["M9", 201.312, 8.270], ["M9", 201.312, 13.370], ["M9", 241.312, 8.270], ["M9", 241.312, 13.370], ["M9", 281.312, 8.270], ["M9", 281.312, 13.370], ["M9", 321.312, 8.270], ["M9", 321.312, 13.370], ["M9", 361.312, 8.270], ["M9", 361.312, 13.370], ["M9", 401.312, 8.270], ["M9", 401.312, 13.370], ["M9", 441.312, 8.270], ["M9", 441.312, 13.370], ["M9", 481.312, 8.270], ["M9", 481.312, 13.370], ["M9", 521.312, 8.270], ["M9", 521.312, 13.370], ["M9", 41.312, 43.170], ["M9", 41.312, 48.270], ["M9", 41.312, 53.370], ["M9", 81.312, 43.170], ["M9", 81.312, 48.270], ["M9", 81.312, 53.370], ["M9", 121.312, 43.170], ["M9", 121.312, 48.270], ["M9", 121.312, 53.370], ["M9", 161.312, 43.170], ["M9", 161.312, 48.270], ["M9", 161.312, 53.370], ["M9", 201.312, 43.170], ["M9", 201.312, 48.270], ["M9", 201.312, 53.370], ["M9", 241.312, 43.170], ["M9", 241.312, 48.270], ["M9", 241.312, 53.370], ["M9", 281.312, 43.170], ["M9", 281.312, 48.270], ["M9", 281.312, 53.370], ["M9", 321.312, 43.170], ["M9", 321.312, 48.270], ["M9", 321.312, 53.370], ["M9", 361.312, 43.170], ["M9", 361.312, 48.270], ["M9", 361.312, 53.370], ["M9", 401.312, 43.170], ["M9", 401.312, 48.270], ["M9", 401.312, 53.370], ["M9", 441.312, 43.170], ["M9", 441.312, 48.270], ["M9", 441.312, 53.370], ["M9", 481.312, 43.170], ["M9", 481.312, 48.270], ["M9", 481.312, 53.370], ["M9", 521.312, 43.170], ["M9", 521.312, 48.270], ["M9", 521.312, 53.370], ["M9", 41.312, 83.170], ["M9", 41.312, 88.270], ["M9", 41.312, 93.370], ["M9", 81.312, 83.170], ["M9", 81.312, 88.270], ["M9", 81.312, 93.370], ["M9", 121.312, 83.170], ["M9", 121.312, 88.270], ["M9", 121.312, 93.370], ["M9", 161.312, 83.170], ["M9", 161.312, 88.270], ["M9", 161.312, 93.370], ["M9", 201.312, 83.170], ["M9", 201.312, 88.270], ["M9", 201.312, 93.370], ["M9", 241.312, 83.170], ["M9", 241.312, 88.270], ["M9", 241.312, 93.370], ["M9", 281.312, 83.170], ["M9", 281.312, 88.270], ["M9", 281.312, 93.370], ["M9", 321.312, 83.170], ["M9", 321.312, 88.270], ["M9", 321.312, 93.370], ["M9", 361.312, 83.170], ["M9", 361.312, 88.270], ["M9", 361.312, 93.370], ["M9", 401.312, 83.170], ["M9", 401.312, 88.270], ["M9", 401.312, 93.370], ["M9", 441.312, 83.170], ["M9", 441.312, 88.270], ["M9", 441.312, 93.370], ["M9", 481.312, 83.170], ["M9", 481.312, 88.270], ["M9", 481.312, 93.370], ["M9", 521.312, 83.170], ["M9", 521.312, 88.270], ["M9", 521.312, 93.370], ["M9", 41.312, 123.170], ["M9", 41.312, 128.270], ["M9", 41.312, 133.370], ["M9", 81.312, 123.170], ["M9", 81.312, 128.270], ["M9", 81.312, 133.370], ["M9", 121.312, 123.170], ["M9", 121.312, 128.270], ["M9", 121.312, 133.370], ["M9", 161.312, 123.170], ["M9", 161.312, 128.270], ["M9", 161.312, 133.370], ["M9", 201.312, 123.170], ["M9", 201.312, 128.270], ["M9", 201.312, 133.370], ["M9", 241.312, 123.170], ["M9", 241.312, 128.270], ["M9", 241.312, 133.370], ["M9", 281.312, 123.170], ["M9", 281.312, 128.270], ["M9", 281.312, 133.370], ["M9", 321.312, 123.170], ["M9", 321.312, 128.270], ["M9", 321.312, 133.370], ["M9", 361.312, 123.170], ["M9", 361.312, 128.270], ["M9", 361.312, 133.370], ["M9", 401.312, 123.170], ["M9", 401.312, 128.270], ["M9", 401.312, 133.370], ["M9", 441.312, 123.170], ["M9", 441.312, 128.270], ["M9", 441.312, 133.370], ["M9", 481.312, 123.170], ["M9", 481.312, 128.270], ["M9", 481.312, 133.370], ["M9", 521.312, 123.170], ["M9", 521.312, 128.270], ["M9", 521.312, 133.370], ["M9", 41.312, 163.170], ["M9", 41.312, 168.270], ["M9", 41.312, 173.370], ["M9", 81.312, 163.170], ["M9", 81.312, 168.270], ["M9", 81.312, 173.370], ["M9", 121.312, 163.170], ["M9", 121.312, 168.270], ["M9", 121.312, 173.370], ["M9", 161.312, 163.170], ["M9", 161.312, 168.270], ["M9", 161.312, 173.370], ["M9", 201.312, 163.170], ["M9", 201.312, 168.270], ["M9", 201.312, 173.370], ["M9", 241.312, 163.170], ["M9", 241.312, 168.270], ["M9", 241.312, 173.370], ["M9", 321.312, 163.170], ["M9", 321.312, 168.270], ["M9", 321.312, 173.370], ["M9", 361.312, 163.170], ["M9", 361.312, 168.270], ["M9", 361.312, 173.370], ["M9", 401.312, 163.170], ["M9", 401.312, 168.270], ["M9", 401.312, 173.370], ["M9", 441.312, 163.170], ["M9", 441.312, 168.270], ["M9", 441.312, 173.370], ["M9", 481.312, 163.170], ["M9", 481.312, 168.270], ["M9", 481.312, 173.370], ["M9", 521.312, 163.170], ["M9", 521.312, 168.270], ["M9", 521.312, 173.370], ["M9", 41.312, 203.170], ["M9", 41.312, 208.270], ["M9", 41.312, 213.370], ["M9", 81.312, 203.170], ["M9", 81.312, 208.270], ["M9", 81.312, 213.370], ["M9", 121.312, 203.170], ["M9", 121.312, 208.270], ["M9", 121.312, 213.370], ["M9", 161.312, 203.170], ["M9", 161.312, 208.270], ["M9", 161.312, 213.370], ["M9", 201.312, 203.170], ["M9", 201.312, 208.270], ["M9", 201.312, 213.370], ["M9", 241.312, 203.170], ["M9", 241.312, 208.270], ["M9", 241.312, 213.370], ["M9", 321.312, 203.170], ["M9", 321.312, 208.270], ["M9", 321.312, 213.370], ["M9", 361.312, 203.170], ["M9", 361.312, 208.270], ["M9", 361.312, 213.370], ["M9", 401.312, 203.170], ["M9", 401.312, 208.270], ["M9", 401.312, 213.370], ["M9", 441.312, 203.170], ["M9", 441.312, 208.270], ["M9", 441.312, 213.370], ["M9", 481.312, 203.170], ["M9", 481.312, 208.270], ["M9", 481.312, 213.370], ["M9", 521.312, 203.170], ["M9", 521.312, 208.270], ["M9", 521.312, 213.370]]
 sources.VDDA = [["M9", 272.312, 171.460], ["M9", 290.312, 195.460]]
 sources.VSSA = [["M9", 290.312, 171.460], ["M9", 272.312, 195.460]]

@@ -17,22 +17,51 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power {VDDA VSSA
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# STRAP POSITIONS
-# M8 runs in VDD and VSS pairs on the bump pitch. One pair is lined up with
-# the PLL's own M8 supply pins, so it crosses the PLL between its analog bumps
-# and picks up VDD and VSS there. No other M8 pair crosses the PLL.
-set bump_pitch 40.0
-set strap_width 1.6
-# M9 carries power alone, so its straps come close to the deck's widest M9 (2 um). At
-# 6 um the pairs' centres dropped 2.9% instead of 3.5%, but M9.W.5 failed.
+# PLL SUPPLY PINS
+# Centre lines of the PLL's own VDD and VSS strips on M8, from its abstract.
+proc pin_centre_y {master_name pin_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach mpin [[$master findMTerm $pin_name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M8"} {
+        return [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  utl::error FLW 916 "$master_name has no M8 shape on $pin_name"
+}
+
+set pll_vdd_y [expr {$pll_y + [pin_centre_y txffe_pll VDD]}]
+set pll_vss_y [expr {$pll_y + [pin_centre_y txffe_pll VSS]}]
+set pll_centre_x [expr {$pll_x + $pll_width / 2.0}]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+
+# STRAP PATTERN
+# M8 and M9 carry power alone, so both are meshes of alternating VDD and VSS
+# straps, each under the deck's widest M8 and M9 (2 um). The M8 straps are
+# 4.8 um apart, as the PLL's own VDD and VSS strips are, so one strap of each
+# net runs straight over its PLL pin.
+set m8_width 1.6
+set m8_step [expr {$pll_vss_y - $pll_vdd_y}]
+set m8_pitch [expr {2 * $m8_step}]
+# The mesh starts with VSS, so that both nets have a strap near the south edge.
+set m8_offset [expr {fmod($pll_vss_y - $core_bottom, $m8_pitch)}]
 set m9_width 1.8
-set m8_spacing 3.2
-set core_bottom $edge_margin
-# pdngen places a strap by its centre line, so the offset is taken from the
-# centre of the PLL's VDD strip (28.8 to 30.4 um up the macro).
-set pll_vdd_y [expr {$pll_y + 28.8 + $strap_width / 2.0}]
-set m8_offset [expr {fmod($pll_vdd_y - $core_bottom, $bump_pitch)}]
-set m9_offset 8.0
+set m9_step 4.0
+set m9_pitch [expr {2 * $m9_step}]
+set m9_offset [expr {fmod($pll_centre_x - $m9_step - $core_left, $m9_pitch)}]
+
+# BUMP FIELD
+# Bumps are staggered on a 40 um pitch: each row belongs to one net, rows are
+# 20 um apart with VDD and VSS in turn, and each row is offset by half a pitch
+# from the rows beside it. Columns fall on M9 straps of their own net, and a
+# 12 um pad always covers an M8 strap of its net too. A VSS column runs up the
+# PLL's centre line. pdn_finish.tcl turns these into the sign-off feed points.
+set bump_pitch 40.0
+set pad_width 12.0
 
 # CORE GRID
 # The analog nets belong to the domain as secondary nets, so every stripe
@@ -44,11 +73,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -nets {VDD VSS} -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -nets {VDD VSS} -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -nets {VDD VSS} -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -nets {VDD VSS} -width $strap_width -spacing $m8_spacing -pitch $bump_pitch \
-  -offset $m8_offset
-add_pdn_stripe -grid top -layer M9 -nets VDD -width $m9_width -pitch $bump_pitch -offset $m9_offset
-add_pdn_stripe -grid top -layer M9 -nets VSS -width $m9_width -pitch $bump_pitch \
-  -offset [expr {$m9_offset + $bump_pitch / 2.0}]
+add_pdn_stripe -grid top -layer M8 -nets {VSS VDD} -width $m8_width -spacing [expr {$m8_pitch - $m8_step - $m8_width}] \
+  -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -nets {VDD VSS} -width $m9_width -spacing [expr {$m9_step - $m9_width}] \
+  -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -75,7 +103,6 @@ add_pdn_connect -grid rams -layers {M5 M6}
 # M7 stops at the PLL through the macro's own obstruction. M9 stops at a
 # routing blockage over the footprint, which pdn_finish.tcl removes once the grid
 # is built, so that the analog bumps on the PLL's M9 pins stand alone.
-set dbu [$block getDbUnitsPerMicron]
-set pll_blockage [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M9] \
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M9] \
   [expr {round($pll_x * $dbu)}] [expr {round($pll_y * $dbu)}] \
-  [expr {round(($pll_x + $pll_width) * $dbu)}] [expr {round(($pll_y + $pll_height) * $dbu)}]]
+  [expr {round(($pll_x + $pll_width) * $dbu)}] [expr {round(($pll_y + $pll_height) * $dbu)}]

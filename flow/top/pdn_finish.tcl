@@ -1,18 +1,12 @@
-# BUMPS
-# A staggered array on the bump pitch: rows every half pitch, VDD bumps on
-# the VDD M9 straps in even rows and VSS bumps on the VSS straps in odd rows.
-# Each bump is given as three points along its strap, which stand for the
-# width of the pad. The analog bumps sit on the PLL's own M9 pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set bump_pitch 40.0
-set pad_reach 6.0
+set m8 [[ord::get_db_tech] findLayer M8]
+set m9 [[ord::get_db_tech] findLayer M9]
 
 # PLL BLOCKAGE
 # Only pdngen needs the M9 blockage over the PLL.
 foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M9"} {
+  if {[[$obstruction getBBox] getTechLayer] eq $m9} {
     odb::dbObstruction_destroy $obstruction
   }
 }
@@ -21,38 +15,54 @@ foreach obstruction [$block getObstructions] {
 # The analog bumps land on the PLL's own M9 pins. An M9 strip across the middle
 # of each of those pins gives VDDA and VSSA wiring of their own at the bumps.
 # It stays under the deck's widest M9 (2 um), not as wide as the pin.
-set pad_width 1.8
 set pll [$block findInst u_pll]
 if {[$pll getOrient] ne "R0"} {
   utl::error FLW 915 "the PLL is placed [$pll getOrient], and its pads assume R0"
 }
 lassign [$pll getOrigin] pll_origin_x pll_origin_y
-set m9 [[ord::get_db_tech] findLayer M9]
+set half_pad [expr {round($::m9_width * $dbu / 2)}]
 foreach net_name {VDDA VSSA} {
   set pads [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   foreach mpin [[[$pll findITerm $net_name] getMTerm] getMPins] {
     foreach box [$mpin getGeometry] {
       if {[$box getTechLayer] eq $m9} {
         set centre_x [expr {$pll_origin_x + ([$box xMin] + [$box xMax]) / 2}]
-        set half [expr {round($pad_width * $dbu / 2)}]
-        odb::dbSBox_create $pads $m9 [expr {$centre_x - $half}] [expr {$pll_origin_y + [$box yMin]}] \
-          [expr {$centre_x + $half}] [expr {$pll_origin_y + [$box yMax]}] STRIPE
+        odb::dbSBox_create $pads $m9 [expr {$centre_x - $half_pad}] [expr {$pll_origin_y + [$box yMin]}] \
+          [expr {$centre_x + $half_pad}] [expr {$pll_origin_y + [$box yMax]}] STRIPE
       }
     }
   }
 }
 
 # M8 ACROSS THE PLL
-# pdngen stops every M8 strap short of the PLL, because the PLL has analog
-# pins on M8. The VDD and VSS straps lined up with its own M8 supply pins are
-# joined across it here, which feeds those pins from both sides.
-set pll [$block findInst u_pll]
+# pdngen cuts the M8 straps that come near the PLL's pins on M8, its own VDD
+# and VSS strips among them. Each cut strap that keeps 1 um from the pins of
+# other nets is joined again across the macro, which feeds the PLL's VDD and
+# VSS strips from both sides.
 set pll_box [$pll getBBox]
-set m8 [[ord::get_db_tech] findLayer M8]
+set clearance [expr {round(1.0 * $dbu)}]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set west {}
-  set east {}
+  set others {}
+  set own_pin {}
+  foreach iterm [$pll getITerms] {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $m8} {
+          continue
+        }
+        set band [list [expr {$pll_origin_y + [$box yMin]}] [expr {$pll_origin_y + [$box yMax]}]]
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $net_name} {
+          set own_pin $band
+        } else {
+          lappend others $band
+        }
+      }
+    }
+  }
+
+  set west [dict create]
+  set east [dict create]
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [$wire getTechLayer] ne $m8} {
@@ -61,68 +71,136 @@ foreach net_name {VDD VSS} {
       if {[$wire yMin] < [$pll_box yMin] || [$wire yMax] > [$pll_box yMax]} {
         continue
       }
+      set band [list [$wire yMin] [$wire yMax]]
       if {[$wire xMax] <= [$pll_box xMin]} {
-        set west $wire
+        dict set west $band [$wire xMax]
       } elseif {[$wire xMin] >= [$pll_box xMax]} {
-        set east $wire
+        dict set east $band [$wire xMin]
       }
     }
   }
-  if {$west eq "" || $east eq ""} {
-    utl::error FLW 914 "no M8 $net_name strap on both sides of the PLL"
-  }
-  # The join takes only the height that both straps share, so it stays within
-  # M8's maximum width where the two straps are offset.
-  set bottom [expr {max([$west yMin], [$east yMin])}]
-  set top [expr {min([$west yMax], [$east yMax])}]
-  odb::dbSBox_create [lindex [$net getSWires] 0] $m8 [$west xMax] $bottom [$east xMin] $top STRIPE
-}
-set first_row 20.0
 
-proc strap_columns {net_name} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set columns {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
-        continue
+  set joins 0
+  set pin_fed 0
+  dict for {band west_end} $west {
+    if {![dict exists $east $band]} {
+      continue
+    }
+    lassign $band bottom top
+    set clear 1
+    foreach other $others {
+      lassign $other other_bottom other_top
+      if {$bottom < $other_top + $clearance && $top > $other_bottom - $clearance} {
+        set clear 0
       }
-      lappend columns [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] \
-        [expr {[$wire yMin] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
+    }
+    if {!$clear} {
+      continue
+    }
+    odb::dbSBox_create [lindex [$net getSWires] 0] $m8 $west_end $bottom [dict get $east $band] $top STRIPE
+    incr joins
+    lassign $own_pin pin_bottom pin_top
+    if {$bottom <= $pin_bottom && $top >= $pin_top} {
+      set pin_fed 1
     }
   }
-  return $columns
+  if {!$pin_fed} {
+    utl::error FLW 914 "no M8 $net_name strap runs over the PLL's own $net_name pin"
+  }
+  utl::info FLW 917 "$joins M8 $net_name straps joined across the PLL"
 }
 
-set sources [dict create VDD {} VSS {} VDDA {} VSSA {}]
+# BUMP ROWS AND COLUMNS
+# The rows are centred on the die, as many as fit with their pads on it, and
+# VSS takes the first. The columns are counted from the PLL's centre line.
+set die [$block getDieArea]
+set die_left [expr {[$die xMin] / double($dbu)}]
+set die_right [expr {[$die xMax] / double($dbu)}]
+set die_bottom [expr {[$die yMin] / double($dbu)}]
 set die_top [expr {[$die yMax] / double($dbu)}]
-foreach net {VDD VSS} parity {0 1} {
-  set row 0
-  for {set y $first_row} {$y < $die_top - $pad_reach} {set y [expr {$y + $bump_pitch / 2.0}]} {
-    if {$row % 2 == $parity} {
-      foreach column [strap_columns $net] {
-        lassign $column x bottom top
-        if {$y - $pad_reach < $bottom || $y + $pad_reach > $top} {
+set half_bump [expr {$::pad_width / 2.0}]
+set half_pitch [expr {$::bump_pitch / 2.0}]
+
+set row_count [expr {int(floor(($die_top - $die_bottom - $::pad_width) / $half_pitch)) + 1}]
+set first_row [expr {($die_bottom + $die_top - $half_pitch * ($row_count - 1)) / 2.0}]
+set rows [dict create VSS {} VDD {}]
+for {set row 0} {$row < $row_count} {incr row} {
+  dict lappend rows [expr {$row % 2 == 0 ? "VSS" : "VDD"}] [expr {$first_row + $row * $half_pitch}]
+}
+
+set columns [dict create VSS {} VDD {}]
+set first_column [expr {$::pll_centre_x - $half_pitch * floor(($::pll_centre_x - $die_left - $half_bump) / $half_pitch)}]
+for {set x $first_column} {$x + $half_bump <= $die_right} {set x [expr {$x + $half_pitch}]} {
+  set steps [expr {round(($x - $::pll_centre_x) / $half_pitch)}]
+  dict lappend columns [expr {$steps % 2 == 0 ? "VSS" : "VDD"}] $x
+}
+
+# FEED POINTS
+# Each bump is given as three points along its M9 strap, across the width of
+# its 12 um pad. A point is kept only where the strap runs under it, since
+# pdngen ends each M9 strap at the last M8 strap of its net.
+#
+# A bump whose pad would come within 2 um of the PLL moves along its row to
+# the nearest strap of its net that clears the macro. It is left out if that
+# is half a pitch away or more, where the next column has a bump already.
+set pll_left [expr {[$pll_box xMin] / double($dbu) - 2.0 - $half_bump}]
+set pll_right [expr {[$pll_box xMax] / double($dbu) + 2.0 + $half_bump}]
+set pll_low [expr {[$pll_box yMin] / double($dbu) - 2.0 - $half_bump}]
+set reach [expr {($::pad_width - $::m9_width) / 2.0}]
+set sources [dict create VDD {} VSS {} VDDA {} VSSA {}]
+foreach net {VDD VSS} {
+  set spans {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $m9} {
+        lappend spans [list [expr {[$wire xMin] + [$wire xMax]}] [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+
+  set bumps 0
+  foreach y [dict get $rows $net] {
+    foreach x [dict get $columns $net] {
+      if {$y > $pll_low && $x > $pll_left && $x < $pll_right} {
+        set west [expr {$x - $::m9_pitch * ceil(($x - $pll_left) / $::m9_pitch)}]
+        set east [expr {$x + $::m9_pitch * ceil(($pll_right - $x) / $::m9_pitch)}]
+        set moved [expr {$x - $west <= $east - $x ? $west : $east}]
+        if {abs($moved - $x) >= $half_pitch - 1e-6} {
           continue
         }
-        foreach dy [list -$pad_reach 0 $pad_reach] {
-          dict lappend sources $net [list M9 [format %.3f $x] [format %.3f [expr {$y + $dy}]]]
+        set x $moved
+      }
+
+      set doubled_x [expr {round(2 * $x * $dbu)}]
+      set points 0
+      foreach dy [list -$reach 0 $reach] {
+        set point_y [expr {$y + $dy}]
+        set low [expr {round(($point_y - $::m9_width / 2.0) * $dbu)}]
+        set high [expr {round(($point_y + $::m9_width / 2.0) * $dbu)}]
+        foreach span $spans {
+          lassign $span span_x span_bottom span_top
+          if {abs($span_x - $doubled_x) <= 1 && $span_bottom <= $low && $high <= $span_top} {
+            dict lappend sources $net [list M9 [format %.3f $x] [format %.3f $point_y]]
+            incr points
+            break
+          }
         }
       }
+      if {$points == 0} {
+        utl::error FLW 918 "no $net M9 strap under the bump at [format %.3f $x] [format %.3f $y]"
+      }
+      incr bumps
     }
-    incr row
   }
+  utl::info FLW 919 "$bumps $net bumps"
 }
 
-set pll [$block findInst u_pll]
-lassign [$pll getOrigin] pll_x pll_y
 foreach net {VDDA VSSA} {
   foreach mpin [[[$pll findITerm $net] getMTerm] getMPins] {
     foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] eq "M9"} {
-        set x [expr {($pll_x + ([$box xMin] + [$box xMax]) / 2.0) / $dbu}]
-        set y [expr {($pll_y + ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]
+      if {[$box getTechLayer] eq $m9} {
+        set x [expr {($pll_origin_x + ([$box xMin] + [$box xMax]) / 2.0) / $dbu}]
+        set y [expr {($pll_origin_y + ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]
         dict lappend sources $net [list M9 [format %.3f $x] [format %.3f $y]]
       }
     }

@@ -100,9 +100,20 @@ add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 
 # PLL
-# M7 stops at the PLL through the macro's own obstruction. M9 stops at a
-# routing blockage over the footprint, which pdn_finish.tcl removes once the grid
-# is built, so that the analog bumps on the PLL's M9 pins stand alone.
-odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M9] \
-  [expr {round($pll_x * $dbu)}] [expr {round($pll_y * $dbu)}] \
-  [expr {round(($pll_x + $pll_width) * $dbu)}] [expr {round(($pll_y + $pll_height) * $dbu)}]
+# M7 stops at the PLL through the macro's own obstruction. M9 keeps 1 um off
+# the columns of the PLL's analog M9 pins, through routing blockages that
+# pdn_finish.tcl removes once the grid is built, so that the analog bumps stand
+# alone. Between and beside those columns the M9 mesh crosses the PLL.
+set m9 [[ord::get_db_tech] findLayer M9]
+set pll_master [[ord::get_db] findMaster txffe_pll]
+foreach pin_name {VDDA VSSA} {
+  foreach mpin [[$pll_master findMTerm $pin_name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $m9} {
+        odb::dbObstruction_create $block $m9 \
+          [expr {round(($pll_x - 1.0) * $dbu) + [$box xMin]}] [expr {round($pll_y * $dbu)}] \
+          [expr {round(($pll_x + 1.0) * $dbu) + [$box xMax]}] [expr {round(($pll_y + $pll_height) * $dbu)}]
+      }
+    }
+  }
+}

@@ -41,6 +41,7 @@ foreach net_name {VDDA VSSA} {
 # VSS strips from both sides.
 set pll_box [$pll getBBox]
 set clearance [expr {round(1.0 * $dbu)}]
+set joined {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set others {}
@@ -98,6 +99,7 @@ foreach net_name {VDD VSS} {
       continue
     }
     odb::dbSBox_create [lindex [$net getSWires] 0] $m8 $west_end $bottom [dict get $east $band] $top STRIPE
+    lappend joined [list $net $west_end $bottom [dict get $east $band] $top]
     incr joins
     lassign $own_pin pin_bottom pin_top
     if {$bottom <= $pin_bottom && $top >= $pin_top} {
@@ -108,6 +110,38 @@ foreach net_name {VDD VSS} {
     utl::error FLW 914 "no M8 $net_name strap runs over the PLL's own $net_name pin"
   }
   utl::info FLW 917 "$joins M8 $net_name straps joined across the PLL"
+}
+
+# VIAS ON THE JOINS
+# pdngen ran before the joins, so the M9 straps that cross the PLL get their
+# vias to the joined straps here, with the array that pdngen used for every
+# other M8 and M9 crossing. This feeds the PLL's strips near the middle.
+foreach join $joined {
+  lassign $join net west bottom east top
+  set crossing_via ""
+  set m9_wires {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$crossing_via eq "" && $via ne "NULL" && [$via getBottomLayer] eq $m8} {
+          set crossing_via $via
+        }
+      } elseif {[$wire getTechLayer] eq $m9 && [$wire xMin] >= $west && [$wire xMax] <= $east
+                && [$wire yMin] <= $bottom && [$wire yMax] >= $top} {
+        lappend m9_wires $wire
+      }
+    }
+  }
+  if {$crossing_via eq ""} {
+    utl::error FLW 920 "no M8 to M9 via on [$net getName] to copy"
+  }
+  set centre_y [expr {($bottom + $top) / 2}]
+  foreach wire $m9_wires {
+    odb::dbSBox_create [lindex [$net getSWires] 0] $crossing_via [expr {([$wire xMin] + [$wire xMax]) / 2}] \
+      $centre_y STRIPE
+  }
+  utl::info FLW 921 "[llength $m9_wires] M9 straps joined to the [$net getName] strap across the PLL"
 }
 
 # BUMP ROWS AND COLUMNS

@@ -434,12 +434,34 @@ Power
 
 - Pairs use M1 to M6, with their supply pins on M6 straps. The top routes
   signals on M1 to M7, and M8 and M9 carry power only.
-- VDD and VSS come from a bump array over the die on M9, staggered on a 40 um
-  pitch (first cut). Each bump is a source in the sign-off IR analysis.
-- M7 and M9 stop at the PLL's footprint. M8 VDD and VSS straps cross the macro
-  between its bumps and feed its VDD and VSS pins, which are on M8.
+- M8 and M9 are meshes of alternating VDD and VSS straps over the whole die,
+  1.8 um wide (the deck allows 2 um on both). M8 has a strap of each net every
+  9.6 um, 4.8 um apart as the PLL's own VDD and VSS strips are, and M9 one
+  every 8 um. The top's M7 straps (0.544 um, a pair every 10.8 um) join M8 to
+  the pairs' M6 straps, with vias at every crossing.
+- VDD and VSS come from a bump field over the whole die: rows 20 um apart,
+  VDD and VSS in turn, and bumps 40 um apart along a row, offset by 20 um from
+  the rows beside them. Each bump stands on an M9 strap of its own net, and its
+  12 um pad covers an M8 strap of that net too. Sign-off takes each bump as
+  three feed points along its M9 strap.
+- M7 stops at the PLL's footprint, and M9 keeps 1 um clear of the columns of
+  its analog pins. The M8 straps over the PLL's VDD and VSS strips are joined
+  across the macro, and the M9 straps that cross the PLL (VSS on its centre
+  line, VDD 20 um to either side) are tied to them. A bump that would come
+  within 2 um of the PLL moves along its row to the nearest strap of its net
+  outside it.
 - VDDA and VSSA (0.7 V) come from four bumps over the PLL on M8 and M9, straight
   to its pins.
+
+The bump pitch sets the drop. The die draws about 195 mW, 1.6 W/mm2 or
+2.3 A/mm2 at 0.7 V, so each bump of a net feeds 40 x 40 um, about 3.7 mA. The
+meshes give each net about 0.40 x 9.6 / 1.8 = 2.1 ohm a square along M8 and
+0.40 x 8 / 1.8 = 1.8 ohm along M9. A square cell fed at its corners then drops
+about 3.7 mA x 2 ohm x ln(40 / 12) / 2 pi, under 2 mV (0.3%), well inside
+the top's 2%. What remains is local. Sign-off feeds each pair's current into
+its M6 straps on the pair's centre line, a few micrometres from the nearest
+M7 strap, and the PLL's strips carry their current from the join's ends or
+from the M9 straps that cross them.
 
 The static IR drops of the two levels add, and the limit is split between them:
 
@@ -461,7 +483,9 @@ The static IR drops of the two levels add, and the limit is split between them:
 
 VDDA carries only the PLL's 6 mW, about 8.6 mA at 0.7 V, so 2% (14 mV) allows
 about 1.6 ohm from bump to pin on each of VDDA and VSSA. The PLL also draws 1.5
-mW from VDD. The IR runs load the SRAMs at their figures for 1.35 GHz:
+mW from VDD. The sign-off drop analysis loads the PLL's whole 7.5 mW on each
+of its supply nets, so it sees 10.7 mA at the PLL's VDD and VSS strips where
+2.1 mA flow. The IR runs load the SRAMs at their figures for 1.35 GHz:
 
 .. list-table::
    :header-rows: 1

@@ -44,7 +44,7 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 # straps, each under the deck's widest M8 and M9 (2 um). The M8 straps are
 # 4.8 um apart, as the PLL's own VDD and VSS strips are, so one strap of each
 # net runs straight over its PLL pin.
-set m8_width 1.6
+set m8_width 1.8
 set m8_step [expr {$pll_vss_y - $pll_vdd_y}]
 set m8_pitch [expr {2 * $m8_step}]
 # The mesh starts with VSS, so that both nets have a strap near the south edge.

@@ -4,7 +4,7 @@ set m8 [[ord::get_db_tech] findLayer M8]
 set m9 [[ord::get_db_tech] findLayer M9]
 
 # PLL BLOCKAGE
-# Only pdngen needs the M9 blockage over the PLL.
+# Only pdngen needs the M9 blockages beside the PLL's analog pins.
 foreach obstruction [$block getObstructions] {
   if {[[$obstruction getBBox] getTechLayer] eq $m9} {
     odb::dbObstruction_destroy $obstruction

@@ -86,6 +86,7 @@ ci-top-checks: ci-top-flow
 	python3 checks/stage_slack.py --report build/top/cts.rpt --level txffe --stage cts --checks hold
 	python3 checks/stage_slack.py --report build/top/final.rpt --level txffe --stage final
 	python3 checks/route_drc.py --report build/top/route_drc.rpt --level txffe
+	python3 checks/route_drc.py --report build/top/eco_drc.rpt --level txffe
 	python3 checks/floorplan_check.py --level top --def build/top/place.def --config flow/top/config.mk $(CI_LEFS) \
 		--chains build/top/orfs/results/asap7/txffe/base/scan_chains.json
 	$(CI_STEP)
@@ -135,6 +136,8 @@ ci-cases:
 	! python3 checks/vdda_drop.py --def $(LAYOUT_CASES)/vdda_m8_feed.def --lef views/txffe_pll.lef --out build/checks/vdda_case_m8 \
 		--sources $(LAYOUT_CASES)/vdda_m8_feed.toml
 	$(MAKE) --no-print-directory handoff-cases
+	! python3 checks/mutant_survivors.py --csv tests/cases/mutants/caught.csv --out build/checks/mutant_case_caught
+	! python3 checks/mutant_survivors.py --csv tests/cases/mutants/unparsed.csv --out build/checks/mutant_case_unparsed
 	! python3 checks/stage_slack.py --report $(SLACK_CASES)/hold_miss.rpt --level txffe_pair --stage cts --checks hold \
 		--pending $(SLACK_CASES)/pending_empty
 	! python3 checks/stage_slack.py --report $(SLACK_CASES)/hold_miss.rpt --level txffe_pair --stage place --checks setup \

@@ -70,8 +70,8 @@ export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
 # REPAIR MARGINS
-# The top repairs slew and load only before routing, so the repairs keep 20%
-# of the limits in hand for the routed wires.
+# Placement and the tree keep 20% of the slew and load limits in hand for the
+# routed wires. The repair on global routes and the ECO keep none.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
@@ -123,3 +123,6 @@ export POST_GLOBAL_ROUTE_TCL = flow/top/route_repair.tcl
 export ROUTE_SLEW_MARGIN = 0
 export ROUTE_CAP_MARGIN = 0
 export ECO_ROUNDS = 3
+# The ECO repairs slew with no margin. Margins of 5% and 15% had it rebuffer
+# and route again 2,200 nets a round, and setup fell to -89 and -104 ps.
+export ECO_SLEW_MARGIN = 0

@@ -130,7 +130,7 @@ remove_fillers
 # routed input can still miss the limit, so rounds go on while limits fail.
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   start_edits
-  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
   repair_timing_helper -setup
   repair_timing_helper -hold
   set violations [route_edits "round $round"]

@@ -126,3 +126,8 @@ export ECO_ROUNDS = 3
 # The ECO repairs slew with no margin. Margins of 5% and 15% had it rebuffer
 # and route again 2,200 nets a round, and setup fell to -89 and -104 ps.
 export ECO_SLEW_MARGIN = 0
+# After its rounds the ECO runs the router's repair on extracted wires, with
+# setup aimed 20 ps above zero as in the tree's repair.
+export ECO_ROUTED_REPAIR_TCL = tools/hooks/routed_repair.tcl
+export ECO_ROUTED_ROUNDS = 3
+export ECO_SETUP_MARGIN = 20

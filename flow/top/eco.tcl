@@ -139,6 +139,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {$violations > 0 || [limit_misses] == 0} break
 }
 
+# ROUTED REPAIR
+# A level may finish with the router's own repair on extracted wires.
+if {[info exists ::env(ECO_ROUTED_REPAIR_TCL)]} {
+  source $::env(ECO_ROUTED_REPAIR_TCL)
+  set violations [count_violations $::env(ECO_DRC_REPORT)]
+  report_state "routed repair"
+}
+
 # FILL AND SAVE
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -140,6 +140,66 @@ fidelity fixes up to run 7).
      -
      - worse: the second round was kept at -96 ps estimated; taken out
 
+Later runs
+----------
+
+The pair's ``pat_valid`` flop lost its reset gate (runs/pair_pat_valid.rst),
+and its minimum budget became 100 ps, since the top's route to any pair is
+longer than that: the hold buffers in front of the flop went, and the pin
+reaches D in 15 ps. The maximum budget became 600 ps. The pair's DAC output
+budget went from 510 to 560 ps, since the pairs' registers come after the
+top's mean. The top's setup repair keeps 20 ps in hand: the flow times both
+corners in one session, where the sign-off helper refers the port budgets to a
+register up to 19 ps later than a session at SS alone does. The power grid of
+runs/top_ir.rst came in at run 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - flow setup / hold (ps)
+     - flat func setup (ps)
+     - result
+   * - 10
+     - pair ``pat_valid`` 100 to 600 ps without hold buffers, DAC 560 ps
+     - +1.5 / +31.0
+     - -15.9
+     - flat timing refers the DAC outputs to a register 19 ps earlier
+   * - 11
+     - setup repair keeps 20 ps in hand
+     - +22.2 / +31.8
+     - +7.1
+     - flat timing passes in every session; sign-off's slack passes
+       (+5.8 ps setup, +8.5 ps hold); three slews of 335 to 347 ps
+   * - 12, 13
+     - ECO repairs slew from 15% and from 5% below the limit
+     - -105.4, -89.6
+     -
+     - 2,200 nets rebuffered and routed again a round; taken out
+   * - 15
+     - nets of 120 um or more on M5 to M7
+     - +19.6 / +24.7
+     -
+     - only ten nets qualified, two slews left; taken out
+   * - 16
+     - run 11 with the new power grid
+     - -55.1 / +22.9
+     - -54.0
+     - pair 0's LMS seed over 480 ps of wire, ``rb_addr`` into pair 3
+   * - 17
+     - the outer pairs' register bus and seed on M5 to M7 from placement
+     - -218 (before the ECO)
+     -
+     - stopped; taken out
+   * - 19
+     - run 16 with the router's repair on extracted wires at the end of the
+       ECO
+     - +19.7 / +22.8
+     - +10.0
+     - flat timing passes; sign-off's slack passes, two slews of 321 and
+       323 ps
+
 Clock arrival
 -------------
 
@@ -160,7 +220,7 @@ the data paths (run 8) made it worse.
 What is left
 ------------
 
-- ``pat_valid`` into pairs 0 and 3: inside the pair it passes an input buffer,
-  the reset gate and two hold buffers before its flop.
-- DAC outputs: the pairs' registers come about 30 ps after the top's mean.
-- Sign-off's own figures for these layouts are in runs/top_signoff_3.rst.
+- The pairs' registers still come 25 to 35 ps after the top's mean. The pair's
+  DAC budget takes that up.
+- Sign-off's whole-run figures for the final layout are in
+  runs/top_signoff_3.rst.

@@ -131,3 +131,6 @@ export ECO_SLEW_MARGIN = 0
 export ECO_ROUTED_REPAIR_TCL = tools/hooks/routed_repair.tcl
 export ECO_ROUTED_ROUNDS = 3
 export ECO_SETUP_MARGIN = 20
+# Sign-off read two slews of 321 and 323 ps at SS where the flow's extraction
+# put them under the 320 ps limit, so the routed repair aims at 310 ps.
+export ECO_ROUTED_MAX_SLEW = 310

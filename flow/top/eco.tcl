@@ -141,7 +141,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
 # ROUTED REPAIR
 # A level may finish with the router's own repair on extracted wires.
+# Its slew limit may stand below the SDC's, since sign-off's extraction reads
+# some long wires a little slower than the flow's.
 if {[info exists ::env(ECO_ROUTED_REPAIR_TCL)]} {
+  if {[info exists ::env(ECO_ROUTED_MAX_SLEW)]} {
+    set_max_transition $::env(ECO_ROUTED_MAX_SLEW) [current_design]
+  }
   source $::env(ECO_ROUTED_REPAIR_TCL)
   set violations [count_violations $::env(ECO_DRC_REPORT)]
   report_state "routed repair"

@@ -89,8 +89,9 @@ found gaps in the tests, which the bench and the tap bench now close.
      - M1 to M7 were blocked over the PLL and M8 and M9 carried only the VDDA
        bumps, so nothing reached the PLL's VDD and VSS pins.
      - serious
-     - The PLL's VDD and VSS pins are on M8, fed by M8 straps that cross the
-       macro between its bumps.
+     - The PLL's VDD and VSS pins are on M8, fed by the M8 straps laid over
+       its supply strips and by M9 straps that cross the macro clear of its
+       analog pins (runs/top_ir.rst).
      - grid check of the top, PLL keep-out check
    * - R9
      - The DAC budget appeared to leave out insertion delay, about 375 ps from

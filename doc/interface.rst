@@ -232,8 +232,10 @@ Every pair port is registered inside the pair, except ``lms_*`` into the tap
 set (see the LMS latency below), and ``stg_req`` and ``stg_point`` into the
 accumulator address. ``rst_n`` is registered into several copies, so the pair
 enters and leaves reset one edge after its port, except for the pattern input
-register, which resets from the port so that the first valid cycle after the
-reset reaches the pair at the edge that ``PAT_STAMP`` records.
+register, which takes its reset from the port so that the first valid cycle
+after the reset reaches the pair at the edge that ``PAT_STAMP`` records. Its
+``pat_valid`` flop has no reset of its own, and a register that is 0 in reset
+masks its output, with the same result at the ports.
 
 The register bus carries one access at a time. ``rb_req`` is a one-cycle pulse
 with ``rb_we``, ``rb_addr`` (bit 12 the pin of the pair, bits 11 to 0 the local

@@ -140,6 +140,7 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
 
 $(BUILD)/place.def: $(BUILD)/place.odb
 $(BUILD)/final.def: $(BUILD)/final.odb
+$(BUILD)/route.sdc: $(BUILD)/route.odb
 
 # CONGESTION
 # A global route of the placed level with the level's own report script.

@@ -1,6 +1,6 @@
 # Written by flow/top/pdn_finish.tcl from the top's floorplan; make power_sources LEVEL=top compares it.
 [power]
-sources.VDD = [["M9", 21.312, 23.170], ["M9", 21.312, 28.270], ["M9", 21.312, 33.370], ["M9", 61.312, 23.170], ["M9", 61.312, 28.270], ["M9", 61.312, 33.370], ["M9", 101.312, 23.170], ["M9", 101.312, 28.270], ["M9", 101.312, 33.370], ["M9", 141.312, 23.170], ["M9", 141.312, 28.270], ["M9", 141.312, 33.370], ["M9", 181.312, 23.170], ["M9", 181.312, 28.270], ["M9", 181.312, 33.370], ["M9", 221.312, 23.170], ["M9", 221.312, 28.270], ["M9", 221.312, 33.370], ["M9", 261.312, 23.170], ["M9", 261.312, 28.270], ["M9", 261.312, 33.370], ["M9", 301.312, 23.170], ["M9", 301.312, 28.270], ["M9", 301.312, 33.370], ["M9", 341.312, 23.170], ["M9", 341.312, 28.270], ["M9", 341.312, 33.370], ["M9", 381.312, 23.170], ["M9", 381.312, 28.270], ["M9", 381.312, 33.370], ["M9", 421.312, 23.170], ["M9", 421.312, 28.270], ["M9", 421.312, 33.370], ["M9", 461.312, 23.170], ["M9", 461.312, 28.270], ["M9", 461.312, 33.370], ["M9", 501.312, 23.170], ["M9", 501.312, 28.270], ["M9", 501.312, 33.370], ["M9", 541.312, 23.170], ["M9", 541.312, 28.270], ["M9", 541.312, 33.370], ["M9", 21.312, 63.170], ["M9", 21.312, 68.270], ["M9", 21.312, 73.370], ["M9", 61.312, 63.170], ["M9", 61.312, 68.270], ["M9", 61.312, 73.370], ["M9", 101.312, 63.170], ["M9", 101.312, 68.270], ["M9", 101.312, 73.370], ["M9", 141.312, 63.170], ["M9", 141.312, 68.270], ["M9", 141.312, 73.370], ["M9", 181.312, 63.170], ["M9", 181.312, 68.270], ["M9", 181.312, 73.370], ["M9", 221.312, 63.170], ["M9", 221.312, 68.270], ["M9", 221.312, 73.370], ["M9", 261.312, 63.170], ["M9", 261.312, 68.270], ["M9", 261.312, 73.370], ["M9", 301.312, 63.170], ["M9", 301.312, 68.270], ["M9", 301.312, 73.370], ["M9", 341.312, 63.170], ["M9", 341.312, 68.270], ["M9", 341.312, 73.370], ["M9", 381.312, 63.170], ["M9", 381.312, 68.270], ["M9", 381.312, 73.370], ["M9", 421.312, 63.170], ["M9", 421.312, 68.270], ["M9", 421.312, 73.370], ["M9", 461.312, 63.170], ["M9", 461.312, 68.270], ["M9", 461.312, 73.370], ["M9", 501.312, 63.170], ["M9", 501.312, 68.270], ["M9", 501.312, 73.370], ["M9", 541.312, 63.170], ["M9", 541.312, 68.270], ["M9", 541.312, 73.370], ["M9", 21.312, 103.170], ["M9", 21.312, 108.270], ["M9", 21.312, 113.370], ["M9", 61.312, 103.170], ["M9", 61.312, 108.270], ["M9", 61.312, 113.370], ["M9", 101.312, 103.170], ["M9", 101.312, 108.270], ["M9", 101.312, 113.370], ["M9", 141.312, 103.170], ["M9", 141.312, 108.270], ["M9", 141.312, 113.370], ["M9", 181.312, 103.170], ["M9", 181.312, 108.270], ["M9", 181.312, 113.370], ["M9", 221.312, 103.170], ["M9", 221.312, 108.270], ["M9", 221.312, 113.370], ["M9", 261.312, 103.170], ["M9", 261.312, 108.270], ["M9", 261.312, 113.370], ["M9", 301.312, 103.170], ["M9", 301.312, 108.270], ["M9", 301.312, 113.370], ["M9", 341.312, 103.170], ["M9", 341.312, 108.270], ["M9", 341.312, 113.370], ["M9", 381.312, 103.170], ["M9", 381.312, 108.270], ["M9", 381.312, 113.370], ["M9", 421.312, 103.170], ["M9", 421.312, 108.270], ["M9", 421.312, 113.370], ["M9", 461.312, 103.170], ["M9", 461.312, 108.270], ["M9", 461.312, 113.370], ["M9", 501.312, 103.170], ["M9", 501.312, 108.270], ["M9", 501.312, 113.370], ["M9", 541.312, 103.170], ["M9", 541.312, 108.270], ["M9", 541.312, 113.370], ["M9", 21.312, 143.170], ["M9", 21.312, 148.270], ["M9", 21.312, 153.370], ["M9", 61.312, 143.170], ["M9", 61.312, 148.270], ["M9", 61.312, 153.370], ["M9", 101.312, 143.170], ["M9", 101.312, 148.270], ["M9", 101.312, 153.370], ["M9", 141.312, 143.170], ["M9", 141.312, 148.270], ["M9", 141.312, 153.370], ["M9", 181.312, 143.170], ["M9", 181.312, 148.270], ["M9", 181.312, 153.370], ["M9", 221.312, 143.170], ["M9", 221.312, 148.270], ["M9", 221.312, 153.370], ["M9", 245.312, 143.170], ["M9", 245.312, 148.270], ["M9", 245.312, 153.370], ["M9", 317.312, 143.170], ["M9", 317.312, 148.270], ["M9", 317.312, 153.370], ["M9", 341.312, 143.170], ["M9", 341.312, 148.270], ["M9", 341.312, 153.370], ["M9", 381.312, 143.170], ["M9", 381.312, 148.270], ["M9", 381.312, 153.370], ["M9", 421.312, 143.170], ["M9", 421.312, 148.270], ["M9", 421.312, 153.370], ["M9", 461.312, 143.170], ["M9", 461.312, 148.270], ["M9", 461.312, 153.370], ["M9", 501.312, 143.170], ["M9", 501.312, 148.270], ["M9", 501.312, 153.370], ["M9", 541.312, 143.170], ["M9", 541.312, 148.270], ["M9", 541.312, 153.370], ["M9", 21.312, 183.170], ["M9", 21.312, 188.270], ["M9", 21.312, 193.370], ["M9", 61.312, 183.170], ["M9", 61.312, 188.270], ["M9", 61.312, 193.370], ["M9", 101.312, 183.170], ["M9", 101.312, 188.270], ["M9", 101.312, 193.370], ["M9", 141.312, 183.170], ["M9", 141.312, 188.270], ["M9", 141.312, 193.370], ["M9", 181.312, 183.170], ["M9", 181.312, 188.270], ["M9", 181.312, 193.370], ["M9", 221.312, 183.170], ["M9", 221.312, 188.270], ["M9", 221.312, 193.370], ["M9", 245.312, 183.170], ["M9", 245.312, 188.270], ["M9", 245.312, 193.370], ["M9", 317.312, 183.170], ["M9", 317.312, 188.270], ["M9", 317.312, 193.370], ["M9", 341.312, 183.170], ["M9", 341.312, 188.270], ["M9", 341.312, 193.370], ["M9", 381.312, 183.170], ["M9", 381.312, 188.270], ["M9", 381.312, 193.370], ["M9", 421.312, 183.170], ["M9", 421.312, 188.270], ["M9", 421.312, 193.370], ["M9", 461.312, 183.170], ["M9", 461.312, 188.270], ["M9", 461.312, 193.370], ["M9", 501.312, 183.170], ["M9", 501.312, 188.270], ["M9", 501.312, 193.370], ["M9", 541.312, 183.170], ["M9", 541.312, 188.270], ["M9", 541.312, 193.370]]
-sources.VSS = [["M9", 41.312, 8.270], ["M9", 41.312, 13.370], ["M9", 81.312, 8.270], ["M9", 81.312, 13.370], ["M9", 121.312, 8.270], ["M9", 121.312, 13.370], ["M9", 161.312, 8.270], ["M9", 161.312, 13.370], ["M9", 201.312, 8.270], ["M9", 201.312, 13.370], ["M9", 241.312, 8.270], ["M9", 241.312, 13.370], ["M9", 281.312, 8.270], ["M9", 281.312, 13.370], ["M9", 321.312, 8.270], ["M9", 321.312, 13.370], ["M9", 361.312, 8.270], ["M9", 361.312, 13.370], ["M9", 401.312, 8.270], ["M9", 401.312, 13.370], ["M9", 441.312, 8.270], ["M9", 441.312, 13.370], ["M9", 481.312, 8.270], ["M9", 481.312, 13.370], ["M9", 521.312, 8.270], ["M9", 521.312, 13.370], ["M9", 41.312, 43.170], ["M9", 41.312, 48.270], ["M9", 41.312, 53.370], ["M9", 81.312, 43.170], ["M9", 81.312, 48.270], ["M9", 81.312, 53.370], ["M9", 121.312, 43.170], ["M9", 121.312, 48.270], ["M9", 121.312, 53.370], ["M9", 161.312, 43.170], ["M9", 161.312, 48.270], ["M9", 161.312, 53.370], ["M9", 201.312, 43.170], ["M9", 201.312, 48.270], ["M9", 201.312, 53.370], ["M9", 241.312, 43.170], ["M9", 241.312, 48.270], ["M9", 241.312, 53.370], ["M9", 281.312, 43.170], ["M9", 281.312, 48.270], ["M9", 281.312, 53.370], ["M9", 321.312, 43.170], ["M9", 321.312, 48.270], ["M9", 321.312, 53.370], ["M9", 361.312, 43.170], ["M9", 361.312, 48.270], ["M9", 361.312, 53.370], ["M9", 401.312, 43.170], ["M9", 401.312, 48.270], ["M9", 401.312, 53.370], ["M9", 441.312, 43.170], ["M9", 441.312, 48.270], ["M9", 441.312, 53.370], ["M9", 481.312, 43.170], ["M9", 481.312, 48.270], ["M9", 481.312, 53.370], ["M9", 521.312, 43.170], ["M9", 521.312, 48.270], ["M9", 521.312, 53.370], ["M9", 41.312, 83.170], ["M9", 41.312, 88.270], ["M9", 41.312, 93.370], ["M9", 81.312, 83.170], ["M9", 81.312, 88.270], ["M9", 81.312, 93.370], ["M9", 121.312, 83.170], ["M9", 121.312, 88.270], ["M9", 121.312, 93.370], ["M9", 161.312, 83.170], ["M9", 161.312, 88.270], ["M9", 161.312, 93.370], ["M9", 201.312, 83.170], ["M9", 201.312, 88.270], ["M9", 201.312, 93.370], ["M9", 241.312, 83.170], ["M9", 241.312, 88.270], ["M9", 241.312, 93.370], ["M9", 281.312, 83.170], ["M9", 281.312, 88.270], ["M9", 281.312, 93.370], ["M9", 321.312, 83.170], ["M9", 321.312, 88.270], ["M9", 321.312, 93.370], ["M9", 361.312, 83.170], ["M9", 361.312, 88.270], ["M9", 361.312, 93.370], ["M9", 401.312, 83.170], ["M9", 401.312, 88.270], ["M9", 401.312, 93.370], ["M9", 441.312, 83.170], ["M9", 441.312, 88.270], ["M9", 441.312, 93.370], ["M9", 481.312, 83.170], ["M9", 481.312, 88.270], ["M9", 481.312, 93.370], ["M9", 521.312, 83.170], ["M9", 521.312, 88.270], ["M9", 521.312, 93.370], ["M9", 41.312, 123.170], ["M9", 41.312, 128.270], ["M9", 41.312, 133.370], ["M9", 81.312, 123.170], ["M9", 81.312, 128.270], ["M9", 81.312, 133.370], ["M9", 121.312, 123.170], ["M9", 121.312, 128.270], ["M9", 121.312, 133.370], ["M9", 161.312, 123.170], ["M9", 161.312, 128.270], ["M9", 161.312, 133.370], ["M9", 201.312, 123.170], ["M9", 201.312, 128.270], ["M9", 201.312, 133.370], ["M9", 241.312, 123.170], ["M9", 241.312, 128.270], ["M9", 241.312, 133.370], ["M9", 281.312, 123.170], ["M9", 281.312, 128.270], ["M9", 281.312, 133.370], ["M9", 321.312, 123.170], ["M9", 321.312, 128.270], ["M9", 321.312, 133.370], ["M9", 361.312, 123.170], ["M9", 361.312, 128.270], ["M9", 361.312, 133.370], ["M9", 401.312, 123.170], ["M9", 401.312, 128.270], ["M9", 401.312, 133.370], ["M9", 441.312, 123.170], ["M9", 441.312, 128.270], ["M9", 441.312, 133.370], ["M9", 481.312, 123.170], ["M9", 481.312, 128.270], ["M9", 481.312, 133.370], ["M9", 521.312, 123.170], ["M9", 521.312, 128.270], ["M9", 521.312, 133.370], ["M9", 41.312, 163.170], ["M9", 41.312, 168.270], ["M9", 41.312, 173.370], ["M9", 81.312, 163.170], ["M9", 81.312, 168.270], ["M9", 81.312, 173.370], ["M9", 121.312, 163.170], ["M9", 121.312, 168.270], ["M9", 121.312, 173.370], ["M9", 161.312, 163.170], ["M9", 161.312, 168.270], ["M9", 161.312, 173.370], ["M9", 201.312, 163.170], ["M9", 201.312, 168.270], ["M9", 201.312, 173.370], ["M9", 241.312, 163.170], ["M9", 241.312, 168.270], ["M9", 241.312, 173.370], ["M9", 321.312, 163.170], ["M9", 321.312, 168.270], ["M9", 321.312, 173.370], ["M9", 361.312, 163.170], ["M9", 361.312, 168.270], ["M9", 361.312, 173.370], ["M9", 401.312, 163.170], ["M9", 401.312, 168.270], ["M9", 401.312, 173.370], ["M9", 441.312, 163.170], ["M9", 441.312, 168.270], ["M9", 441.312, 173.370], ["M9", 481.312, 163.170], ["M9", 481.312, 168.270], ["M9", 481.312, 173.370], ["M9", 521.312, 163.170], ["M9", 521.312, 168.270], ["M9", 521.312, 173.370], ["M9", 41.312, 203.170], ["M9", 41.312, 208.270], ["M9", 41.312, 213.370], ["M9", 81.312, 203.170], ["M9", 81.312, 208.270], ["M9", 81.312, 213.370], ["M9", 121.312, 203.170], ["M9", 121.312, 208.270], ["M9", 121.312, 213.370], ["M9", 161.312, 203.170], ["M9", 161.312, 208.270], ["M9", 161.312, 213.370], ["M9", 201.312, 203.170], ["M9", 201.312, 208.270], ["M9", 201.312, 213.370], ["M9", 241.312, 203.170], ["M9", 241.312, 208.270], ["M9", 241.312, 213.370], ["M9", 321.312, 203.170], ["M9", 321.312, 208.270], ["M9", 321.312, 213.370], ["M9", 361.312, 203.170], ["M9", 361.312, 208.270], ["M9", 361.312, 213.370], ["M9", 401.312, 203.170], ["M9", 401.312, 208.270], ["M9", 401.312, 213.370], ["M9", 441.312, 203.170], ["M9", 441.312, 208.270], ["M9", 441.312, 213.370], ["M9", 481.312, 203.170], ["M9", 481.312, 208.270], ["M9", 481.312, 213.370], ["M9", 521.312, 203.170], ["M9", 521.312, 208.270], ["M9", 521.312, 213.370]]
-sources.VDDA = [["M9", 272.312, 171.460], ["M9", 290.312, 195.460]]
-sources.VSSA = [["M9", 290.312, 171.460], ["M9", 272.312, 195.460]]
+sources.VDD = [["M9", 20.448, 23.305], ["M9", 20.448, 28.405], ["M9", 20.448, 33.505], ["M9", 60.448, 23.305], ["M9", 60.448, 28.405], ["M9", 60.448, 33.505], ["M9", 100.448, 23.305], ["M9", 100.448, 28.405], ["M9", 100.448, 33.505], ["M9", 140.448, 23.305], ["M9", 140.448, 28.405], ["M9", 140.448, 33.505], ["M9", 180.448, 23.305], ["M9", 180.448, 28.405], ["M9", 180.448, 33.505], ["M9", 220.448, 23.305], ["M9", 220.448, 28.405], ["M9", 220.448, 33.505], ["M9", 260.448, 23.305], ["M9", 260.448, 28.405], ["M9", 260.448, 33.505], ["M9", 300.448, 23.305], ["M9", 300.448, 28.405], ["M9", 300.448, 33.505], ["M9", 340.448, 23.305], ["M9", 340.448, 28.405], ["M9", 340.448, 33.505], ["M9", 380.448, 23.305], ["M9", 380.448, 28.405], ["M9", 380.448, 33.505], ["M9", 420.448, 23.305], ["M9", 420.448, 28.405], ["M9", 420.448, 33.505], ["M9", 460.448, 23.305], ["M9", 460.448, 28.405], ["M9", 460.448, 33.505], ["M9", 500.448, 23.305], ["M9", 500.448, 28.405], ["M9", 500.448, 33.505], ["M9", 540.448, 23.305], ["M9", 540.448, 28.405], ["M9", 540.448, 33.505], ["M9", 20.448, 63.305], ["M9", 20.448, 68.405], ["M9", 20.448, 73.505], ["M9", 60.448, 63.305], ["M9", 60.448, 68.405], ["M9", 60.448, 73.505], ["M9", 100.448, 63.305], ["M9", 100.448, 68.405], ["M9", 100.448, 73.505], ["M9", 140.448, 63.305], ["M9", 140.448, 68.405], ["M9", 140.448, 73.505], ["M9", 180.448, 63.305], ["M9", 180.448, 68.405], ["M9", 180.448, 73.505], ["M9", 220.448, 63.305], ["M9", 220.448, 68.405], ["M9", 220.448, 73.505], ["M9", 260.448, 63.305], ["M9", 260.448, 68.405], ["M9", 260.448, 73.505], ["M9", 300.448, 63.305], ["M9", 300.448, 68.405], ["M9", 300.448, 73.505], ["M9", 340.448, 63.305], ["M9", 340.448, 68.405], ["M9", 340.448, 73.505], ["M9", 380.448, 63.305], ["M9", 380.448, 68.405], ["M9", 380.448, 73.505], ["M9", 420.448, 63.305], ["M9", 420.448, 68.405], ["M9", 420.448, 73.505], ["M9", 460.448, 63.305], ["M9", 460.448, 68.405], ["M9", 460.448, 73.505], ["M9", 500.448, 63.305], ["M9", 500.448, 68.405], ["M9", 500.448, 73.505], ["M9", 540.448, 63.305], ["M9", 540.448, 68.405], ["M9", 540.448, 73.505], ["M9", 20.448, 103.305], ["M9", 20.448, 108.405], ["M9", 20.448, 113.505], ["M9", 60.448, 103.305], ["M9", 60.448, 108.405], ["M9", 60.448, 113.505], ["M9", 100.448, 103.305], ["M9", 100.448, 108.405], ["M9", 100.448, 113.505], ["M9", 140.448, 103.305], ["M9", 140.448, 108.405], ["M9", 140.448, 113.505], ["M9", 180.448, 103.305], ["M9", 180.448, 108.405], ["M9", 180.448, 113.505], ["M9", 220.448, 103.305], ["M9", 220.448, 108.405], ["M9", 220.448, 113.505], ["M9", 260.448, 103.305], ["M9", 260.448, 108.405], ["M9", 260.448, 113.505], ["M9", 300.448, 103.305], ["M9", 300.448, 108.405], ["M9", 300.448, 113.505], ["M9", 340.448, 103.305], ["M9", 340.448, 108.405], ["M9", 340.448, 113.505], ["M9", 380.448, 103.305], ["M9", 380.448, 108.405], ["M9", 380.448, 113.505], ["M9", 420.448, 103.305], ["M9", 420.448, 108.405], ["M9", 420.448, 113.505], ["M9", 460.448, 103.305], ["M9", 460.448, 108.405], ["M9", 460.448, 113.505], ["M9", 500.448, 103.305], ["M9", 500.448, 108.405], ["M9", 500.448, 113.505], ["M9", 540.448, 103.305], ["M9", 540.448, 108.405], ["M9", 540.448, 113.505], ["M9", 20.448, 143.305], ["M9", 20.448, 148.405], ["M9", 20.448, 153.505], ["M9", 60.448, 143.305], ["M9", 60.448, 148.405], ["M9", 60.448, 153.505], ["M9", 100.448, 143.305], ["M9", 100.448, 148.405], ["M9", 100.448, 153.505], ["M9", 140.448, 143.305], ["M9", 140.448, 148.405], ["M9", 140.448, 153.505], ["M9", 180.448, 143.305], ["M9", 180.448, 148.405], ["M9", 180.448, 153.505], ["M9", 220.448, 143.305], ["M9", 220.448, 148.405], ["M9", 220.448, 153.505], ["M9", 244.448, 143.305], ["M9", 244.448, 148.405], ["M9", 244.448, 153.505], ["M9", 316.448, 143.305], ["M9", 316.448, 148.405], ["M9", 316.448, 153.505], ["M9", 340.448, 143.305], ["M9", 340.448, 148.405], ["M9", 340.448, 153.505], ["M9", 380.448, 143.305], ["M9", 380.448, 148.405], ["M9", 380.448, 153.505], ["M9", 420.448, 143.305], ["M9", 420.448, 148.405], ["M9", 420.448, 153.505], ["M9", 460.448, 143.305], ["M9", 460.448, 148.405], ["M9", 460.448, 153.505], ["M9", 500.448, 143.305], ["M9", 500.448, 148.405], ["M9", 500.448, 153.505], ["M9", 540.448, 143.305], ["M9", 540.448, 148.405], ["M9", 540.448, 153.505], ["M9", 20.448, 183.305], ["M9", 20.448, 188.405], ["M9", 20.448, 193.505], ["M9", 60.448, 183.305], ["M9", 60.448, 188.405], ["M9", 60.448, 193.505], ["M9", 100.448, 183.305], ["M9", 100.448, 188.405], ["M9", 100.448, 193.505], ["M9", 140.448, 183.305], ["M9", 140.448, 188.405], ["M9", 140.448, 193.505], ["M9", 180.448, 183.305], ["M9", 180.448, 188.405], ["M9", 180.448, 193.505], ["M9", 220.448, 183.305], ["M9", 220.448, 188.405], ["M9", 220.448, 193.505], ["M9", 244.448, 183.305], ["M9", 244.448, 188.405], ["M9", 244.448, 193.505], ["M9", 316.448, 183.305], ["M9", 316.448, 188.405], ["M9", 316.448, 193.505], ["M9", 340.448, 183.305], ["M9", 340.448, 188.405], ["M9", 340.448, 193.505], ["M9", 380.448, 183.305], ["M9", 380.448, 188.405], ["M9", 380.448, 193.505], ["M9", 420.448, 183.305], ["M9", 420.448, 188.405], ["M9", 420.448, 193.505], ["M9", 460.448, 183.305], ["M9", 460.448, 188.405], ["M9", 460.448, 193.505], ["M9", 500.448, 183.305], ["M9", 500.448, 188.405], ["M9", 500.448, 193.505], ["M9", 540.448, 183.305], ["M9", 540.448, 188.405], ["M9", 540.448, 193.505]]
+sources.VSS = [["M9", 40.448, 8.405], ["M9", 40.448, 13.505], ["M9", 80.448, 8.405], ["M9", 80.448, 13.505], ["M9", 120.448, 8.405], ["M9", 120.448, 13.505], ["M9", 160.448, 8.405], ["M9", 160.448, 13.505], ["M9", 200.448, 8.405], ["M9", 200.448, 13.505], ["M9", 240.448, 8.405], ["M9", 240.448, 13.505], ["M9", 280.448, 8.405], ["M9", 280.448, 13.505], ["M9", 320.448, 8.405], ["M9", 320.448, 13.505], ["M9", 360.448, 8.405], ["M9", 360.448, 13.505], ["M9", 400.448, 8.405], ["M9", 400.448, 13.505], ["M9", 440.448, 8.405], ["M9", 440.448, 13.505], ["M9", 480.448, 8.405], ["M9", 480.448, 13.505], ["M9", 520.448, 8.405], ["M9", 520.448, 13.505], ["M9", 40.448, 43.305], ["M9", 40.448, 48.405], ["M9", 40.448, 53.505], ["M9", 80.448, 43.305], ["M9", 80.448, 48.405], ["M9", 80.448, 53.505], ["M9", 120.448, 43.305], ["M9", 120.448, 48.405], ["M9", 120.448, 53.505], ["M9", 160.448, 43.305], ["M9", 160.448, 48.405], ["M9", 160.448, 53.505], ["M9", 200.448, 43.305], ["M9", 200.448, 48.405], ["M9", 200.448, 53.505], ["M9", 240.448, 43.305], ["M9", 240.448, 48.405], ["M9", 240.448, 53.505], ["M9", 280.448, 43.305], ["M9", 280.448, 48.405], ["M9", 280.448, 53.505], ["M9", 320.448, 43.305], ["M9", 320.448, 48.405], ["M9", 320.448, 53.505], ["M9", 360.448, 43.305], ["M9", 360.448, 48.405], ["M9", 360.448, 53.505], ["M9", 400.448, 43.305], ["M9", 400.448, 48.405], ["M9", 400.448, 53.505], ["M9", 440.448, 43.305], ["M9", 440.448, 48.405], ["M9", 440.448, 53.505], ["M9", 480.448, 43.305], ["M9", 480.448, 48.405], ["M9", 480.448, 53.505], ["M9", 520.448, 43.305], ["M9", 520.448, 48.405], ["M9", 520.448, 53.505], ["M9", 40.448, 83.305], ["M9", 40.448, 88.405], ["M9", 40.448, 93.505], ["M9", 80.448, 83.305], ["M9", 80.448, 88.405], ["M9", 80.448, 93.505], ["M9", 120.448, 83.305], ["M9", 120.448, 88.405], ["M9", 120.448, 93.505], ["M9", 160.448, 83.305], ["M9", 160.448, 88.405], ["M9", 160.448, 93.505], ["M9", 200.448, 83.305], ["M9", 200.448, 88.405], ["M9", 200.448, 93.505], ["M9", 240.448, 83.305], ["M9", 240.448, 88.405], ["M9", 240.448, 93.505], ["M9", 280.448, 83.305], ["M9", 280.448, 88.405], ["M9", 280.448, 93.505], ["M9", 320.448, 83.305], ["M9", 320.448, 88.405], ["M9", 320.448, 93.505], ["M9", 360.448, 83.305], ["M9", 360.448, 88.405], ["M9", 360.448, 93.505], ["M9", 400.448, 83.305], ["M9", 400.448, 88.405], ["M9", 400.448, 93.505], ["M9", 440.448, 83.305], ["M9", 440.448, 88.405], ["M9", 440.448, 93.505], ["M9", 480.448, 83.305], ["M9", 480.448, 88.405], ["M9", 480.448, 93.505], ["M9", 520.448, 83.305], ["M9", 520.448, 88.405], ["M9", 520.448, 93.505], ["M9", 40.448, 123.305], ["M9", 40.448, 128.405], ["M9", 40.448, 133.505], ["M9", 80.448, 123.305], ["M9", 80.448, 128.405], ["M9", 80.448, 133.505], ["M9", 120.448, 123.305], ["M9", 120.448, 128.405], ["M9", 120.448, 133.505], ["M9", 160.448, 123.305], ["M9", 160.448, 128.405], ["M9", 160.448, 133.505], ["M9", 200.448, 123.305], ["M9", 200.448, 128.405], ["M9", 200.448, 133.505], ["M9", 240.448, 123.305], ["M9", 240.448, 128.405], ["M9", 240.448, 133.505], ["M9", 280.448, 123.305], ["M9", 280.448, 128.405], ["M9", 280.448, 133.505], ["M9", 320.448, 123.305], ["M9", 320.448, 128.405], ["M9", 320.448, 133.505], ["M9", 360.448, 123.305], ["M9", 360.448, 128.405], ["M9", 360.448, 133.505], ["M9", 400.448, 123.305], ["M9", 400.448, 128.405], ["M9", 400.448, 133.505], ["M9", 440.448, 123.305], ["M9", 440.448, 128.405], ["M9", 440.448, 133.505], ["M9", 480.448, 123.305], ["M9", 480.448, 128.405], ["M9", 480.448, 133.505], ["M9", 520.448, 123.305], ["M9", 520.448, 128.405], ["M9", 520.448, 133.505], ["M9", 40.448, 163.305], ["M9", 40.448, 168.405], ["M9", 40.448, 173.505], ["M9", 80.448, 163.305], ["M9", 80.448, 168.405], ["M9", 80.448, 173.505], ["M9", 120.448, 163.305], ["M9", 120.448, 168.405], ["M9", 120.448, 173.505], ["M9", 160.448, 163.305], ["M9", 160.448, 168.405], ["M9", 160.448, 173.505], ["M9", 200.448, 163.305], ["M9", 200.448, 168.405], ["M9", 200.448, 173.505], ["M9", 240.448, 163.305], ["M9", 240.448, 168.405], ["M9", 240.448, 173.505], ["M9", 320.448, 163.305], ["M9", 320.448, 168.405], ["M9", 320.448, 173.505], ["M9", 360.448, 163.305], ["M9", 360.448, 168.405], ["M9", 360.448, 173.505], ["M9", 400.448, 163.305], ["M9", 400.448, 168.405], ["M9", 400.448, 173.505], ["M9", 440.448, 163.305], ["M9", 440.448, 168.405], ["M9", 440.448, 173.505], ["M9", 480.448, 163.305], ["M9", 480.448, 168.405], ["M9", 480.448, 173.505], ["M9", 520.448, 163.305], ["M9", 520.448, 168.405], ["M9", 520.448, 173.505], ["M9", 40.448, 203.305], ["M9", 40.448, 208.405], ["M9", 40.448, 213.505], ["M9", 80.448, 203.305], ["M9", 80.448, 208.405], ["M9", 80.448, 213.505], ["M9", 120.448, 203.305], ["M9", 120.448, 208.405], ["M9", 120.448, 213.505], ["M9", 160.448, 203.305], ["M9", 160.448, 208.405], ["M9", 160.448, 213.505], ["M9", 200.448, 203.305], ["M9", 200.448, 208.405], ["M9", 200.448, 213.505], ["M9", 240.448, 203.305], ["M9", 240.448, 208.405], ["M9", 240.448, 213.505], ["M9", 320.448, 203.305], ["M9", 320.448, 208.405], ["M9", 320.448, 213.505], ["M9", 360.448, 203.305], ["M9", 360.448, 208.405], ["M9", 360.448, 213.505], ["M9", 400.448, 203.305], ["M9", 400.448, 208.405], ["M9", 400.448, 213.505], ["M9", 440.448, 203.305], ["M9", 440.448, 208.405], ["M9", 440.448, 213.505], ["M9", 480.448, 203.305], ["M9", 480.448, 208.405], ["M9", 480.448, 213.505], ["M9", 520.448, 203.305], ["M9", 520.448, 208.405], ["M9", 520.448, 213.505]]
+sources.VDDA = [["M9", 271.448, 171.730], ["M9", 289.448, 195.730]]
+sources.VSSA = [["M9", 289.448, 171.730], ["M9", 271.448, 195.730]]

@@ -231,3 +231,54 @@ same figures.
      - 0
      - 13,327
      - pair_pat_valid.rst
+   * - top closure runs 1 to 20 (phase-code region and early branch, hold in
+       both modes, pair budgets, routed repair)
+     - top
+     - 10
+     - finished layout
+     - +19.7
+     - 0
+     - +22.7
+     - 0
+     - 0
+     - 121,526 die
+     - top_closure.rst
+   * - top RTL for setup (phase stage, LMS step copies and stages)
+     - top
+     - 10
+     - finished layout
+     - -0.9 (LMS stages)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_rtl_closure.rst
+   * - top power grid (meshes, bump field)
+     - top
+     - 10
+     - sign-off IR
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - top_ir.rst
+   * - top repair on global routes and ECO stage
+     - top
+     - 10
+     - sign-off slack and electrical
+     - -120.9
+     - -
+     - +18.5 (func)
+     - 0
+     - 0
+     - -
+     - top_eco.rst
+
+Other records: flat_timing.rst (flat timing of both levels and its fidelity),
+review_top_rtl.rst (review of the top's RTL changes and the bench's new
+checks), mutant_survivors.rst (the own check that stands in for sign-off's
+survivor proof), handoff.rst (the hand-off build), ci_time.rst (CI time),
+scan.rst (scan chains and the shift simulation).

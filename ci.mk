@@ -78,6 +78,8 @@ ci-pair-checks: ci-pair-flow
 	python3 checks/route_drc.py --report build/pair/route_drc.rpt --level txffe_pair
 	python3 checks/floorplan_check.py --level pair --def build/pair/place.def --start-def build/pair/synth.def --config flow/pair/config.mk \
 		--chains build/pair/orfs/results/asap7/txffe_pair/base/scan_chains.json
+	! python3 checks/floorplan_check.py --level pair --def build/pair/place.def --start-def build/pair/synth.def --config flow/pair/config.mk \
+		--chains build/pair/orfs/results/asap7/txffe_pair/base/scan_chains.json --pending $(LAYOUT_CASES)/pending_chain_pair
 	python3 checks/scan_shift.py --level pair --build build --threads $(CI_THREADS)
 	$(CI_STEP)
 

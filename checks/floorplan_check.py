@@ -25,9 +25,10 @@ MAX_CHAIN = 1100              # flops
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failed = 0
         self.passed = 0
+        self.pending = pending or {}
 
     def check(self, condition, text):
         if condition:
@@ -36,6 +37,28 @@ class Report:
         else:
             self.failed += 1
             print(f"FAIL {text}")
+
+    # A target that the layout misses may stand open under its own row in the
+    # pending list; a listed target that is met fails, so that its row goes.
+    def check_listed(self, condition, key, text):
+        if key not in self.pending:
+            self.check(condition, text)
+        elif condition:
+            self.failed += 1
+            print(f"FAIL {text}, yet {key} is listed in the pending list: remove the row")
+        else:
+            self.passed += 1
+            print(f"open {text} (listed as {key})")
+
+
+def read_pending(path):
+    rows = {}
+    with open(path) as pending:
+        for line in pending:
+            if line.strip():
+                key, _, reason = line.strip().partition(" ")
+                rows[key] = reason.strip()
+    return rows
 
 
 def config_value(path, name):
@@ -103,7 +126,9 @@ def check_chains(report, design, path, level):
     lengths = [int(chain["length"]) for chain in chains]
     scan = sum(1 for component in design["components"].values() if SCAN_FLOPS.match(component["master"]))
     report.check(len(chains) == CHAINS[level], f"{len(chains)} scan chains, planned {CHAINS[level]}")
-    report.check(lengths and max(lengths) <= MAX_CHAIN, f"longest chain {max(lengths, default=0)} flops, at most {MAX_CHAIN}")
+    design_name = "txffe_pair" if level == "pair" else "txffe"
+    report.check_listed(lengths and max(lengths) <= MAX_CHAIN, f"scan_chain_{design_name}",
+                        f"longest chain {max(lengths, default=0)} flops, at most {MAX_CHAIN}")
     report.check(sum(lengths) == scan, f"{sum(lengths)} flops on chains, {scan} scan flops placed")
 
 
@@ -238,10 +263,15 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--chains", help="the level's scan_chains.json from the stitch step")
+    parser.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
     arguments = parser.parse_args()
 
     lefs = glob.glob(os.path.join(PLATFORM, "lef", "*.lef")) + arguments.lef
-    report = Report()
+    try:
+        report = Report(read_pending(arguments.pending))
+    except OSError as error:
+        print(f"FAIL cannot read the pending list: {error}")
+        return 1
     try:
         macros = read_lef_macros(lefs)
         design = read_def(arguments.def_file)

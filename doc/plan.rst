@@ -297,6 +297,9 @@ floorplan and the chains are stitched by placement after global placement.
 - Chains hold about 1,000 flops or fewer. A pair has 12 chains and the top 4,
   which is 52 in all. A pair can then hold about 12,000 flops and the top 4,000.
   The first synthesis checks this.
+  As built, a pair's chains hold 969 and 970 flops. The top's closure registers
+  took its core flops from 3,154 to 3,939, so its three core chains hold 1,313
+  each, over the aim; the miss stands as scan_chain_txffe in signoff/pending.
 - No chain mixes clock domains. One of the top's chains therefore holds the
   register-port flops, which shift on ``reg_clk``. No chain ends on a
   synchronizer's first stage.

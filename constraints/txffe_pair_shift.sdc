@@ -20,5 +20,9 @@ set data_inputs [get_ports -filter "direction == input" {scan_in* pat_* cap_* rb
 set data_outputs [get_ports -filter "direction == output" {scan_out* dac_code* rb_* lms_* stg_* phase_code*}]
 set_input_delay {*}$scan_outside -max 5000 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
+# pat_valid keeps its functional minimum: the top's route reaches the pin no
+# earlier than 100 ps after the mean arrival in either mode, and its flop has
+# no hold buffers ahead of it.
+set_input_delay {*}$scan_outside -min 100 [get_ports pat_valid]
 set_output_delay {*}$scan_outside -max 5000 $data_outputs
 set_output_delay {*}$scan_outside -min 0 $data_outputs

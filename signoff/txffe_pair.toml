@@ -56,8 +56,13 @@ output_ns = [0.0, 0.370]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.100, 5.0]
 output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "pat_sym*", "pat_prof*", "cap_*", "rb_*", "lms_*", "stg_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["*"]

@@ -257,3 +257,18 @@ Not checked:
   check. The chain hops that miss hold at TT and FF fall under the
   ``txffe:slack`` row of signoff/pending, whose text does not name them.
 - 266 dangling adder outputs have no parasitics. They drive nothing.
+
+Final layout
+------------
+
+The ``make signoff`` run at commit 5792832 (runs/top_signoff_3.rst) gave::
+
+   mode   corner check        WNS         TNS  failing  PLL code  PLL lock  status
+   func   ss     setup      10.03        0.00        0    392.95    119.08  pass
+   func   ss     hold       18.46        0.00        0    130.31    272.72  pass
+   func   ff     hold        9.51        0.00        0     54.26    166.11  pass
+   shift  ss     setup     128.72        0.00        0         -         -  pass
+   shift  ss     hold       18.46        0.00        0         -         -  pass
+   shift  ff     hold        9.51        0.00        0         -         -  pass
+
+The pending rows of flat timing are gone. There is still no TT session.

@@ -276,6 +276,28 @@ same figures.
      - 0
      - -
      - top_eco.rst
+   * - pair sign-off 3 (clean make signoff, 5792832)
+     - pair
+     - 10
+     - whole sign-off run
+     - +10.7
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 21,842 die
+     - pair_signoff_3.rst
+   * - top sign-off 5 (clean make signoff, 5792832)
+     - top
+     - 10
+     - whole sign-off run
+     - +4.1
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 121,526 die
+     - top_signoff_3.rst
 
 Other records: flat_timing.rst (flat timing of both levels and its fidelity),
 review_top_rtl.rst (review of the top's RTL changes and the bench's new

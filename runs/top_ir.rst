@@ -189,3 +189,19 @@ Checks
   the pair's GDS is the one that report was made from. A GDS streamed again
   from the same layout (new timestamps) left the pairs unloaded in the first
   IR run of the new grid, which is therefore not in the table.
+
+DRC
+---
+
+``signoff run --only drc`` on the GDS of commit 5b9edb8, 60 minutes beside
+other runs::
+
+   PASS  drc          3 of 3 items passed, 3624 s
+         note: the deck ran on 251 of the die's 1254 windows; --seed draws others
+         note: 176980 markers lie in 13 rules that stock blocks break too, and are not judged
+
+No M8.W.5, M9.W.5 or spacing marker on M8 or M9 is judged. The unjudged
+markers rose from 119,796, most of them V7.M8.AUX.2 on the new V7 arrays, a
+class that stock blocks break too. The deck samples windows, so 80% of the die
+went unchecked in this run. LVS and the routing check were not run on the new
+grid.

@@ -200,7 +200,10 @@ other runs::
          note: the deck ran on 251 of the die's 1254 windows; --seed draws others
          note: 176980 markers lie in 13 rules that stock blocks break too, and are not judged
 
-No M8.W.5, M9.W.5 or spacing marker on M8 or M9 is judged. The unjudged
+No marker lies on the new M8 and M9 straps. The raw output's only M8.W.5 and
+M9.W.5 markers lie inside one of the PLL's 10 um VDDA pins (269.3 to 275.3,
+168.5 to 174.5 after the deck's shrink), which sign-off takes from the black
+box's abstract, as in the last whole run. The unjudged
 markers rose from 119,796, most of them V7.M8.AUX.2 on the new V7 arrays, a
 class that stock blocks break too. The deck samples windows, so 80% of the die
 went unchecked in this run. LVS and the routing check were not run on the new

@@ -44,3 +44,16 @@ Figures of the passing run:
      - 54,280, 11,637
    * - die
      - 114.912 x 190.080 um (21,842 um2, goal at most 22,100)
+
+Release run
+-----------
+
+``signoff run signoff/txffe_pair.toml --release`` on the same build passed 28
+checks and failed only the record check, because the checkout's
+runs/signoff.csv still held the earlier run's figures::
+
+   fail bench_lms_latency_cycles: 14, recorded as 13 (within 0.26)
+   SIGNOFF FAIL txffe_pair (not signed off): 28 passed; failed: record
+
+runs/signoff.csv now holds the figures of the passing run, and the release run
+was started again on that commit.

@@ -55,5 +55,8 @@ runs/signoff.csv still held the earlier run's figures::
    fail bench_lms_latency_cycles: 14, recorded as 13 (within 0.26)
    SIGNOFF FAIL txffe_pair (not signed off): 28 passed; failed: record
 
-runs/signoff.csv now holds the figures of the passing run, and the release run
-was started again on that commit.
+runs/signoff.csv then took the figures of the passing run (commit e027f71),
+and the release run, started again on the same build at commit 85f7148,
+passed::
+
+   SIGNOFF PASS txffe_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

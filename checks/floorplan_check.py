@@ -44,8 +44,7 @@ class Report:
         if key not in self.pending:
             self.check(condition, text)
         elif condition:
-            self.failed += 1
-            print(f"FAIL {text}, yet {key} is listed in the pending list: remove the row")
+            self.check(False, f"{text}, yet {key} is listed in the pending list: remove the row")
         else:
             self.passed += 1
             print(f"open {text} (listed as {key})")

@@ -20,7 +20,7 @@ OUTLINE_RATIO = (2.3, 2.7)
 NON_SCAN_FLOPS = re.compile(r"^(DFF|DHL|DLL)")
 SCAN_FLOPS = re.compile(r"^SDF")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP|FILL)")
-CHAINS = {"pair": 12, "top": 4}
+CHAINS = {"pair": 12, "top": 5}
 MAX_CHAIN = 1100              # flops
 
 

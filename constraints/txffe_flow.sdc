@@ -12,10 +12,10 @@ unset_case_analysis [get_ports scan_in*]
 unset_case_analysis [get_ports test_mode]
 # The top's own chain inputs get budgets on their chains' clocks, so that hold
 # repair pads the first hop of each chain. Chain 48 shifts on reg_clk; the
-# other three run on the core clock's tree, as they do on scan_clk.
+# other four run on the core clock's tree, as they do on scan_clk.
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 370 [get_ports {scan_in[49] scan_in[50] scan_in[51]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[49] scan_in[50] scan_in[51]}]
+set_input_delay {*}$core_outside -max 370 [get_ports {scan_in[49] scan_in[50] scan_in[51] scan_in[52]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[49] scan_in[50] scan_in[51] scan_in[52]}]
 set reg_outside [at_mean_arrival reg_clk]
 set_input_delay {*}$reg_outside -max 4000 [get_ports {scan_in[48]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[48]}]

@@ -65,7 +65,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_case_analysis 0 [get_ports scan_in*]
 # Chain 48 holds the register-port flops, so its output is timed on reg_clk.
 set core_chain_outputs {}
-for {set chain 0} {$chain < 52} {incr chain} {
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
   if {$chain != 48} {
     lappend core_chain_outputs "scan_out\[$chain\]"
   }

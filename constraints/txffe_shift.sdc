@@ -24,7 +24,7 @@ source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 set core_chain_inputs {}
 set core_chain_outputs {}
-for {set chain 0} {$chain < 52} {incr chain} {
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
   if {$chain != 48} {
     lappend core_chain_inputs "scan_in\[$chain\]"
     lappend core_chain_outputs "scan_out\[$chain\]"

@@ -150,12 +150,12 @@ Top ports
      - selects ``scan_clk`` for the core
    * - ``scan_in``
      - in
-     - 52
+     - 53
      - scan
-     - chain inputs, ``[12k+11:12k]`` pair k, ``[51:48]`` the top's own
+     - chain inputs, ``[12k+11:12k]`` pair k, ``[52:48]`` the top's own
    * - ``scan_out``
      - out
-     - 52
+     - 53
      - scan
      - chain outputs, same order. The RTL ties them low, and the layout
        drives them from the chains, which are stitched after placement.

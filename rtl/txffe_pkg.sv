@@ -16,7 +16,7 @@ package txffe_pkg;
 
   // SCAN
   localparam int PAIR_CHAINS = 12;
-  localparam int TOP_CHAINS = 4;
+  localparam int TOP_CHAINS = 5;
   localparam int CHAINS = PAIRS * PAIR_CHAINS + TOP_CHAINS;
 
   // LMS COMMANDS

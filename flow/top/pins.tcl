@@ -64,7 +64,7 @@ foreach name [concat [bits pat_sym 0 31] [bits pat_prof 0 5]] {
 }
 set west [concat reg_clk reg_rst_n reg_req reg_we [bits reg_addr 0 15] [bits reg_wdata 0 31] \
   reg_ack [bits reg_rdata 0 31] core_rst_n scan_en \
-  [bits scan_in 0 23] [bits scan_out 0 23] [bits scan_in 48 51] [bits scan_out 48 51]]
+  [bits scan_in 0 23] [bits scan_out 0 23] [bits scan_in 48 52] [bits scan_out 48 52]]
 put_row $west [expr {$pair_x(0) + $pattern_0_end + 1.0}] $die_height $pin_step
 
 # EAST END

@@ -294,12 +294,9 @@ Test
 The design has full scan. The kit's scan flops are swapped in after the
 floorplan and the chains are stitched by placement after global placement.
 
-- Chains hold about 1,000 flops or fewer. A pair has 12 chains and the top 4,
-  which is 52 in all. A pair can then hold about 12,000 flops and the top 4,000.
+- Chains hold about 1,000 flops or fewer. A pair has 12 chains and the top 5,
+  which is 53 in all. A pair can then hold about 12,000 flops and the top 5,000.
   The first synthesis checks this.
-  As built, a pair's chains hold 969 and 970 flops. The top's closure registers
-  took its core flops from 3,154 to 3,939, so its three core chains hold 1,313
-  each, over the aim; the miss stands as scan_chain_txffe in signoff/pending.
 - No chain mixes clock domains. One of the top's chains therefore holds the
   register-port flops, which shift on ``reg_clk``. No chain ends on a
   synchronizer's first stage.
@@ -310,11 +307,13 @@ floorplan and the chains are stitched by placement after global placement.
 - Clock gates are the kit's ICG behind a wrapper, with ``scan_en`` as the test
   enable to keep every gated flop shifting.
 
-As built, a pair has 12 chains of 969 and 970 flops. The top's 3,154
-core-domain flops share three chains of 1,051 and 1,052, a little over the
-aim because the top has only four chains, and its 91 register-port flops make
-the fourth. The top's own scan ports are at the west end, so its east chains
-run back along the column. The flow's placement, tree and repair steps read a
+As built, a pair has 12 chains of 969 and 970 flops. The top first had four
+chains. Its closure registers took its core-domain flops from 3,154 to 3,939,
+and three core chains of 1,313 were then a third over the aim, so the top got
+a fifth scan port pair after the RTL freeze (doc/design_review.rst, T9). Its
+3,939 core-domain flops now share four chains of 984 and 985, and its 91
+register-port flops make the fifth. The top's own scan ports are at the west
+end, so its east chains run back along the column. The flow's placement, tree and repair steps read a
 flow SDC that releases ``scan_en`` and ``scan_in`` from their case analysis, so
 repair builds the scan-enable buffer tree and sees every chain hop for hold.
 Synthesis, the pair's timing views and sign-off read the functional and shift

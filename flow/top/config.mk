@@ -111,6 +111,8 @@ export EARLY_BRANCH_ROOT = u_clocking.u_clock_mux.u_select
 export EARLY_BRANCH_SINKS = u_lock_phase.pll_phase_code*
 export EARLY_BRANCH_BUFFER = BUFx12f_ASAP7_75t_R
 export PHASE_REGION_ROWS = 16
+export PHASE_STAGE_CELLS = u_lock_phase.phase_stage*
+export PHASE_STAGE_ROWS = 16
 export SCAN_GROUP = $(EARLY_BRANCH_SINKS)
 
 # ROUTING

@@ -80,6 +80,33 @@ if {$count == 0} {
 }
 utl::info FLW 914 "region phase_code holds $count cells in [format %.1f $phase_left]-[format %.1f $phase_right] x [format %.1f $phase_bottom]-[format %.1f $phase_top] um"
 
+# PHASE-CODE STAGE
+# The stage registers launch on the balanced tree into registers on the early
+# branch, about 480 ps later in the clock, which leaves them some 210 ps for
+# the wire. The pairs' phase_code outputs have the pairs' 370 ps share of a
+# whole cycle to reach them. So the stage registers take the rows just below
+# the phase-code region, and the long wire from the pairs falls on the side
+# with the time. Left to the placer, the stage registers of pair 1 went to
+# pair 1's edge, 157 um from the PLL, and missed setup by 12 ps.
+set stage_top $phase_bottom
+set stage_bottom [expr {$stage_top - $::env(PHASE_STAGE_ROWS) * $row_height}]
+set region [odb::dbRegion_create $block phase_stage]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($phase_left * $dbu)}] [expr {round($stage_bottom * $dbu)}] \
+  [expr {round($phase_right * $dbu)}] [expr {round($stage_top * $dbu)}]
+set group [odb::dbGroup_create $region phase_stage]
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match $::env(PHASE_STAGE_CELLS) [$inst getName]]} {
+    $group addInst $inst
+    incr count
+  }
+}
+if {$count == 0} {
+  utl::error FLW 923 "region phase_stage: no register matches $::env(PHASE_STAGE_CELLS)"
+}
+utl::info FLW 924 "region phase_stage holds $count cells in [format %.1f $phase_left]-[format %.1f $phase_right] x [format %.1f $stage_bottom]-[format %.1f $stage_top] um"
+
 # CLOCK MUX
 # The mux is the root of every core clock path, so it stands fixed beside the
 # PLL's clock output, just east of the phase-code region. Left to the placer,

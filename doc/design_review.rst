@@ -15,7 +15,10 @@ phase-code stage register, the taps' copies of mu, the three product stages
 and the carry-save step stage) were reviewed against the specification and
 the model by an engineer who had no part in them. Cases T1 to T8 hold the
 questions asked and their answers. None shows a fault in the RTL. T4 and T7
-found gaps in the tests, which the bench and the tap bench now close.
+found gaps in the tests, which the bench and the tap bench now close. The
+fifth top scan port pair (commit a8d4a04), added because the top's three core
+chains held 1,313 flops against the plan's limit, was reviewed in the same
+way, as case T9.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +264,24 @@ found gaps in the tests, which the bench and the tap bench now close.
        the PLL's phase-code pins toggle with the chain data, as they did
        before.
      - not run here: the shift simulation and chain check need a new layout
+   * - T9
+     - Does the fifth top scan port pair (TOP_CHAINS 5, 53 scan ports)
+       leave a user of the port width, a chain's clock or the pair out of
+       step?
+     - none
+     - No. The top's RTL elaborates as before except for the widths of
+       ``scan_in``, ``scan_out`` and the tie-off of ``scan_out[52:48]``. The
+       pair's elaborated RTL and its synthesized netlist are the same at
+       e7cd9b6 and a8d4a04. The SDCs read on the new layout constrain all 53
+       ports: chain 48 is on ``reg_clk`` in every mode, and the others are on
+       ``core_clk`` in func and in the flow SDC and on ``scan_clk`` in shift.
+       The stitching gives chain 48 the 91 register-port flops and chains 49
+       to 52 the core's 984 and 985 each. The configuration and the checks
+       read widths from wildcards or the netlist. The mutant draw gives the
+       same survivors and scores (28 of 30, 13 of 20) as the make signoff at
+       5792832. The pair's sign-off report records the package file, so the
+       pair is signed off again with the top.
+     - Verilator lint of the top, bench and reset check; make sim and make
+       reset_check; sign-off design, bench and mutants at a8d4a04; SDCs read
+       on the new layout; floorplan check on the new layout. Scan shift and
+       timing: runs/top_scan_chains.rst

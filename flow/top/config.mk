@@ -133,6 +133,7 @@ export ECO_SLEW_MARGIN = 0
 export ECO_ROUTED_REPAIR_TCL = tools/hooks/routed_repair.tcl
 export ECO_ROUTED_ROUNDS = 3
 export ECO_SETUP_MARGIN = 20
-# Sign-off read two slews of 321 and 323 ps at SS where the flow's extraction
-# put them under the 320 ps limit, so the routed repair aims at 310 ps.
-export ECO_ROUTED_MAX_SLEW = 310
+# Sign-off reads up to 8% more slew than the flow's extraction on the long
+# register-bus nets that pass under the PLL: 335 ps on one that the routed
+# repair had taken under 310. So the routed repair aims at 285 ps.
+export ECO_ROUTED_MAX_SLEW = 285

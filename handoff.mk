@@ -35,7 +35,7 @@ handoff-extract: handoff-build
 
 handoff: handoff-extract
 	rm -rf $(HANDOFF)
-	mkdir -p $(addprefix $(HANDOFF)/,gds netlist sdc/effective lef lib spef pll timing pins)
+	mkdir -p $(addprefix $(HANDOFF)/,gds netlist sdc/effective lef lib spef pll timing pins scan)
 
 # GDS
 	$(KLAYOUT_PYTHON) checks/handoff_gds.py --top $(BLOCK_BUILD)/top/final.gds --block $(BLOCK_BUILD)/pair/final.gds
@@ -72,6 +72,10 @@ handoff: handoff-extract
 # PIN MAPS
 	$(foreach design,$(HANDOFF_DESIGNS),python3 scripts/pin_map.py --def $(call level_dir,$(design))/final.def \
 		--csv $(HANDOFF)/pins/$(design)_pins.csv &&) true
+
+# SCAN CHAINS
+	$(foreach design,$(HANDOFF_DESIGNS),cp $(call level_dir,$(design))/orfs/results/asap7/$(design)/base/scan_chains.json \
+		$(HANDOFF)/scan/$(design)_chains.json &&) true
 
 # MANIFEST
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF)

@@ -27,6 +27,7 @@ def expected_files():
     files += [f"pll/txffe_pll_{corner}.lib" for corner in CORNERS]
     files += [f"timing/{mode}_{session}.rpt" for mode in MODES for session in FLAT_SESSIONS]
     files += ["timing/summary.txt"] + [f"pins/{design}_pins.csv" for design in DESIGNS]
+    files += [f"scan/{design}_chains.json" for design in DESIGNS]
     return files
 
 

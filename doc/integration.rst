@@ -63,6 +63,10 @@ minutes with 4 threads and wrote 50 files, 780 MB, of which 513 MB are SPEF
    * - ``pins/``
      - ``txffe_pins.csv``, ``txffe_pair_pins.csv``
      - the routed DEF of each level (scripts/pin_map.py)
+   * - ``scan/``
+     - ``txffe_chains.json``, ``txffe_pair_chains.json``
+     - each chain's port, clock, length, parity and flops in shift order, as
+       the stitching wrote them (flow/common/scan_stitch.tcl)
    * - ``MANIFEST.txt``
      - every file above with its size and sha256
      - scripts/handoff_manifest.py
@@ -175,6 +179,15 @@ Clocks and modes
 The functional mode (``func``) holds ``test_mode`` and ``scan_en`` at 0. The
 shift mode (``shift``) holds both at 1, and every core register then shifts on
 ``scan_clk`` and the register-port registers on ``reg_clk``.
+
+The block has 53 scan chains. ``scan_in[12k+11:12k]`` and
+``scan_out[12k+11:12k]`` are pair k's 12 chains of 969 and 970 flops.
+``scan_in[48]`` holds the top's 91 register-port flops and shifts on
+``reg_clk``, and ``scan_in[49]`` to ``scan_in[52]`` hold the top's 3,939
+core flops in chains of 984 and 985 on ``scan_clk``. Each scan flop passes on
+its QN, so a chain inverts its data once per flop. The hand-off's ``scan/``
+files give each chain's flops in shift order with its length and parity. The
+longest chain takes 985 ``scan_clk`` cycles, 9.85 us at 100 MHz.
 
 ``test_mode`` must be static. The clock mux in front of the core tree is a
 plain gate mux (one AO22 with an inverter, rtl/txffe_clock_mux.sv), which is

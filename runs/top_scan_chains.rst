@@ -29,7 +29,7 @@ First layout
 
 The pair's netlist and layout came out byte for byte as before. At the top,
 the new pins moved the global placement enough that the 16 phase-code stage
-registers of pair 1 went to pair 1's east edge, 157 um from the PLL. They
+registers of pair 1 went to pair 1's west edge, 157 um from the PLL. They
 launch on the balanced tree into the phase-code registers on the early branch,
 which leaves them about 210 ps, and the flow's final report showed::
 

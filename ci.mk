@@ -123,8 +123,12 @@ ci-top-early: ci-top-place
 
 # FAILING CASES OF THE OWN CHECKS
 # Each case marked ! must fail. The PLL pin-access case is lawful and must pass.
+# The drop check ends 1 on a failed limit and 2 on a figure that differs from
+# sign-off's, and each of its cases must end as given.
 LAYOUT_CASES := tests/cases/layout
 SLACK_CASES := tests/cases/slack
+IR_CASE := --def tests/cases/ir/pll_far_feed.def --lef views/txffe_pll.lef --lef tests/cases/ir/txffe_pair_stub.lef \
+	--config tests/cases/ir/txffe.toml --signoff tests/cases/ir/signoff --pair-report tests/cases/ir/pair_report.json
 ci-cases:
 	! python3 checks/pll_keepout.py --def $(LAYOUT_CASES)/pll_cell_in_ring.def --lef views/txffe_pll.lef
 	! python3 checks/pll_keepout.py --def $(LAYOUT_CASES)/pll_wires.def --lef views/txffe_pll.lef
@@ -137,6 +141,8 @@ ci-cases:
 		--sources $(LAYOUT_CASES)/vdda_off_pin.toml
 	! python3 checks/vdda_drop.py --def $(LAYOUT_CASES)/vdda_m8_feed.def --lef views/txffe_pll.lef --out build/checks/vdda_case_m8 \
 		--sources $(LAYOUT_CASES)/vdda_m8_feed.toml
+	python3 checks/ir_drop.py $(IR_CASE) --out build/checks/ir_case; test $$? -eq 1
+	python3 checks/ir_drop.py $(IR_CASE) --pll-power whole --out build/checks/ir_case_whole; test $$? -eq 2
 	$(MAKE) --no-print-directory handoff-cases
 	! python3 checks/mutant_survivors.py --csv tests/cases/mutants/caught.csv --out build/checks/mutant_case_caught
 	! python3 checks/mutant_survivors.py --csv tests/cases/mutants/unparsed.csv --out build/checks/mutant_case_unparsed

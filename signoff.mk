@@ -2,9 +2,9 @@
 # Both levels from the sources to GDS, the sign-off command on the pair and
 # then on the top, and the project's own checks of what the command does not
 # measure. Run it in a clean checkout; every stage rebuilds from the sources.
-.PHONY: signoff signoff-build signoff-pair signoff-top signoff-own flat_timing layout_checks scan_shift
+.PHONY: signoff signoff-build signoff-pair signoff-top signoff-own flat_timing layout_checks scan_shift ir_drop
 
-signoff: signoff-pair signoff-top signoff-own
+signoff: signoff-pair signoff-top signoff-own ir_drop
 	@echo "signoff: both runs and the project's own checks are done"
 
 signoff-build:
@@ -39,3 +39,16 @@ layout_checks:
 scan_shift:
 	python3 checks/scan_shift.py --level pair --build $(BLOCK_BUILD)
 	python3 checks/scan_shift.py --level top --build $(BLOCK_BUILD)
+
+# STATIC DROP AT THE TOP
+# Reads the top's sign-off files, so it waits for signoff-top. The second run
+# loads the PLL's whole 7.5 mW on VDD and VSS as sign-off does: it must fail
+# the limit and give sign-off's own figures, which the check reports as exit 1.
+IR_ARGS = --def $(BLOCK_BUILD)/top/final.def $(OWN_LEFS) --signoff build/signoff/txffe \
+	--pair-report build/signoff/txffe_pair/report.json --threads $(THREADS)
+
+ir_drop: THREADS = 4
+ir_drop: signoff-top
+	python3 checks/ir_drop.py $(IR_ARGS) --out $(BLOCK_BUILD)/checks/ir
+	python3 checks/ir_drop.py $(IR_ARGS) --pll-power whole --out $(BLOCK_BUILD)/checks/ir_whole; \
+		status=$$?; test $$status -eq 1 || { echo "ir_drop: the whole-load case ended $$status, not 1"; exit 1; }

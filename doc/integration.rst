@@ -368,10 +368,49 @@ of commit 7028b46), on the bench's sustained workload in func mode at TT, over
 
 By net, VDD and VSS carry 188.5 mW and VDDA and VSSA 6.0 mW. The sign-off IR
 check loads the PLL's whole 7.5 mW on each of its supply nets, so it puts
-194.5 mW on VDD and 7.5 mW on VDDA, a little above both. Its static drops are
-9.2% on VDD and 12.3% on VSS at the PLL's own supply pins, 3.4% and 6.4% at
-pair 1's centre, and 0.0007% on VDDA and VSSA. Only the analog figure is within
-its limit (signoff/pending, ``txffe:ir``).
+194.5 mW on VDD and 7.5 mW on VDDA, a little above both.
+
+VDD and VSS drop
+~~~~~~~~~~~~~~~~
+
+Sign-off's IR check of the ``make signoff`` at commit 5792832 gives 4.26% on
+VDD and 2.69% on VSS at the PLL's own supply pins, against the top's 2%, and
+stays within 2% everywhere else. It draws the PLL's whole 7.5 mW from VDD and
+returns it on VSS, five times the 1.5 mW that the PLL's view puts on VDD. The
+top's drop at the PLL's digital pins is therefore judged by
+checks/ir_drop.py (signoff/pending, ``txffe:ir``).
+
+The check solves VDD and VSS of the final DEF in OpenROAD with sign-off's own
+instance powers, each pair at its own sign-off figure and the PLL at its
+view's VDD share, fed at the points of signoff/txffe_power.toml. M8 and M9
+take M7's resistance a square, as sign-off does, which is above the grid
+script's values. With the PLL at its whole 7.5 mW the same solve gives
+sign-off's figures within 0.05 percentage points, and ``make signoff`` fails
+if it does not. On the layout of commit 5792832 (runs/top_ir_standin.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off, PLL at 7.5 mW
+     - checks/ir_drop.py, PLL at 1.5 mW
+   * - PLL's VDD pin
+     - 4.26%
+     - 0.87%
+   * - PLL's VSS pin
+     - 2.69%
+     - 0.56%
+   * - worst elsewhere, VDD and VSS (pair 1's centre)
+     - 1.38% and 1.58%
+     - 1.38% and 1.58%
+   * - pair 1's centre with the pair's own drop
+     - 2.10% and 2.34%
+     - 2.10% and 2.33%
+
+A pair's centre and its own drop together must stay within 3%. The figures
+are static, and leave out the PLL's own wiring inward of its pins, the bumps
+and the package. The PLL's split between VDD and VDDA is that of its typical
+view.
 
 VDDA drop
 ~~~~~~~~~

@@ -10,6 +10,30 @@ revised plan, and its cases are S1 to S5, with their fixes now in the interface
 specification (doc/interface.rst). A serious finding gives wrong codes, data or
 handshakes, and a minor one costs margin or flow effort.
 
+RTL changes after the freeze
+----------------------------
+
+The RTL was frozen at commit f5ce24b. Four changes followed, each asked for by
+a failing report named in its commit:
+
+- a stage register between the pairs' phase codes and the registers at the
+  PLL's pins, so a phase-code step reaches the PLL two cycles after the pair's
+  code moves (top, setup at SS);
+- in the LMS engine, a copy of the step size in each tap and a third product
+  stage (LMS latency 14 cycles, the specification's limit), with a carry-save
+  step stage (top, setup at SS);
+- in the pair, the ``pat_valid`` flop without a reset gate, masked after the
+  flop by a register that is 0 in reset, with no change at the ports (pair,
+  hold and setup on ``pat_valid``);
+- a fifth scan port pair at the top (53 scan ports), so that its 3,939
+  core-domain flops share four chains of about 985 (the top's chain length).
+
+The last RTL change is commit a8d4a04. It edits the package that both levels
+read, but the pair's netlist has not changed since commit 091693c.
+
+Review cases
+------------
+
 The top's RTL changes for setup at SS (commits 2cd1efa to 7184956: the
 phase-code stage register, the taps' copies of mu, the three product stages
 and the carry-save step stage) were reviewed against the specification and

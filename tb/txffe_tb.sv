@@ -409,6 +409,8 @@ module txffe_tb;
   bit pass_samples = 0;
   bit capture_prompt = 0;
   bit capture_steady = 0;                  // every sample valid
+  bit capture_fixed = 0;                   // each pin answers fixed_sample whatever its code
+  int fixed_sample [PINS] = '{-2048, 2047, -1, 1, -1371, 999, 1234, -700};
   int sweep_count [PINS];
 
   function automatic logic [11:0] capture_value(int pin, logic [7:0] point);
@@ -425,8 +427,11 @@ module txffe_tb;
     logic [63:0] answered;
     answered = capture_prompt ? pll_phase_code : phase_delayed;
     for (int p = 0; p < PINS; p++)
-      cap_data[12*p +: 12] = pass_samples ? pass_value(p, answered[8*p +: 8], sweep_count[p])
-                                          : capture_value(p, answered[8*p +: 8]);
+      if (capture_fixed)
+        cap_data[12*p +: 12] = 12'(fixed_sample[p]);
+      else
+        cap_data[12*p +: 12] = pass_samples ? pass_value(p, answered[8*p +: 8], sweep_count[p])
+                                            : capture_value(p, answered[8*p +: 8]);
     cap_valid = capture_steady ? 8'hFF : 8'($urandom) | 8'($urandom);
     for (int p = 0; p < PINS; p++)
       if (pll_phase_code[8*p +: 8] == 8'd0 && phase_delayed[8*p +: 8] != 8'd0)
@@ -1921,6 +1926,114 @@ module txffe_tb;
     settle_boundary();
   endtask
 
+  // LONG AVERAGE
+  // Every pin runs 2^9 passes, so the pass count must go past 2^8. With settle 0 the single
+  // sample of a point is taken before the PLL has the point's code, so each pin answers a fixed
+  // value and every sum must be exactly 512 times it.
+  localparam int LONG_M = 9;
+  localparam int LONG_POLL_CYCLES = 8192;
+  localparam int LONG_CYCLE_LIMIT = 760_000;   // 15% over the RTL's finish near 655,000
+
+  task automatic test_long_average();
+    logic [31:0] data;
+    logic [31:0] expected [PINS];
+    logic [127:0] staged;
+    int points [6] = '{0, 1, 127, 128, 254, 255};
+    int passes_seen;
+    int passes_last;
+    int passes_past_half;
+    longint start_edge;
+    longint cycles;
+    bit all_done;
+    start_up();
+    capture_steady = 1;
+    capture_fixed = 1;
+
+    // stale words that the first pass must replace
+    for (int p = 0; p < PINS; p++) begin
+      expected[p] = 32'(fixed_sample[p] * (1 << LONG_M));
+      foreach (points[i])
+        write_accum(p, points[i], 32'h7A5A0000 + 32'(16 * p + i));
+    end
+
+    // start every pin, n = 0, settle = 0
+    for (int p = 0; p < PINS; p++)
+      reg_write(pin_address(p, CAP_CTRL), {8'h0, 8'd0, 4'(LONG_M), 4'd0, 8'h01});
+    start_edge = access_end_edge;
+    for (int p = 0; p < PINS; p++)
+      reg_check(pin_address(p, CAP_CTRL), {8'h0, 8'd0, 4'(LONG_M), 4'd0, 8'h00}, 32'h00FFFF01,
+                "long_average CAP_CTRL");
+
+    // wait for done, bounded by the run's own limit
+    passes_last = 0;
+    passes_past_half = 0;
+    do begin
+      core_cycles(LONG_POLL_CYCLES);
+      cycles = edge_count - start_edge;
+
+      // partial sum of pin 0, point 128, in whole passes
+      reg_read(accum_address(0, 128), data);
+      if ($signed(data) % fixed_sample[0] != 0) begin
+        fail($sformatf("long_average: pin 0 point 128 holds %h, not a whole number of passes",
+                       data));
+        return;
+      end else begin
+        passes_seen = int'($signed(data)) / fixed_sample[0];
+        if (passes_seen < passes_last || passes_seen > (1 << LONG_M)) begin
+          fail($sformatf("long_average: pin 0 point 128 at %0d passes after %0d", passes_seen,
+                         passes_last));
+          return;
+        end
+        if (passes_seen > (1 << (LONG_M - 1)) && passes_seen < (1 << LONG_M))
+          passes_past_half = passes_seen;
+        passes_last = passes_seen;
+      end
+
+      all_done = 1;
+      for (int p = 0; p < PINS; p++) begin
+        reg_read(pin_address(p, CAP_STATUS), data);
+        if (data[2] !== 1'b0 || data[1:0] === 2'b00)
+          fail($sformatf("long_average: pin %0d CAP_STATUS %h during the run", p, data));
+        if (data[1] !== 1'b1)
+          all_done = 0;
+      end
+      if (!all_done && cycles > LONG_CYCLE_LIMIT) begin
+        fail($sformatf("long_average: the averagers are not done %0d core cycles after the start, limit %0d",
+                       cycles, LONG_CYCLE_LIMIT));
+        return;
+      end
+    end while (!all_done);
+    $display("bench: long_average done within %0d core cycles of the start", cycles);
+    if (passes_past_half == 0)
+      fail("long_average: no poll found pin 0 between 256 and 512 passes");
+
+    // status, phase codes and sums
+    core_cycles(4);
+    if (pll_phase_code !== {PINS{8'd255}})
+      fail($sformatf("long_average: phase codes %h after the runs", pll_phase_code));
+    for (int p = 0; p < PINS; p++) begin
+      reg_check(pin_address(p, CAP_STATUS), 32'h0000FF02, 32'h0000FF07, "long_average CAP_STATUS");
+      foreach (points[i])
+        reg_check(accum_address(p, points[i]), expected[p], 32'hFFFFFFFF, "long_average sum");
+      reg_check(accum_address(p, 64 + 8 * p), expected[p], 32'hFFFFFFFF, "long_average sum");
+      reg_write(pin_address(p, CAP_STATUS), 32'h2);
+      reg_check(pin_address(p, CAP_STATUS), 32'h0000FF00, 32'h0000FF07,
+                "long_average CAP_STATUS after clearing done");
+    end
+
+    // staged averages, sum / 2^(n + m)
+    for (int p = 0; p < PINS; p++)
+      staged[16*p +: 16] = stage_value(expected[p], LONG_M);
+    reg_write(ADDR_STG_CTRL, 32'h1);
+    wait_status(ADDR_STG_STATUS, 32'h3, 32'h2, 40, data);
+    foreach (points[i])
+      check_quad(STAGED_BASE, points[i], staged, '1, "long_average staged");
+    check_quad(STAGED_BASE, 200, staged, '1, "long_average staged");
+    reg_write(ADDR_STG_STATUS, 32'h2);
+    capture_fixed = 0;
+    capture_steady = 0;
+  endtask
+
   // Reads one accumulator word that an interrupted access may have written, then writes a new
   // value over it, so that a repeated write shows in the later reads.
   task automatic check_no_repeat(input int pin, input int point, input logic [31:0] older,
@@ -2494,8 +2607,14 @@ module txffe_tb;
   endtask
 
   // WATCHDOG
+  // long_average alone needs about 0.5 ms for its 512 passes, and keeps a bound of its own.
   initial begin
-    #(80_000.0);
+    string name;
+    real limit_ns;
+    limit_ns = 80_000.0;
+    if ($value$plusargs("test=%s", name) && name == "long_average")
+      limit_ns = 700_000.0;
+    #(limit_ns);
     $display("BENCH FAIL watchdog: %s still running at %0t ns", test_name, $realtime);
     $finish;
   end
@@ -2528,6 +2647,7 @@ module txffe_tb;
       "reset_both": test_reset_both();
       "lock_loss": test_lock_loss();
       "vectors": test_vectors();
+      "long_average": test_long_average();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("bench: %0d codes checked, %0d register writes", codes_checked, writes_done);

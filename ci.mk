@@ -150,7 +150,7 @@ ci-cases:
 
 # FOUR-STATE SIMULATION
 # Every bench run in the project's simulator, with the kit cells' own models.
-SIM_TESTS := workload profiles gaps registers lms capture reset_core reset_reg reset_both lock_loss vectors
+SIM_TESTS := workload profiles gaps registers lms capture reset_core reset_reg reset_both lock_loss vectors long_average
 SIM_SEED ?= 1
 SIM_OUT := build/sim
 

@@ -84,7 +84,8 @@
    "+test=reset_reg",
    "+test=reset_both",
    "+test=lock_loss",
-   "+test=vectors"
+   "+test=vectors",
+   "+test=long_average"
   ]
  },
  "spec": "doc/interface.rst",

@@ -142,7 +142,7 @@ found gaps in the tests, which the bench and the tap bench now close.
      - serious
      - The averager runs ``2^m`` passes with ``n + m`` at most 20, and the
        staged value is the sum shifted by ``n + m``.
-     - test=capture
+     - test=capture, and test=long_average for 512 passes
    * - S3
      - An LMS write-back and a register slice sequence on the same pin corrupted
        each other's profile words.

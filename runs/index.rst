@@ -303,4 +303,5 @@ Other records: flat_timing.rst (flat timing of both levels and its fidelity),
 review_top_rtl.rst (review of the top's RTL changes and the bench's new
 checks), mutant_survivors.rst (the own check that stands in for sign-off's
 survivor proof), handoff.rst (the hand-off build), ci_time.rst (CI time),
-scan.rst (scan chains and the shift simulation).
+scan.rst (scan chains and the shift simulation), bench_long_average.rst (the
+bench's run of 512 averager passes).

@@ -67,7 +67,8 @@
    "+test=reset_reg",
    "+test=reset_both",
    "+test=lock_loss",
-   "+test=vectors"
+   "+test=vectors",
+   "+test=long_average"
   ],
   "instance": "dut.u_pair0"
  },

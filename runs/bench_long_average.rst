@@ -32,7 +32,7 @@ the sample range are used.
 - At the end ``CAP_STATUS`` must read done with current point 255, the phase
   codes at the PLL must be 255, and seven words of each pin must hold 512
   times its value. Done is then cleared and read back.
-- Staging follows, and five staged words must hold ``sat16(floor(sum /
+- Staging follows, and seven staged words must hold ``sat16(floor(sum /
   2^9))`` for every pin, which is the pin's value.
 
 ``CAP_STATUS`` has no pass count in the specification (busy, done, refused
@@ -174,6 +174,26 @@ that no shorter run catches, which were nine. Those eleven runs took 395 s
 of processor time (the mutated runs 31 to 47 s each on a machine with a
 load of about 8). The whole check took 1,023 s with 3 jobs.
 
+The pair
+--------
+
+The pair is tested inside the same bench (designs/txffe_pair.json), and the
+run was added to its list too, in a commit of its own. At that commit
+``signoff run signoff/txffe_pair.toml --only bench`` passed (15 of 15 items,
+``rtl_simulation_s`` 31.8 against 13.0 in the last whole run), and ``-j 4
+--only mutants`` gave::
+
+   PASS  mutants      2 of 2 items passed, 818 s
+   all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   control: 80 % (at least 70), 16 of 20 caught (5 others proved equivalent)
+
+Control went from 75% to 80%: 113 (``pass_low_zero`` held at 0 after a
+redone read) now fails at the pass-count poll. 109, which compares
+``pass[7:0]`` with 0 instead of 1, survives. It sets the flag one pass late,
+so the count borrows one pass late and gains one pass at 0xFF in each block
+of 256, which gives the same number of passes for every ``m``. We take it
+to be equivalent, by this reading and not by proof.
+
 Coverage
 --------
 
@@ -244,8 +264,9 @@ beside the longer steps.
 Not checked
 -----------
 
-- The whole gatesim check was not run, and neither was ``make ci``. The CI
-  figure above is an estimate.
+- The whole gatesim check was not run on either level, and neither was
+  ``make ci``. The CI figure above is an estimate, and it leaves out the
+  pair's bench step, which grows by about 20 s beside the longer steps.
 - Only ``m`` 9 with ``n`` 0 and ``settle`` 0 is run. Longer runs (``m`` 10
   and more, or ``n`` and ``m`` together near 20) would take the bench far
   over its time budget.

@@ -46,8 +46,8 @@ long_average: the averagers are not done ...``. The bench's watchdog is
 Results on the RTL
 ------------------
 
-The figures below are from commit 086118c, whose RTL is unchanged. This
-record's own commit changes documents only.
+The figures below are from commit 086118c, whose RTL is unchanged. Later
+commits change documents and the pair's list of runs only.
 
 .. list-table::
    :header-rows: 1

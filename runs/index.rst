@@ -304,4 +304,6 @@ review_top_rtl.rst (review of the top's RTL changes and the bench's new
 checks), mutant_survivors.rst (the own check that stands in for sign-off's
 survivor proof), handoff.rst (the hand-off build), ci_time.rst (CI time),
 scan.rst (scan chains and the shift simulation), top_ir_standin.rst (the own
-check that judges the top's static drop at the PLL's digital pins).
+check that judges the top's static drop at the PLL's digital pins),
+bench_long_average.rst (the bench's run of 512 averager passes),
+top_scan_chains.rst (the top's fourth core scan chain).

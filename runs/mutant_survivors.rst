@@ -235,8 +235,11 @@ What remains
 - 5, 20, 106 and 108 differ at their units and are equal in the design only by
   the reasoning above. A proof needs the design around them (the pin for 5,
   106 and 108, the pair for 20), which the check does not build.
-- 96 and 100 need a bench run of 512 passes, and 91 needs a stronger proof
-  than ``dprove`` in 600 s.
+- 96 and 100 are caught since the bench's long_average run, which takes the
+  averager through 512 passes (runs/bench_long_average.rst). Control mutants
+  then read 15 of 20 (75%) with no survivor proof, so the pending row for the
+  control draw has gone. 91 still needs a stronger proof than ``dprove`` in
+  600 s.
 - The check reads the change lines this run printed, with their cell, pin and
   text. Other forms (a pin of an instance, a case match) are refused as
   unread, and the check needs extending when sign-off prints them.

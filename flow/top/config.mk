@@ -137,3 +137,10 @@ export ECO_SETUP_MARGIN = 20
 # register-bus nets that pass under the PLL: 335 ps on one that the routed
 # repair had taken under 310. So the routed repair aims at 285 ps.
 export ECO_ROUTED_MAX_SLEW = 285
+
+# THRESHOLD SHARE
+# The last gasp of setup repair closes near misses with threshold swaps on
+# thousands of cells: at the tree it swapped 9,830 for 5 ps, and the top
+# ended with 32% SLVT cells against the 25% limit. The top's repairs leave it
+# out.
+export SKIP_LAST_GASP = 1

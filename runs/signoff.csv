@@ -4,19 +4,19 @@ txffe,bench_lms_latency_cycles,14
 txffe,bench_pattern_latency_cycles,8
 txffe,bench_workload_end_ns,11976
 txffe,bench_workload_start_ns,9753
-txffe,cell_area_um2,4306.79
+txffe,cell_area_um2,4324.46
 txffe,core_area_um2,119852
 txffe,die_area_um2,121526
-txffe,excepted_endpoints,404
+txffe,excepted_endpoints,405
 txffe,exceptions,19
-txffe,hold_slack_ns,0.012979
+txffe,hold_slack_ns,0.013403
 txffe,max_delays_ns,0.7407
 txffe,period_ns,5.926
-txffe,power_mw,195.58
-txffe,setup_slack_ns,0.004147
-txffe,synth_cells,23178
+txffe,power_mw,195.532
+txffe,setup_slack_ns,0.010846
+txffe,synth_cells,23671
 txffe,timed_endpoints,21122
-txffe,wire_length_um,474588
+txffe,wire_length_um,471598
 txffe_pair,bench_dac_codes_per_cycle,128
 txffe_pair,bench_lms_latency_cycles,14
 txffe_pair,bench_pattern_latency_cycles,8

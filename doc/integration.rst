@@ -298,9 +298,10 @@ the split.
      - 4,978
      - 5,000 (top port budget 4,000)
 
-In flat timing of the layouts of commit 7028b46, ``pat_valid`` into the outer
-pairs and pair 0's LMS seed and read data still miss at SS (signoff/pending,
-``flat_setup_func_ss``).
+Flat timing of the released layouts (``make signoff`` at commit ed225ae)
+meets every budget above in both modes: setup +10.0 ps at SS, hold +18.5 ps
+at SS and +9.5 ps at FF, the phase code into the PLL +371.5 ps setup and
++75.5 ps hold at FF.
 
 Power
 -----
@@ -318,14 +319,13 @@ Power
      - 0.70 V
      - the PLL alone, 6 mW
 
-VDD and VSS come from a staggered bump array over the whole die, on a 40 um
-pitch with rows every 20 um. VDD bumps sit on the VDD M9 straps in the rows at
-y = 60, 100 and 140 um (x = 9.08 + 40k um, k from 0 to 13), and VSS bumps on
-the VSS straps at y = 40, 80, 120 and 160 um (x = 29.08 + 40k um). One VDD and
-two VSS sites beside the PLL, where the M9 straps stop, have none, which
-leaves 41 VDD and 54 VSS bumps, none of them over the PLL. The four analog bumps sit on the
-centres of the PLL's own 10 x 10 um VDDA and VSSA pins, with the PLL placed R0
-at (255.312, 151.460):
+VDD and VSS come from a staggered bump field over the whole die, on a 40 um
+pitch with rows 20 um apart, VDD and VSS in turn, each row offset by 20 um
+from its neighbours. Every bump stands on an M9 strap of its own net. A bump
+that would come within 2 um of the PLL moves along its row to the nearest
+strap of its net, and two VSS sites on the PLL's centre line are left out,
+which gives 70 VDD and 76 VSS bumps. The four analog bumps sit on the PLL's own
+VDDA and VSSA pins, with the PLL placed R0 at (254.448, 151.730):
 
 .. list-table::
    :header-rows: 1
@@ -333,60 +333,41 @@ at (255.312, 151.460):
    * - net
      - bumps at (um)
    * - ``VDDA``
-     - (272.312, 171.460), (290.312, 195.460)
+     - (271.448, 171.730), (289.448, 195.730)
    * - ``VSSA``
-     - (290.312, 171.460), (272.312, 195.460)
+     - (289.448, 171.730), (271.448, 195.730)
 
 signoff/txffe_power.toml holds the feed points, written by the grid step of
-the flow (flow/top/pdn_finish.tcl). Each VDD and VSS bump is three points 6 um
-apart along its strap, which stand for the width of its pad, and each analog
-bump one point. ``make power_sources LEVEL=top`` fails when the committed table
+the flow (flow/top/pdn_finish.tcl). Each VDD and VSS bump is up to three points 5.1 um
+apart along its strap, which stand for the width of its pad (210 VDD and 215
+VSS points), and each analog bump one point. ``make power_sources LEVEL=top`` fails when the committed table
 differs from the current floorplan's.
 
-The top's grid runs M1 and M2 rails, M5 to M7 straps and M8 and M9 straps on
-the bump pitch, with M9 at 1.8 um (the deck allows 2 um). M7 and M9 stop at the
-PLL. The M8 VDD and VSS pair lined up with the PLL's own M8 supply pins is
-joined across the macro, which is how the PLL's VDD and VSS are fed. The
+The top's grid runs M1 and M2 rails, M5 to M7 straps, and M8 and M9 meshes of
+alternating VDD and VSS straps over the whole die (M8 a strap of each net
+every 9.6 um, M9 every 8 um), both 1.8 um wide (the deck allows 2 um). M7
+stops at the PLL. The M8 straps lined up with the PLL's own M8 supply strips
+are joined across the macro, and M9 crosses it outside the columns of its
+analog pins, which is how the PLL's VDD and VSS are fed (runs/top_ir.rst). The
 analog nets have no grid: an M9 strip 1.8 um wide lies across the middle of
 each analog pin, and the bump lands on it.
 
 Workload power
 ~~~~~~~~~~~~~~
 
-From the sign-off power check of the top (run of commit dd184a4 on the layout
-of commit 7028b46), on the bench's sustained workload in func mode at TT, over
-12.06 us:
-
-.. list-table::
-   :header-rows: 1
-
-   * - part
-     - power (mW)
-     - source of the figure
-   * - four pairs
-     - 166.2
-     - 41.56 each, the pair's own sign-off run (commit 5e9816d)
-   * - two 256x128 memories
-     - 10.0
-     - the stated 5 mW each
-   * - PLL
-     - 7.5
-     - its Liberty, 6.0 on VDDA and 1.5 on VDD
-   * - the top's own cells
-     - 10.8
-     - simulated activity, without glitches
-   * - in all
-     - 194.5
-     -
-
-By net, VDD and VSS carry 188.5 mW and VDDA and VSSA 6.0 mW. The sign-off IR
-check loads the PLL's whole 7.5 mW on each of its supply nets, so it puts
-194.5 mW on VDD and 7.5 mW on VDDA, a little above both.
+From the sign-off power check of the top in the ``make signoff`` at commit
+ed225ae, on the bench's sustained workload in func mode at TT, over 12.06 us,
+the top draws 195.5 mW. 192.0 mW of it is in the macros: the four pairs at
+41.7 mW each (the pair's own sign-off run), the two 256x128 memories at 8.8 mW
+each (3.8 mW from their Liberty on the workload's activity, to which the
+sign-off configuration adds the stated 5 mW), and the PLL at its Liberty's
+7.5 mW (6.0 mW on VDDA, 1.5 mW on VDD). The rest, 3.5 mW, is the top's own
+cells, from simulated activity without glitches.
 
 VDD and VSS drop
 ~~~~~~~~~~~~~~~~
 
-Sign-off's IR check of the ``make signoff`` at commit 5792832 gives 4.26% on
+Sign-off's IR check of the ``make signoff`` at commit ed225ae gives 4.26% on
 VDD and 2.69% on VSS at the PLL's own supply pins, against the top's 2%, and
 stays within 2% everywhere else. It draws the PLL's whole 7.5 mW from VDD and
 returns it on VSS, five times the 1.5 mW that the PLL's view puts on VDD. The
@@ -399,7 +380,9 @@ view's VDD share, fed at the points of signoff/txffe_power.toml. M8 and M9
 take M7's resistance a square, as sign-off does, which is above the grid
 script's values. With the PLL at its whole 7.5 mW the same solve gives
 sign-off's figures within 0.05 percentage points, and ``make signoff`` fails
-if it does not. On the layout of commit 5792832 (runs/top_ir_standin.rst):
+if it does not. On the released layout (``make signoff`` at commit ed225ae,
+runs/release_1_0.rst; the check itself is described in
+runs/top_ir_standin.rst):
 
 .. list-table::
    :header-rows: 1
@@ -500,26 +483,23 @@ same figures.
 Not checked
 -----------
 
-- The top is not signed off. Its last whole run ended SIGNOFF OPEN with
-  setup at -119.3 ps at SS (the PLL phase code), hold in shift mode at
-  -36.7 ps at SS, three slews over the limit and the static IR drop on VDD and
-  VSS open (signoff/pending, runs/top_signoff_2.rst). The pair is signed off.
-- Flat timing is open on func setup at SS (-92.6 ps, the phase code into the
-  PLL) and shift hold at SS and FF (-15.3 and -11.5 ps). It runs setup at SS
-  and hold at SS and FF, and not TT, which only the sign-off timing covers.
+- The top is not signed off. Its run in the ``make signoff`` at commit
+  ed225ae ends SIGNOFF OPEN with one item open, sign-off's static drop at the
+  PLL's own digital pins (4.26% on VDD, 2.69% on VSS), a ``tool:`` row that
+  checks/ir_drop.py judges (0.87% and 0.56%). The pair is signed off.
+- Flat timing runs setup at SS and hold at SS and FF, and not TT, which only
+  the sign-off timing covers.
 - Timing, power and IR of the memories and the PLL rest on typical-only or
   stated views and are estimates. The PLL views are not the analog team's.
 - The memories and the PLL have no layout in the GDS, so DRC and LVS saw only
   their LEF pins. ASAP7 has no LVS deck: sign-off traced metal and vias to the
   cells' pins and extracted no device, and at the top the pairs were traced to
-  their pins only. Sign-off's DRC ran on 251 of the top's 1,254 windows, and
-  ASAP7 has no antenna rules.
+  their pins only. Sign-off's DRC ran on 251 of the top's 1,254 windows and
+  48 of the pair's 240, and ASAP7 has no antenna rules.
 - One RC rule set serves every corner, so the SPEF files do not differ between
   corners.
 - Equivalence and sign-off's comparison of the final netlist with the RTL
-  held ``scan_en`` and ``test_mode`` at 0 and left out ``scan_out``. In that
-  comparison at the top, 189 of 12,279 compare points rest on 20,000 random
-  cycles rather than a proof.
+  held ``scan_en`` and ``test_mode`` at 0 and left out ``scan_out``.
 - The shift simulation checks the chains' connectivity and polarity without
   cell timing. Shift timing is covered by the sign-off shift mode.
 - Power leaves out glitches, since the activity comes from a simulation

@@ -672,7 +672,10 @@ the timing fixes of the first placements, synthesis gives:
      - 240,540
      -
 
-These are the planned sizes from now on. The estimate of 0.14 um2 a cell also
+These are the planned sizes from now on. At release 1.0 (commit ed225ae),
+after the RTL changes for timing and scan, synthesis gives 54,280 cells and
+11,637 registers a pair and 23,671 cells and 4,030 registers at the top,
+240,791 in all. The estimate of 0.14 um2 a cell also
 moves: synthesis gives 8,050 um2 of standard cells a pair, 0.148 um2 a cell.
 Nothing was added to reach the first estimate and no function was cut.
 

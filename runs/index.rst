@@ -298,6 +298,50 @@ same figures.
      - 0
      - 121,526 die
      - top_signoff_3.rst
+   * - top with a fifth scan port pair (development build, 8f01979)
+     - top
+     - 10
+     - sign-off timing group
+     - +26.4
+     - 0
+     - +11.2 (FF)
+     - 0
+     - -
+     - 121,526 die
+     - top_scan_chains.rst
+   * - clean make signoff, 399cec0 (SLVT 31.9% at the top)
+     - pair, top
+     - 10
+     - whole sign-off runs; layout targets failed
+     - +10.7, +26.4
+     - 0
+     - +8.9, +11.2 (FF)
+     - 0
+     - 0
+     - 121,526 die
+     - release_1_0.rst
+   * - pair sign-off 4 (clean make signoff, ed225ae)
+     - pair
+     - 10
+     - whole sign-off run
+     - +10.7
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 21,842 die
+     - pair_signoff_4.rst
+   * - top sign-off 6 (clean make signoff, ed225ae)
+     - top
+     - 10
+     - whole sign-off run
+     - +10.8
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 121,526 die
+     - top_signoff_4.rst
 
 Other records: flat_timing.rst (flat timing of both levels and its fidelity),
 review_top_rtl.rst (review of the top's RTL changes and the bench's new

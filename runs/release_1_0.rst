@@ -128,4 +128,33 @@ timing:
 The make run wrote runs/signoff.csv, which commit 964fac5 holds, so that the
 release bars' record check compares against this run.
 
-@RELEASE@
+Release bars, hand-off and CI
+-----------------------------
+
+From the same build, with the checkout at commit 964fac5 (the run's figures
+in runs/signoff.csv, nothing else changed):
+
+- ``signoff run signoff/txffe_pair.toml --release``, 21.4 minutes::
+
+     PASS  record       19 of 19 items passed, 0 s
+     SIGNOFF PASS txffe_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- ``signoff run signoff/txffe.toml --release``, 25.2 minutes. The release bars
+  allow nothing open, so the ``tool:`` row on the drop at the PLL's pins fails
+  the run, and nothing else does::
+
+     FAIL  ir           2 of 4 items passed, 751 s
+             fail drop/VDD: 4.2573 % (at most 2), 29.8 mV at u_pll (280.448, 181.33)
+             fail drop/VSS: 2.6899 % (at most 2), 18.8 mV at u_pll (280.448, 186.13)
+     PASS  record       20 of 20 items passed, 0 s
+     SIGNOFF FAIL txffe (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+- ``make handoff``, 10.0 minutes, beside the pair's release run::
+
+     PASS handoff GDS: the top holds the txffe_pair GDS, equal on every layer
+     manifest: 52 files of commit 964fac542943, tree clean, in build/handoff/MANIFEST.txt
+     PASS handoff manifest: 52 files of commit 964fac542943 (clean tree), every sha256 matches, every part present
+
+- CI (``bash .ci/run`` from a clean clone of ed225ae, empty HOME), beside the
+  clean ``make signoff``: 21.1 minutes, every step passed. The commits after
+  ed225ae change documents, runs/ and runs/signoff.csv only.

@@ -91,6 +91,8 @@ ci-top-checks: ci-top-flow
 	python3 checks/route_drc.py --report build/top/eco_drc.rpt --level txffe
 	python3 checks/floorplan_check.py --level top --def build/top/place.def --config flow/top/config.mk $(CI_LEFS) \
 		--chains build/top/orfs/results/asap7/txffe/base/scan_chains.json
+	python3 checks/layout_targets.py --pair build/pair/final.def --start-def build/pair/synth.def \
+		--top build/top/final.def $(CI_LEFS)
 	$(CI_STEP)
 
 # EQUIVALENCE

@@ -24,8 +24,8 @@ targets failed at the top::
 
 so make stopped (exit 2) before the scan shift, the reset check and the drop
 check. The drop check, run on the same build afterwards, passed with the PLL at
-its view's 1.5 mW and gave sign-off's figures within 0.002 points with the
-whole 7.5 mW.
+its view's 1.5 mW, and with the whole 7.5 mW it gave sign-off's figures within
+0.001 points at the PLL's pins and 0.006 points at the pairs' centres.
 
 The development build had reached the same layout and had been checked by
 sign-off's timing, layout and deck groups (runs/top_scan_chains.rst), but we
@@ -52,7 +52,7 @@ last gasp at the top in two ways, each from the same placement:
    * - last gasp everywhere (commit 8f01979)
      - +8.5 / +20.7
      - 31.92%
-   * - no last gasp at the tree only
+   * - no last gasp at the tree only (trial build, not committed)
      - -29.5 / +19.8
      - 10.26%
    * - no last gasp at the top (``SKIP_LAST_GASP``, commit ed225ae)

@@ -448,6 +448,31 @@ cycles of the code reaching the PLL's pins. With ``settle`` at 2 or less the
 first eligible samples are registered no later than the edge at which the PLL
 takes the new code, so they belong to the previous point.
 
+Pass progress (from release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CAP_STATUS[31:16]``, passes left, is the averager's pass counter: the number of
+passes still to run after the current one. It is read in the same cycle as the
+other ``CAP_STATUS`` fields, so one read gives a matching pass and point. Passes
+completed are ``2^m - 1 -`` passes left while busy is 1, with the ``m`` of the
+accepted start (``CAP_CTRL`` reads the last written ``m``, which a later write
+may have changed). The field reads:
+
+- after the core reset: 0;
+- from the edge that accepts a start (the read in the cycle after it sees busy 1
+  and current point 0): ``2^m - 1``;
+- in pass k, k from 0 to ``2^m - 1``: ``2^m - 1 - k``. It steps down by one on
+  the write edge of point 255 of each pass but the last, the edge at which the
+  current point goes from 255 to 0;
+- in the last pass (the only pass when ``m`` is 0): 0;
+- after done: 0, until the next accepted start;
+- after a refused start: unchanged, so it goes on counting when the start was
+  refused because the averager runs, and stays 0 when it was refused while idle;
+- after a core reset in mid-average: 0, with busy 0 and current point 0.
+
+While busy is 0 it therefore always reads 0. Writes to the field are ignored. In
+release 1.0 these bits read 0.
+
 Staging
 -------
 
@@ -611,7 +636,8 @@ Pin registers, at ``0x8000 + 0x1000 p``:
    * - ``0x003``
      - ``CAP_STATUS``
      - RO, W1C
-     - ``[0]`` busy, ``[1]`` done, ``[2]`` refused, ``[15:8]`` current point
+     - ``[0]`` busy, ``[1]`` done, ``[2]`` refused, ``[15:8]`` current point,
+       ``[31:16]`` passes left (from release 1.1; reads 0 in release 1.0)
    * - ``0x400 + 8q + s``
      - profile memory
      - RW

@@ -350,4 +350,6 @@ survivor proof), handoff.rst (the hand-off build), ci_time.rst (CI time),
 scan.rst (scan chains and the shift simulation), top_ir_standin.rst (the own
 check that judges the top's static drop at the PLL's digital pins),
 bench_long_average.rst (the bench's run of 512 averager passes),
-top_scan_chains.rst (the top's fourth core scan chain).
+top_scan_chains.rst (the top's fourth core scan chain),
+eco_cap_passes_bench.rst (the bench of release 1.1's passes left in
+``CAP_STATUS``, and its bug cases).

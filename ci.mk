@@ -12,7 +12,7 @@ CI_CORES ?= 4
 CI_MUTANT_CORES ?= 6
 CI_STEP = @echo "$@ done at $$(date +%T)"
 
-.PHONY: ci ci-steps ci-model ci-views ci-lock ci-pair-bench ci-top-bench ci-cases \
+.PHONY: ci ci-steps ci-model ci-views ci-lock ci-pair-bench ci-top-bench ci-cases ci-eco-bench ci-eco-layout ci-eco-sim \
 	ci-pair-place ci-pair-flow ci-pair-early ci-pair-checks ci-pair-equiv ci-pair-layout \
 	ci-top-place ci-top-flow ci-top-early ci-top-checks ci-top-equiv ci-top-layout
 
@@ -23,7 +23,8 @@ ci:
 
 # The mutants and the chain of both flows are the longest, so they start first.
 ci-steps: ci-top-bench ci-top-layout ci-pair-early ci-pair-layout ci-top-early ci-pair-checks ci-top-checks \
-	ci-pair-equiv ci-top-equiv ci-pair-bench ci-model ci-views sim reset_check ci-reset-bad ci-cases
+	ci-pair-equiv ci-top-equiv ci-pair-bench ci-model ci-views sim reset_check ci-reset-bad ci-cases \
+	ci-eco-bench ci-eco-layout ci-eco-sim
 
 # MODEL AND VIEWS
 ci-model:
@@ -114,6 +115,30 @@ ci-top-layout: ci-top-flow
 	signoff run signoff/txffe.toml -j $(CI_CORES) --only macros,grid,routing --out $(CI_OUT)/top_layout
 	$(CI_STEP)
 
+# RELEASE 1.1 ECO
+# The patch on a copy of the locked sources, the patched bench in Verilator
+# and in four states, and the ECO on the pair that this run has just built,
+# with its slack, router and frozen checks. The ECO waits for the top's flow,
+# since that brings the pair's views up to date by its own make calls.
+ci-eco-bench: ci-lock
+	$(MAKE) eco-src
+	signoff run signoff/txffe_pair_cap_passes.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_OUT)/eco_bench
+	$(CI_STEP)
+
+ci-eco-sim: ci-eco-bench
+	$(MAKE) eco-sim
+	$(MAKE) eco-reset_check
+	$(CI_STEP)
+
+ci-eco-layout: ci-top-flow ci-eco-bench
+	$(MAKE) eco-pair LEVEL=pair
+	python3 checks/stage_slack.py --report $(ECO_BUILD)/pair/final.rpt --level txffe_pair-cap_passes --stage eco
+	python3 checks/route_drc.py --report $(ECO_BUILD)/pair/eco_drc.rpt --level txffe_pair-cap_passes
+	$(MAKE) eco-top LEVEL=top
+	signoff run signoff/txffe_pair_cap_passes.toml -j $(CI_CORES) --only frozen,goals --out $(CI_OUT)/eco_pair_frozen
+	signoff run signoff/txffe_cap_passes.toml -j $(CI_CORES) --only frozen --out $(CI_OUT)/eco_top_frozen
+	$(CI_STEP)
+
 # CONSTRAINTS ON THE PLACED LEVELS
 ci-pair-early: ci-pair-place
 	signoff run signoff/txffe_pair.toml -j $(CI_CORES) --early build/pair/place.def --out $(CI_OUT)/pair_early
@@ -181,8 +206,10 @@ sim: $(addprefix $(SIM_OUT)/,$(addsuffix .log,$(SIM_TESTS)))
 
 # RESET CHECK
 # The top in four states from an unknown start, through both pin resets and a
-# lock loss. RESET_CHECK_RTL names another copy of rtl/ for a trial run.
+# lock loss. RESET_CHECK_RTL and RESET_CHECK_TB name other copies of rtl/ and
+# tb/, such as a patched one.
 RESET_CHECK_RTL ?= rtl
+RESET_CHECK_TB ?= tb
 RESET_CHECK_OUT ?= build/reset_check
 
 .PHONY: reset_check ci-reset-bad
@@ -193,7 +220,7 @@ reset_check:
 	@mkdir -p $(RESET_CHECK_OUT)
 	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(f.replace('rtl/', '$(RESET_CHECK_RTL)/', 1) for f in d['files']))" > $(RESET_CHECK_OUT)/files.f
 	ls sim/*.sv >> $(RESET_CHECK_OUT)/files.f
-	printf '%s\n' views/txffe_pll_model.sv tb/txffe_bench_pkg.sv tb/txffe_reset_check.sv >> $(RESET_CHECK_OUT)/files.f
+	printf '%s\n' views/txffe_pll_model.sv $(RESET_CHECK_TB)/txffe_bench_pkg.sv $(RESET_CHECK_TB)/txffe_reset_check.sv >> $(RESET_CHECK_OUT)/files.f
 	$(call run_sim,$(RESET_CHECK_OUT)/files.f,txffe_reset_check,,$(SIM_SEED),$(RESET_CHECK_OUT)/reset_check.log)
 	@grep -q "RESET CHECK PASS" $(RESET_CHECK_OUT)/reset_check.log || { echo "$(RESET_CHECK_OUT)/reset_check.log: no RESET CHECK PASS"; exit 1; }
 	@echo "reset_check: RESET CHECK PASS"

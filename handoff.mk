@@ -2,9 +2,19 @@
 # Everything that chip integration takes, rebuilt from the finished layouts of
 # both levels into build/handoff, with a manifest of every file. A hand-off
 # from a tree with uncommitted changes fails its manifest check unless
-# HANDOFF_DRAFT=1.
+# HANDOFF_DRAFT=1. Release 1.1, the ECO'd design, is the default;
+# HANDOFF_RELEASE=1.0 gives release 1.0's from its own layouts.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_LEVELS = $(BLOCK_BUILD)
+HANDOFF_CONFIG = signoff/$(1).toml
+HANDOFF := $(BLOCK_BUILD)/handoff_1_0
+else
+HANDOFF_LEVELS = $(ECO_BUILD)
+HANDOFF_CONFIG = signoff/$(1)_cap_passes.toml
 HANDOFF := $(BLOCK_BUILD)/handoff
-HANDOFF_RUNS := $(BLOCK_BUILD)/handoff_signoff
+endif
+HANDOFF_RUNS := $(HANDOFF)_signoff
 HANDOFF_DESIGNS := txffe txffe_pair
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
@@ -13,7 +23,7 @@ HANDOFF_SDC := $(foreach design,$(HANDOFF_DESIGNS),$(foreach mode,$(HANDOFF_MODE
 HANDOFF_PLL := views/txffe_pll.lef $(foreach corner,$(HANDOFF_CORNERS),views/txffe_pll_$(corner).lib) \
 	views/txffe_pll_model.sv views/make_pll_views.py
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-level_dir = $(BLOCK_BUILD)/$(if $(filter txffe_pair,$(1)),pair,top)
+level_dir = $(HANDOFF_LEVELS)/$(if $(filter txffe_pair,$(1)),pair,top)
 corner_name = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 .PHONY: handoff handoff-build handoff-extract handoff-cases
@@ -23,14 +33,14 @@ handoff-build:
 	$(MAKE) gds LEVEL=pair
 	$(MAKE) abstract LEVEL=pair
 	$(MAKE) gds LEVEL=top
-	$(MAKE) flat_timing
+	$(if $(filter 1.0,$(HANDOFF_RELEASE)),$(MAKE) flat_timing,$(MAKE) eco_cap_passes && $(MAKE) eco-flat_timing)
 
 # PARASITICS AND CONSTRAINTS AS SIGN-OFF TIMES THEM
 # The flow extracts one corner. Sign-off's own extraction writes a SPEF for
 # each corner, and its timing sessions write the constraints as they read them,
 # so a part of its run gives both. Each design gets a folder of its own.
 handoff-extract: handoff-build
-	$(foreach design,$(HANDOFF_DESIGNS),signoff run signoff/$(design).toml --only parasitics,slack \
+	$(foreach design,$(HANDOFF_DESIGNS),signoff run $(call HANDOFF_CONFIG,$(design)) --only parasitics,slack \
 		--out $(HANDOFF_RUNS)/$(design) &&) true
 
 handoff: handoff-extract
@@ -38,9 +48,9 @@ handoff: handoff-extract
 	mkdir -p $(addprefix $(HANDOFF)/,gds netlist sdc/effective lef lib spef pll timing pins scan)
 
 # GDS
-	$(KLAYOUT_PYTHON) checks/handoff_gds.py --top $(BLOCK_BUILD)/top/final.gds --block $(BLOCK_BUILD)/pair/final.gds
-	cp $(BLOCK_BUILD)/top/final.gds $(HANDOFF)/gds/txffe.gds
-	cp $(BLOCK_BUILD)/pair/final.gds $(HANDOFF)/gds/txffe_pair.gds
+	$(KLAYOUT_PYTHON) checks/handoff_gds.py --top $(HANDOFF_LEVELS)/top/final.gds --block $(HANDOFF_LEVELS)/pair/final.gds
+	cp $(HANDOFF_LEVELS)/top/final.gds $(HANDOFF)/gds/txffe.gds
+	cp $(HANDOFF_LEVELS)/pair/final.gds $(HANDOFF)/gds/txffe_pair.gds
 
 # NETLISTS
 	$(foreach design,$(HANDOFF_DESIGNS),ODB_FILE=$(call level_dir,$(design))/final.odb \
@@ -55,8 +65,8 @@ handoff: handoff-extract
 		$(HANDOFF)/sdc/effective/$(design)_$(mode)_$(corner).sdc &&))) true
 
 # PAIR VIEWS
-	cp $(BLOCK_BUILD)/pair/views/txffe_pair.lef $(HANDOFF)/lef/
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(BLOCK_BUILD)/pair/views/txffe_pair_$(corner).lib) $(HANDOFF)/lib/
+	cp $(HANDOFF_LEVELS)/pair/views/txffe_pair.lef $(HANDOFF)/lef/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LEVELS)/pair/views/txffe_pair_$(corner).lib) $(HANDOFF)/lib/
 
 # PARASITICS
 	$(foreach design,$(HANDOFF_DESIGNS),$(foreach corner,$(HANDOFF_CORNERS), \
@@ -67,7 +77,7 @@ handoff: handoff-extract
 	cp $(HANDOFF_PLL) $(HANDOFF)/pll/
 
 # FLAT TIMING
-	cp $(BLOCK_BUILD)/flat/*.rpt $(BLOCK_BUILD)/flat/summary.txt $(HANDOFF)/timing/
+	cp $(HANDOFF_LEVELS)/flat/*.rpt $(HANDOFF_LEVELS)/flat/summary.txt $(HANDOFF)/timing/
 
 # PIN MAPS
 	$(foreach design,$(HANDOFF_DESIGNS),python3 scripts/pin_map.py --def $(call level_dir,$(design))/final.def \

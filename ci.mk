@@ -118,24 +118,27 @@ ci-top-layout: ci-top-flow
 # RELEASE 1.1 ECO
 # The patch on a copy of the locked sources, the patched bench in Verilator
 # and in four states, and the ECO on the pair that this run has just built,
-# with its slack, router and frozen checks. The ECO waits for the top's flow,
-# since that brings the pair's views up to date by its own make calls.
+# with its slack, router, frozen, equivalence and routing checks. The ECO
+# waits for the top's flow, since that brings the pair's views up to date by
+# its own make calls, and the four-state runs wait for the ECO, since both
+# bring the patched copy up to date.
 ci-eco-bench: ci-lock
 	$(MAKE) eco-src
 	signoff run signoff/txffe_pair_cap_passes.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_OUT)/eco_bench
 	$(CI_STEP)
 
-ci-eco-sim: ci-eco-bench
+ci-eco-sim: ci-eco-layout
 	$(MAKE) eco-sim
 	$(MAKE) eco-reset_check
 	$(CI_STEP)
 
 ci-eco-layout: ci-top-flow ci-eco-bench
 	$(MAKE) eco-pair LEVEL=pair
-	python3 checks/stage_slack.py --report $(ECO_BUILD)/pair/final.rpt --level txffe_pair-cap_passes --stage eco
-	python3 checks/route_drc.py --report $(ECO_BUILD)/pair/eco_drc.rpt --level txffe_pair-cap_passes
+	python3 checks/stage_slack.py --report $(CAP_ECO_BUILD)/pair/final.rpt --level txffe_pair-cap_passes --stage eco
+	python3 checks/route_drc.py --report $(CAP_ECO_BUILD)/pair/eco_drc.rpt --level txffe_pair-cap_passes
 	$(MAKE) eco-top LEVEL=top
-	signoff run signoff/txffe_pair_cap_passes.toml -j $(CI_CORES) --only frozen,goals --out $(CI_OUT)/eco_pair_frozen
+	signoff run signoff/txffe_pair_cap_passes.toml -j $(CI_CORES) --only frozen,placement,goals,equiv,routing \
+		--out $(CI_OUT)/eco_pair_frozen
 	signoff run signoff/txffe_cap_passes.toml -j $(CI_CORES) --only frozen --out $(CI_OUT)/eco_top_frozen
 	$(CI_STEP)
 

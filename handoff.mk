@@ -10,7 +10,7 @@ HANDOFF_LEVELS = $(BLOCK_BUILD)
 HANDOFF_CONFIG = signoff/$(1).toml
 HANDOFF := $(BLOCK_BUILD)/handoff_1_0
 else
-HANDOFF_LEVELS = $(ECO_BUILD)
+HANDOFF_LEVELS = $(CAP_ECO_BUILD)
 HANDOFF_CONFIG = signoff/$(1)_cap_passes.toml
 HANDOFF := $(BLOCK_BUILD)/handoff
 endif

@@ -34,7 +34,7 @@ foreach inst $cells {
 }
 puts [format "%d cells in (%.1f %.1f) to (%.1f %.1f) um" [llength $cells] \
   [expr {$x0 / $micron}] [expr {$y0 / $micron}] [expr {$x1 / $micron}] [expr {$y1 / $micron}]]
-save_image -resolution 0.04 \
+save_image -resolution 0.08 \
   -area [list [expr {($x0 - $margin) / $micron}] [expr {($y0 - $margin) / $micron}] \
     [expr {($x1 + $margin) / $micron}] [expr {($y1 + $margin) / $micron}]] \
   -display_option {Nets/Signal false} \

@@ -243,6 +243,9 @@ Not checked
 - The reset check tests the field for unknown bits only, not for 0.
 - The runs in the project's simulator and the reset check were started by
   hand with file lists pointed at build/eco/src, not through make, since
-  ci.mk reads rtl/ and tb/.
+  ci.mk read rtl/ and tb/ at the time. make now has ``eco-sim`` and
+  ``eco-reset_check``, which make the same runs on build/cap_passes/src;
+  both passed at commit 21a3898 (all 12 runs, RESET CHECK PASS).
 - Sign-off's coverage, mutants and gatesim checks were not run on the patched
-  copy, and neither was ``make ci``.
+  copy for this record, and neither was ``make ci``. The whole sign-off runs
+  of release 1.1 are in runs/release_1_1.rst.

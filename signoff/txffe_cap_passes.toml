@@ -13,8 +13,10 @@ def = "build/cap_passes/top/final.def"
 gds = "build/cap_passes/top/final.gds"
 
 # FROZEN LAYOUT
-# Nothing of the top's own layout changes: the pair keeps its outline and
-# pins, so every cell, wire and via of the top stays where release 1.0 put it.
+# Nothing of the top's own layout changes: the ECO'd pair keeps release 1.0's
+# abstract byte for byte (make eco-top checks it), and the top's DEF, read
+# with that abstract and written again, keeps every cell, wire and via where
+# release 1.0 put it.
 [frozen]
 start = "build/top/final.def"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]

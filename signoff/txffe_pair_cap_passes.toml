@@ -33,8 +33,9 @@ max = 60
 figure = "cells_moved"
 max = 0
 
-# The new nets, the read data inputs that they split, and the register
-# outputs that gain a load, about 110 nets in all.
+# The new nets, the read data inputs that they split and the register
+# outputs that gain a load (105), and the few nets beside them that the
+# router moves to make room.
 [[goal]]
 figure = "nets_rerouted"
 max = 150
@@ -46,6 +47,14 @@ max = 150
 name = "passes_completed"
 build = "patch -p1 --fuzz=0 -d build/cap_passes/src < tests/cases/eco/passes_completed.patch"
 fails = "bench"
+
+# WRONG GATES
+# Equivalence must catch ECO gates that read the other pin's counter, here
+# with the counter inputs of the ECO's layout swapped.
+[[fault]]
+name = "gates_other_pin"
+build = "python3 tests/cases/eco/swap_counter_pins.py build/cap_passes/pair/final.def"
+fails = "equiv"
 
 # MODES
 [[mode]]

@@ -7,11 +7,19 @@ already carries eco/cap_passes.patch, and touches rtl/ only. Its first line
 says what it breaks. The bench of eco/cap_passes.patch must fail each one,
 and it passes all 12 runs without them.
 
+``make eco-src`` makes the patched copy in build/cap_passes/src, and a case
+goes on top of it:
+
 .. code-block:: sh
 
-   rm -rf build/eco/src && mkdir -p build/eco/src && cp -r rtl tb build/eco/src/
-   patch -p1 -d build/eco/src < eco/cap_passes.patch
-   patch -p1 -d build/eco/src < tests/cases/eco/copy_point_late.patch
+   make eco-src
+   patch -p1 --fuzz=0 -d build/cap_passes/src < tests/cases/eco/copy_point_late.patch
+
+Sign-off's faults check plants passes_completed.patch so on every whole run
+of txffe_pair-cap_passes. swap_counter_pins.py is a case for the ECO's
+gates, not for the RTL: it swaps the counter inputs of the 16 OAI22 gates in
+the ECO'd pair's DEF, so each pin reads the other pin's counter, and sign-off's
+equiv check must fail it (the fault gates_other_pin).
 
 .. list-table::
    :header-rows: 1

@@ -54,8 +54,16 @@ $(CAP_ECO_SRC)/.applied: $(CAP_ECO_BUILD)/.src.hash
 # holds the checksums of both levels' DEF from the release run, so a change to
 # any input of the release flow stops the ECO instead of moving its start.
 CAP_ECO_RELEASE := eco/release_1_0.sha256
-check_release = cd $(BLOCK_BUILD) && grep ' $(1)/final.def$$' $(CURDIR)/$(CAP_ECO_RELEASE) | sha256sum --check --strict \
-	|| { echo "$(BLOCK_BUILD)/$(1)/final.def is not release 1.0's"; exit 1; }
+CAP_ECO_START ?= $(BLOCK_BUILD)
+check_release = cd $(CAP_ECO_START) && grep ' $(1)/final.def$$' $(CURDIR)/$(CAP_ECO_RELEASE) | sha256sum --check --strict \
+	|| { echo "$(CAP_ECO_START)/$(1)/final.def is not release 1.0's"; exit 1; }
+
+# Both levels at once, for a check before a run. CI gives it a folder that
+# is not release 1.0's, where it must fail.
+.PHONY: eco-release-check
+eco-release-check:
+	$(call check_release,pair)
+	$(call check_release,top)
 
 ifeq ($(LEVEL),pair)
 # RESYNTHESIS

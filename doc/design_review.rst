@@ -309,3 +309,88 @@ way, as case T9.
        reset_check; sign-off design, bench and mutants at a8d4a04; SDCs read
        on the new layout; floorplan check on the new layout. Scan shift and
        timing: runs/top_scan_chains.rst
+
+Changes after release 1.0
+-------------------------
+
+Release 1.0's RTL and bench are locked. Release 1.1 adds passes left to
+``CAP_STATUS[31:16]`` (doc/interface.rst, Capture averager, Pass progress) as
+one patch, eco/cap_passes.patch, and as gates on release 1.0's routed pair
+(eco/cap_passes.tcl, runs/eco_cap_passes.rst). The specification came first
+(commit 2ec1707), then the bench checks, written from it by an engineer other
+than the patch's author (73c0ff2, dabc37d, runs/eco_cap_passes_bench.rst),
+then the ECO (4b8a555).
+
+An engineer with no part in the change reviewed it at commit 21a3898: the
+patch against the specification in every listed state, the ECO's gates
+against the patched RTL, the ECO script, the sign-off configurations, make
+and CI. The reviewer rebuilt both levels and the ECO from scratch at 4
+threads and got the same layouts. No fault was found in the RTL patch or in
+the gates. The findings are E1 to E7, and commit db58fcd and its successor
+mend them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A clean ``make finish LEVEL=top`` failed in the top's own repair
+       stage (DRT-9642): eco.mk set ``ECO_REPORTS``, which the Makefile uses
+       for that stage, so the router wrote its report into the ECO's
+       folder. The lead's build had that stage up to date and did not show
+       it.
+     - serious
+     - eco.mk's variables all start with ``CAP_ECO_``.
+     - CI from a clean clone (ci-top-flow)
+   * - E2
+     - CI's ``--only frozen,goals`` on the ECO'd pair ended in an error:
+       the locked outline goal needs the figure that only placement
+       measures.
+     - serious
+     - CI runs frozen, placement, goals, equiv and routing.
+     - CI (ci-eco-layout)
+   * - E3
+     - The top's configuration compared release 1.0's DEF with a byte copy
+       of it, which sign-off refuses ("frozen.start is the final layout
+       itself"), and which would prove nothing.
+     - serious
+     - The ECO checks that the pair's abstract equals release 1.0's, reads
+       the top's DEF with it and writes it again. The frozen table compares
+       that DEF with release 1.0's: every keep holds on every layer.
+     - sign-off's frozen check of txffe-cap_passes; CI (ci-eco-layout)
+   * - E4
+     - Gates that read the other pin's counter would pass CI: nothing in CI
+       timed or proved the ECO's netlist.
+     - minor
+     - CI runs sign-off's equiv and routing on the ECO'd pair. A fault swaps
+       the counter inputs of the 16 OAI22 gates in the ECO's DEF
+       (tests/cases/eco/swap_counter_pins.py) and equiv must fail it.
+     - sign-off's faults check (gates_other_pin); CI
+   * - E5
+     - A later change to an input of the pair's flow would rebuild the pair
+       and put the gates on that layout, and the frozen check would pass,
+       since its start moves too.
+     - minor
+     - eco/release_1_0.sha256 holds the checksums of both levels' DEF of
+       the release run; the ECO stops when its start differs.
+     - ``make eco-release-check`` in CI's failing cases
+       (tests/cases/eco/not_release)
+   * - E6
+     - Two CI steps could run the patched copy's stamp at once.
+     - minor
+     - The four-state runs of the patched bench wait for the ECO step.
+     - CI order
+   * - E7
+     - The bench record and the case notes named build/eco/src, where make
+       puts the copy in build/cap_passes/src. Commit 4b8a555 gave 40 cells
+       and 105 nets where sign-off counts 41 cells and 113 nets rerouted.
+     - minor
+     - The records name make's copy, and runs/eco_cap_passes.rst gives 41
+       cells (40 gates and a repair buffer) and 113 nets (8 of them moved by
+       the router beside the changed ones).
+     - runs/eco_cap_passes.rst

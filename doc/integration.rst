@@ -13,6 +13,26 @@ the layouts of commit 7028b46 (pair of commit 5e9816d) and their sign-off runs
 another run. A build of commit eb6ab09 gives the same DEF of both levels, byte
 for byte, and the hand-off in runs/handoff.rst was made from it.
 
+Release 1.1
+-----------
+
+Release 1.1 adds passes left to ``CAP_STATUS[31:16]`` of every pin
+(doc/interface.rst, Capture averager, Pass progress); in release 1.0 those
+bits read 0. The change lies inside the pair and was made as an ECO on the
+pair's routed layout of release 1.0 (runs/eco_cap_passes.rst). For chip
+integration:
+
+- Nothing changes at the pins of ``txffe`` or ``txffe_pair``: names, order,
+  shapes, layers and the outlines are release 1.0's. The top's own layout,
+  its netlist and its constraints are release 1.0's.
+- The pair's GDS and netlist hold 41 more cells (40 gates and a buffer) near
+  its register slave, and the top's GDS holds the new pair four times.
+- The pair's LEF is release 1.0's byte for byte. Its Liberty views hold the
+  same arcs; some clock-to-output delays near the ECO moved by up to 17 ps at
+  SS, since new wires couple to their nets. Use the views of release 1.1.
+- ``make handoff`` builds release 1.1; ``make handoff HANDOFF_RELEASE=1.0``
+  builds release 1.0's views from its own layouts.
+
 Hand-off views
 --------------
 

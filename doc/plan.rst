@@ -678,6 +678,9 @@ after the RTL changes for timing and scan, synthesis gives 54,280 cells and
 240,791 in all. The estimate of 0.14 um2 a cell also
 moves: synthesis gives 8,050 um2 of standard cells a pair, 0.148 um2 a cell.
 Nothing was added to reach the first estimate and no function was cut.
+Release 1.1 (passes left in ``CAP_STATUS``) adds 41 cells to each routed pair
+by ECO, and the patched RTL synthesizes to 54,300 cells a pair (same
+registers), 240,871 in all (runs/eco_cap_passes.rst).
 
 The pair's outline is now computed from the synthesized area at 56% by the
 floorplan script, which gives 114.9 x 190.1 um at ``TAPS`` = 10, and the top

@@ -200,7 +200,8 @@ eco-reset_check: eco-src
 	$(MAKE) --no-print-directory reset_check RESET_CHECK_RTL=$(CAP_ECO_SRC)/rtl RESET_CHECK_TB=$(CAP_ECO_SRC)/tb \
 		RESET_CHECK_OUT=$(CAP_ECO_BUILD)/reset_check
 
-CAP_ECO_IR_ARGS = --def $(CAP_ECO_BUILD)/top/final.def $(CAP_ECO_LEFS) --signoff build/signoff/txffe-$(CAP_ECO_NAME) \
+CAP_ECO_IR_ARGS = --def $(CAP_ECO_BUILD)/top/final.def $(CAP_ECO_LEFS) --config signoff/txffe_$(CAP_ECO_NAME).toml \
+	--signoff build/signoff/txffe-$(CAP_ECO_NAME) \
 	--pair-report build/signoff/txffe_pair-$(CAP_ECO_NAME)/report.json --threads $(THREADS)
 
 eco-ir_drop: THREADS = 4

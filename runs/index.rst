@@ -342,6 +342,28 @@ same figures.
      - 0
      - 121,526 die
      - top_signoff_4.rst
+   * - ECO of release 1.1 on the routed pair (4b8a555; clean run 8a3ebf6)
+     - pair
+     - 10
+     - routed, extracted
+     - +12.8 (new paths +14.8)
+     - 0
+     - +18.5 (new paths +51.1 FF)
+     - 0
+     - 0
+     - 21,842 die
+     - eco_cap_passes.rst
+   * - release 1.1 sign-off (clean make signoff, 8a3ebf6)
+     - pair, top
+     - 10
+     - whole sign-off runs of the ECO'd pair and top
+     - +11.8, +11.0
+     - 0
+     - +8.9, +13.4 (FF)
+     - 0
+     - 0
+     - 21,842, 121,526 die
+     - release_1_1.rst
 
 Other records: flat_timing.rst (flat timing of both levels and its fidelity),
 review_top_rtl.rst (review of the top's RTL changes and the bench's new

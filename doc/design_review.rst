@@ -342,7 +342,7 @@ mend them.
      - A clean ``make finish LEVEL=top`` failed in the top's own repair
        stage (DRT-9642): eco.mk set ``ECO_REPORTS``, which the Makefile uses
        for that stage, so the router wrote its report into the ECO's
-       folder. The lead's build had that stage up to date and did not show
+       folder. The development build had that stage up to date and did not show
        it.
      - serious
      - eco.mk's variables all start with ``CAP_ECO_``.

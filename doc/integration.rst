@@ -29,7 +29,9 @@ integration:
   its register slave, and the top's GDS holds the new pair four times.
 - The pair's LEF is release 1.0's byte for byte. Its Liberty views hold the
   same arcs; some clock-to-output delays near the ECO moved by up to 17 ps at
-  SS, since new wires couple to their nets. Use the views of release 1.1.
+  SS, since new wires couple to their nets (views of the make signoff at
+  8a3ebf6, equal to those of the ECO at 4b8a555). Use the views of release
+  1.1.
 - ``make handoff`` builds release 1.1; ``make handoff HANDOFF_RELEASE=1.0``
   builds release 1.0's views from its own layouts.
 

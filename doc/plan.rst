@@ -680,7 +680,8 @@ moves: synthesis gives 8,050 um2 of standard cells a pair, 0.148 um2 a cell.
 Nothing was added to reach the first estimate and no function was cut.
 Release 1.1 (passes left in ``CAP_STATUS``) adds 41 cells to each routed pair
 by ECO, and the patched RTL synthesizes to 54,300 cells a pair (same
-registers), 240,871 in all (runs/eco_cap_passes.rst).
+registers), 240,871 in all (sign-off's synth_cells in the make signoff at
+8a3ebf6, runs/release_1_1.rst).
 
 The pair's outline is now computed from the synthesized area at 56% by the
 floorplan script, which gives 114.9 x 190.1 um at ``TAPS`` = 10, and the top

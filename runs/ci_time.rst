@@ -171,6 +171,6 @@ Release 1.1 adds three steps: the patched bench through sign-off
 the top's flow) and the patched bench in four states with the reset check
 (ci-eco-sim, after the ECO). At d8cd9dd, beside the top's release run and the
 hand-off, CI took 29.1 minutes; the ECO's step started at 22:49:38, when the
-top's flow ended, and ended at 23:00:31, the last step but the four-state
-runs (runs/release_1_1.rst). The
-margin to 30 minutes is small under such load; run alone, CI was not timed.
+top's flow ended, and ended at 23:00:31; only the four-state runs came after
+it (runs/release_1_1.rst). The margin to 30 minutes is small under such load,
+and CI alone was not timed.

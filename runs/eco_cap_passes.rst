@@ -95,7 +95,7 @@ Figures
        12 address bits, ``write``, ``pin``, ``pending`` and the bus reset)
        and 41 new nets were routed again; the router changed 8 more start
        nets beside them, one a clock net (below). Sign-off counts 113 nets
-       rerouted.
+       rerouted (its frozen check in the make signoff at 8a3ebf6).
    * - router violations
      - 0
    * - where

@@ -31,9 +31,9 @@ checksums::
 
 Release 1.0's figures are those of ed225ae: pair setup +10.7 ps and hold
 +8.9 ps, top setup +10.8 ps and hold +13.4 ps, top ``ir`` 4.2573% on VDD
-and 2.6899% on VSS. The ECO's DEF, summary and resynthesized netlist equal
-those of the development build at 4b8a555 byte for byte. Then the ECO's runs
-and own checks::
+and 2.6899% on VSS. The ECO's DEF, summary, resynthesized netlist and the
+pair's LEF and Liberty views equal those of the development build at 4b8a555
+byte for byte. Then the ECO's runs and own checks::
 
    SIGNOFF PASS txffe_pair-cap_passes: 30 passed; not applicable: antenna, rebuilt, levels, record
    SIGNOFF OPEN txffe-cap_passes (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record

@@ -270,4 +270,3 @@ EQUIV_WORK ?= $(BUILD)/equiv
 equiv:
 	$(call run_equiv,$(CFG_DESIGN_NAME),$(EQUIV_WORK),$(EQUIV_NETLIST),$(CFG_RTL_FILES),$(SYNTH_LIBS),$(LEFS),$(CFG_BLACKBOX_MODULES),$(EQUIV_CLOCKS_$(LEVEL)),scan_en=0 test_mode=0,scan_out,$(BUILD)/synth/stages)
 include handoff.mk
-include eco.mk

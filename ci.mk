@@ -12,7 +12,7 @@ CI_CORES ?= 4
 CI_MUTANT_CORES ?= 6
 CI_STEP = @echo "$@ done at $$(date +%T)"
 
-.PHONY: ci ci-steps ci-model ci-views ci-lock ci-pair-bench ci-top-bench ci-cases ci-eco-bench ci-eco-layout ci-eco-sim \
+.PHONY: ci ci-steps ci-model ci-views ci-lock ci-pair-bench ci-top-bench ci-cases \
 	ci-pair-place ci-pair-flow ci-pair-early ci-pair-checks ci-pair-equiv ci-pair-layout \
 	ci-top-place ci-top-flow ci-top-early ci-top-checks ci-top-equiv ci-top-layout
 
@@ -23,8 +23,7 @@ ci:
 
 # The mutants and the chain of both flows are the longest, so they start first.
 ci-steps: ci-top-bench ci-top-layout ci-pair-early ci-pair-layout ci-top-early ci-pair-checks ci-top-checks \
-	ci-pair-equiv ci-top-equiv ci-pair-bench ci-model ci-views sim reset_check ci-reset-bad ci-cases \
-	ci-eco-bench ci-eco-layout ci-eco-sim
+	ci-pair-equiv ci-top-equiv ci-pair-bench ci-model ci-views sim reset_check ci-reset-bad ci-cases
 
 # MODEL AND VIEWS
 ci-model:
@@ -115,33 +114,6 @@ ci-top-layout: ci-top-flow
 	signoff run signoff/txffe.toml -j $(CI_CORES) --only macros,grid,routing --out $(CI_OUT)/top_layout
 	$(CI_STEP)
 
-# RELEASE 1.1 ECO
-# The patch on a copy of the locked sources, the patched bench in Verilator
-# and in four states, and the ECO on the pair that this run has just built,
-# with its slack, router, frozen, equivalence and routing checks. The ECO
-# waits for the top's flow, since that brings the pair's views up to date by
-# its own make calls, and the four-state runs wait for the ECO, since both
-# bring the patched copy up to date.
-ci-eco-bench: ci-lock
-	$(MAKE) eco-src
-	signoff run signoff/txffe_pair_cap_passes.toml -j $(CI_CORES) --only lock,design,bench --out $(CI_OUT)/eco_bench
-	$(CI_STEP)
-
-ci-eco-sim: ci-eco-layout
-	$(MAKE) eco-sim
-	$(MAKE) eco-reset_check
-	$(CI_STEP)
-
-ci-eco-layout: ci-top-flow ci-eco-bench
-	$(MAKE) eco-pair LEVEL=pair
-	python3 checks/stage_slack.py --report $(CAP_ECO_BUILD)/pair/final.rpt --level txffe_pair-cap_passes --stage eco
-	python3 checks/route_drc.py --report $(CAP_ECO_BUILD)/pair/eco_drc.rpt --level txffe_pair-cap_passes
-	$(MAKE) eco-top LEVEL=top
-	signoff run signoff/txffe_pair_cap_passes.toml -j $(CI_CORES) --only frozen,placement,goals,equiv,routing \
-		--out $(CI_OUT)/eco_pair_frozen
-	signoff run signoff/txffe_cap_passes.toml -j $(CI_CORES) --only frozen --out $(CI_OUT)/eco_top_frozen
-	$(CI_STEP)
-
 # CONSTRAINTS ON THE PLACED LEVELS
 ci-pair-early: ci-pair-place
 	signoff run signoff/txffe_pair.toml -j $(CI_CORES) --early build/pair/place.def --out $(CI_OUT)/pair_early
@@ -174,7 +146,6 @@ ci-cases:
 	python3 checks/ir_drop.py $(IR_CASE) --out build/checks/ir_case; test $$? -eq 1
 	python3 checks/ir_drop.py $(IR_CASE) --pll-power whole --out build/checks/ir_case_whole; test $$? -eq 2
 	$(MAKE) --no-print-directory handoff-cases
-	! $(MAKE) --no-print-directory eco-release-check CAP_ECO_START=tests/cases/eco/not_release
 	! python3 checks/mutant_survivors.py --csv tests/cases/mutants/caught.csv --out build/checks/mutant_case_caught
 	! python3 checks/mutant_survivors.py --csv tests/cases/mutants/unparsed.csv --out build/checks/mutant_case_unparsed
 	! python3 checks/stage_slack.py --report $(SLACK_CASES)/hold_miss.rpt --level txffe_pair --stage cts --checks hold \

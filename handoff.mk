@@ -2,18 +2,10 @@
 # Everything that chip integration takes, rebuilt from the finished layouts of
 # both levels into build/handoff, with a manifest of every file. A hand-off
 # from a tree with uncommitted changes fails its manifest check unless
-# HANDOFF_DRAFT=1. Release 1.1, the ECO'd design, is the default;
-# HANDOFF_RELEASE=1.0 gives release 1.0's from its own layouts.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.0)
+# HANDOFF_DRAFT=1.
 HANDOFF_LEVELS = $(BLOCK_BUILD)
 HANDOFF_CONFIG = signoff/$(1).toml
-HANDOFF := $(BLOCK_BUILD)/handoff_1_0
-else
-HANDOFF_LEVELS = $(CAP_ECO_BUILD)
-HANDOFF_CONFIG = signoff/$(1)_cap_passes.toml
 HANDOFF := $(BLOCK_BUILD)/handoff
-endif
 HANDOFF_RUNS := $(HANDOFF)_signoff
 HANDOFF_DESIGNS := txffe txffe_pair
 HANDOFF_MODES := func shift
@@ -33,7 +25,7 @@ handoff-build:
 	$(MAKE) gds LEVEL=pair
 	$(MAKE) abstract LEVEL=pair
 	$(MAKE) gds LEVEL=top
-	$(if $(filter 1.0,$(HANDOFF_RELEASE)),$(MAKE) flat_timing,$(MAKE) eco_cap_passes && $(MAKE) eco-flat_timing)
+	$(MAKE) flat_timing
 
 # PARASITICS AND CONSTRAINTS AS SIGN-OFF TIMES THEM
 # The flow extracts one corner. Sign-off's own extraction writes a SPEF for

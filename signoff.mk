@@ -1,12 +1,12 @@
 # SIGN-OFF
 # Both levels from the sources to GDS, the sign-off command on the pair and
 # then on the top, and the project's own checks of what the command does not
-# measure; then the same for release 1.1's ECO on that database (eco.mk).
+# measure.
 # Run it in a clean checkout; every stage rebuilds from the sources.
 .PHONY: signoff signoff-build signoff-pair signoff-top signoff-own flat_timing layout_checks scan_shift ir_drop
 
-signoff: signoff-pair signoff-top signoff-own ir_drop signoff-eco
-	@echo "signoff: the runs of release 1.0 and of its ECO, and the project's own checks on both, are done"
+signoff: signoff-pair signoff-top signoff-own ir_drop
+	@echo "signoff: both sign-off runs and the project's own checks are done"
 
 signoff-build:
 	$(MAKE) gds LEVEL=pair

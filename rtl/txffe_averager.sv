@@ -17,6 +17,7 @@ module txffe_averager
   output logic [7:0]          point,
   output logic [7:0]          phase_code,     // copy of point for the pair port
   output logic [4:0]          shift,          // n + m of the last start
+  output logic [15:0]         passes_left,    // pass counter, for CAP_STATUS
   output logic                acc_read,
   output logic                acc_write,
   output logic [31:0]         acc_wdata,
@@ -68,6 +69,7 @@ module txffe_averager
   assign accept = state == AVERAGE_IDLE && 5'(start_n) + 5'(start_m) <= 5'd20 && !stg_active;
   assign refused = start && !accept;
   assign busy = state != AVERAGE_IDLE;
+  assign passes_left = pass;
 
   // SAMPLE SELECTION
   // hold counts down from settle + 1 at the phase change, so a sample is taken from the

@@ -64,6 +64,7 @@ module txffe_pair
   logic [2*TAP_VECTOR-1:0]   seed_taps;
   logic [1:0]                write_back_done;
   logic [15:0]               cap_point;
+  logic [31:0]               cap_passes;
 
   // SCAN
   // The chains are stitched after placement.
@@ -125,7 +126,8 @@ module txffe_pair
     .cap_busy     (cap_busy),
     .cap_finished (cap_finished),
     .cap_refused  (cap_refused),
-    .cap_point    (cap_point)
+    .cap_point    (cap_point),
+    .cap_passes   (cap_passes)
   );
 
   // LMS
@@ -185,6 +187,7 @@ module txffe_pair
       .cap_refused     (cap_refused[p]),
       .point           (cap_point[8*p +: 8]),
       .phase_code      (phase_code[8*p +: 8]),
+      .passes_left     (cap_passes[16*p +: 16]),
       .stg_req         (stg_req),
       .stg_point       (stg_point),
       .stg_value       (stg_data[16*p +: 16])

@@ -26,7 +26,8 @@ module txffe_pair_regs
   input  logic [1:0]                cap_busy,
   input  logic [1:0]                cap_finished,
   input  logic [1:0]                cap_refused,
-  input  logic [15:0]               cap_point
+  input  logic [15:0]               cap_point,
+  input  logic [31:0]               cap_passes
 );
 
   logic        pending;
@@ -41,6 +42,7 @@ module txffe_pair_regs
   logic [31:0] read_data;
   logic [PROFILE_BITS-1:0] pin_prof;
   logic [7:0]  pin_point;
+  logic [15:0] pin_passes;
   logic [31:0] pin_prof_rdata;
   logic [31:0] pin_acc_rdata;
   logic [1:0]  timeout_flag;
@@ -95,6 +97,7 @@ module txffe_pair_regs
   // READ DATA
   assign pin_prof = pin ? active_prof[2*PROFILE_BITS-1:PROFILE_BITS] : active_prof[PROFILE_BITS-1:0];
   assign pin_point = pin ? cap_point[15:8] : cap_point[7:0];
+  assign pin_passes = pin ? cap_passes[31:16] : cap_passes[15:0];
   assign pin_prof_rdata = pin ? prof_rdata[63:32] : prof_rdata[31:0];
   assign pin_acc_rdata = pin ? acc_rdata[63:32] : acc_rdata[31:0];
 
@@ -114,6 +117,7 @@ module txffe_pair_regs
       read_data[1] = finished_flag[pin];
       read_data[2] = refused_flag[pin];
       read_data[15:8] = pin_point;
+      read_data[31:16] = pin_passes;
     end
     if (select_prof) begin
       read_data = pin_prof_rdata;

@@ -38,6 +38,7 @@ module txffe_pin
   output logic                    cap_refused,
   output logic [7:0]              point,          // averager point
   output logic [7:0]              phase_code,     // copy of point for the port
+  output logic [15:0]             passes_left,    // averager pass counter
   input  logic                    stg_req,
   input  logic [7:0]              stg_point,
   output logic [15:0]             stg_value
@@ -260,6 +261,7 @@ module txffe_pin
     .point        (point),
     .phase_code   (phase_code),
     .shift        (stg_shift),
+    .passes_left  (passes_left),
     .acc_read     (acc_read),
     .acc_write    (acc_write),
     .acc_wdata    (acc_wdata),

@@ -97,3 +97,12 @@ scheme = "qualified"
 from = ["u_reg_bridge.rdata_hold"]
 to = ["u_reg_port.reg_rdata"]
 reason = "the read data hold still from before the acknowledge toggle, and the port loads them only on the synchronized acknowledge"
+
+# POWER
+# Release 1.2's power target on the locked workload at the signed-off period:
+# at most 178.0 mW for the die, against release 1.1's 195.5 mW (the make
+# signoff at 8a3ebf6), with the same function, clock, outline, pins and top
+# floorplan.
+[[goal]]
+figure = "power_mw"
+max = 178.0

@@ -98,3 +98,18 @@ name = "txffe_pll"
 lef = "views/txffe_pll.lef"
 lib = { slow = "views/txffe_pll_ss.lib", typical = "views/txffe_pll_tt.lib", fast = "views/txffe_pll_ff.lib" }
 model = ["views/txffe_pll_model.sv"]
+
+# BENCH FAULT
+# The bench must catch a CAP_STATUS[31:16] that gives the passes completed in
+# place of the passes left (tests/cases/bench/README.rst lists the other cases).
+[[fault]]
+patch = "tests/cases/bench/passes_completed.patch"
+fails = "bench"
+
+# POWER
+# Release 1.2's power target on the locked workload at the signed-off period:
+# at most 37.5 mW a pair, against release 1.1's 41.74 mW (the make signoff at
+# 8a3ebf6), with the same function, clock, outline and pins.
+[[goal]]
+figure = "power_mw"
+max = 37.5

@@ -232,6 +232,9 @@ module txffe_reset_check;
   task automatic exercise(bit staging);
     reg_read(ADDR_ID);
     reg_read(ADDR_STATUS);
+
+    // CAP_STATUS before any start, with passes left at its reset value
+    reg_read(pin_address(1, CAP_STATUS));
     reg_write(ADDR_LMS_RANGE, 32'h0000_0300);
     reg_read(ADDR_LMS_RANGE);
     for (int p = 0; p < PINS; p += 2)

@@ -1,3 +1,0 @@
-VERSION 5.8 ;
-DESIGN txffe ;
-END DESIGN

@@ -4,6 +4,7 @@ module txffe_capture_mem
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_valid,
   input  logic        reg_write,
   input  logic [7:0]  reg_point,
@@ -34,6 +35,7 @@ module txffe_capture_mem
   logic signed [31:0] scaled;
   logic [31:0] high_mask;
   logic        overflow;
+  logic        ram_clk;
 
   // ARBITRATION
   // A register access goes first. Staging never meets it or the averager, as the top keeps them apart.
@@ -56,12 +58,24 @@ module txffe_capture_mem
 
   assign wd = reg_access ? reg_wdata : avg_wdata;
 
+  // MEMORY CLOCK
+  // The memory's clock runs only in a cycle that enables it, and the memory
+  // does nothing in any other. Reason: sign-off's power table of release 1.1
+  // (power/instances.tsv, line u_ram) gave each memory 3.63 mW from its clock
+  // pin's energy on every edge, enabled or not.
+  txffe_clock_gate u_ram_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram7_256x32 u_ram (
     .rd_out  (word),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wd),
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce)
   );
 

@@ -273,6 +273,7 @@ module txffe_pin
   txffe_capture_mem u_capture_mem (
     .clk         (clk),
     .rst_n       (capture_rst_n),
+    .scan_en     (scan_en),
     .reg_valid   (acc_valid),
     .reg_write   (reg_write),
     .reg_point   (reg_addr[7:0]),

@@ -53,6 +53,7 @@ module txffe_profile_mem
   logic [255:0]            wd;
   logic                    merge_taps_clk;
   logic                    merge_rest_clk;
+  logic                    ram_clk;
 
   // ARBITRATION
   // The sequencer always wins. A seed or write-back keeps the memory from its read to its write.
@@ -78,12 +79,24 @@ module txffe_profile_mem
 
   assign wd = command_state == COMMAND_WRITE ? {merge_rest, merge_taps} : {reg_wdata, holding[223:0]};
 
+  // MEMORY CLOCK
+  // The memory's clock runs only in a cycle that enables it, and the memory
+  // does nothing in any other. Reason: sign-off's power table of release 1.1
+  // (power/instances.tsv, line u_ram) gave each memory 3.63 mW from its clock
+  // pin's energy on every edge, enabled or not.
+  txffe_clock_gate u_ram_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram7_64x256 u_ram (
     .rd_out  (word),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wd),
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce)
   );
 

@@ -27,7 +27,6 @@ module txffe_wide_mem (
   logic         ram_write;
   logic [7:0]   ram_point;
   logic [127:0] ram_wdata;
-  logic         ram_clk;
 
   // PORT SELECTION
   // Register access first, then engine reads, then staging writes.
@@ -38,24 +37,12 @@ module txffe_wide_mem (
   assign ram_point = host_port ? host_point : (read_enable ? read_point : write_point);
   assign ram_wdata = commit ? {host_wdata, holding[95:0]} : write_data;
 
-  // MEMORY CLOCK
-  // The memory's clock runs only in a cycle that enables it, and the memory
-  // does nothing in any other. Reason: sign-off's power table of release 1.1
-  // (power/instances.tsv, line u_ram) gave each memory 3.63 mW from its clock
-  // pin's energy on every edge, enabled or not.
-  txffe_clock_gate u_ram_gate (
-    .clk         (clk),
-    .enable      (ram_enable),
-    .test_enable (test_enable),
-    .gated_clk   (ram_clk)
-  );
-
   fakeram_256x128 u_ram (
     .rd_out  (read_data),
     .addr_in (ram_point),
     .we_in   (ram_write),
     .wd_in   (ram_wdata),
-    .clk     (ram_clk),
+    .clk     (clk),
     .ce_in   (ram_enable)
   );
 

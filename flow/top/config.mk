@@ -106,7 +106,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_gate_clones
 # hold padding after it fell into the reset counter's setup paths (-174 ps),
 # while on the tree it pads only the PLL's lock net.
 export PHASE_REGION_CELLS = u_lock_phase.pll_phase_code* u_lock_phase.lock*
-export CTS_EDIT_TCL = flow/top/early_taps.tcl
+export CTS_EDIT_TCL = flow/top/clock_edits.tcl
+export SEED_SKEW_CELLS = u_lms.seed_q*
+export SEED_SKEW_BUFFER = BUFx4_ASAP7_75t_L
 export EARLY_BRANCH_ROOT = u_clocking.u_clock_mux.u_select
 export EARLY_BRANCH_SINKS = u_lock_phase.pll_phase_code*
 export EARLY_BRANCH_BUFFER = BUFx12f_ASAP7_75t_R
@@ -114,6 +116,8 @@ export PHASE_REGION_ROWS = 16
 export PHASE_STAGE_CELLS = u_lock_phase.phase_stage*
 export PHASE_STAGE_ROWS = 16
 export SCAN_GROUP = $(EARLY_BRANCH_SINKS)
+export BUS_REGION_CELLS = u_bus_master.*
+export BUS_REGION_ROWS = 60
 
 # ROUTING
 # The top repairs on global routes in its own hook instead of the stock step,

@@ -107,6 +107,88 @@ if {$count == 0} {
 }
 utl::info FLW 924 "region phase_stage holds $count cells in [format %.1f $phase_left]-[format %.1f $phase_right] x [format %.1f $stage_bottom]-[format %.1f $stage_top] um"
 
+# REGISTER BUS AND THE PLL'S SIDES
+# The register bus runs from the bus master to the pair pins on all four
+# pairs' north edges, so left to the placer its registers and buffers spread
+# over the north strip on both sides of the PLL. A net with cells on both
+# sides above the PLL's south edge has to route down round the PLL and back
+# up: one such bus bit read 335 ps of slew at sign-off against the flow's
+# 310. So the bus master's registers take a band of rows across the centre
+# column below the phase-code stage, from where each bus bit goes up the gap
+# on its own side, and the gaps beside the PLL, from its south edge to the
+# core's top, hold no cell, so that no buffer there feeds the other side.
+set bus_top [expr {$stage_bottom - $row_height}]
+set bus_bottom [expr {$bus_top - $::env(BUS_REGION_ROWS) * $row_height}]
+set bus_left [expr {$column_left + $ram_gap}]
+set bus_right [expr {$column_right - $ram_gap}]
+set region [odb::dbRegion_create $block register_bus]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($bus_left * $dbu)}] [expr {round($bus_bottom * $dbu)}] \
+  [expr {round($bus_right * $dbu)}] [expr {round($bus_top * $dbu)}]
+set group [odb::dbGroup_create $region register_bus]
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match $::env(BUS_REGION_CELLS) [$inst getName]]} {
+    $group addInst $inst
+    incr count
+  }
+}
+if {$count == 0} {
+  utl::error FLW 925 "region register_bus: no register matches $::env(BUS_REGION_CELLS)"
+}
+utl::info FLW 926 "region register_bus holds $count cells in [format %.1f $bus_left]-[format %.1f $bus_right] x [format %.1f $bus_bottom]-[format %.1f $bus_top] um"
+
+# The taps and row-end cells there are already fixed, and a hard blockage
+# may not cover them, so each row gets blockages between them.
+set pll_right [expr {$pll_x + $pll_width}]
+set gap_bottom [expr {round($pll_y * $dbu)}]
+set gap_top [expr {round($core_top * $dbu)}]
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && [[$inst getMaster] getType] ne "BLOCK"} {
+    set box [$inst getBBox]
+    if {[$box yMin] >= $gap_bottom && [$box yMax] <= $gap_top} {
+      lappend fixed [list [$box xMin] [$box yMin] [$box xMax]]
+    }
+  }
+}
+set blockages 0
+foreach {left right} [list $column_left $pll_x $pll_right $column_right] {
+  set left [expr {round($left * $dbu)}]
+  set right [expr {round($right * $dbu)}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $gap_bottom || [$row_box yMax] > $gap_top} {
+      continue
+    }
+    if {[$row_box xMax] <= $left || [$row_box xMin] >= $right} {
+      continue
+    }
+    set taken {}
+    foreach cell $fixed {
+      lassign $cell x0 y0 x1
+      if {$y0 == [$row_box yMin] && $x1 > $left && $x0 < $right} {
+        lappend taken [list $x0 $x1]
+      }
+    }
+    set start [expr {max($left, [$row_box xMin])}]
+    set end [expr {min($right, [$row_box xMax])}]
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span x0 x1
+      if {$x0 > $start} {
+        odb::dbBlockage_create $block $start [$row_box yMin] $x0 [$row_box yMax]
+        incr blockages
+      }
+      set start [expr {max($start, $x1)}]
+    }
+    if {$end > $start} {
+      odb::dbBlockage_create $block $start [$row_box yMin] $end [$row_box yMax]
+      incr blockages
+    }
+  }
+}
+utl::info FLW 927 "no cells beside the PLL: $blockages blockages in [format %.1f $column_left]-[format %.1f $pll_x] and [format %.1f $pll_right]-[format %.1f $column_right] x [format %.1f $pll_y]-[format %.1f $core_top] um"
+
 # CLOCK MUX
 # The mux is the root of every core clock path, so it stands fixed beside the
 # PLL's clock output, just east of the phase-code region. Left to the placer,

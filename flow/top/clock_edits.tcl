@@ -1,0 +1,3 @@
+# CLOCK EDITS AFTER THE TREE
+source flow/top/early_taps.tcl
+source flow/top/seed_skew.tcl

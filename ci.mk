@@ -76,6 +76,7 @@ ci-pair-checks: ci-pair-flow
 	python3 checks/stage_slack.py --report build/pair/cts.rpt --level txffe_pair --stage cts --checks hold
 	python3 checks/stage_slack.py --report build/pair/final.rpt --level txffe_pair --stage final
 	python3 checks/route_drc.py --report build/pair/route_drc.rpt --level txffe_pair
+	python3 checks/frozen_layout.py --def build/pair/final.def --table signoff/frozen/txffe_pair.tsv
 	python3 checks/floorplan_check.py --level pair --def build/pair/place.def --start-def build/pair/synth.def --config flow/pair/config.mk \
 		--chains build/pair/orfs/results/asap7/txffe_pair/base/scan_chains.json
 	! python3 checks/floorplan_check.py --level pair --def build/pair/place.def --start-def build/pair/synth.def --config flow/pair/config.mk \
@@ -89,6 +90,7 @@ ci-top-checks: ci-top-flow
 	python3 checks/stage_slack.py --report build/top/final.rpt --level txffe --stage final
 	python3 checks/route_drc.py --report build/top/route_drc.rpt --level txffe
 	python3 checks/route_drc.py --report build/top/eco_drc.rpt --level txffe
+	python3 checks/frozen_layout.py --def build/top/final.def --table signoff/frozen/txffe.tsv
 	python3 checks/floorplan_check.py --level top --def build/top/place.def --config flow/top/config.mk $(CI_LEFS) \
 		--chains build/top/orfs/results/asap7/txffe/base/scan_chains.json
 	python3 checks/layout_targets.py --pair build/pair/final.def --start-def build/pair/synth.def \
@@ -147,6 +149,10 @@ ci-cases:
 	python3 checks/ir_drop.py $(IR_CASE) --pll-power whole --out build/checks/ir_case_whole; test $$? -eq 2
 	$(MAKE) --no-print-directory handoff-cases
 	! python3 scripts/power_breakdown.py --run tests/cases/power/unparsed --title case
+	python3 checks/frozen_layout.py --def tests/cases/frozen/small.def --table tests/cases/frozen/small.tsv
+	python3 checks/frozen_layout.py --def tests/cases/frozen/pin_moved.def --table tests/cases/frozen/small.tsv; test $$? -eq 1
+	python3 checks/frozen_layout.py --def tests/cases/frozen/macro_flipped.def --table tests/cases/frozen/small.tsv; test $$? -eq 1
+	python3 checks/frozen_layout.py --def tests/cases/frozen/pins_miscounted.def --table tests/cases/frozen/small.tsv; test $$? -eq 2
 	! python3 checks/mutant_survivors.py --csv tests/cases/mutants/caught.csv --out build/checks/mutant_case_caught
 	! python3 checks/mutant_survivors.py --csv tests/cases/mutants/unparsed.csv --out build/checks/mutant_case_unparsed
 	! python3 checks/stage_slack.py --report $(SLACK_CASES)/hold_miss.rpt --level txffe_pair --stage cts --checks hold \

@@ -30,7 +30,11 @@ flat_timing:
 
 OWN_LEFS := --lef views/txffe_pll.lef --lef $(BLOCK_BUILD)/pair/views/txffe_pair.lef
 
+# The outline, pins and macro places of both levels equal release 1.1's
+# (signoff/frozen/, written by the same script from release 1.1's DEFs).
 layout_checks:
+	python3 checks/frozen_layout.py --def $(BLOCK_BUILD)/pair/final.def --table signoff/frozen/txffe_pair.tsv
+	python3 checks/frozen_layout.py --def $(BLOCK_BUILD)/top/final.def --table signoff/frozen/txffe.tsv
 	python3 checks/pll_keepout.py --def $(BLOCK_BUILD)/top/final.def $(OWN_LEFS)
 	python3 checks/vdda_drop.py --def $(BLOCK_BUILD)/top/final.def --sources signoff/txffe_power.toml \
 		$(OWN_LEFS) --out $(BLOCK_BUILD)/checks/vdda

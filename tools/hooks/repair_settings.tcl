@@ -8,3 +8,10 @@ set_extraction_rules_file -flow $::env(RCX_RULES)
 # Repair otherwise sharpens edges into and over the pairs against crosstalk,
 # which no limit asks for: 3,700 of the 4,834 nets it buffered at the top.
 set_signoff_parts -noise_cures 0
+
+# PORT BUFFERS AT THE TOP
+# Setup repair after the tree folded reg_wdata[21]'s buffer into the AO32
+# behind it, and sign-off wants a buffer between every port and the logic.
+if {$::env(DESIGN_NAME) eq "txffe"} {
+  set_opt_config -keep_port_buffers 1
+}

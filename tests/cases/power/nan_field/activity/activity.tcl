@@ -1,0 +1,1 @@
+set "::so::activity(clk)" {1e9 0.5}

@@ -149,10 +149,12 @@ ci-cases:
 	python3 checks/ir_drop.py $(IR_CASE) --pll-power whole --out build/checks/ir_case_whole; test $$? -eq 2
 	$(MAKE) --no-print-directory handoff-cases
 	! python3 scripts/power_breakdown.py --run tests/cases/power/unparsed --title case
+	! python3 scripts/power_breakdown.py --run tests/cases/power/nan_field --title case
 	python3 checks/frozen_layout.py --def tests/cases/frozen/small.def --table tests/cases/frozen/small.tsv
 	python3 checks/frozen_layout.py --def tests/cases/frozen/pin_moved.def --table tests/cases/frozen/small.tsv; test $$? -eq 1
 	python3 checks/frozen_layout.py --def tests/cases/frozen/macro_flipped.def --table tests/cases/frozen/small.tsv; test $$? -eq 1
 	python3 checks/frozen_layout.py --def tests/cases/frozen/pins_miscounted.def --table tests/cases/frozen/small.tsv; test $$? -eq 2
+	python3 checks/frozen_layout.py --def tests/cases/frozen/pin_polygon.def --table tests/cases/frozen/small.tsv; test $$? -eq 1
 	! python3 checks/mutant_survivors.py --csv tests/cases/mutants/caught.csv --out build/checks/mutant_case_caught
 	! python3 checks/mutant_survivors.py --csv tests/cases/mutants/unparsed.csv --out build/checks/mutant_case_unparsed
 	! python3 checks/stage_slack.py --report $(SLACK_CASES)/hold_miss.rpt --level txffe_pair --stage cts --checks hold \

@@ -3,6 +3,9 @@
 # both levels into build/handoff, with a manifest of every file. A hand-off
 # from a tree with uncommitted changes fails its manifest check unless
 # HANDOFF_DRAFT=1.
+ifdef HANDOFF_RELEASE
+$(error HANDOFF_RELEASE is not read here: an earlier release's hand-off builds from its own commit, as README.rst says)
+endif
 HANDOFF_LEVELS = $(BLOCK_BUILD)
 HANDOFF_CONFIG = signoff/$(1).toml
 HANDOFF := $(BLOCK_BUILD)/handoff

@@ -34,6 +34,40 @@ def section(text, name, path):
     return int(match.group(1)), statements
 
 
+PIN_KEYWORDS = {"NET", "SPECIAL", "DIRECTION", "USE", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY"}
+
+
+def pin_line(name, statement, path):
+    """One pin: direction, use, and every shape of every port with the port's place."""
+    fields = {"DIRECTION": "-", "USE": "-"}
+    ports = []
+    shapes = []
+    for part in statement.split("+")[1:]:
+        words = part.split()
+        if not words:
+            raise ParseError(f"{path}: pin {name}: empty field")
+        keyword = words[0]
+        if keyword in fields:
+            fields[keyword] = words[1]
+        elif keyword in PIN_KEYWORDS:
+            continue
+        elif keyword == "PORT":
+            if shapes:
+                raise ParseError(f"{path}: pin {name}: a port without a place")
+        elif keyword in ("LAYER", "POLYGON", "VIA"):
+            shapes.append(" ".join(words))
+        elif keyword in ("PLACED", "FIXED", "COVER"):
+            if not shapes:
+                raise ParseError(f"{path}: pin {name}: a place without a shape")
+            ports.append("; ".join(shapes) + " at " + " ".join(words[1:]))
+            shapes = []
+        else:
+            raise ParseError(f"{path}: pin {name}: unparsed field {keyword}")
+    if shapes or not ports:
+        raise ParseError(f"{path}: pin {name}: no shape with a place")
+    return f"pin\t{name}\t{fields['DIRECTION']}\t{fields['USE']}\t" + " | ".join(ports)
+
+
 def table_lines(path):
     """The table of one DEF: one line for the outline, each pin and each macro."""
     with open_text(path) as handle:
@@ -58,20 +92,7 @@ def table_lines(path):
         words = statement.split()
         if words[0] != "-" or len(words) < 2:
             raise ParseError(f"{path}: unparsed pin statement: {statement[:80]}")
-        fields = {"DIRECTION": "-", "USE": "-"}
-        for key in fields:
-            if key in words:
-                fields[key] = words[words.index(key) + 1]
-        shapes = []
-        for port in re.split(r"\+\s*PORT", statement)[1:] or [statement]:
-            layers = re.findall(r"\+\s*LAYER\s+(\S+)(?:\s+MASK\s+\d+)?\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
-                                port)
-            place = re.search(r"\+\s*(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", port)
-            if not layers or not place:
-                raise ParseError(f"{path}: pin {words[1]}: no layer shape or place in: {port.strip()[:80]}")
-            for layer in layers:
-                shapes.append(f"{layer[0]} ({' '.join(layer[1:])}) at {place.group(2)} {place.group(3)} {place.group(4)}")
-        lines.append(f"pin\t{words[1]}\t{fields['DIRECTION']}\t{fields['USE']}\t" + "; ".join(shapes))
+        lines.append(pin_line(words[1], statement, path))
 
     declared, statements = section(text, "COMPONENTS", path)
     if declared != len(statements):

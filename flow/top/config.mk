@@ -109,6 +109,7 @@ export PHASE_REGION_CELLS = u_lock_phase.pll_phase_code* u_lock_phase.lock*
 export CTS_EDIT_TCL = flow/top/clock_edits.tcl
 export SEED_SKEW_CELLS = u_lms.seed_q*
 export SEED_SKEW_BUFFER = BUFx4_ASAP7_75t_L
+export EARLY_TAP_CELLS = u_stage_ctrl.stg_point* u_stage_ctrl.stg_active* u_stage_ctrl.stg_req* u_bus_master.rb_*
 export EARLY_BRANCH_ROOT = u_clocking.u_clock_mux.u_select
 export EARLY_BRANCH_SINKS = u_lock_phase.pll_phase_code*
 export EARLY_BRANCH_BUFFER = BUFx12f_ASAP7_75t_R

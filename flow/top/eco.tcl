@@ -125,6 +125,17 @@ extract $spef
 report_state before
 remove_fillers
 
+# CLOCK TAPS
+# The bus registers move one buffer earlier on the routed tree
+# (flow/top/bus_taps.tcl) and the seed registers one buffer later
+# (flow/top/seed_second_tap.tcl); their clock nets are routed again.
+start_edits
+source flow/top/bus_taps.tcl
+source flow/top/seed_second_tap.tcl
+route_edits "early taps"
+extract $spef
+report_state "early taps"
+
 # ROUNDS
 # A buffer that a round adds on a long wire is placed by estimate, and its own
 # routed input can still miss the limit, so rounds go on while limits fail.
@@ -153,6 +164,27 @@ if {[info exists ::env(ECO_ROUTED_REPAIR_TCL)]} {
 }
 
 # FILL AND SAVE
+# The gaps beside the PLL are kept free of cells only while cells are placed
+# (flow/top/place.tcl), so fill and decaps go there too.
+source flow/top/geometry.tcl
+set gap_bottom [expr {round($pll_y * $dbu)}]
+set gaps [list [expr {round($column_left * $dbu)}] [expr {round($pll_x * $dbu)}] \
+  [expr {round(($pll_x + $pll_width) * $dbu)}] [expr {round($column_right * $dbu)}]]
+set freed 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] || [$box yMin] < $gap_bottom} {
+    continue
+  }
+  foreach {left right} $gaps {
+    if {[$box xMin] >= $left && [$box xMax] <= $right} {
+      odb::dbBlockage_destroy $blockage
+      incr freed
+      break
+    }
+  }
+}
+puts "ECO: $freed blockages beside the PLL taken out before fill"
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(ECO_RESULT_ODB)

@@ -1,10 +1,10 @@
 # LATE TAP FOR THE SEED REGISTERS
 # The LMS engine's seed registers capture lms_seed from all four pairs, and
-# pair 0's arrives over some 280 um of wire after the pair's own read path,
-# which its memory's clock gate makes 30 ps longer. The tree had put those
-# registers about 60 ps ahead of the core registers' mean, and setup from
-# pair 0 then missed by 3 ps while their own paths onward kept 117 ps. So
-# they take their clock through one more buffer, placed on each leaf net.
+# pair 0's arrives over some 280 um of wire. The pair's views of release 1.2
+# give that output 32 ps more at light load than release 1.1's, and the tree
+# had put the seed registers about 60 ps ahead of the core registers' mean:
+# setup from pair 0 missed by 3 ps while their own paths onward kept 117 ps.
+# So they take their clock through one more buffer, placed on each leaf net.
 set seed_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match $::env(SEED_SKEW_CELLS) [$inst getName]]} {
@@ -12,7 +12,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {![dict size $seed_pins]} {
-  utl::error FLW 933 "late tap: no register matches $::env(SEED_SKEW_CELLS)"
+  utl::error FLW 940 "late tap: no register matches $::env(SEED_SKEW_CELLS)"
 }
 set taps 0
 dict for {net pins} $seed_pins {
@@ -21,4 +21,4 @@ dict for {net pins} $seed_pins {
   incr taps
 }
 detailed_placement
-utl::info FLW 934 "late tap: [llength [concat {*}[dict values $seed_pins]]] seed registers behind $taps buffers"
+utl::info FLW 941 "late tap: [llength [concat {*}[dict values $seed_pins]]] seed registers behind $taps buffers"

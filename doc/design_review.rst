@@ -394,3 +394,99 @@ mend them.
        cells (40 gates and a repair buffer) and 113 nets (8 of them moved by
        the router beside the changed ones).
      - runs/eco_cap_passes.rst
+
+Changes after release 1.1
+-------------------------
+
+Release 1.2 lowers power with the same function, clock, outline and pins
+(runs/power_recovery.rst). Release 1.1's bench is locked, and its patch is
+now part of rtl/ and tb/. The RTL change is one clock gate in front of each of
+the pair's four memories, enabled by the memory's chip enable, with
+``scan_en`` as its test enable. The top's layout changed as well: the bus
+master's registers below the PLL, no cells beside the PLL while cells are
+placed, cells of nets across the PLL moved below it, and clock taps for the
+bus and seed registers.
+
+An engineer with no part in the change reviewed it at commit 864690e: the
+gating claim in functional mode, scan shift and capture, reset and four-state
+start, the top's placement scripts, the new frozen-layout check, the power
+breakdown, make and CI. The reviewer rebuilt both levels at 4 threads and got
+the same layouts, ran the simulator's 12 bench runs, the reset check,
+equivalence of the pair, sign-off's bench and gate-level runs of the pair
+(24 of 24) and timing queries on the new gates, and found no change of
+function. The findings are P1 to P7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - flow/top/pll_sides.tcl runs before the tree, takes the core clock net
+       (driven by the fixed clock mux below the PLL) for a net across the
+       PLL, and moves the east-side registers above the PLL's south edge into
+       the column: 21 there in release 1.1, 3 at 864690e
+       (``u_lms.lms_valid[2]`` moved from (346.2, 213.8) to (244.9, 150.9)).
+     - minor
+     - Not mended in this release. Skipping clock nets and nets driven from
+       the column changed the placement, and the top's ECO then ended 109 ps
+       short of setup; the layout of 2deb936 keeps the move.
+     - open; runs/power_recovery.rst
+   * - P2
+     - The repairs after the move put buffers and rebuilt logic on both
+       sides of the PLL again: 93 nets with pins on both sides at placement
+       and 85 in the final layout (157 in release 1.1), and no log line
+       says so. The worst slew on them was 261 ps at SS on the flow's
+       extraction.
+     - minor
+     - Recorded with the counts. A second move after the setup repair made
+       setup worse by 35 to 110 ps and was not kept. No own check counts these
+       nets.
+     - open; runs/power_recovery.rst
+   * - P3
+     - The blockages beside the PLL stayed to the end, so the gaps lost
+       about 4,400 decaps and all fill, and the first cells of four ports whose
+       pins lie in the gaps (``pat_valid``, ``ref_clk``, ``scan_clk``,
+       ``test_mode``) stood 15 to 67 um from their pins.
+     - minor
+     - The ECO takes the blockages out before its fill (2deb936). The four
+       ports' first cells stay outside the gaps; their timing closes
+       (``pat_valid`` +56 ps).
+     - the ECO's log line; sign-off's electrical and clocks checks
+   * - P4
+     - scripts/power_breakdown.py exited 0 on an instance table with a power
+       of ``nan`` (tests/cases/power/nan_field).
+     - serious
+     - Every value must be a finite, positive number, each total the sum of
+       its parts, and the table no larger than sign-off's figure (5108e28).
+     - make ci-cases
+   * - P5
+     - checks/frozen_layout.py read only LAYER shapes, so a pin with an added
+       POLYGON passed (tests/cases/frozen/pin_polygon.def).
+     - minor
+     - The table holds LAYER, POLYGON and VIA shapes of every port with its
+       place, and an unknown field fails the check; release 1.1's tables were
+       written again (5108e28).
+     - make ci-cases
+   * - P6
+     - README, doc/integration.rst, doc/design_review.rst and tools/README.rst
+       still described the ECO build, ``make handoff HANDOFF_RELEASE=1.0``
+       silently built the current layouts' hand-off, and runs/signoff.csv
+       holds rows of the two ECO configurations that main no longer has.
+     - minor
+     - The documents describe release 1.2 and say how releases 1.0 and 1.1
+       build from their commits; make handoff refuses HANDOFF_RELEASE. The
+       csv rows stay as the record of release 1.1's runs.
+     - make -n handoff HANDOFF_RELEASE=1.0 fails
+   * - P7
+     - flow/top/seed_skew.tcl reused message ids of the scan stitch (FLW 933
+       to 935); its comment put the later lms_seed down to the memory's
+       clock gate, but that output's register sits on its own gate.
+     - minor
+     - New ids (FLW 940 to 946), and the comment says the cause was not
+       traced.
+     - flow logs

@@ -306,6 +306,12 @@ floorplan and the chains are stitched by placement after global placement.
   and the register-port registers on ``reg_clk``, both at 100 MHz.
 - Clock gates are the kit's ICG behind a wrapper, with ``scan_en`` as the test
   enable to keep every gated flop shifting.
+- From release 1.2 each of the pair's memories takes its clock through such a
+  gate, enabled by the memory's own chip enable. The memory's views charge
+  energy on every clock edge whether it is enabled or not, and the workload
+  enables the capture memories in no cycle and the profile memories in under
+  1% of cycles (runs/power_recovery.rst). The gate delays the memory's clock
+  by about 30 ps at SS, which its read paths carry.
 
 As built, a pair has 12 chains of 969 and 970 flops. The top first had four
 chains. Its closure registers took its core-domain flops from 3,154 to 3,939,

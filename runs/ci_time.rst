@@ -174,3 +174,28 @@ hand-off, CI took 29.1 minutes; the ECO's step started at 22:49:38, when the
 top's flow ended, and ended at 23:00:31; only the four-state runs came after
 it (runs/release_1_1.rst). The margin to 30 minutes is small under such load,
 and CI alone was not timed.
+
+Release 1.2 steps
+-----------------
+
+Release 1.2 drops the three ECO steps, which main no longer builds, and adds
+the frozen-layout check on both finished levels, the frozen-layout and power
+breakdown cases, and checks the new cases of the review (a NaN power, a pin
+with a POLYGON shape). From clean clones with an empty HOME, each beside the
+first 17 to 23 minutes of a clean ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - time
+     - result
+   * - 864690e
+     - 23.2 min (1,389 s)
+     - rc 0
+   * - 2deb936
+     - 16.5 min (988 s)
+     - rc 0
+
+Later commits change documents, records and runs/signoff.csv only. CI alone
+was not timed.

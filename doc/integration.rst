@@ -13,6 +13,35 @@ the layouts of commit 7028b46 (pair of commit 5e9816d) and their sign-off runs
 another run. A build of commit eb6ab09 gives the same DEF of both levels, byte
 for byte, and the hand-off in runs/handoff.rst was made from it.
 
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function at lower power (runs/power_recovery.rst).
+For chip integration:
+
+- Nothing changes at the pins of ``txffe`` or ``txffe_pair``: names,
+  directions, order, layers, shapes, places and both outlines equal release
+  1.1's, and so do the places of the pairs, the PLL and the top's memories
+  (checks/frozen_layout.py against signoff/frozen/, in make signoff).
+- Power on sign-off's workload at TT: 26.81 mW a pair (41.74 in release 1.1)
+  and 136.1 mW for the die (195.5). Each of the pair's memories takes its
+  clock through a clock gate that opens only in a cycle that enables the
+  memory. The top's two memories are not gated. Sign-off's static drop in the pair
+  fell from 0.75% to 0.38%. At the top its IR row still reads 4.25% on VDD
+  and 2.68% on VSS at the PLL's pins, the ``tool:`` row of both earlier
+  releases, and the project's stand-in gives 0.86% and 0.56% there and 0.89%
+  and 1.01% at worst.
+- New views of both levels: the pair's LEF (same pins and obstructions as
+  before) and Liberty at SS, TT and FF, GDS, netlists and SPEF, from the
+  layouts of 2deb936. The pair's ``lms_seed`` clock-to-output is about 32 ps
+  longer at light load, and its memories' read paths carry the gate's delay
+  inside the pair. Use the views of release 1.2 together; the top is timed
+  with them.
+- The top's layout changed inside its outline: the register bus's registers
+  stand below the PLL, and clock taps move the bus, staging and seed
+  registers by a buffer on the tree. The scan chains, their ports and their
+  lengths are release 1.1's.
+
 Release 1.1
 -----------
 

@@ -469,7 +469,8 @@ Power
 - VDDA and VSSA (0.7 V) come from four bumps over the PLL on M8 and M9, straight
   to its pins.
 
-The bump pitch sets the drop. The die draws about 195 mW, 1.6 W/mm2 or
+The bump pitch sets the drop. We sized it for release 1.1's 195 mW (136 mW
+from release 1.2), 1.6 W/mm2 or
 2.3 A/mm2 at 0.7 V, so each bump of a net feeds 40 x 40 um, about 3.7 mA. The
 meshes give each net about 0.40 x 9.6 / 1.8 = 2.1 ohm a square along M8 and
 0.40 x 8 / 1.8 = 1.8 ohm along M9. A square cell fed at its corners then drops
@@ -687,7 +688,9 @@ Nothing was added to reach the first estimate and no function was cut.
 Release 1.1 (passes left in ``CAP_STATUS``) adds 41 cells to each routed pair
 by ECO, and the patched RTL synthesizes to 54,300 cells a pair (same
 registers), 240,871 in all (sign-off's synth_cells in the make signoff at
-8a3ebf6, runs/release_1_1.rst).
+8a3ebf6, runs/release_1_1.rst). Release 1.2 (memory clock gates) gives
+54,117 cells a pair and 23,396 at the top with the same registers, 239,864 in
+all (the make signoff at 2deb936, runs/release_1_2.rst).
 
 The pair's outline is now computed from the synthesized area at 56% by the
 floorplan script, which gives 114.9 x 190.1 um at ``TAPS`` = 10, and the top

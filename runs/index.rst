@@ -364,6 +364,28 @@ same figures.
      - 0
      - 21,842, 121,526 die
      - release_1_1.rst
+   * - release 1.2, first clean make signoff (864690e)
+     - pair, top
+     - 10
+     - whole sign-off runs; top failed
+     - +19.6, -5.3
+     - 0, -0.013
+     - +7.1, +2.3
+     - 0
+     - 0
+     - 21,842, 121,526 die
+     - release_1_2.rst
+   * - release 1.2 sign-off (clean make signoff, 2deb936)
+     - pair, top
+     - 10
+     - whole sign-off runs and every own check
+     - +19.6, +1.5
+     - 0
+     - +7.1 (FF), +4.4 (shift SS)
+     - 0
+     - 0
+     - 21,842, 121,526 die
+     - release_1_2.rst
 
 Other records: flat_timing.rst (flat timing of both levels and its fidelity),
 review_top_rtl.rst (review of the top's RTL changes and the bench's new
@@ -374,4 +396,5 @@ check that judges the top's static drop at the PLL's digital pins),
 bench_long_average.rst (the bench's run of 512 averager passes),
 top_scan_chains.rst (the top's fourth core scan chain),
 eco_cap_passes_bench.rst (the bench of release 1.1's passes left in
-``CAP_STATUS``, and its bug cases).
+``CAP_STATUS``, and its bug cases), power_recovery.rst (release 1.2's power
+work, with the breakdowns in power/).

@@ -183,3 +183,89 @@ extraction) and, where given, by sign-off's slack and electrical checks on it.
      - 400 ps of slew on rebuilt cells after routing, the ECO started at
        -82 ps
      - no, moved to the ECO stage
+
+Result
+------
+
+Sign-off's power in the clean make signoff at 2deb936, broken down as before
+(runs/power/txffe_pair_1_2.rst, runs/power/txffe_1_2.rst). The memories'
+clock pins now toggle 0 to 23 times a microsecond, against 2,696.
+
+.. list-table:: The pair, by class
+   :header-rows: 1
+
+   * - class
+     - release 1.1 (mW)
+     - release 1.2 (mW)
+   * - memories (instance table)
+     - 15.03
+     - 0.58
+   * - fixed memory load of the locked limits
+     - 11.00
+     - 11.00
+   * - registers
+     - 8.79
+     - 8.79
+   * - clock tree buffers
+     - 4.30
+     - 3.82
+   * - logic from synthesis
+     - 2.11
+     - 2.12
+   * - buffers added by the flow
+     - 0.48
+     - 0.45
+   * - clock gates
+     - 0.04
+     - 0.05
+   * - pair in all (goal at most 37.5)
+     - 41.74
+     - 26.81
+
+.. list-table:: The pair, largest units (both pins together)
+   :header-rows: 1
+
+   * - unit
+     - release 1.1 (mW)
+     - release 1.2 (mW)
+   * - profile memories with their logic
+     - 7.59
+     - 0.40
+   * - capture memories with their logic
+     - 7.57
+     - 0.32
+   * - cells without hierarchy (flattened logic, tree, flow buffers)
+     - 6.89
+     - 6.40
+   * - FIR lanes
+     - 5.86
+     - 5.86
+   * - pin top level, edge shaper, averager, DAC stage
+     - 2.16
+     - 2.16
+
+.. list-table:: The die, by class
+   :header-rows: 1
+
+   * - class
+     - release 1.1 (mW)
+     - release 1.2 (mW)
+   * - four pairs at their own figure
+     - 166.97
+     - 107.23
+   * - PLL and the top's two memories (instance table)
+     - 15.01
+     - 15.01
+   * - fixed memory load of the top's limits
+     - 10.00
+     - 10.00
+   * - top registers, tree, logic and buffers
+     - 3.56
+     - 3.89
+   * - die in all (goal at most 178.0)
+     - 195.53
+     - 136.13
+
+The top's own cells draw 0.33 mW more, from the buffers and taps of its new
+layout. The top's memories (7.5 mW) and the pair's registers (8.8 mW, 5.9
+of it in the FIR lanes, which load every cycle) are what remains to gain.

@@ -61,8 +61,8 @@ integration:
   SS, since new wires couple to their nets (views of the make signoff at
   8a3ebf6, equal to those of the ECO at 4b8a555). Use the views of release
   1.1.
-- ``make handoff`` builds release 1.1; ``make handoff HANDOFF_RELEASE=1.0``
-  builds release 1.0's views from its own layouts.
+- At its commit (9673a48), ``make handoff`` builds release 1.1 and ``make
+  handoff HANDOFF_RELEASE=1.0`` release 1.0's views from its own layouts.
 
 Hand-off views
 --------------

@@ -95,6 +95,22 @@ rb_wdata nets that still have cells on both sides of the PLL (rebuffer3191 in
 the east half of the north strip, driven from the west half), so the routed
 repair keeps its 285 ps target.
 
+Hand-off, commit d9d9fe4
+------------------------
+
+``make handoff`` in the same checkout at d9d9fe4 (2deb936 with the run's
+figures in runs/signoff.csv), on the same build, 11.5 minutes, exit 0::
+
+   PASS flat timing: 0 problems, summary in build/flat/summary.txt
+   PASS handoff GDS: the top holds the txffe_pair GDS, equal on every layer
+   PASS handoff manifest: 52 files of commit d9d9fe407977 (clean tree), every sha256 matches, every part present
+
+CI
+--
+
+From clean clones with an empty HOME, beside the clean runs: 864690e 23.2
+minutes and 2deb936 16.5 minutes, both exit 0 (runs/ci_time.rst).
+
 First clean run, commit 864690e
 -------------------------------
 

@@ -95,6 +95,20 @@ rb_wdata nets that still have cells on both sides of the PLL (rebuffer3191 in
 the east half of the north strip, driven from the west half), so the routed
 repair keeps its 285 ps target.
 
+Release bars, commit d9d9fe4
+----------------------------
+
+``signoff run --release`` at d9d9fe4 (2deb936 with the run's figures in
+runs/signoff.csv) on the same build, both levels side by side with the
+hand-off, about 65 minutes::
+
+   SIGNOFF PASS txffe_pair: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   FAIL  ir           2 of 4 items passed, 1497 s
+   SIGNOFF FAIL txffe (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The top's record check passed 20 of 20 and its goals 5 of 5; its bars fail
+on the IR ``tool:`` row alone, as release 1.0's and 1.1's did.
+
 Hand-off, commit d9d9fe4
 ------------------------
 

@@ -439,7 +439,8 @@ function. The findings are P1 to P7.
    * - P2
      - The repairs after the move put buffers and rebuilt logic on both
        sides of the PLL again: 93 nets with pins on both sides at placement
-       and 85 in the final layout (157 in release 1.1), and no log line
+       and 85 in the final layout at 864690e (97 at 2deb936; 157 in release
+       1.1), and no log line
        says so. The worst slew on them was 261 ps at SS on the flow's
        extraction.
      - minor

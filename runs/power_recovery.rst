@@ -75,8 +75,9 @@ Memory clock gates (RTL, 2599c80, a924e35)
   equivalence, the four-state reset check and sign-off's gate-level runs are
   the judges of that, and all pass. Expected saving from the table: 3.63 mW
   a memory times the share of cycles without an enable, about 14.4 mW a pair.
-  Sign-off read 26.81 mW on the first layout with the gates (so_pair_p1, a
-  partial run on the development build), against 41.74.
+  Sign-off read 26.81 mW on the first layout with the gates (a partial run,
+  power and timing only, on the development build of 2599c80), against
+  41.74; the clean runs of 864690e and 2deb936 built the same pair.
 
   The top's two 256x128 memories got the same gate first. The top's tree
   then put the core registers 65 to 80 ps later at FF relative to the pairs'
@@ -103,9 +104,11 @@ Top layout (1fbb578, 2deb936)
   The cause is removed for the bus master's outputs only. The repairs after
   placement estimate wires straight across the PLL and put buffers and
   rebuilt logic on both sides again: release 1.1's final layout had 157 nets
-  with pins on both sides above the PLL's south edge, place.odb of 2deb936
-  has 93 and the final layout 85, most of them the LMS seed selection (68)
-  and eight rb_wdata branches that split west of the PLL. A second move after
+  with pins on both sides above the PLL's south edge; the layout of 2deb936
+  has 93 after placement and 97 in the final layout, most of them the LMS
+  seed selection (76) and eleven rb_wdata branches that split west of the
+  PLL (counted on the clean run's place.odb and final.odb; 864690e had 93
+  and 85). A second move after
   the setup repair at placement, and one before it, both made setup worse by
   35 to 110 ps later in the flow and were not kept. The move also treats the
   core clock net, before the tree exists, as a net across the PLL and so
@@ -134,14 +137,17 @@ Closing on the routed layout (2deb936)
   gives the seed registers' late tap a second buffer
   (flow/top/seed_second_tap.tcl). On that layout sign-off's slack and
   electrical checks passed at +1.45 ps setup and +4.4 ps hold (a partial run
-  on the development build, so_top_xd).
+  on a development build whose top DEF equals the one the clean run of
+  2deb936 then built).
 
 What did not work
 -----------------
 
-Each line is a development run of the flow from the same sources with one
-change, judged by the flow's final report (setup at SS on the flow's
-extraction) and, where given, by sign-off's slack and electrical checks on it.
+Each line is a development run of the flow with one change on the sources
+of the time (between 2599c80 and 2deb936, with the top flow's changes before
+they were committed), none of them committed. Each is judged by the flow's
+final report (setup at SS on the flow's extraction) and, where given, by
+sign-off's slack and electrical checks on it.
 
 .. list-table::
    :header-rows: 1

@@ -90,7 +90,7 @@ The drop stand-in gives 0.86% on VDD and 0.56% on VSS at the PLL's own pins
      - 279.5 ps
 
 The top's setup margin is thin: +1.5 ps at SS, after the ECO's clock taps on
-the routed layout. The register bus's worst slew is on one of the eight
+the routed layout. The register bus's worst slew is on one of the eleven
 rb_wdata nets that still have cells on both sides of the PLL (rebuffer3191 in
 the east half of the north strip, driven from the west half), so the routed
 repair keeps its 285 ps target.

@@ -36,8 +36,8 @@
  "clocks": [
   {
    "port": "ref_clk",
-   "period_ns": 5.926,
-   "target_ns": 5.926
+   "period_ns": 5.5168,
+   "target_ns": 5.5168
   },
   {
    "port": "reg_clk",

@@ -14,7 +14,7 @@ unset_case_analysis [get_ports test_mode]
 # repair pads the first hop of each chain. Chain 48 shifts on reg_clk; the
 # other four run on the core clock's tree, as they do on scan_clk.
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 370 [get_ports {scan_in[49] scan_in[50] scan_in[51] scan_in[52]}]
+set_input_delay {*}$core_outside -max 345 [get_ports {scan_in[49] scan_in[50] scan_in[51] scan_in[52]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[49] scan_in[50] scan_in[51] scan_in[52]}]
 set reg_outside [at_mean_arrival reg_clk]
 set_input_delay {*}$reg_outside -max 4000 [get_ports {scan_in[48]}]
@@ -36,8 +36,8 @@ set_input_delay {*}$scan_outside -min 0 -add_delay [get_ports {pat_* cap_*}]
 set_output_delay {*}$scan_outside -max 4000 -add_delay [get_ports dac_code*]
 set_output_delay {*}$scan_outside -min 0 -add_delay [get_ports dac_code*]
 # The same bounds on the register port crossings as in the shift mode.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks scan_clk]
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks reg_clk]
+set_max_delay 689.6 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks scan_clk]
+set_max_delay 689.6 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks reg_clk]
 

@@ -1,11 +1,11 @@
 # CORE CLOCK
 # The core clock is created on the PLL's output pin, 50 ps after the reference edge, and reaches
 # every core register through the clock mux.
-create_clock -name core_clk -period 740.7 [get_pins u_pll/clk_out]
+create_clock -name core_clk -period 689.6 [get_pins u_pll/clk_out]
 set_clock_latency -source 50 [get_clocks core_clk]
 
 # REFERENCE AND REGISTER PORT CLOCKS
-create_clock -name ref_clk -period 5926 [get_ports ref_clk]
+create_clock -name ref_clk -period 5516.8 [get_ports ref_clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 
 set_clock_uncertainty -setup 22 [all_clocks]
@@ -22,15 +22,15 @@ source /opt/signoff/sdc.tcl
 
 # PATTERN INPUT
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 330 [get_ports pat_*]
+set_input_delay {*}$core_outside -max 308 [get_ports pat_*]
 set_input_delay {*}$core_outside -min 0 [get_ports pat_*]
 
 # CAPTURE INPUT
-set_input_delay {*}$core_outside -max 370 [get_ports cap_*]
+set_input_delay {*}$core_outside -max 345 [get_ports cap_*]
 set_input_delay {*}$core_outside -min 0 [get_ports cap_*]
 
 # DAC OUTPUT
-set_output_delay {*}$core_outside -max 480 [get_ports dac_code*]
+set_output_delay {*}$core_outside -max 449 [get_ports dac_code*]
 set_output_delay {*}$core_outside -min 0 [get_ports dac_code*]
 
 # REGISTER PORT
@@ -44,16 +44,16 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 set_input_delay 0 -clock reg_clk [get_ports {core_rst_n reg_rst_n}]
 # Both resets are asynchronous at the pins and enter two-flop synchronizers, so their delay is
 # bounded to one core period to keep the release within a cycle of the synchronizers.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay 689.6 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # The reset synchronizers accept a change at any time, so a hold check on the pins means nothing.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # CROSSINGS
 # reg_clk and core_clk are asynchronous. Every crossing is a two-flop synchronizer or data held
 # stable while one settles, so the delay is bounded to one core period rather than cut.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay 689.6 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # The same bound for the return direction (acknowledge toggle, read data and reset state).
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay 689.6 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # A synchronizer tolerates any arrival, so hold across the crossing is not checked.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # The same for the return direction.
@@ -70,7 +70,7 @@ for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
     lappend core_chain_outputs "scan_out\[$chain\]"
   }
 }
-set_output_delay {*}$core_outside -max 370 [get_ports $core_chain_outputs]
+set_output_delay {*}$core_outside -max 345 [get_ports $core_chain_outputs]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_chain_outputs]
 set_output_delay {*}$reg_outside -max 4000 [get_ports {scan_out[48]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[48]}]

@@ -7,5 +7,5 @@ source [file join [file dirname [info script]] txffe_pair_func.sdc]
 # both held by case analysis.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_in*]
-set_input_delay {*}$core_outside -max 370 [get_ports scan_in*]
+set_input_delay {*}$core_outside -max 345 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]

@@ -56,16 +56,16 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {reg_ack reg_rdata*}]
 set_input_delay 0 -clock reg_clk [get_ports {core_rst_n reg_rst_n}]
 # Both resets are asynchronous at the pins and enter two-flop synchronizers. They keep the
 # functional bound of one core period, since the wires are the same in both modes.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay 689.6 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # The reset synchronizers accept a change at any time, so a hold check on the pins means nothing.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # CROSSINGS
 # reg_clk and scan_clk come from separate tester pins and are treated as asynchronous. The crossings
 # are the functional ones, so they keep the bound of one core period rather than being cut.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks scan_clk]
+set_max_delay 689.6 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks scan_clk]
 # The same bound for the return direction.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks reg_clk]
+set_max_delay 689.6 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks reg_clk]
 # A synchronizer tolerates any arrival, so hold across the crossing is not checked.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks scan_clk]
 # The same for the return direction.

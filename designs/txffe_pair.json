@@ -22,8 +22,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 0.7407,
-   "target_ns": 0.7407
+   "period_ns": 0.6896,
+   "target_ns": 0.6896
   }
  ],
  "reset": {

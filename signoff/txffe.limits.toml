@@ -10,19 +10,22 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram_256x128 = 5.0
+# Memory loads of the 1.35 GHz figures, scaled to 1.45 GHz.
+macro_mw.fakeram_256x128 = 5.38
 
 # CLOCKS
+# The 1.45 GHz grade. Setup uncertainty stays at 22 ps, since jitter does not
+# shrink with the period.
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.7407
+period_ns = 0.6896
 uncertainty_ns = [0.008, 0.022]
 
 [[timing.clock]]
 name = "ref_clk"
 modes = ["func"]
-period_ns = 5.926
+period_ns = 5.5168
 uncertainty_ns = [0.008, 0.022]
 optional = true
 
@@ -39,23 +42,24 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
 
 # DAC AND CAPTURE, OUTPUT EDGE
+# Port budgets keep the 1.35 GHz grade's share of the period, rounded up.
 [[timing.port]]
 name = "dac_code*"
 modes = ["func"]
-output_ns = [0.0, 0.480]
+output_ns = [0.0, 0.449]
 load_ff = 5
 
 [[timing.port]]
 name = "cap_*"
 modes = ["func"]
-input_ns = [0.0, 0.370]
+input_ns = [0.0, 0.345]
 driver = "BUFx2_ASAP7_75t_R"
 
 # PATTERN, INPUT EDGE
 [[timing.port]]
 name = "pat_*"
 modes = ["func"]
-input_ns = [0.0, 0.330]
+input_ns = [0.0, 0.308]
 driver = "BUFx2_ASAP7_75t_R"
 
 # REGISTER PORT

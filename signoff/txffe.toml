@@ -58,7 +58,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.370]
+output_ns = [0.0, 0.345]
 
 # Clocks, resets and the test controls get the specification's driver and load.
 [[timing.port]]

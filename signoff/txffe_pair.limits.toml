@@ -10,14 +10,17 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [power]
-macro_mw.fakeram7_64x256 = 4.0
-macro_mw.fakeram7_256x32 = 1.5
+# Memory loads of the 1.35 GHz figures, scaled to 1.45 GHz.
+macro_mw.fakeram7_64x256 = 4.30
+macro_mw.fakeram7_256x32 = 1.62
 
 # CLOCKS
+# The 1.45 GHz grade. Setup uncertainty stays at 22 ps, since jitter does not
+# shrink with the period.
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 0.7407
+period_ns = 0.6896
 uncertainty_ns = [0.008, 0.022]
 
 [[timing.clock]]

@@ -30,28 +30,28 @@ model = ["sim/fakeram7_256x32.sv"]
 [[timing.port]]
 name = ["pat_valid"]
 modes = ["func"]
-input_ns = [0.100, 0.600]
+input_ns = [0.100, 0.560]
 
 [[timing.port]]
 name = ["pat_sym*", "pat_prof*"]
 modes = ["func"]
-input_ns = [0.0, 0.380]
+input_ns = [0.0, 0.358]
 
 [[timing.port]]
 name = ["cap_*"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.375]
 
 [[timing.port]]
 name = ["dac_code*"]
 modes = ["func"]
-output_ns = [0.0, 0.560]
+output_ns = [0.0, 0.529]
 
 [[timing.port]]
 name = ["rb_*", "lms_*", "stg_*", "phase_code*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.370]
-output_ns = [0.0, 0.370]
+input_ns = [0.0, 0.345]
+output_ns = [0.0, 0.345]
 
 [[timing.port]]
 name = ["*"]

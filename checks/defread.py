@@ -27,17 +27,23 @@ def read_lef_macros(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    macros[name] = {"size": None, "class": None, "pins": {}, "pin_shapes": {}}
+                    macros[name] = {"size": None, "class": None, "origin": (0.0, 0.0), "pins": {}, "pin_shapes": {},
+                                    "pin_info": {}}
                 elif name is None:
                     continue
                 elif words[0] == "SIZE" and pin is None:
                     macros[name]["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "CLASS" and pin is None:
                     macros[name]["class"] = words[1]
+                elif words[0] == "ORIGIN" and pin is None:
+                    macros[name]["origin"] = (float(words[1]), float(words[2]))
                 elif words[0] == "PIN":
                     pin = words[1]
                     macros[name]["pins"][pin] = []
                     macros[name]["pin_shapes"][pin] = []
+                    macros[name]["pin_info"][pin] = {"direction": None, "use": None}
+                elif pin is not None and words[0] in ("DIRECTION", "USE") and len(words) > 1:
+                    macros[name]["pin_info"][pin][words[0].lower()] = words[1]
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
                 elif pin is not None and words[0] == "LAYER":

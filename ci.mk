@@ -126,17 +126,23 @@ ci-top-early: ci-top-place
 	$(CI_STEP)
 
 # FAILING CASES OF THE OWN CHECKS
-# Each case marked ! must fail. The PLL pin-access case is lawful and must pass.
+# Each case marked ! must fail. The PLL pin-access case is lawful and must pass,
+# and so must the PLL crossing case that is held to its own count.
 # The drop check ends 1 on a failed limit and 2 on a figure that differs from
 # sign-off's, and each of its cases must end as given.
 LAYOUT_CASES := tests/cases/layout
 SLACK_CASES := tests/cases/slack
+PLL_CROSSING_CASE := python3 checks/pll_crossing.py --lef views/txffe_pll.lef --out build/checks/pll_crossing_case.tsv
 IR_CASE := --def tests/cases/ir/pll_far_feed.def --lef views/txffe_pll.lef --lef tests/cases/ir/txffe_pair_stub.lef \
 	--config tests/cases/ir/txffe.toml --signoff tests/cases/ir/signoff --pair-report tests/cases/ir/pair_report.json
 ci-cases:
 	! python3 checks/pll_keepout.py --def $(LAYOUT_CASES)/pll_cell_in_ring.def --lef views/txffe_pll.lef
 	! python3 checks/pll_keepout.py --def $(LAYOUT_CASES)/pll_wires.def --lef views/txffe_pll.lef
 	python3 checks/pll_keepout.py --def $(LAYOUT_CASES)/pll_pin_access.def --lef views/txffe_pll.lef
+	$(PLL_CROSSING_CASE) --def tests/cases/pll_crossing/three_across.def --max 2; test $$? -eq 1
+	$(PLL_CROSSING_CASE) --def tests/cases/pll_crossing/three_across.def --max 3
+	$(PLL_CROSSING_CASE) --def tests/cases/pll_crossing/no_pll.def --max 3; test $$? -eq 2
+	$(PLL_CROSSING_CASE) --def tests/cases/pll_crossing/truncated.def --max 3; test $$? -eq 2
 	! python3 checks/layout_targets.py --pair $(LAYOUT_CASES)/targets_slvt_pair.def --start-def $(LAYOUT_CASES)/targets_slvt_pair.def \
 		--lef views/txffe_pll.lef --lef $(LAYOUT_CASES)/txffe_pair_stub.lef
 	! python3 checks/layout_targets.py --top $(LAYOUT_CASES)/targets_channel.def --lef views/txffe_pll.lef --lef $(LAYOUT_CASES)/txffe_pair_stub.lef

@@ -30,12 +30,20 @@ flat_timing:
 
 OWN_LEFS := --lef views/txffe_pll.lef --lef $(BLOCK_BUILD)/pair/views/txffe_pair.lef
 
+# Release 1.2's final top has 97 nets across the PLL (runs/pll_crossing.rst).
+# A commit builds the same layout every time, so the ceiling only leaves three
+# nets for small changes of the flow. A change that adds more must bring the
+# count down again, or raise the ceiling with a run record that says why.
+PLL_CROSSING_MAX := 100
+
 # The outline, pins and macro places of both levels equal release 1.1's
 # (signoff/frozen/, written by the same script from release 1.1's DEFs).
 layout_checks:
 	python3 checks/frozen_layout.py --def $(BLOCK_BUILD)/pair/final.def --table signoff/frozen/txffe_pair.tsv
 	python3 checks/frozen_layout.py --def $(BLOCK_BUILD)/top/final.def --table signoff/frozen/txffe.tsv
 	python3 checks/pll_keepout.py --def $(BLOCK_BUILD)/top/final.def $(OWN_LEFS)
+	python3 checks/pll_crossing.py --def $(BLOCK_BUILD)/top/final.def $(OWN_LEFS) --max $(PLL_CROSSING_MAX) \
+		--out $(BLOCK_BUILD)/checks/pll_crossing.tsv
 	python3 checks/vdda_drop.py --def $(BLOCK_BUILD)/top/final.def --sources signoff/txffe_power.toml \
 		$(OWN_LEFS) --out $(BLOCK_BUILD)/checks/vdda
 	python3 checks/layout_targets.py --pair $(BLOCK_BUILD)/pair/final.def --start-def $(BLOCK_BUILD)/pair/synth.def \

@@ -362,7 +362,7 @@ def main():
     print(f"{arguments.instance} ({pll['master']}) x {layout.left / layout.units:.3f} to "
           f"{layout.right / layout.units:.3f} um, south edge at y {layout.bottom / layout.units:.3f} um")
     print(f"read {len(layout.nets)} nets, {len(layout.components)} components and {len(layout.ports)} ports; "
-          f"left out {layout.special} special nets and {supply} supply nets of NETS")
+          f"left out {layout.special} special nets and {supply} supply nets in NETS")
     clocks = [net for net in crossing if net["clock"]]
     print(f"{len(crossing)} nets across the PLL: {len(crossing) - len(clocks)} signal, {len(clocks)} clock "
           f"(clock nets are counted, and listed below)")

@@ -397,4 +397,5 @@ bench_long_average.rst (the bench's run of 512 averager passes),
 top_scan_chains.rst (the top's fourth core scan chain),
 eco_cap_passes_bench.rst (the bench of release 1.1's passes left in
 ``CAP_STATUS``, and its bug cases), power_recovery.rst (release 1.2's power
-work, with the breakdowns in power/).
+work, with the breakdowns in power/), correlation.rst (the flow's extraction
+against sign-off's on release 1.2's layouts, and the margins that follow).

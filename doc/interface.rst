@@ -23,11 +23,11 @@ Clocks and modes
      - used by
    * - ``ref_clk``
      - port
-     - 5.926 ns (168.75 MHz)
+     - 5.5168 ns (181.26 MHz)
      - PLL reference only
    * - ``core_clk``
      - PLL output ``u_pll/clk_out``, 8 x ``ref_clk``
-     - 740.7 ps
+     - 689.6 ps (1.45 GHz)
      - all data path, register bus, LMS, pairs
    * - ``reg_clk``
      - port
@@ -41,6 +41,60 @@ Clocks and modes
 The mode ``func`` has ``test_mode`` at 0 and ``scan_en`` at 0. The mode
 ``shift`` has ``test_mode`` at 1 and ``scan_en`` at 1, so every core register
 runs on ``scan_clk`` and the register-port registers on ``reg_clk``.
+
+These are the clocks of the 1.45 GHz grade. With 16 symbols a core cycle, each
+pin runs at 16 / 689.6 ps = 23.2 GBd.
+
+Port timing
+~~~~~~~~~~~
+
+Port budgets count from the mean arrival of the port's clock at the block's
+registers, so the insertion delay lies outside them and the skew inside. Every
+clock has 22 ps of setup and 8 ps of hold uncertainty, and every budget has a
+minimum of 0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - budget
+   * - ``pat_sym``, ``pat_prof``, ``pat_valid`` in
+     - ``func``
+     - ``core_clk``
+     - 308 ps input delay
+   * - ``cap_data``, ``cap_valid`` in
+     - ``func``
+     - ``core_clk``
+     - 345 ps input delay
+   * - ``dac_code`` out
+     - ``func``
+     - ``core_clk``
+     - 449 ps output delay
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``,
+       ``reg_rdata`` out
+     - both
+     - ``reg_clk``
+     - 4 ns input and output delay
+   * - ``scan_in[48]``, ``scan_out[48]``
+     - ``shift``
+     - ``reg_clk``
+     - 4 ns input and output delay
+   * - every other data port, ``scan_in`` and ``scan_out`` included
+     - ``shift``
+     - ``scan_clk``
+     - 4 ns input and output delay
+   * - ``core_rst_n``, ``reg_rst_n`` in
+     - both
+     - asynchronous
+     - at most 689.6 ps to their synchronizers
+
+Release 1.2 was built for the 1.35 GHz grade: ``core_clk`` at 740.7 ps
+from a 5.926 ns (168.75 MHz) reference, 21.6 GBd a pin, 330 ps on the pattern
+inputs, 370 ps on the capture inputs, 480 ps on ``dac_code`` and 740.7 ps on
+the resets. The register port, scan shift, the uncertainty, the PLL's figures,
+every latency in cycles and the function are the same in both grades.
 
 Top ports
 ---------
@@ -518,7 +572,7 @@ Resets
      - the register-port registers
 
 The core reset is synchronized to ``core_clk`` and held internally for 64 core
-cycles (47.4 ns) after ``core_rst_n`` is high and the PLL reports lock, whatever
+cycles (44.1 ns) after ``core_rst_n`` is high and the PLL reports lock, whatever
 its source. The core reset state is synchronized into the ``reg_clk`` domain, and
 the register-port reset state into the core domain.
 

@@ -1,23 +1,55 @@
 Millom-TXFFE integration notes
 ==============================
 
-``txffe`` is a hard macro of 562.0 x 216.5 um in ASAP7, with its signal pins
+``txffe`` is a hard macro of 560.5 x 216.8 um in ASAP7, with its signal pins
 on M5 at the north and south edges and its supplies on an M9 bump field. It
 holds four hardened pairs (``txffe_pair``, ``u_pair0`` to ``u_pair3`` from west
 to east), the PLL (``u_pll``, a black box of the analog team), the LMS engine,
 the two 256x128 memories, the clocking and the register port. The ports,
 registers and their behaviour are given in doc/interface.rst, and these notes
-add what chip integration needs beyond them. Figures of the layout are from
-the layouts of commit 7028b46 (pair of commit 5e9816d) and their sign-off runs
-(runs/top_signoff_2.rst, runs/pair_signoff_2.rst), unless a section names
-another run. A build of commit eb6ab09 gives the same DEF of both levels, byte
-for byte, and the hand-off in runs/handoff.rst was made from it.
+add what chip integration needs beyond them.
+
+These notes describe the 1.45 GHz grade, which becomes release 1.3 once it is
+signed off. The previous release, 1.2 (commit 2deb936), was built for the
+1.35 GHz grade. Figures measured on a layout name the run they come from, and
+those of release 1.2 come from its clean ``make signoff`` at 2deb936
+(runs/release_1_2.rst).
+
+The 1.45 GHz grade
+------------------
+
+The grade keeps release 1.2's function, latencies in cycles, outline, pins and
+macro places, and shortens the core period. For chip integration:
+
+- ``ref_clk`` is 5.5168 ns (181.26 MHz) and ``core_clk`` 689.6 ps (1.45 GHz),
+  where release 1.2 had 5.926 ns and 740.7 ps. Each pin's serializer then
+  takes 16 symbols a core cycle at 23.2 GBd (21.6 GBd before). ``reg_clk``
+  and ``scan_clk`` stay at 10 ns.
+- The top's port budgets shrink with the period: 308 ps on the pattern
+  inputs, 345 ps on the capture inputs and 449 ps on ``dac_code`` (330, 370
+  and 480 ps in release 1.2). The register port, scan shift and the clock
+  uncertainty are unchanged. The pair's budgets are given under Partition
+  budgets.
+- The pins, both outlines and the macro places stay those of release 1.1,
+  as checks/frozen_layout.py checks in ``make signoff``.
+- Every view is written again from the layouts of the new grade: the GDS,
+  netlists, SPEF and effective SDC of both levels, and the pair's LEF and its
+  Liberty views at SS, TT and FF, which ``make abstract LEVEL=pair`` writes one
+  corner at a time from the routed pair with its own parasitics. The top is
+  handed off without a Liberty view of its own. Use the views of one release
+  together, since the top is timed with the pair's.
+- The power goals of release 1.2 stand at the new period: 37.5 mW a pair
+  and 178.0 mW for the die on sign-off's workload at TT. Power and drop
+  figures are under Power.
+- The PLL's figures and views are unchanged.
+- Sign-off of the grade: pair (figure from the release run), top (figure from
+  the release run).
 
 Release 1.2
 -----------
 
-Release 1.2 has release 1.1's function at lower power (runs/power_recovery.rst).
-For chip integration:
+Release 1.2 has release 1.1's function at lower power (runs/power_recovery.rst),
+at the 1.35 GHz grade. For chip integration:
 
 - Nothing changes at the pins of ``txffe`` or ``txffe_pair``: names,
   directions, order, layers, shapes, places and both outlines equal release
@@ -73,8 +105,9 @@ GDS, the pair's abstract views and the flat timing, runs the sign-off command
 on each level for its parasitics and timing only (``--only
 parasitics,slack``), and then copies and writes the files below. It ends with
 two checks: checks/handoff_gds.py on the GDS before it is copied, and
-checks/handoff_manifest.py on the finished folder. On commit 718e175 it took 11.5
-minutes with 4 threads and wrote 50 files, 780 MB, of which 513 MB are SPEF
+checks/handoff_manifest.py on the finished folder. For release 1.2 (commit
+d9d9fe4) it took 11.5 minutes and wrote 52 files (runs/release_1_2.rst). The
+first hand-off, at commit 718e175, wrote 780 MB, of which 513 MB are SPEF
 (runs/handoff.rst).
 
 .. list-table::
@@ -99,7 +132,8 @@ minutes with 4 threads and wrote 50 files, 780 MB, of which 513 MB are SPEF
      - the constraints as the sign-off timer read them on the finished layout
    * - ``lef/``, ``lib/``
      - ``txffe_pair.lef``; ``txffe_pair_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - the pair's abstract (``make abstract LEVEL=pair``)
+     - the pair's abstract, one Liberty view a corner from the routed pair
+       and its parasitics (``make abstract LEVEL=pair``)
    * - ``spef/``
      - ``<design>_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - the sign-off command's extraction of each level
@@ -133,7 +167,7 @@ failing on tests/cases/handoff/missing_file, a manifest that names a file the
 folder lacks.
 
 GDS
-~~
+~~~
 
 The flow streams the top with the pair's own GDS merged in
 (``ADDITIONAL_GDS`` in flow/top/config.mk). checks/handoff_gds.py reads both
@@ -211,13 +245,14 @@ Clocks and modes
      - notes
    * - ``ref_clk``
      - ``ref_clk``
-     - 5.926 ns (168.75 MHz)
+     - 5.5168 ns (181.26 MHz)
      - PLL reference only
    * - ``core_clk``
      - made by the PLL
-     - 740.7 ps (8 x ``ref_clk``)
-     - 50 ps source latency at the PLL's output, about 520 ps mean insertion at
-       SS to the registers
+     - 689.6 ps (8 x ``ref_clk``)
+     - 50 ps source latency at the PLL's output, and a mean insertion at SS to
+       the registers of (figure from the release run), about 520 ps on the
+       layout of commit 7028b46
    * - ``reg_clk``
      - ``reg_clk``
      - 10 ns
@@ -276,7 +311,7 @@ The power-up sequence is:
 - run ``ref_clk`` and ``reg_clk``, with ``test_mode`` and ``scan_en`` at 0;
 - hold ``core_rst_n`` and ``reg_rst_n`` low for at least 30 ns each;
 - release them in either order. The core leaves reset 64 core cycles
-  (47.4 ns) after ``core_rst_n`` is high and the PLL reports lock;
+  (44.1 ns) after ``core_rst_n`` is high and the PLL reports lock;
 - read ``STATUS`` (lock) and ``CYCLE`` over the register port. A request made
   while the core is still in reset waits without ``reg_ack`` and is served
   once the core is out of reset.
@@ -295,7 +330,8 @@ Partition budgets
 
 The pair is timed alone against the budgets below, which are its share of the
 top's. They count from the mean clock arrival at the pair's registers, with 22
-ps of setup and 8 ps of hold uncertainty and a minimum of 0 ps on every port.
+ps of setup and 8 ps of hold uncertainty and a minimum of 0 ps on every port
+but ``pat_valid``, whose minimum is 100 ps in both modes.
 constraints/txffe_pair_func.sdc and constraints/txffe_pair_shift.sdc are their
 executable form, and flat timing over both levels (runs/flat_timing.rst) checks
 the split.
@@ -310,34 +346,34 @@ the split.
      - left for the top (ps)
    * - func
      - ``pat_sym``, ``pat_prof`` in
-     - 380
-     - 338.7
-     - 50, the north strip (top port budget 330)
+     - 358
+     - 309.6
+     - 50, the north strip (top port budget 308)
    * - func
      - ``pat_valid`` in
-     - 510
-     - 208.7
-     - 180, one top port to all four pairs (top port budget 330)
+     - 560
+     - 107.6
+     - 252, one top port to all four pairs (top port budget 308)
    * - func
      - ``cap_data``, ``cap_valid`` in
-     - 400
-     - 318.7
-     - 30, the south strip (top port budget 370)
+     - 375
+     - 292.6
+     - 30, the south strip (top port budget 345)
    * - func
      - ``dac_code`` out
-     - 510
-     - 208.7
-     - 30, the south strip (top port budget 480)
+     - 529
+     - 138.6
+     - 80, the south strip and the pairs' later clock (top port budget 449)
    * - func
      - ``rb_*``, ``lms_*``, ``stg_*``, ``rst_n`` in
-     - 370
-     - 348.7
-     - 370, clock-to-output and the route through the column, gap and strip
+     - 345
+     - 322.6
+     - 345, clock-to-output and the route through the column, gap and strip
    * - func
      - ``rb_*``, ``lms_*``, ``stg_*``, ``phase_code`` out
-     - 370
-     - 348.7
-     - 370
+     - 345
+     - 322.6
+     - 345
    * - func
      - ``scan_in`` in, ``scan_out`` out
      - held at 0; false path
@@ -349,10 +385,32 @@ the split.
      - 4,978
      - 5,000 (top port budget 4,000)
 
-Flat timing of the released layouts (``make signoff`` at commit ed225ae)
-meets every budget above in both modes: setup +10.0 ps at SS, hold +18.5 ps
-at SS and +9.5 ps at FF, the phase code into the PLL +371.5 ps setup and
-+75.5 ps hold at FF.
+In release 1.2 the pair's functional budgets were 380 ps on the pattern
+ports, 600 ps on ``pat_valid``, 400 ps on the capture ports, 560 ps on
+``dac_code`` and 370 ps on the bus ports and ``rst_n``, against top port
+budgets of 330, 370 and 480 ps. Flat timing of both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2, 740.7 ps (2deb936)
+     - 1.45 GHz grade, 689.6 ps
+   * - func setup, SS
+     - +3.6 ps
+     - (figure from the release run)
+   * - func hold, SS and FF
+     - +24.4 and +3.5 ps
+     - (figure from the release run)
+   * - shift setup, SS, and hold, FF
+     - +140.4 and +3.6 ps
+     - (figure from the release run)
+   * - PLL phase code setup and hold, FF
+     - +408.1 and +53.5 ps
+     - (figure from the release run)
+   * - PLL lock
+     - +235.3 ps
+     - (figure from the release run)
 
 Power
 -----
@@ -406,24 +464,52 @@ each analog pin, and the bump lands on it.
 Workload power
 ~~~~~~~~~~~~~~
 
-From the sign-off power check of the top in the ``make signoff`` at commit
-ed225ae, on the bench's sustained workload in func mode at TT, over 12.06 us,
-the top draws 195.5 mW. 192.0 mW of it is in the macros: the four pairs at
-41.7 mW each (the pair's own sign-off run), the two 256x128 memories at 8.8 mW
-each (3.8 mW from their Liberty on the workload's activity, to which the
-sign-off configuration adds the stated 5 mW), and the PLL at its Liberty's
-7.5 mW (6.0 mW on VDDA, 1.5 mW on VDD). The rest, 3.5 mW, is the top's own
-cells, from simulated activity without glitches.
+Sign-off's power check runs the bench's sustained workload in func mode at TT.
+Each pair's figure includes the stated load of its four memories (11.84 mW at
+1.45 GHz, 11 mW at 1.35 GHz). The top counts each pair at its own sign-off
+figure, each 256x128 memory at its Liberty's power on the workload's activity
+plus the stated 5.38 mW (5 mW at 1.35 GHz), the PLL at its Liberty's 7.5 mW
+(6.0 mW on VDDA, 1.5 mW on VDD) and its own cells from simulated activity
+without glitches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - release 1.2, 740.7 ps (2deb936)
+     - 1.45 GHz grade, 689.6 ps
+   * - a pair
+     - at most 37.5 mW
+     - 26.81 mW
+     - (figure from the release run)
+   * - the die
+     - at most 178.0 mW
+     - 136.1 mW
+     - (figure from the release run)
+   * - each 256x128 memory
+     -
+     - 8.76 mW (3.76 from its Liberty)
+     - (figure from the release run)
+   * - the PLL
+     -
+     - 7.5 mW
+     - 7.5 mW
+   * - the top's own cells
+     -
+     - 3.9 mW
+     - (figure from the release run)
+
+runs/power/ breaks release 1.2's figures down by cell class, master and unit.
 
 VDD and VSS drop
 ~~~~~~~~~~~~~~~~
 
-Sign-off's IR check of the ``make signoff`` at commit ed225ae gives 4.26% on
-VDD and 2.69% on VSS at the PLL's own supply pins, against the top's 2%, and
-stays within 2% everywhere else. It draws the PLL's whole 7.5 mW from VDD and
-returns it on VSS, five times the 1.5 mW that the PLL's view puts on VDD. The
-top's drop at the PLL's digital pins is therefore judged by
-checks/ir_drop.py (signoff/pending, ``txffe:ir``).
+Sign-off's IR check draws the PLL's whole 7.5 mW from VDD and returns it on
+VSS, five times the 1.5 mW that the PLL's view puts on VDD, and reads more
+than the top's 2% at the PLL's own supply pins. The top's drop at the PLL's
+digital pins is therefore judged by checks/ir_drop.py (signoff/pending,
+``txffe:ir``).
 
 The check solves VDD and VSS of the final DEF in OpenROAD with sign-off's own
 instance powers, each pair at its own sign-off figure and the PLL at its
@@ -431,33 +517,35 @@ view's VDD share, fed at the points of signoff/txffe_power.toml. M8 and M9
 take M7's resistance a square, as sign-off does, which is above the grid
 script's values. With the PLL at its whole 7.5 mW the same solve gives
 sign-off's figures within 0.05 percentage points, and ``make signoff`` fails
-if it does not. On the released layout (``make signoff`` at commit ed225ae,
-runs/release_1_0.rst; the check itself is described in
-runs/top_ir_standin.rst):
+if it does not (runs/top_ir_standin.rst). The memories are loaded as in
+Workload power.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - sign-off, PLL at 7.5 mW
-     - checks/ir_drop.py, PLL at 1.5 mW
-   * - PLL's VDD pin
-     - 4.26%
-     - 0.87%
-   * - PLL's VSS pin
-     - 2.69%
-     - 0.56%
-   * - worst elsewhere, VDD and VSS (pair 1's centre)
-     - 1.38% and 1.58%
-     - 1.38% and 1.58%
-   * - pair 1's centre with the pair's own drop
-     - 2.10% and 2.34%
-     - 2.10% and 2.33%
+     - release 1.2, 740.7 ps (2deb936)
+     - 1.45 GHz grade, 689.6 ps
+   * - sign-off, PLL at 7.5 mW, at the PLL's VDD and VSS pins
+     - 4.25% and 2.68%
+     - (figure from the release run)
+   * - checks/ir_drop.py, PLL at 1.5 mW, at the PLL's VDD and VSS pins
+     - 0.86% and 0.56%
+     - (figure from the release run)
+   * - checks/ir_drop.py, worst on VDD and VSS (pair 1's centre)
+     - 0.89% and 1.01%
+     - (figure from the release run)
+   * - the same with the pair's own drop
+     - 1.25% and 1.39%
+     - (figure from the release run)
+   * - the pair's own drop (sign-off)
+     - 0.38%
+     - (figure from the release run)
 
-A pair's centre and its own drop together must stay within 3%. The figures
-are static, and leave out the PLL's own wiring inward of its pins, the bumps
-and the package. The PLL's split between VDD and VDDA is that of its typical
-view.
+The top's drop must stay within 2%, and a pair's centre with its own drop
+within 3%. The figures are static, and leave out the PLL's own wiring inward of
+its pins, the bumps and the package. The PLL's split between VDD and VDDA is
+that of its typical view.
 
 VDDA drop
 ~~~~~~~~~
@@ -471,12 +559,13 @@ the metal it covers. On the layout of commit 7028b46 that metal is the two M9
 strips of each net, 10 um long and 1.8 um wide, on which the bumps land
 directly: there is no M8 of the top on either net, and every bump is 0 um from
 its pin. The worst drop is 0.0043 mV (0.0006% of 0.70 V) on VDDA and the same
-rise on VSSA, against 2%. The analysis gives the same figure with no strips at
-all (tests/cases/layout/vdda_pll_only.def), because the current enters the pin
-where the bump lands, so the figure is the pin metal under each bump. It grows
-only when the grid puts metal between a bump and its pin: the case
-tests/cases/layout/vdda_m8_feed.def feeds one VDDA bump 35 um away over 40.9
-um of 1.8 um M8 and 100 V8 cuts, and the check lists that metal and fails at
+rise on VSSA, against 2%, and release 1.2's run gives the same figure. The
+grade changes neither the PLL's load nor this metal. The analysis gives the
+same figure with no strips at all (tests/cases/layout/vdda_pll_only.def),
+because the current enters the pin where the bump lands, so the figure is the
+pin metal under each bump. It grows only when the grid puts metal between a
+bump and its pin: the case tests/cases/layout/vdda_m8_feed.def feeds one VDDA
+bump 35 um away over 40.9 um of 1.8 um M8 and 100 V8 cuts, and the check lists that metal and fails at
 57.8 mV (8.3%). The figure leaves out the PLL's own wiring from its pins
 inward, the bumps and the package.
 
@@ -534,10 +623,11 @@ same figures.
 Not checked
 -----------
 
-- The top is not signed off. Its run in the ``make signoff`` at commit
-  ed225ae ends SIGNOFF OPEN with one item open, sign-off's static drop at the
-  PLL's own digital pins (4.26% on VDD, 2.69% on VSS), a ``tool:`` row that
-  checks/ir_drop.py judges (0.87% and 0.56%). The pair is signed off.
+- Release 1.2's top is not signed off. Its run in the ``make signoff`` at
+  commit 2deb936 ended SIGNOFF OPEN with one item open, sign-off's static drop
+  at the PLL's own digital pins (4.25% on VDD, 2.68% on VSS), a ``tool:`` row
+  that checks/ir_drop.py judges (0.86% and 0.56%), as in releases 1.0 and 1.1.
+  Its pair is signed off.
 - Flat timing runs setup at SS and hold at SS and FF, and not TT, which only
   the sign-off timing covers.
 - Timing, power and IR of the memories and the PLL rest on typical-only or

@@ -2,7 +2,7 @@ Millom-TXFFE plan
 =================
 
 Millom-TXFFE is the transmit DSP of an eight-pin PAM4 pattern generator. Every
-core cycle (740.7 ps, 1.35 GHz) each pin takes 16 two-bit symbols from the
+core cycle (689.6 ps, 1.45 GHz) each pin takes 16 two-bit symbols from the
 pattern sequencer, filters them with a ``TAPS``-tap FIR built as distributed
 arithmetic, adds an edge offset for each symbol transition and sends 16
 eight-bit codes to its DAC serializer. A capture averager per pin collects
@@ -11,6 +11,11 @@ at a time from those averages. The block is built in ASAP7 as four identical
 hardened pairs (``txffe_pair``, ``u_pair0`` to ``u_pair3``, pair k serving pins
 2k and 2k+1) and a top level (``txffe``) with the LMS engine, the PLL, clocking
 and the register port.
+
+Releases 1.0 to 1.2 were built for the 1.35 GHz grade (740.7 ps). The
+1.45 GHz grade keeps the function, every latency in cycles, the outline and
+the pins, and shortens the period. Figures below that were measured on a
+layout or in a synthesis run are those of the 1.35 GHz grade.
 
 Ports, registers, access rules and the arithmetic are in the interface
 specification (doc/interface.rst) and are not repeated here. Figures marked
@@ -137,7 +142,7 @@ point's update:
 
 That is 14 cycles, the specification's limit. The third product stage took
 the cycle that was spare, since the product missed setup at SS by 50 ps in two
-(runs/top_rtl_closure.rst). The ``lms_``
+at 740.7 ps (runs/top_rtl_closure.rst). The ``lms_``
 inputs go straight into the tap set without a port register, and the update path
 is timed across the boundary with the half-period budgets below.
 
@@ -262,12 +267,12 @@ the same region but stays on the balanced tree: on the early branch, the hold
 padding after it fell into the reset counter's setup paths. Its hold against
 the PLL's lock output is met with delay cells on that one net. The flow has no
 balance step of its own for the top's registers. As the tree builder leaves
-them, flat timing puts the pairs' registers 25 to 35 ps after the top's mean at
-SS (runs/top_closure.rst).
+them, flat timing put the pairs' registers 25 to 35 ps after the top's mean at
+SS in the 1.35 GHz grade (runs/top_closure.rst).
 
 ``core_clk`` and ``reg_clk`` are asynchronous. Every crossing is a two-flop
 synchronizer or data qualified by one. We bound each crossing path with
-``set_max_delay`` of one core period (740.7 ps) and set no false path. A
+``set_max_delay`` of one core period (689.6 ps) and set no false path. A
 qualifier needs at least two destination edges to pass its synchronizer, and the
 bound is shorter than both periods, so the data always settle before they are
 used, in either direction.
@@ -276,15 +281,15 @@ used, in either direction.
 reset synchronizers in their own domains. Every flop then uses a synchronous
 reset. The core reset is also asserted while the PLL reports no lock, and after
 both the pin is high and lock is reported it is held for 64 more core cycles
-(47.4 ns), whatever its source.
+(44.1 ns), whatever its source.
 
 The stretch is there because each domain's reset state is synchronized into the
 other, so that both ends of the register handshake clear together. The register
 side must see every core reset, including a lock loss of a few cycles. A level
 that lasts three ``reg_clk`` periods (30 ns) is sampled cleanly by at least two
-``reg_clk`` edges, and the synchronizer cannot miss it. 30 ns is 40.5 core
+``reg_clk`` edges, and the synchronizer cannot miss it. 30 ns is 43.5 core
 cycles, and we take the next power of two, 64, which a six-bit counter holds and
-which leaves about 17 ns in hand. The same three periods are the minimum length
+which leaves about 14 ns in hand. The same three periods are the minimum length
 of either pin reset. The register side's reset, synchronized into the much
 faster core domain, needs no stretch.
 
@@ -375,7 +380,7 @@ Inside a pair
   the copies on the west edge are mirrored.
 - The table registers form a band above their lanes.
 - The DAC flops sit along the south edge, each over its own pin, because the DAC
-  path has only about 209 ps inside the pair (see the budgets).
+  path has only about 139 ps inside the pair (see the budgets).
 
 PLL
 ~~~
@@ -440,7 +445,8 @@ strip must grow, and the die grows with them.
 
 South strip. The strip holds one buffer for each of the 1,128 DAC and capture
 ports. At 6 um the wire from a pair pin to its die pin stays short enough for
-the 30 ps that the top keeps on those paths.
+the 30 ps that the top keeps on the capture paths. The DAC paths have 80 ps,
+which also cover the pairs' clock arriving 25 to 35 ps after the top's mean.
 
 Channels. 8 um holds the top's buffers and power straps and stays within the
 specification's limit of 12 um for plain channels.
@@ -470,7 +476,7 @@ Power
   to its pins.
 
 The bump pitch sets the drop. We sized it for release 1.1's 195 mW (136 mW
-from release 1.2), 1.6 W/mm2 or
+in release 1.2, both at 1.35 GHz), 1.6 W/mm2 or
 2.3 A/mm2 at 0.7 V, so each bump of a net feeds 40 x 40 um, about 3.7 mA. The
 meshes give each net about 0.40 x 9.6 / 1.8 = 2.1 ohm a square along M8 and
 0.40 x 8 / 1.8 = 1.8 ohm along M9. A square cell fed at its corners then drops
@@ -502,36 +508,44 @@ VDDA carries only the PLL's 6 mW, about 8.6 mA at 0.7 V, so 2% (14 mV) allows
 about 1.6 ohm from bump to pin on each of VDDA and VSSA. The PLL also draws 1.5
 mW from VDD. The sign-off drop analysis loads the PLL's whole 7.5 mW on each
 of its supply nets, so it sees 10.7 mA at the PLL's VDD and VSS strips where
-2.1 mA flow. The IR runs load the SRAMs at their figures for 1.35 GHz:
+2.1 mA flow. The IR runs load each SRAM with a fixed figure. Those of the
+1.35 GHz grade are scaled by the clock (740.7 / 689.6) and rounded up to
+10 uW:
 
 .. list-table::
    :header-rows: 1
 
    * - macro
-     - load
+     - load at 1.35 GHz
+     - load at 1.45 GHz
      - count
-     - total
+     - total at 1.45 GHz
    * - ``fakeram7_64x256``
      - 4 mW
+     - 4.30 mW
      - 8
-     - 32 mW
+     - 34.40 mW
    * - ``fakeram7_256x32``
      - 1.5 mW
+     - 1.62 mW
      - 8
-     - 12 mW
+     - 12.96 mW
    * - ``fakeram_256x128``
      - 5 mW
+     - 5.38 mW
      - 2
-     - 10 mW
+     - 10.76 mW
 
-That is 11 mW of SRAM load a pair and 10 mW at the top. The logic's activity
-comes from the testbench's sustained workload run.
+That is 11.84 mW of SRAM load a pair and 10.76 mW at the top (11 and 10 mW at
+1.35 GHz). The logic's activity comes from the testbench's sustained workload
+run.
 
 Budgets
 -------
 
-Every clock has 22 ps of setup and 8 ps of hold uncertainty. OCV is 5%, and 10%
-on the SRAMs, which have a typical view only. Every SRAM timing figure is
+Every clock has 22 ps of setup and 8 ps of hold uncertainty. Both stay at
+1.45 GHz, because the jitter does not shrink with the period. OCV is 5%, and
+10% on the SRAMs, which have a typical view only. Every SRAM timing figure is
 therefore an estimate. Setup is signed off at SS (0.63 V, 100 C) and hold at SS
 and FF.
 
@@ -540,6 +554,11 @@ the serializer's and the sequencer's clocks are balanced to it. Insertion delay
 is therefore outside them but skew is not, so the port registers must sit within
 37 ps of the mean, and the top's registers are balanced to the pairs'.
 
+The pattern and capture budgets keep the share of the period that they had at
+1.35 GHz, rounded up: 330 and 370 ps of 740.7 ps become 308 and 345 ps of
+689.6 ps. The DAC output delay is 65% of the period rounded up, 449 ps. The
+same share as 480 ps of 740.7 ps would have given 447 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -547,21 +566,21 @@ is therefore outside them but skew is not, so the port registers must sit within
      - external
      - inside the block
    * - DAC output
-     - 480 ps output delay
-     - 740.7 - 480 - 22 = 238.7 ps, less OCV, for clock-to-Q, the pair's output
+     - 449 ps output delay (480 ps at 1.35 GHz)
+     - 689.6 - 449 - 22 = 218.6 ps, less OCV, for clock-to-Q, the pair's output
        buffer, the pin wire and the top buffer
    * - capture input
-     - 370 ps input delay
-     - 740.7 - 370 - 22 = 348.7 ps to the capture flop
+     - 345 ps input delay (370 ps)
+     - 689.6 - 345 - 22 = 322.6 ps to the capture flop
    * - pattern input
-     - 330 ps input delay
-     - 740.7 - 330 - 22 = 388.7 ps, of which the north strip takes about 50 ps
+     - 308 ps input delay (330 ps)
+     - 689.6 - 308 - 22 = 359.6 ps, of which the north strip takes about 50 ps
    * - register port
      - 4 ns in and out
      - 10 - 4 = 6 ns less 22 ps
    * - PLL phase code
      - 80 ps setup, 20 ps hold to the PLL output pin
-     - launched from the early branch, so about 740.7 - 80 - 22 = 638.7 ps less
+     - launched from the early branch, so about 689.6 - 80 - 22 = 587.6 ps less
        the branch delay, which itself covers the hold
    * - PLL lock
      - valid 150 ps after the PLL edge
@@ -570,8 +589,11 @@ is therefore outside them but skew is not, so the port registers must sit within
 Pair budgets
 ~~~~~~~~~~~~
 
-The pair budgets are ours and are first cuts. Flat timing over both levels with
-extracted parasitics decides.
+The pair budgets are ours. constraints/txffe_pair_func.sdc and
+signoff/txffe_pair.toml hold them, and flat timing over both levels with
+extracted parasitics decides whether the split works. At 1.45 GHz each budget
+leaves the top the same room beside its own port budget as at 1.35 GHz, except
+on ``pat_valid``, and the bus ports take half the period, rounded.
 
 .. list-table::
    :header-rows: 1
@@ -580,31 +602,43 @@ extracted parasitics decides.
      - pair constraint
      - left inside the pair
      - left for the top
+     - at 1.35 GHz
    * - ``pat_sym``, ``pat_prof``
-     - 380 ps input delay
-     - 338.7 ps
+     - 358 ps input delay
+     - 309.6 ps
      - 50 ps (north strip)
+     - 380 ps
    * - ``pat_valid``
-     - 510 ps input delay
-     - 208.7 ps
-     - 180 ps, one top port to all four pairs
+     - 560 ps input delay, 100 ps minimum
+     - 107.6 ps
+     - 252 ps, one top port to all four pairs
+     - 600 ps, 100 ps minimum
    * - ``cap_*``
-     - 400 ps input delay
-     - 318.7 ps
+     - 375 ps input delay
+     - 292.6 ps
      - 30 ps (south strip)
+     - 400 ps
    * - ``dac_code``
-     - 510 ps output delay
-     - 208.7 ps
-     - 30 ps (south strip)
-   * - ``rb_*``, ``lms_*``, ``stg_*``, ``phase_code``
-     - 370.35 ps (half a period) in or out
-     - 348.35 ps
-     - 370.35 ps, clock-to-Q and the route through the column, gap and strip
+     - 529 ps output delay
+     - 138.6 ps
+     - 80 ps, the south strip's buffer and wire (about 25 ps) and the pairs'
+       clock, 25 to 35 ps after the top's mean
+     - 560 ps
+   * - ``rb_*``, ``lms_*``, ``stg_*``, ``phase_code``, ``rst_n``
+     - 345 ps (half a period) in or out
+     - 322.6 ps
+     - 345 ps, clock-to-Q and the route through the column, gap and strip
+     - 370 ps
 
-``pat_valid`` enters its flop beside the pin with no gate ahead of D. Its
-minimum input delay is 0 ps, so hold repair still puts about 100 ps (at SS) of
-buffers in front of that flop, and this sets its budget at 510 ps
-(runs/pair_pat_valid.rst).
+``pat_valid`` enters its flop beside the pin with no gate ahead of D. With a
+minimum input delay of 0 ps, hold repair put about 100 ps (at SS) of buffers in
+front of that flop, which held its budget to 510 ps (runs/pair_pat_valid.rst).
+The port reaches all four pairs from one top port over 100 um or more of the
+north strip, so it never arrives before 100 ps after the mean. With 100 ps as
+the minimum, repair put no hold buffers ahead of the flop (15 ps from pin to D
+on the routed pair of commit 44353c4), and the maximum rose to 600 ps at
+1.35 GHz. At 1.45 GHz it is 560 ps, about the same share of the period (81%),
+which leaves the top 252 ps for its route where it had 270 ps.
 
 Sizing parameter TAPS
 ---------------------
@@ -690,7 +724,8 @@ by ECO, and the patched RTL synthesizes to 54,300 cells a pair (same
 registers), 240,871 in all (sign-off's synth_cells in the make signoff at
 8a3ebf6, runs/release_1_1.rst). Release 1.2 (memory clock gates) gives
 54,117 cells a pair and 23,396 at the top with the same registers, 239,864 in
-all (the make signoff at 2deb936, runs/release_1_2.rst).
+all (the make signoff at 2deb936, runs/release_1_2.rst). Every synthesis in
+this section ran at 740.7 ps.
 
 The pair's outline is now computed from the synthesized area at 56% by the
 floorplan script, which gives 114.9 x 190.1 um at ``TAPS`` = 10, and the top

@@ -25,14 +25,23 @@ set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[48]}]
 # here beside the functional ones. scan_clk and core_clk share the tree
 # behind the clock mux but never run together, so they are physically
 # exclusive and no path between them is timed. Hold repair then pads the
-# capture and pattern inputs for both clocks.
+# capture and pattern inputs for both clocks, and the scan inputs that go
+# straight to the pairs' chains, which sign-off's shift mode read 10.5 ps
+# short of hold at FF on the first 1.45 GHz layout.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 22 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_clock_groups -physically_exclusive -group [get_clocks core_clk] -group [get_clocks scan_clk]
 set scan_outside [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_outside -max 4000 -add_delay [get_ports {pat_* cap_*}]
-set_input_delay {*}$scan_outside -min 0 -add_delay [get_ports {pat_* cap_*}]
+# Chain 48 shifts on reg_clk, so its input stays on that clock alone.
+set scan_clk_inputs [get_ports {pat_* cap_*}]
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne {scan_in[48]}} {
+    lappend scan_clk_inputs $port
+  }
+}
+set_input_delay {*}$scan_outside -max 4000 -add_delay $scan_clk_inputs
+set_input_delay {*}$scan_outside -min 0 -add_delay $scan_clk_inputs
 set_output_delay {*}$scan_outside -max 4000 -add_delay [get_ports dac_code*]
 set_output_delay {*}$scan_outside -min 0 -add_delay [get_ports dac_code*]
 # The same bounds on the register port crossings as in the shift mode.

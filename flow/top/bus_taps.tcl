@@ -1,10 +1,12 @@
-# EARLY TAPS FOR THE BUS REGISTERS
-# The staging and register-bus registers in the centre column drive pins on
-# all four pairs, and the far pairs' paths are the longest at the top: in the
-# make signoff at 864690e, stg_point to pair 3 missed setup by 5.3 ps and
-# rb_wdata by 0.5 ps, while the paths into those registers kept 121 ps. Each
-# of them takes its clock from the net that feeds its leaf buffer, one buffer
-# earlier, on the routed layout; the ECO's repairs follow.
+# EARLY TAPS
+# The staging, register-bus and LMS profile registers in the centre column
+# drive pins on all four pairs, and the far pairs' paths are the longest at
+# the top, while the paths into those registers keep over 100 ps. Timed at
+# 689.6 ps on the top of the clean make signoff at 2deb936, stg_point to
+# pair 3 missed by 49.6 ps; on the first 1.45 GHz layout lms_profile to pair
+# 3 missed by 15.8 ps. Each of them takes its clock from the net that feeds
+# its leaf buffer, one buffer earlier (20 to 30 ps at SS), once the tree is
+# built, and the repairs after the tree follow.
 set moved 0
 foreach inst [[ord::get_db_block] getInsts] {
   set match 0
@@ -34,4 +36,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$moved == 0} {
   utl::error FLW 944 "early tap: no register matches $::env(EARLY_TAP_CELLS)"
 }
-puts "ECO: early tap: $moved bus registers one buffer earlier on the tree"
+utl::info FLW 945 "early tap: $moved registers one buffer earlier on the tree"

@@ -92,8 +92,10 @@ export HOLD_SLACK_MARGIN = 10
 # The flow times both corners in one session, where the signoff helper picks
 # the port reference nearest the mean of both. Sign-off and flat timing time SS
 # alone, and their reference fell up to 19 ps earlier, so DAC outputs that the
-# flow met by 1.6 ps missed there by 16 ps. Setup repair keeps 20 ps in hand.
-export SETUP_SLACK_MARGIN = 20
+# flow met by 1.6 ps missed there by 16 ps. On release 1.2's routed top the
+# flow's extraction read the far pairs' staging paths up to 25.2 ps better
+# than sign-off's (runs/correlation.rst), so setup repair keeps 25 ps in hand.
+export SETUP_SLACK_MARGIN = 25
 
 # The tree builder copied the clock mux five times and drove the copies from
 # a tree of its own, 170 ps ahead of the real root. The mux stays single.
@@ -101,16 +103,20 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_gate_clones
 
 # The phase-code and lock registers stand in a region under the PLL's pins
 # (flow/top/place.tcl). The phase-code registers leave the tree for a branch
-# of their own at the root (flow/top/early_taps.tcl) and shift as one run in
-# their chain. The lock register stays on the tree: on the early branch, the
+# of their own, taken from the nearest pair's clock net
+# (flow/top/early_taps.tcl), and shift as one run in their chain. The lock register stays on the tree: on the early branch, the
 # hold padding after it fell into the reset counter's setup paths (-174 ps),
 # while on the tree it pads only the PLL's lock net.
 export PHASE_REGION_CELLS = u_lock_phase.pll_phase_code* u_lock_phase.lock*
 export CTS_EDIT_TCL = flow/top/clock_edits.tcl
-export SEED_SKEW_CELLS = u_lms.seed_q*
-export SEED_SKEW_BUFFER = BUFx4_ASAP7_75t_L
-export EARLY_TAP_CELLS = u_stage_ctrl.stg_point* u_stage_ctrl.stg_active* u_stage_ctrl.stg_req* u_bus_master.rb_*
+# Planned skew by register group, after the tree (flow/top/seed_skew.tcl,
+# flow/top/bus_taps.tcl): pattern and number of late buffers, and the
+# registers that move one buffer earlier.
+export LATE_TAP_GROUPS = u_lms.seed_q* 2 u_bus_master.bus_rdata* 1
+export LATE_TAP_BUFFER = BUFx4_ASAP7_75t_L
+export EARLY_TAP_CELLS = u_stage_ctrl.stg_point* u_stage_ctrl.stg_active* u_stage_ctrl.stg_req* u_bus_master.rb_* u_top_regs.lms_profile*
 export EARLY_BRANCH_ROOT = u_clocking.u_clock_mux.u_select
+export EARLY_BRANCH_TAP = u_pair*/clk
 export EARLY_BRANCH_SINKS = u_lock_phase.pll_phase_code*
 export EARLY_BRANCH_BUFFER = BUFx12f_ASAP7_75t_R
 export PHASE_REGION_ROWS = 16
@@ -134,14 +140,14 @@ export ECO_ROUNDS = 3
 # and route again 2,200 nets a round, and setup fell to -89 and -104 ps.
 export ECO_SLEW_MARGIN = 0
 # After its rounds the ECO runs the router's repair on extracted wires, with
-# setup aimed 20 ps above zero as in the tree's repair.
+# setup aimed 25 ps above zero as in the tree's repair.
 export ECO_ROUTED_REPAIR_TCL = tools/hooks/routed_repair.tcl
 export ECO_ROUTED_ROUNDS = 3
-export ECO_SETUP_MARGIN = 20
-# Sign-off reads up to 8% more slew than the flow's extraction on the long
-# register-bus nets that pass under the PLL: 335 ps on one that the routed
-# repair had taken under 310. So the routed repair aims at 285 ps.
-export ECO_ROUTED_MAX_SLEW = 285
+export ECO_SETUP_MARGIN = 25
+# Sign-off reads up to 14.3% more slew than the flow's extraction on the
+# top's slowest nets (runs/correlation.rst), so the routed repair aims at
+# 320 / 1.143 = 280 ps.
+export ECO_ROUTED_MAX_SLEW = 280
 
 # THRESHOLD SHARE
 # The last gasp of setup repair closes near misses with threshold swaps on

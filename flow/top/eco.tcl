@@ -125,17 +125,6 @@ extract $spef
 report_state before
 remove_fillers
 
-# CLOCK TAPS
-# The bus registers move one buffer earlier on the routed tree
-# (flow/top/bus_taps.tcl) and the seed registers one buffer later
-# (flow/top/seed_second_tap.tcl); their clock nets are routed again.
-start_edits
-source flow/top/bus_taps.tcl
-source flow/top/seed_second_tap.tcl
-route_edits "early taps"
-extract $spef
-report_state "early taps"
-
 # ROUNDS
 # A buffer that a round adds on a long wire is placed by estimate, and its own
 # routed input can still miss the limit, so rounds go on while limits fail.

@@ -49,9 +49,19 @@ proc crossing_nets {} {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
       continue
     }
+    # Before the tree the core clock is still one net marked as a signal, and
+    # its registers on both sides must stay where placement put them.
+    set clock 0
     set sides {}
     foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+        break
+      }
       dict set sides [pll_side $iterm] 1
+    }
+    if {$clock} {
+      continue
     }
     foreach bterm [$net getBTerms] {
       foreach pin [$bterm getBPins] {

@@ -143,6 +143,8 @@ ci-cases:
 	$(PLL_CROSSING_CASE) --def tests/cases/pll_crossing/three_across.def --max 3
 	$(PLL_CROSSING_CASE) --def tests/cases/pll_crossing/no_pll.def --max 3; test $$? -eq 2
 	$(PLL_CROSSING_CASE) --def tests/cases/pll_crossing/truncated.def --max 3; test $$? -eq 2
+	$(PLL_CROSSING_CASE) --def tests/cases/pll_crossing/unplaced_port.def --max 3; test $$? -eq 2
+	$(PLL_CROSSING_CASE) --def tests/cases/pll_crossing/supply_on_signal.def --max 3; test $$? -eq 2
 	! python3 checks/layout_targets.py --pair $(LAYOUT_CASES)/targets_slvt_pair.def --start-def $(LAYOUT_CASES)/targets_slvt_pair.def \
 		--lef views/txffe_pll.lef --lef $(LAYOUT_CASES)/txffe_pair_stub.lef
 	! python3 checks/layout_targets.py --top $(LAYOUT_CASES)/targets_channel.def --lef views/txffe_pll.lef --lef $(LAYOUT_CASES)/txffe_pair_stub.lef

@@ -185,9 +185,17 @@ class Layout:
                 if component == "PIN":
                     if pin not in self.ports:
                         raise ParseError(f"{def_path}: net {net['name']} names port {pin}, which PINS lacks")
+                    # An unplaced port would count for neither side.
+                    if not self.ports[pin]["boxes"]:
+                        raise ParseError(f"{def_path}: port {pin} on net {net['name']} is not placed")
                 else:
                     self.check_master(component)
                     self.pins_of[component].append((pin, net["name"]))
+                    # Supply nets are left out of the count, so one must reach supply pins alone.
+                    use = self.masters.pin_info(self.components[component]["master"], pin)["use"]
+                    if net["use"] in SUPPLY_USES and use not in SUPPLY_USES:
+                        raise ParseError(f"{def_path}: supply net {net['name']} reaches {component}/{pin}, "
+                                         f"a pin of use {use}")
         self.by_name = {net["name"]: net for net in self.nets}
         self.ends = {}
 

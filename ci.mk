@@ -188,8 +188,12 @@ $(SIM_OUT)/files.f: design.json $(wildcard sim/*.sv)
 
 SIM_SOURCES := $(wildcard rtl/*.sv sim/*.sv tb/*.sv) views/txffe_pll_model.sv
 
+# The bench's own default is release 1.2's reference period, so the runs take
+# the grade's period from design.json, as sign-off's bench does.
+BENCH_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
 $(SIM_OUT)/%.log: $(SIM_OUT)/files.f $(SIM_SOURCES)
-	$(call run_sim,$(SIM_OUT)/files.f,txffe_tb,+test=$*,$(SIM_SEED),$@)
+	$(call run_sim,$(SIM_OUT)/files.f,txffe_tb,+test=$* +period_ns=$(BENCH_PERIOD_NS),$(SIM_SEED),$@)
 	@grep -q "BENCH PASS" $@ || { echo "$@: no BENCH PASS"; exit 1; }
 
 .PHONY: sim

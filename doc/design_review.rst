@@ -491,3 +491,240 @@ function. The findings are P1 to P7.
      - New ids (FLW 940 to 946), and the comment says the cause was not
        traced.
      - flow logs
+
+Changes for the 1.45 GHz grade
+------------------------------
+
+The 1.45 GHz grade shortens the core period from 740.7 to 689.6 ps and keeps
+the function, pins and outline (doc/interface.rst). Its changes up to commit
+019e6be are the grade's limits and constraints (719b01f), the top's clock
+edits by register group (019e6be), the PLL crossing check, the correlation
+script and its record, and the documents.
+
+An engineer with no part in these changes reviewed them at 019e6be. Both
+levels were built again from that commit at 4 threads (``make finish`` and
+``make abstract`` of the pair, ``make finish`` of the top). The top's finished
+layout was timed in the router's timer on the flow's extraction and final SDC
+at SS and FF, and by sign-off's parasitics and slack checks (``--only
+parasitics,slack``). The top's tree database was timed on placement
+estimates, with and without the branch buffer's input on its net. Sign-off's
+bench and the simulator's 12 bench runs were run at the grade's period. The
+PLL crossing check was run on its cases, on the placed and final DEFs of
+019e6be and on an earlier layout of the grade. The top does not close at this
+commit (flow WNS -107.9 ps, sign-off -111.5 ps with 405 setup endpoints
+failing), so the table names what the reviewed changes cause and what belongs
+to the closure still to come.
+
+Here a serious finding blocks sign-off of the grade, a minor one costs margin,
+area or effort or leaves a document wrong, and a note has no effect on this
+layout. The findings are Q1 to Q14. Q1, Q2, Q5, Q10, Q12 and Q13 are
+proposals for flow/ and constraints/, which this review did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Q1
+     - flow/top/early_taps.tcl hangs the phase-code branch (a BUFx12f) on
+       ``clknet_leaf_1__05021_``, the net from a BUFx2 leaf buffer to
+       ``u_pair1/clk``, and places it among the phase-code registers, 137 um
+       from that pin. On the flow's extraction at SS ``u_pair1/clk`` arrives
+       at 443.7 ps with 246 ps of slew, against 350.7 to 363.1 ps and 20 to
+       36 ps at the other pairs. On the tree database the pin reads 425.3 ps
+       with the branch's input on the net and 354.8 ps without it. Sign-off
+       fails all 256 of pair 1's DAC outputs (``dac_code[282]`` -46.8 ps) and
+       none of the other pairs', ``u_pair1/lms_seed[73]`` into
+       ``u_lms.seed_q[73]`` (-73.4 ps) and ``u_pair1/rb_rdata[18]`` into
+       ``bus_rdata[18]`` (-39.5 ps), 286 failing endpoints in all.
+     - serious
+     - Proposed for flow/top/early_taps.tcl: leave the pairs' clock nets as
+       the tree built them. Place the branch buffer at the tap pin, so that the
+       pair's net gains only its input, and drive the wire to the registers from
+       its output, or take the branch from a stronger net higher in the tree.
+       A log line with the four pairs' clock-pin arrivals before and after the
+       edit would show any change.
+     - sign-off's output_setup and setup at SS; the pairs' clock-pin arrivals
+       after the clock edits
+   * - Q2
+     - The same script's comment expects over 150 ps in hand for the PLL's
+       80 ps phase-code setup, from a branch about 280 ps down the tree. On
+       019e6be the branch buffer's input arrives at 478 ps with 264 ps of slew
+       (flow, SS), the registers at 501.1 ps against the core registers' mean
+       of 544.9 ps (sign-off, SS), and 37 ``phase_code`` pins miss setup at the
+       PLL, worst ``u_pll/phase_code[37]`` at -20.1 ps (flow -12.0 ps). Hold at
+       the PLL keeps +238.6 ps at FF, and the reset and phase data into the
+       registers keep +115.2 ps of setup.
+     - serious
+     - Mending Q1 restores most of the slew. The tap should then be chosen by
+       arrival: with about 100 ps from the registers' clock pin to the PLL pin,
+       the registers' clock must arrive by about 540 ps at SS (689.6 + 50 - 22 -
+       80 - 100, flow figures), and the comment should give the figure of the
+       layout it was measured on.
+     - sign-off's setup at SS; flat timing's PLL rows
+   * - Q3
+     - Sign-off's bench at the grade's period (``--only bench``, with the
+       RTL and bench of 019e6be) fails ``test=reset_reg``: "STG_STATUS reads did
+       not meet the end of staging with a read of 0000", staging busy up to -1
+       edges, done from 276. The simulator gives the same at 5.5168 ns for all
+       four reads, and "no read during staging moved its end". Both
+       pass at 5.926 ns, and the simulator passes at 5.7 ns. The bench probes
+       ``STG_STATUS`` 14 to 29 ``reg_clk`` cycles after the start, and at
+       689.6 ps staging's 276 edges (190 ns) end before the first probe that
+       can follow the register reset and a read. The run without a read still
+       brackets the end (busy up to 261 edges, done from 275), so no fault of
+       the RTL shows.
+     - serious
+     - The bench is locked, so its owner must widen the probe window or scale
+       it with the period. Sign-off's bench fails at both levels until then,
+       since both run it with ``+period_ns`` from their first clock.
+     - sign-off's bench; ``make sim``
+   * - Q4
+     - ``make sim`` and CI ran the bench at its own default reference period,
+       5.926 ns (release 1.2's grade), so CI could not see Q3.
+       tb/txffe_reset_check.sv drives ``ref_clk`` at 5.926 ns with no
+       plusarg.
+     - minor
+     - The simulator's runs take ``+period_ns`` from design.json (commit
+       21791fd). The other 11 runs pass there. The reset check's period is in
+       the locked bench.
+     - ``make sim``, ``make ci``
+   * - Q5
+     - In constraints/txffe_flow.sdc, ``scan_in[0]`` to ``scan_in[47]`` get
+       only ``-add_delay`` delays. The SDC is read before the tree, when
+       ``at_mean_arrival`` gives a bare ``-clock scan_clk``, and again after
+       it, so the first delay stays beside the one with ``-reference_pin``
+       (the flow's cts.sdc has both on ``scan_in[3]``). Hold repair then works
+       against the ideal clock edge. On 019e6be each of these 48 inputs has
+       21 to 27 buffers before its pair pin, 1,162 in all (1 to 5 on chains 48
+       to 52), and ``u_pair0/scan_in[3]`` arrives at 630 ps on the tree
+       database.
+     - minor
+     - Proposed for constraints/txffe_flow.sdc: set the ``scan_clk`` delays
+       of chains 0 to 47 without ``-add_delay`` (their only clock), and keep
+       ``-add_delay`` for ``pat_*``, ``cap_*`` and chains 49 to 52. Read twice
+       on the same database, that leaves one delay a port, and the hold at
+       ``u_pair0/scan_in[3]`` reads +641.5 ps, so the padding is not needed.
+       Each input keeps its clock: chain 48 ``reg_clk`` alone, 49 to 52
+       ``core_clk`` and ``scan_clk``, 0 to 47 ``scan_clk``.
+     - the flow's final.sdc (no ``scan_in`` delay without a reference pin);
+       sign-off's shift hold at FF (+5.5 ps on 019e6be)
+   * - Q6
+     - checks/pll_crossing.py on the final DEF of 019e6be counts 135 nets
+       across the PLL, 104 of them to ``u_lms.seed_q``, and an earlier
+       layout of the grade had 132. ``make signoff`` fails on the ceiling of
+       100, which rests on release 1.2's 97.
+     - minor
+     - The grade needs the seed selection below the PLL again, or a new
+       ceiling with a record of why. Not changed here.
+     - ``make signoff`` (layout_checks)
+   * - Q7
+     - The crossing check passed a net across the PLL whose port had no
+       place (the port counted for neither side) and a net across the PLL
+       marked ``USE POWER`` (left out as a supply net).
+     - note
+     - A port on a net must be placed, and a supply net must reach supply
+       pins alone, or the check ends 2 (commit 462f85b, cases
+       tests/cases/pll_crossing/unplaced_port.def and supply_on_signal.def).
+       Release 1.2's layouts and those of 019e6be still read.
+     - ``make ci-cases``
+   * - Q8
+     - Is the clock test of flow/top/pll_sides.tcl (any pin of LEF use
+       CLOCK) right for every clock pin at the top before the tree?
+     - none
+     - Yes on this design. Flops, ICGs and the PLL's ``ref_clk`` and
+       ``clk_out`` are of use CLOCK. The memories' ``clk``, the pairs' ``clk``
+       (the abstract) and the clock mux's inputs are of use SIGNAL, but every
+       clock net at the top also reaches flops or ICGs. The placed DEF of
+       019e6be has two clock nets across the PLL, ``_05021_`` (81 pins west,
+       74 east) and the capture gate's ``_05025_``, and the flow leaves both.
+       Its first round moves 120 cells for 120 nets, where the rule of 2deb936
+       moved 181 for 100. P1 is closed.
+     - the flow's FLW 928 lines; the crossing check on the placed DEF
+   * - Q9
+     - Do the moved groups keep the clock's polarity, and what do the moves
+       cost elsewhere?
+     - none
+     - Every path from the clock mux to the 64 phase-code, 100 seed, 32
+       read-data and 66 early registers and the four pair pins holds the mux
+       and buffers only. At FF on the flow's extraction hold keeps +44.1 ps
+       into the seed registers, +25.4 ps into the read-data registers, +32.5
+       ps from the early group into the pairs (``u_pair1/stg_point[1]``) and
+       at least +13.9 ps on every scan hop into the moved groups. Setup keeps +111.1 ps out of the seed
+       registers, +94.2 ps out of the read-data registers and +55.5 ps into the
+       early group at SS. Sign-off's hold passes in both modes (+5.5 ps at
+       worst). The early tap alone does not close the far pairs' staging
+       (``stg_point[7]`` to ``u_pair0``, -85.6 ps at sign-off).
+     - sign-off's hold; the flow's timing of the groups
+   * - Q10
+     - The pair's ``pat_valid`` budget (560 ps, 81% of the period) leaves the
+       top 252 ps. On 019e6be the top's route to ``u_pair3/pat_valid`` takes
+       347 ps (three hold buffers and a rebuffered wire), and sign-off reads
+       -111.5 ps there, the top's worst endpoint. An earlier layout of the grade
+       read -105.9 ps. The reviewed changes do not touch this path.
+     - minor
+     - Proposed for constraints/txffe_pair_func.sdc: move the split toward the
+       top. The pair used 15 ps from pin to D (commit 44353c4), so a maximum
+       of 640 ps still leaves it 27.6 ps and gives the top 332 ps.
+     - sign-off's setup at SS; flat timing
+   * - Q11
+     - runs/correlation.rst proposes a top setup margin of 25 ps against a
+       largest offset of +25.2 ps. Of the 25.2 ps on ``u_pair3/stg_point[4]``,
+       14.5 ps are the launching register's clock on an early tap made on the
+       routed layout, which the flow no longer does. The hold margin of 10 ps
+       is weighed against the worst 100 endpoints and the 99th percentile, while
+       the top's largest hold offset over every endpoint is +23.0 ps. The pair
+       margin of 5 ps is proposed but flow/pair/config.mk sets none.
+     - minor
+     - Not changed here. The record's own open point holds: run
+       scripts/correlation.py again on the grade's first routed layouts, and
+       give the pair margin or the reason for none.
+     - runs/correlation.rst
+   * - Q12
+     - Figures of 740.7 ps left in comments: constraints/txffe_pair_func.sdc
+       says the ``pat_valid`` maximum "leaves the top 270 ps" (252 now) and
+       that the top gives its DAC ports 480 ps (449 now).
+       flow/top/place.tcl says the phase-code registers are "about 480 ps
+       later in the clock" than the stage registers with "some 210 ps" for the
+       wire, and that the pairs' ``phase_code`` outputs have "370 ps" (345 now;
+       the stage registers now launch about 60 ps after the phase-code
+       registers). signoff/txffe.limits.toml says every port budget keeps the
+       1.35 GHz grade's share rounded up, where ``dac_code``'s 449 ps is 65% of
+       the period (the share would give 447). doc/plan.rst still hung the
+       phase-code registers at the mux output.
+     - minor
+     - Proposed for the two flow and constraints files: the figures above.
+       The limits file is locked. doc/plan.rst now describes the branch and
+       the register groups with the figures of 019e6be.
+     - review
+   * - Q13
+     - flow/top/early_taps.tcl's new error reuses FLW 923, the phase-stage
+       region's error in flow/top/place.tcl. flow/top/seed_skew.tcl names a
+       variable ``LATE_TAP_STAGES`` that does not exist (the stages are in
+       ``LATE_TAP_GROUPS``).
+     - note
+     - Proposed: a free message id and the variable's real name.
+     - flow logs
+   * - Q14
+     - README said the block is built at 1.35 GHz with a 21.6 GS/s
+       serializer, and that the routed repair keeps 285 ps, where the flow now
+       aims at 280 ps.
+     - minor
+     - README says that the sources target the 1.45 GHz grade, not yet
+       signed off, and that release 1.2 and its figures are of the 1.35 GHz
+       grade.
+     - review
+
+The figures of the grade agree across the constraints, signoff/\*.toml,
+design.json, designs/txffe_pair.json and doc/interface.rst: 689.6 ps,
+5.5168 ns, 308, 345 and 449 ps at the top, 22 and 8 ps of uncertainty, one
+period on the resets and crossings, and at the pair 358, 560 (100 minimum),
+375 and 529 ps with 345 ps on the bus ports and ``rst_n``. The plan's and the
+integration notes' budget tables add up. Nothing outside the records of
+release 1.2 names ``seed_tap_clk_*``, ``seed_second_tap`` or ``SEED_SKEW_*``.
+Not checked here: flat timing, the scan shift simulation, equivalence, power,
+IR and the layout checks other than the crossing count.

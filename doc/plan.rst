@@ -260,15 +260,29 @@ and the tree's root is the mux output.
 
 As built, the tree's root is the single clock mux, fixed beside the PLL's
 clock output. The 64 registers that drive the PLL's ``phase_code`` pins stand in
-a region of 16 rows under those pins and hang on one buffer at the mux output,
-so they launch about 130 ps after the source. Their data come from the
-``phase_stage`` registers on the balanced tree. The lock register stands in
+a region of 16 rows under those pins and hang on one buffer fed from the clock
+net of the nearest pair's clock pin (flow/top/early_taps.tcl). In release 1.2
+that buffer hung at the mux output, and the registers launched about 130 ps
+after the source. Their data come from the ``phase_stage`` registers on the
+balanced tree. The lock register stands in
 the same region but stays on the balanced tree: on the early branch, the hold
 padding after it fell into the reset counter's setup paths. Its hold against
 the PLL's lock output is met with delay cells on that one net. The flow has no
 balance step of its own for the top's registers. As the tree builder leaves
 them, flat timing put the pairs' registers 25 to 35 ps after the top's mean at
 SS in the 1.35 GHz grade (runs/top_closure.rst).
+
+Three groups of the top's registers move on the tree once it is built
+(flow/top/clock_edits.tcl). The LMS seed registers take their clock two
+buffers later and the bus master's read-data registers one buffer later,
+because they capture from all four pairs and their paths onward have time to
+spare. The staging, register-bus and LMS profile registers in the centre
+column take theirs one buffer earlier, because they launch to all four pairs.
+On the top of commit 019e6be, sign-off's SS figures put the seed registers
+64 ps and the read-data registers 57 ps after the mean of the core registers
+(544.9 ps), the early group 30 to 33 ps before it and the phase-code registers
+44 ps before it. The branch's load also delays pair 1's own clock on that
+layout (doc/design_review.rst, Q1).
 
 ``core_clk`` and ``reg_clk`` are asynchronous. Every crossing is a two-flop
 synchronizer or data qualified by one. We bound each crossing path with

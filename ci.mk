@@ -192,13 +192,27 @@ SIM_SOURCES := $(wildcard rtl/*.sv sim/*.sv tb/*.sv) views/txffe_pll_model.sv
 # the grade's period from design.json, as sign-off's bench does.
 BENCH_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
+# LISTED MISSES
+# reset_reg reads STG_STATUS from the 14th register-port clock edge on and
+# must see staging still busy once. At the 1.45 GHz grade staging ends before
+# that edge, and the bench is locked (signoff/pending, doc/design_review.rst
+# Q3). The run must still end with exactly that failure, and a pass fails the
+# step until the row is taken out.
+SIM_MISSES := reset_reg
+SIM_MISS_reset_reg := STG_STATUS reads did not meet the end of staging
+
 $(SIM_OUT)/%.log: $(SIM_OUT)/files.f $(SIM_SOURCES)
 	$(call run_sim,$(SIM_OUT)/files.f,txffe_tb,+test=$* +period_ns=$(BENCH_PERIOD_NS),$(SIM_SEED),$@)
-	@grep -q "BENCH PASS" $@ || { echo "$@: no BENCH PASS"; exit 1; }
+	@if echo " $(SIM_MISSES) " | grep -q " $* "; then \
+		grep -q "BENCH FAIL.*$(SIM_MISS_$*)" $@ || { echo "$@: the listed miss did not fail as listed"; exit 1; }; \
+		echo "$@: listed miss, failed as listed"; \
+	else \
+		grep -q "BENCH PASS" $@ || { echo "$@: no BENCH PASS"; exit 1; }; \
+	fi
 
 .PHONY: sim
 sim: $(addprefix $(SIM_OUT)/,$(addsuffix .log,$(SIM_TESTS)))
-	@echo "sim: every run passed"
+	@echo "sim: every run passed but the listed misses ($(SIM_MISSES)), which failed as listed"
 
 # RESET CHECK
 # The top in four states from an unknown start, through both pin resets and a

@@ -20,6 +20,16 @@ set reg_outside [at_mean_arrival reg_clk]
 set_input_delay {*}$reg_outside -max 4000 [get_ports {scan_in[48]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[48]}]
 
+# DAC OUTPUTS
+# The flow times both corners in one session and takes the early arrival at
+# the port reference register, so it reads the top's DAC outputs 38 to 54 ps
+# worse than sign-off at SS (runs/correlation.rst) and 56.5 ps worse on
+# dac_code[282] of the first 1.45 GHz top. Repair chasing that gap buffered
+# the pairs' outputs until global routing overflowed. The flow therefore
+# works to 30 ps less output delay than sign-off's 449 ps, which stays below
+# the smallest gap measured.
+set_output_delay {*}$core_outside -max [expr {449 - 30}] [get_ports dac_code*]
+
 # SHIFT-MODE PORT BUDGETS
 # The flow repairs hold once, so the shift mode's clock and port budgets stand
 # here beside the functional ones. scan_clk and core_clk share the tree
@@ -33,17 +43,30 @@ set_clock_uncertainty -setup 22 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_clock_groups -physically_exclusive -group [get_clocks core_clk] -group [get_clocks scan_clk]
 set scan_outside [at_mean_arrival scan_clk]
-# Chain 48 shifts on reg_clk, so its input stays on that clock alone.
-set scan_clk_inputs [get_ports {pat_* cap_*}]
-foreach port [get_ports scan_in*] {
-  if {[get_full_name $port] ne {scan_in[48]}} {
-    lappend scan_clk_inputs $port
-  }
+# Delays added with -add_delay against the ideal clock before the tree stay
+# beside those against the tree's mean once the file is read again, and hold
+# repair then pads the inputs for a launch at the ideal edge: 100 to 130 ps
+# of hold buffers on the capture and pattern inputs, which then missed setup
+# by up to 24 ps. So the added delays are set only once the tree exists.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$tree_built} {
+  set_input_delay {*}$scan_outside -max 4000 -add_delay [get_ports {pat_* cap_*}]
+  set_input_delay {*}$scan_outside -min 0 -add_delay [get_ports {pat_* cap_*}]
 }
-set_input_delay {*}$scan_outside -max 4000 -add_delay $scan_clk_inputs
-set_input_delay {*}$scan_outside -min 0 -add_delay $scan_clk_inputs
-set_output_delay {*}$scan_outside -max 4000 -add_delay [get_ports dac_code*]
-set_output_delay {*}$scan_outside -min 0 -add_delay [get_ports dac_code*]
+# The pairs' chain inputs have no other clock. Set with -add_delay, the
+# delay against the ideal clock from before the tree stayed beside the one
+# against the tree's mean, and hold repair put 1,162 buffers on them. Chain
+# 48 shifts on reg_clk, so its input keeps that clock alone.
+set pair_chain_inputs {}
+for {set chain 0} {$chain < 48} {incr chain} {
+  lappend pair_chain_inputs "scan_in\[$chain\]"
+}
+set_input_delay {*}$scan_outside -max 4000 [get_ports $pair_chain_inputs]
+set_input_delay {*}$scan_outside -min 0 [get_ports $pair_chain_inputs]
+if {$tree_built} {
+  set_output_delay {*}$scan_outside -max 4000 -add_delay [get_ports dac_code*]
+  set_output_delay {*}$scan_outside -min 0 -add_delay [get_ports dac_code*]
+}
 # The same bounds on the register port crossings as in the shift mode.
 set_max_delay 689.6 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks scan_clk]
 set_max_delay 689.6 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks reg_clk]
@@ -54,5 +77,7 @@ set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks reg_clk]
 # Flat timing reads hold from the pattern and capture ports into the pairs 5 to
 # 10 ps worse than the pair's timing view does, so repair works to 10 ps less
 # of minimum delay on those ports than sign-off allows.
-set_input_delay {*}$core_outside -min -10 -add_delay [get_ports {pat_* cap_*}]
-set_input_delay {*}$scan_outside -min -10 -add_delay [get_ports {pat_* cap_*}]
+if {$tree_built} {
+  set_input_delay {*}$core_outside -min -10 -add_delay [get_ports {pat_* cap_*}]
+  set_input_delay {*}$scan_outside -min -10 -add_delay [get_ports {pat_* cap_*}]
+}

@@ -21,7 +21,7 @@ set_input_delay {*}$core_outside -min 0 [get_ports {pat_sym* pat_prof*}]
 # the north strip, so it is never at the pin before 100 ps after the mean
 # arrival, and the pair takes that as its minimum. With 0 ps the flow put about
 # 100 ps of hold buffers in front of the flop, which stands beside the pin with
-# no gate ahead of D. The maximum leaves the top 270 ps for its route.
+# no gate ahead of D. The maximum leaves the top 252 ps for its route.
 set_input_delay {*}$core_outside -max 560 [get_ports pat_valid]
 set_input_delay {*}$core_outside -min 100 [get_ports pat_valid]
 
@@ -30,7 +30,7 @@ set_input_delay {*}$core_outside -max 375 [get_ports cap_*]
 set_input_delay {*}$core_outside -min 0 [get_ports cap_*]
 
 # DAC OUTPUT
-# The top gives its DAC ports 480 ps and takes about 25 ps for its buffer and
+# The top gives its DAC ports 449 ps and takes about 25 ps for its buffer and
 # wire. The top's tree leaves the pairs' registers 25 to 35 ps after its own
 # mean, which comes out of the pair's share as well.
 set_output_delay {*}$core_outside -max 529 [get_ports dac_code*]

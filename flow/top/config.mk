@@ -112,13 +112,18 @@ export CTS_EDIT_TCL = flow/top/clock_edits.tcl
 # Planned skew by register group, after the tree (flow/top/seed_skew.tcl,
 # flow/top/bus_taps.tcl): pattern and number of late buffers, and the
 # registers that move one buffer earlier.
-export LATE_TAP_GROUPS = u_lms.seed_q* 2 u_bus_master.bus_rdata* 1
+export LATE_TAP_GROUPS = u_lms.seed_q* 4 u_bus_master.bus_rdata* 2
 export LATE_TAP_BUFFER = BUFx4_ASAP7_75t_L
 export EARLY_TAP_CELLS = u_stage_ctrl.stg_point* u_stage_ctrl.stg_active* u_stage_ctrl.stg_req* u_bus_master.rb_* u_top_regs.lms_profile*
 export EARLY_BRANCH_ROOT = u_clocking.u_clock_mux.u_select
 export EARLY_BRANCH_TAP = u_pair*/clk
+export EARLY_BRANCH_TARGET = 250
 export EARLY_BRANCH_SINKS = u_lock_phase.pll_phase_code*
 export EARLY_BRANCH_BUFFER = BUFx12f_ASAP7_75t_R
+# The pairs' registers sit about 300 ps behind their clock pins at SS (the
+# pair's own mean arrival in its flow at 689.6 ps: 305 ps), which the tree
+# step logs against the top's mean (flow/top/pair_balance.tcl).
+export PAIR_CLOCK_INSERTION = 300
 export PHASE_REGION_ROWS = 16
 export PHASE_STAGE_CELLS = u_lock_phase.phase_stage*
 export PHASE_STAGE_ROWS = 16

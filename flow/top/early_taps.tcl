@@ -2,12 +2,13 @@
 # The PLL captures its phase code on its own clock, 50 ps after the source,
 # while the balanced tree reaches the top's registers 450 to 570 ps later at
 # SS. The registers that drive the phase_code pins therefore leave the tree
-# for a branch of their own. The branch is taken from the net that clocks the
-# nearest pair, about 280 ps down the tree at SS, not at the root: the PLL's
-# 80 ps setup then still has over 150 ps in hand, and the synchronous reset
-# and phase data, launched on the balanced tree, get that much more time than
-# from the root, where the reset missed by 70 ps at 689.6 ps. Their later
-# launch still leaves hold at the branch's registers in hand.
+# for a branch of their own, taken from the tree net upstream of the nearest
+# pair's clock pin whose arrival at SS lies nearest below EARLY_BRANCH_TARGET.
+# At the root, the synchronous reset and phase data, launched on the balanced
+# tree, missed by 70 ps at 689.6 ps; at the pair's own leaf, which lay 280 ps
+# down one tree and 600 ps down another, the PLL's 80 ps setup missed by up
+# to 148 ps. At the target the PLL's setup keeps about 200 ps, and the reset
+# and phase data gain the target less the root's 80 ps.
 set block [ord::get_db_block]
 
 proc clock_driver {net} {
@@ -52,8 +53,10 @@ set centre_x [expr {$sum_x / [llength $registers]}]
 set centre_y [expr {$sum_y / [llength $registers]}]
 
 # TAP NET
-# The clock net of the pair whose clock pin lies nearest the registers.
-set root ""
+# Start from the clock net of the pair whose clock pin lies nearest the
+# registers and walk up the tree. The tree has inverting stages, so only nets
+# of the clock's own polarity can serve.
+set start ""
 set nearest ""
 foreach pair_pin [$block getITerms] {
   if {![string match $::env(EARLY_BRANCH_TAP) [$pair_pin getName]]} {
@@ -64,19 +67,66 @@ foreach pair_pin [$block getITerms] {
     + abs(([$box yMin] + [$box yMax]) / 2 - $centre_y)}]
   if {$nearest eq "" || $distance < $nearest} {
     set nearest $distance
-    set root [$pair_pin getNet]
+    set start [$pair_pin getNet]
   }
 }
-if {$root eq "" || $root eq "NULL"} {
-  utl::error FLW 923 "early branch: no clock pin matches $::env(EARLY_BRANCH_TAP)"
+if {$start eq "" || $start eq "NULL"} {
+  utl::error FLW 926 "early branch: no clock pin matches $::env(EARLY_BRANCH_TAP)"
 }
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc slow_arrival {pin_name} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins $pin_name]]
+  if {![regexp {\(core_clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+    utl::error FLW 924 "early branch: no slow arrival of core_clk at $pin_name"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set root [[$mux findITerm Y] getNet]
+set root_arrival [slow_arrival "[$mux getName]/Y"]
+set net $start
+set inverted 0
+while {$net ne $root} {
+  set driver [clock_driver $net]
+  if {$driver eq ""} {
+    break
+  }
+  if {!$inverted} {
+    set arrival [slow_arrival "[$driver getName]/Y"]
+    if {$arrival <= $::env(EARLY_BRANCH_TARGET)} {
+      set root $net
+      set root_arrival $arrival
+      break
+    }
+  }
+  if {[string match *INV* [[$driver getMaster] getName]]} {
+    set inverted [expr {!$inverted}]
+  }
+  set input [$driver findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    break
+  }
+  set net [$input getNet]
+}
+utl::info FLW 925 [format "early branch: tap net %s at %.1f ps at SS (target %s)" \
+  [$root getName] $root_arrival $::env(EARLY_BRANCH_TARGET)]
+
 set master [[ord::get_db] findMaster $::env(EARLY_BRANCH_BUFFER)]
 set buffer [odb::dbInst_create $block $master early_branch]
 set branch [odb::dbNet_create $block early_branch_clk]
 $branch setSigType CLOCK
 [$buffer findITerm A] connect $root
 [$buffer findITerm Y] connect $branch
-$buffer setLocation $centre_x $centre_y
+# The buffer stands beside the tap net's driver and drives the long wire to
+# the registers itself, so that the tap net's other loads keep their timing.
+set tap_driver [clock_driver $root]
+if {$tap_driver eq ""} {
+  set tap_driver $mux
+}
+$buffer setLocation {*}[$tap_driver getLocation]
 $buffer setPlacementStatus PLACED
 
 # MOVE THE SINKS

@@ -4,9 +4,11 @@
 # onward keep about 100 ps. The bus master's read-data registers capture
 # rb_rdata from the pairs the same way. On the first 1.45 GHz layout, with
 # one buffer at the tree and a second on the routed layout, the seed missed
-# by 27.1 ps and rb_rdata by 12.9 ps. So each group takes its clock through
-# its own number of buffers (LATE_TAP_STAGES, about 25 ps each at SS), placed
-# on each leaf net once the tree is built.
+# by 27.1 ps and rb_rdata by 12.9 ps, and with two and one buffers after the
+# tree by 95.9 and 11.4 ps, while the paths out of both groups kept over 147
+# ps. So each group takes its clock through its own number of buffers
+# (LATE_TAP_GROUPS: four and two, about 25 ps each at SS), placed on each
+# leaf net once the tree is built.
 set taps 0
 foreach {pattern stages} $::env(LATE_TAP_GROUPS) {
   set late_pins {}

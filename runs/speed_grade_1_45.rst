@@ -1,0 +1,166 @@
+1.45 GHz speed grade
+====================
+
+The 1.45 GHz grade keeps release 1.2's function, latencies in cycles, outline
+and pins, with the core clock at 689.6 ps and the reference at 5.5168 ns. The
+port budgets scale with the period (pattern 308 ps, capture 345 ps, DAC 449
+ps), the uncertainty stays at 22 and 8 ps, and the memories' loads for the
+drop analysis rise with the clock (4.30, 1.62 and 5.38 mW). The pair's own
+budgets keep their 1.35 GHz margins against the top's (constraints/txffe_pair_func.sdc).
+
+Release 1.2 at 689.6 ps
+-----------------------
+
+We first timed release 1.2's routed layouts (the clean make signoff at
+2deb936) at the new constraints, with no new layout: ``signoff run --only
+parasitics,slack`` at both levels and checks/flat_timing.py over both. The
+tables come from scripts/path_classes.py, which sorts sign-off's failing
+setup endpoints at SS by the names at both ends.
+
+.. list-table:: Setup at SS, func mode, release 1.2's layouts at 689.6 ps
+   :header-rows: 1
+
+   * - level
+     - worst
+     - failing endpoints
+     - hold, worst (corner)
+   * - pair
+     - -27.8 ps
+     - 18 of 24,384
+     - +7.0 ps (FF)
+   * - top
+     - -49.6 ps, and the pairs' views' minimum period -34.0 ps
+     - 132 of 10,621
+     - +13.8 ps (FF); shift +4.4 ps (SS)
+   * - flat
+     - -34.0 ps
+     - 1,197
+     - +3.5 ps (FF); shift +3.6 ps (FF)
+
+.. list-table:: Failing endpoints by path class
+   :header-rows: 1
+
+   * - level
+     - path class
+     - failing
+     - worst (ps)
+     - worst path
+   * - pair
+     - capture averager
+     - 7
+     - -27.8
+     - ``u_averager.sum[1]`` to the capture memory's ``wd_in[25]``
+   * - pair
+     - FIR lookup
+     - 10
+     - -15.5
+     - ``u_lane.partial`` to ``u_lane.sum``
+   * - pair
+     - LMS port (profile taps)
+     - 1
+     - -0.5
+     - ``lms_prof[3]`` to ``u_tap_set.taps[28]``
+   * - top
+     - staging to the pairs
+     - 8
+     - -49.6
+     - ``u_stage_ctrl.stg_point[4]`` to ``u_pair3/stg_point[4]``
+   * - top
+     - LMS seed
+     - 29
+     - -39.3
+     - ``u_pair0/lms_seed[46]`` to ``u_lms.seed_q[46]``
+   * - top
+     - reset distribution
+     - 3
+     - -39.2
+     - ``u_clocking.core_reset_n`` to ``u_stage_ctrl.write_data[19]``
+   * - top
+     - LMS multipliers and taps
+     - 23
+     - -38.7
+     - ``u_lms.gen_tap[3].u_tap.tap[3]`` to ``u_pair3/lms_taps[33]``
+   * - top
+     - PLL interface
+     - 43
+     - -36.2
+     - ``u_clocking.core_reset_n`` to ``u_lock_phase.pll_phase_code[34]``
+   * - top
+     - register bus
+     - 20
+     - -32.5
+     - ``u_pair0/rb_rdata[19]`` to ``u_bus_master.bus_rdata[19]``
+   * - top
+     - scan
+     - 1
+     - -15.4
+     - ``pll_phase_code[20]`` to ``u_lms.seed_q[74]/SI``
+   * - top
+     - cycle counter
+     - 3
+     - -9.5
+     - ``u_cycle_count.cycle[0]`` to ``cycle[30]``
+   * - top
+     - pattern inputs
+     - 2
+     - -0.8
+     - ``pat_sym[58]`` to ``u_pair0/pat_sym[58]``
+
+No class lies in the FIR's partial-sum rebuild, the edge shaper, the DAC
+outputs or the capture inputs. The pair's misses are short (28 ps at worst)
+and sit in paths that the pair's own repair had left near zero at 740.7 ps.
+The top's misses are nearly all paths that cross the die between the centre
+column and the far pairs, or that start from the one reset register.
+
+The pair
+--------
+
+The pair was rebuilt at 689.6 ps with no change to its flow: synthesis and
+the repairs aim at the new period. Sign-off's timing on the new layout
+(``signoff run --only parasitics,slack,electrical``) passed: setup +4.5 ps at
+SS, hold +9.9 ps, every electrical item. The flow's own last report gave
++2.5 ps. The averager and FIR-lane paths that missed on release 1.2's layout
+were met by the repairs at the new period.
+
+The top
+-------
+
+Each attempt below was judged by sign-off's timing and electrical checks on
+the routed top (``signoff run --only parasitics,slack,electrical``), after the
+flow's own figures at the tree and at the end. The flow's extraction and
+timing were first measured against sign-off's on release 1.2's layouts
+(runs/correlation.rst), and the repair margins follow from that: setup 25 ps,
+routed slew target 280 ps. The flow's DAC outputs read 38 to 57 ps worse than
+sign-off's, because the flow takes the early arrival at the port reference
+register, so the flow's SDC gives them 30 ps less output delay than
+sign-off's 449 ps. Without this, repair buffered the pairs' outputs until
+global routing overflowed (8,016 tracks on the first run).
+
+.. list-table:: Attempts on the top, sign-off at SS
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - setup (failing endpoints)
+     - worst classes
+   * - first rebuild
+     - release 1.2's flow at the new period
+     - -105.9 ps (155); hold -12.6 ps at FF on the capture inputs
+     - ``pat_valid`` into pair 3, phase code
+   * - phase-code branch at the pair's leaf
+     - the phase-code registers clocked from the nearest pair's clock
+       net, not the root; bus and seed taps still on the routed layout
+     - -27.1 ps (11); shift hold -10.5 ps at FF on ``scan_in``
+     - LMS seed -27.1, register bus -15.8, pattern inputs -15.6
+   * - tree by register group
+     - the early and late taps made after the tree instead of on the
+       routed layout; the phase-code branch at the tree net nearest 250 ps
+       at SS; shift budgets on the pairs' chain inputs
+     - -61.6 ps (400)
+     - LMS seed -61.6, register bus -45.2, capture and pattern inputs -43.4,
+       DAC outputs -6.4 (155)
+   * - branch buffer at its tap, chain inputs without -add_delay
+     - the review's Q1 and Q5
+     - -95.9 ps (58); four slew misses, worst 421 ps
+     - LMS seed -95.9 on one net with a 421 ps slew, capture and pattern
+       inputs -24.5, cycle counter -25.8

@@ -728,3 +728,35 @@ integration notes' budget tables add up. Nothing outside the records of
 release 1.2 names ``seed_tap_clk_*``, ``seed_second_tap`` or ``SEED_SKEW_*``.
 Not checked here: flat timing, the scan shift simulation, equivalence, power,
 IR and the layout checks other than the crossing count.
+
+After the review
+~~~~~~~~~~~~~~~~
+
+The findings were taken up in commit 0e84380, and the clean ``make signoff``
+at that commit is the covering run (runs/speed_grade_1_45.rst).
+
+- Q1 and Q2: the phase-code branch is taken from the tree net upstream of the
+  nearest pair's clock pin whose arrival at SS lies nearest below 250 ps, and
+  its buffer stands beside that net's driver, so the net gains only the
+  buffer's input. The tree step logs the four pairs' clock-pin arrivals
+  (77 to 95 ps of their registers behind the top's mean). The phase-code
+  pins meet the PLL's setup at sign-off.
+- Q3: the bench is locked. ``reset_reg`` and the checks that need every
+  bench run (gatesim, coverage, mutants) stand in signoff/pending at both
+  levels, and ``make sim`` lists ``reset_reg`` as a known miss that must fail
+  as listed.
+- Q5: the pairs' chain inputs take one delay each, as proposed. The same
+  cause also padded the capture and pattern inputs (100 to 130 ps of hold
+  buffers) through the shift budgets and hold margins added with
+  ``-add_delay``, so those are now set only once the tree exists.
+- Q6: 100 nets cross the PLL on the grade's final layout, at the ceiling.
+- Q10: not changed. The pair's ``pat_valid`` budget stays at 560 ps; the
+  misses on the grade's last layout are on ``pat_prof`` and ``cap_data``
+  into pair 0, whose route from its port buffer takes about 155 ps against
+  the pair's 50 ps allowance.
+- Q11: the margins stay (setup 25 ps, hold 10 ps, routed slew 280 ps), and
+  the pair sets none, since its own repairs met sign-off at +4.5 ps with
+  the flow at +2.5 ps. The correlation was not run again on the grade's
+  layouts.
+- Q12 and Q13: the comments and the message id are mended; the locked
+  limits file keeps its comment.

@@ -260,10 +260,12 @@ and the tree's root is the mux output.
 
 As built, the tree's root is the single clock mux, fixed beside the PLL's
 clock output. The 64 registers that drive the PLL's ``phase_code`` pins stand in
-a region of 16 rows under those pins and hang on one buffer fed from the clock
-net of the nearest pair's clock pin (flow/top/early_taps.tcl). In release 1.2
-that buffer hung at the mux output, and the registers launched about 130 ps
-after the source. Their data come from the ``phase_stage`` registers on the
+a region of 16 rows under those pins and hang on one buffer fed from the tree
+net upstream of the nearest pair's clock pin whose arrival at SS lies nearest
+below 250 ps (flow/top/early_taps.tcl). The buffer stands beside that net's
+driver, so the pair's clock sees only its input. In release 1.2 the buffer
+hung at the mux output, and the registers launched about 130 ps after the
+source. Their data come from the ``phase_stage`` registers on the
 balanced tree. The lock register stands in
 the same region but stays on the balanced tree: on the early branch, the hold
 padding after it fell into the reset counter's setup paths. Its hold against
@@ -273,16 +275,15 @@ them, flat timing put the pairs' registers 25 to 35 ps after the top's mean at
 SS in the 1.35 GHz grade (runs/top_closure.rst).
 
 Three groups of the top's registers move on the tree once it is built
-(flow/top/clock_edits.tcl). The LMS seed registers take their clock two
-buffers later and the bus master's read-data registers one buffer later,
-because they capture from all four pairs and their paths onward have time to
-spare. The staging, register-bus and LMS profile registers in the centre
+(flow/top/clock_edits.tcl). The LMS seed registers take their clock four
+buffers later and the bus master's read-data registers two buffers later,
+because they capture from all four pairs and their paths onward keep over
+140 ps. The staging, register-bus and LMS profile registers in the centre
 column take theirs one buffer earlier, because they launch to all four pairs.
-On the top of commit 019e6be, sign-off's SS figures put the seed registers
-64 ps and the read-data registers 57 ps after the mean of the core registers
-(544.9 ps), the early group 30 to 33 ps before it and the phase-code registers
-44 ps before it. The branch's load also delays pair 1's own clock on that
-layout (doc/design_review.rst, Q1).
+The tree step also logs each pair's clock-pin arrival against the top's mean
+(flow/top/pair_balance.tcl). On the layout of commit 0e84380 the top's
+registers average 571.5 ps at SS on placement estimates, and the pairs'
+registers sit 77 to 95 ps behind that (runs/speed_grade_1_45.rst).
 
 ``core_clk`` and ``reg_clk`` are asynchronous. Every crossing is a two-flop
 synchronizer or data qualified by one. We bound each crossing path with

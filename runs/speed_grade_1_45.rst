@@ -164,3 +164,65 @@ global routing overflowed (8,016 tracks on the first run).
      - -95.9 ps (58); four slew misses, worst 421 ps
      - LMS seed -95.9 on one net with a 421 ps slew, capture and pattern
        inputs -24.5, cycle counter -25.8
+   * - no added delays before the tree, more late buffers (0e84380)
+     - the shift budgets and hold margins added with ``-add_delay`` set only
+       once the tree exists; seed registers four buffers late, read-data two
+     - -31.1 ps (88); six slew misses, worst 349 ps; shift hold -1.6 ps
+     - capture and pattern inputs into pair 0 -31.1, staging to pair 3
+       -25.8, LMS seed -19.1, register bus -8.6
+
+A further attempt moved the pairs' clock pins to earlier tree nets, with
+delay stages beside each pin, so that their registers would sit a planned
+80 ps behind the top's mean. It was stopped at the tree: a tap net in the
+centre column reaches a far pair over a long wire, and pairs 0 and 1 came
+out later (438 and 454 ps at SS) than the tree builder had left them (385 and
+390 ps). The step now only logs the balance.
+
+The phase-code branch was first taken from the nearest pair's own leaf net.
+That net lay 280 ps down one tree and about 600 ps down another, where the
+PLL's phase-code setup missed by 148 ps in the flow, and on a third the
+branch's input slowed pair 1's clock by about 85 ps (review finding Q1).
+The branch is now taken at the tree net nearest below 250 ps at SS, with its
+buffer beside that net's driver. One run gave ``scan_in[48]`` a ``scan_clk``
+delay beside its ``reg_clk`` one, and the crossing bound from ``scan_clk`` to
+``reg_clk`` then read -3.9 ns on it. That run was stopped, and the input
+keeps ``reg_clk`` alone.
+
+The clock tree
+--------------
+
+The tree builder balances the top's registers against the pairs' clock pins
+with the pairs' internal insertion from their views, but to no fixed aim:
+the pairs' registers came 77 to 208 ps behind the top's mean at SS in the
+runs above. The pair's own registers sit about 300 ps behind its clock pin
+at SS (305 ps in its flow). On the last layout the tree step logs:
+
+.. list-table:: Tree at SS, placement estimates, commit 0e84380
+   :header-rows: 1
+
+   * - group
+     - target
+     - result
+   * - top registers
+     - the balanced tree
+     - mean 571.5 ps
+   * - pairs' registers
+     - within 100 ps behind the top's mean
+     - 77.3 to 95.5 ps behind (clock pins at 348.8 to 366.9 ps)
+   * - phase-code registers
+     - a tap nearest below 250 ps
+     - tap net at 202.8 ps
+   * - seed registers
+     - four buffers late, about 100 ps
+     - 100 registers behind four buffers
+   * - bus master's read-data registers
+     - two buffers late, about 50 ps
+     - 32 registers behind two buffers
+   * - staging, bus and LMS profile registers
+     - one tree level early
+     - 66 registers
+
+The top's two memories stay ungated. Why gating them moved the top's
+registers 65 to 80 ps against the pairs in release 1.2's work was not traced
+further: the pairs' balance moves by more than that between trees of the
+same design, so the gating's share could not be told apart.

@@ -42,8 +42,12 @@ macro places, and shortens the core period. For chip integration:
   and 178.0 mW for the die on sign-off's workload at TT. Power and drop
   figures are under Power.
 - The PLL's figures and views are unchanged.
-- Sign-off of the grade: pair (figure from the release run), top (figure from
-  the release run).
+- Sign-off of the grade, from the clean ``make signoff`` at 0e84380: the pair
+  is SIGNOFF OPEN on the locked bench's ``reset_reg`` window alone (setup
+  +4.5 ps at SS), and the top is SIGNOFF FAIL (setup -31.1 ps at SS, the
+  phase-code registers' clock slew and the ``pat_valid`` register's port
+  skew), so the grade is not signed off and no release is declared at it
+  (runs/speed_grade_1_45.rst). Use release 1.2's views for integration.
 
 Release 1.2
 -----------
@@ -251,8 +255,8 @@ Clocks and modes
      - made by the PLL
      - 689.6 ps (8 x ``ref_clk``)
      - 50 ps source latency at the PLL's output, and a mean insertion at SS to
-       the registers of (figure from the release run), about 520 ps on the
-       layout of commit 7028b46
+       the registers of 587.9 ps on the layout of commit 0e84380 (not signed
+       off), about 520 ps on the layout of commit 7028b46
    * - ``reg_clk``
      - ``reg_clk``
      - 10 ns
@@ -398,19 +402,19 @@ budgets of 330, 370 and 480 ps. Flat timing of both grades:
      - 1.45 GHz grade, 689.6 ps
    * - func setup, SS
      - +3.6 ps
-     - (figure from the release run)
+     - -43.8 ps (the pairs' DAC outputs) (0e84380)
    * - func hold, SS and FF
      - +24.4 and +3.5 ps
-     - (figure from the release run)
+     - +20.8 and +10.0 ps (0e84380)
    * - shift setup, SS, and hold, FF
      - +140.4 and +3.6 ps
-     - (figure from the release run)
+     - +125.7 and +3.3 ps (0e84380)
    * - PLL phase code setup and hold, FF
      - +408.1 and +53.5 ps
-     - (figure from the release run)
+     - +131.7 and +193.5 ps (0e84380)
    * - PLL lock
      - +235.3 ps
-     - (figure from the release run)
+     - +32.3 ps (0e84380)
 
 Power
 -----
@@ -482,15 +486,15 @@ without glitches.
    * - a pair
      - at most 37.5 mW
      - 26.81 mW
-     - (figure from the release run)
+     - 28.66 mW (0e84380)
    * - the die
      - at most 178.0 mW
      - 136.1 mW
-     - (figure from the release run)
+     - 145.4 mW (0e84380)
    * - each 256x128 memory
      -
      - 8.76 mW (3.76 from its Liberty)
-     - (figure from the release run)
+     - 9.40 mW (4.02 from its Liberty, 0e84380)
    * - the PLL
      -
      - 7.5 mW
@@ -498,7 +502,7 @@ without glitches.
    * - the top's own cells
      -
      - 3.9 mW
-     - (figure from the release run)
+     - 4.5 mW (0e84380)
 
 runs/power/ breaks release 1.2's figures down by cell class, master and unit.
 
@@ -528,19 +532,19 @@ Workload power.
      - 1.45 GHz grade, 689.6 ps
    * - sign-off, PLL at 7.5 mW, at the PLL's VDD and VSS pins
      - 4.25% and 2.68%
-     - (figure from the release run)
+     - 4.26% and 2.69% (0e84380)
    * - checks/ir_drop.py, PLL at 1.5 mW, at the PLL's VDD and VSS pins
      - 0.86% and 0.56%
-     - (figure from the release run)
+     - 0.86% and 0.56% (0e84380)
    * - checks/ir_drop.py, worst on VDD and VSS (pair 1's centre)
      - 0.89% and 1.01%
-     - (figure from the release run)
+     - 0.95% and 1.09% (0e84380)
    * - the same with the pair's own drop
      - 1.25% and 1.39%
-     - (figure from the release run)
+     - 1.42% and 1.48% (0e84380)
    * - the pair's own drop (sign-off)
      - 0.38%
-     - (figure from the release run)
+     - 0.47% on VDD, 0.40% on VSS (0e84380)
 
 The top's drop must stay within 2%, and a pair's centre with its own drop
 within 3%. The figures are static, and leave out the PLL's own wiring inward of

@@ -386,6 +386,17 @@ same figures.
      - 0
      - 21,842, 121,526 die
      - release_1_2.rst
+   * - 1.45 GHz grade (clean make signoff, 0e84380)
+     - pair, top
+     - 10
+     - whole sign-off runs and every own check
+     - +4.5, -31.1
+     - 0, -0.625
+     - +9.9 (FF), -1.6 (shift FF)
+     - 0
+     - 0
+     - 21,842, 121,526 die
+     - speed_grade_1_45.rst
 
 Other records: flat_timing.rst (flat timing of both levels and its fidelity),
 review_top_rtl.rst (review of the top's RTL changes and the bench's new
@@ -400,4 +411,6 @@ eco_cap_passes_bench.rst (the bench of release 1.1's passes left in
 work, with the breakdowns in power/), pll_crossing.rst (the own check that
 counts the top's nets across the PLL, on release 1.2's layouts),
 correlation.rst (the flow's extraction against sign-off's on release 1.2's
-layouts, and the margins that follow).
+layouts, and the margins that follow), speed_grade_1_45.rst (the 1.45 GHz
+grade: release 1.2's layouts timed at 689.6 ps, the attempts on the top and
+the clean make signoff at 0e84380).

@@ -226,3 +226,76 @@ The top's two memories stay ungated. Why gating them moved the top's
 registers 65 to 80 ps against the pairs in release 1.2's work was not traced
 further: the pairs' balance moves by more than that between trees of the
 same design, so the gating's share could not be told apart.
+
+The clean make signoff at 0e84380
+---------------------------------
+
+``make -k signoff`` ran in a clean checkout of 0e84380 with an empty build
+folder, 8 threads, from 07:27 to 08:45. Both finished DEFs equal those of the
+development build byte for byte. make ended 2: the top's sign-off failed, so
+make skipped the top's drop stand-in, which was then run by hand on the same
+build, and flat timing failed.
+
+::
+
+   SIGNOFF OPEN txffe_pair (not signed off): 25 passed; open: bench, coverage,
+     mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF FAIL txffe (not signed off): 20 passed; failed: clocks; open: bench,
+     coverage, mutants, gatesim, ir, slack, electrical, levels; not
+     applicable: frozen, antenna, rebuilt, faults, record
+   fail slew/func/TT: 268.53 ps (at most 60), u_lock_phase.pll_phase_code[5]$_DFF_P_/CLK; 110 of 4030 pins over
+   fail port_skew/func/SS/core_clk: 0.049199 ns (at most 0.03448), u_cycle_count.pat_valid_q$_SDFF_PP0_/CLK
+   FAIL flat_setup_func_ss: -43.80 ps, not listed in signoff/pending
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - pair
+     - top
+   * - setup at SS, TT, FF (ps)
+     - +4.5, +45.1, +59.0
+     - -31.1 (88 endpoints), +69.9, +101.9
+   * - hold, worst (ps)
+     - +9.9 (FF)
+     - +13.3 (FF); shift -1.6 (FF)
+   * - power (mW)
+     - 28.66
+     - 145.4
+   * - mean clock arrival at SS (ps)
+     - 281.3
+     - 587.9
+   * - drop
+     - 0.47%
+     - sign-off 4.26% and 2.69% (tool row); own check 0.86% and 0.56% at
+       the PLL's pins, 0.95% and 1.09% worst
+   * - synthesized cells
+     - 53,924
+     - 23,932
+
+The clocks failures are a consequence of mending Q1: the phase-code branch's
+buffer now stands beside its tap and drives the long wire to the registers
+under the PLL, and earlier attempts were judged by sign-off's timing and
+electrical checks only, which do not measure clock slew. A second buffer
+beside the registers is the fix; it was not built, for lack of time. Both
+misses are listed in signoff/pending for the next run.
+
+Flat timing reads the pairs' DAC outputs 43.8 ps short at SS, where the top's
+own sign-off, timing the pairs through their views, reads them clear; inside
+the pairs flat timing reads pair 2 at -6.7 ps and pair 3 at -17.1 ps, with
+the top's clock at their pins. Sign-off's IR check at version 1.6d still
+loads the PLL's whole 7.5 mW on VDD and VSS (4.2551% and 2.6856%), so the
+``tool:`` row stands.
+
+Open
+----
+
+- The locked bench's ``reset_reg`` window (doc/design_review.rst, Q3): the
+  pair cannot reach SIGNOFF PASS at the grade's reference period until the
+  bench's owner widens it.
+- The top's setup, shift hold, slew, clock slew and port skew, and flat
+  timing, as above. The tree has no fixed aim for the pairs' balance, and
+  100 nets still route round the PLL.
+- The correlation was not measured again on the grade's layouts, and the
+  top's two memories stay ungated.
+- No release is declared at 1.45 GHz; release 1.2 is the current release.

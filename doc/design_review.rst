@@ -432,10 +432,12 @@ function. The findings are P1 to P7.
        the column: 21 there in release 1.1, 3 at 864690e
        (``u_lms.lms_valid[2]`` moved from (346.2, 213.8) to (244.9, 150.9)).
      - minor
-     - Not mended in this release. Skipping clock nets and nets driven from
+     - Not mended in release 1.2. Skipping clock nets and nets driven from
        the column changed the placement, and the top's ECO then ended 109 ps
-       short of setup; the layout of 2deb936 keeps the move.
-     - open; runs/power_recovery.rst
+       short of setup; the layout of 2deb936 keeps the move. Mended for the
+       1.45 GHz grade (019e6be): nets that reach a clock pin are skipped
+       (Q8).
+     - runs/power_recovery.rst; Q8
    * - P2
      - The repairs after the move put buffers and rebuilt logic on both
        sides of the PLL again: 93 nets with pins on both sides at placement
@@ -445,9 +447,10 @@ function. The findings are P1 to P7.
        extraction.
      - minor
      - Recorded with the counts. A second move after the setup repair made
-       setup worse by 35 to 110 ps and was not kept. No own check counts these
-       nets.
-     - open; runs/power_recovery.rst
+       setup worse by 35 to 110 ps and was not kept. checks/pll_crossing.py
+       now counts these nets in make signoff, at most 100 (runs/pll_crossing.rst);
+       the grade's final layout at 0e84380 has 100.
+     - make signoff (layout_checks); make ci-cases
    * - P3
      - The blockages beside the PLL stayed to the end, so the gaps lost
        about 4,400 decaps and all fill, and the first cells of four ports whose

@@ -427,3 +427,34 @@ Open points
 - The script was seen to fail on a sign-off table with an unreadable slack, a
   missing FF SPEF and a batch command that exits with an error (``CORRELATION
   FAILED``, exit 1). Those inputs are not kept as test cases.
+
+On the 1.45 GHz layouts
+-----------------------
+
+The script was run again, with its slew step written as one procedure for
+pins and ports, on the layouts of the clean ``make signoff`` at 0e84380 (4
+threads, exit 0). Offsets are the flow's extraction less sign-off's, over the
+worst 100 endpoints or nets by sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - pair
+     - top
+   * - setup at SS: mean, max
+     - +1.8, +3.2 ps
+     - +5.3, +16.7 ps (``u_pair3/stg_point[4]``; +15.9 ps on
+       ``u_lms.seed_q[3]``)
+   * - hold at FF: mean, max
+     - +0.4, +2.6 ps
+     - +4.5, +8.2 ps (``u_pair0/pat_sym[2]``)
+   * - slew at SS: sign-off over flow, max
+     - 0.993
+     - 1.135 (``net16204``, 328 ps at sign-off, 303 ps in the flow)
+
+The top's setup and hold offsets lie inside the 25 ps and 10 ps margins, and
+the slew ratio inside the 1.143 that sets the 280 ps target. The six slew
+misses at sign-off on this layout are nets that the flow itself reads above
+280 ps (``net10204``: 324 ps in the flow, 349 ps at sign-off), so the routed
+repair left them, rather than the extraction hiding them.

@@ -116,18 +116,21 @@ The pair
 --------
 
 The pair was rebuilt at 689.6 ps with no change to its flow: synthesis and
-the repairs aim at the new period. Sign-off's timing on the new layout
-(``signoff run --only parasitics,slack,electrical``) passed: setup +4.5 ps at
-SS, hold +9.9 ps, every electrical item. The flow's own last report gave
+the repairs aim at the new period. Sign-off's timing (``signoff run --only
+parasitics,slack,electrical``) on the layout that commit 719b01f builds,
+which the clean make signoff at 0e84380 built again byte for byte, passed:
+setup +4.5 ps at SS, hold +9.9 ps, every electrical item. The flow's own last report gave
 +2.5 ps. The averager and FIR-lane paths that missed on release 1.2's layout
 were met by the repairs at the new period.
 
 The top
 -------
 
-Each attempt below was judged by sign-off's timing and electrical checks on
-the routed top (``signoff run --only parasitics,slack,electrical``), after the
-flow's own figures at the tree and at the end. The flow's extraction and
+Each attempt below is a development build of the sources as they stood
+between 719b01f and 0e84380, uncommitted except the last. Each was judged by
+sign-off's timing and electrical checks on the routed top (``signoff run
+--only parasitics,slack,electrical``), after the flow's own figures at the
+tree and at the end. The flow's extraction and
 timing were first measured against sign-off's on release 1.2's layouts
 (runs/correlation.rst), and the repair margins follow from that: setup 25 ps,
 routed slew target 280 ps. The flow's DAC outputs read 38 to 57 ps worse than
@@ -235,6 +238,10 @@ folder, 8 threads, from 07:27 to 08:45. Both finished DEFs equal those of the
 development build byte for byte. make ended 2: the top's sign-off failed, so
 make skipped the top's drop stand-in, which was then run by hand on the same
 build, and flat timing failed.
+The commit after the run that moves the clock edits' arrival procedure into
+flow/top/slow_arrival.tcl and mends comments in the top's flow was built
+again in the development build: the top's DEF equals this run's byte for
+byte, and no input of the pair changed.
 
 ::
 
@@ -281,7 +288,10 @@ beside the registers is the fix; it was not built, for lack of time. Both
 misses are listed in signoff/pending for the next run.
 
 Flat timing reads the pairs' DAC outputs 43.8 ps short at SS, where the top's
-own sign-off, timing the pairs through their views, reads them clear; inside
+own sign-off, timing the pairs through their views, reads them clear. The
+flow's 30 ps relief on those outputs was set against the top's sign-off, not
+against flat timing, so it may have let the flow stop short on them there;
+that was not measured; inside
 the pairs flat timing reads pair 2 at -6.7 ps and pair 3 at -17.1 ps, with
 the top's clock at their pins. Sign-off's IR check at version 1.6d still
 loads the PLL's whole 7.5 mW on VDD and VSS (4.2551% and 2.6856%), so the

@@ -60,28 +60,26 @@ foreach side {max min} {
 
 # SLEWS
 # The worst slew over a net's pins, with the pin and the smallest limit there.
+proc note_slew {terminal} {
+  global worst
+  set net [get_nets -quiet -of_objects $terminal]
+  if {$net in {"" NULL}} return
+  set slew [get_property $terminal slew_max]
+  if {$slew eq ""} return
+  set key [get_full_name $net]
+  if {![info exists worst($key)] || $slew > [lindex $worst($key) 0]} {
+    set worst($key) [list $slew [get_full_name $terminal]]
+  }
+}
+
 set nets 0
 foreach inst [get_cells *] {
   foreach pin [get_pins -of_objects $inst] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net in {"" NULL}} continue
-    set slew [get_property $pin slew_max]
-    if {$slew eq ""} continue
-    set key [get_full_name $net]
-    if {![info exists worst($key)] || $slew > [lindex $worst($key) 0]} {
-      set worst($key) [list $slew [get_full_name $pin]]
-    }
+    note_slew $pin
   }
 }
 foreach port [get_ports *] {
-  set net [get_nets -quiet -of_objects $port]
-  if {$net in {"" NULL}} continue
-  set slew [get_property $port slew_max]
-  if {$slew eq ""} continue
-  set key [get_full_name $net]
-  if {![info exists worst($key)] || $slew > [lindex $worst($key) 0]} {
-    set worst($key) [list $slew [get_full_name $port]]
-  }
+  note_slew $port
 }
 foreach key [array names worst] {
   lassign $worst($key) slew pin

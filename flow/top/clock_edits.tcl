@@ -1,4 +1,5 @@
 # CLOCK EDITS AFTER THE TREE
+source flow/top/slow_arrival.tcl
 source flow/top/early_taps.tcl
 source flow/top/pair_balance.tcl
 source flow/top/seed_skew.tcl

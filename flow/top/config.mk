@@ -103,10 +103,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_gate_clones
 
 # The phase-code and lock registers stand in a region under the PLL's pins
 # (flow/top/place.tcl). The phase-code registers leave the tree for a branch
-# of their own, taken from the nearest pair's clock net
-# (flow/top/early_taps.tcl), and shift as one run in their chain. The lock register stays on the tree: on the early branch, the
-# hold padding after it fell into the reset counter's setup paths (-174 ps),
-# while on the tree it pads only the PLL's lock net.
+# of their own, taken from the tree net nearest below EARLY_BRANCH_TARGET ps
+# at SS (flow/top/early_taps.tcl), and shift as one run in their chain. The
+# lock register stays on the tree: on the early branch, the hold padding after
+# it fell into the reset counter's setup paths (-174 ps), while on the tree it
+# pads only the PLL's lock net.
 export PHASE_REGION_CELLS = u_lock_phase.pll_phase_code* u_lock_phase.lock*
 export CTS_EDIT_TCL = flow/top/clock_edits.tcl
 # Planned skew by register group, after the tree (flow/top/seed_skew.tcl,

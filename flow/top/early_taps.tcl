@@ -77,14 +77,6 @@ if {$start eq "" || $start eq "NULL"} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc slow_arrival {pin_name} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins $pin_name]]
-  if {![regexp {\(core_clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
-    utl::error FLW 924 "early branch: no slow arrival of core_clk at $pin_name"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
 set root [[$mux findITerm Y] getNet]
 set root_arrival [slow_arrival "[$mux getName]/Y"]
 set net $start

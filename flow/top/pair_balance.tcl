@@ -13,21 +13,13 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc pair_pin_arrival {pin_name} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins $pin_name]]
-  if {![regexp {\(core_clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
-    utl::error FLW 951 "pair balance: no slow arrival of core_clk at $pin_name"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
 set top_mean [mean_clock_arrival core_clk slow]
 set pairs 0
 foreach iterm [$block getITerms] {
   if {![string match $::env(EARLY_BRANCH_TAP) [$iterm getName]]} {
     continue
   }
-  set arrival [pair_pin_arrival [$iterm getName]]
+  set arrival [slow_arrival [$iterm getName]]
   utl::info FLW 956 [format "pair balance: %s at %.1f ps at SS, its registers about %.1f ps behind the top's mean of %.1f ps" \
     [$iterm getName] $arrival [expr {$arrival + $::env(PAIR_CLOCK_INSERTION) - $top_mean}] $top_mean]
   incr pairs

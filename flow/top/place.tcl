@@ -83,9 +83,9 @@ utl::info FLW 914 "region phase_code holds $count cells in [format %.1f $phase_l
 # PHASE-CODE STAGE
 # The stage registers launch on the balanced tree, about 320 ps after the
 # early branch's registers take their clock, which leaves them some 370 ps of
-# the 689.6 ps cycle for the wire. The pairs' phase_code outputs have the pairs'
-# 345 ps share of a whole cycle to reach them. So the stage registers take the rows just below
-# the phase-code region, and the long wire from the pairs falls on the side
+# the 689.6 ps cycle for the wire. The pairs' phase_code outputs have the
+# pairs' 345 ps share of a whole cycle to reach them. So the stage registers
+# take the rows just below the phase-code region, and the long wire from the pairs falls on the side
 # with the time. Left to the placer, the stage registers of pair 1 went to
 # pair 1's edge, 157 um from the PLL, and missed setup by 12 ps.
 set stage_top $phase_bottom

@@ -19,6 +19,7 @@
   "rtl/txffe_lock_phase.sv",
   "rtl/txffe_pair.sv",
   "rtl/txffe_pair_input.sv",
+  "rtl/txffe_pair_link.sv",
   "rtl/txffe_pair_regs.sv",
   "rtl/txffe_pin.sv",
   "rtl/txffe_profile_mem.sv",

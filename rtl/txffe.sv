@@ -33,6 +33,12 @@ module txffe
   logic                       lock;
   logic                       pin_reset_n;
   logic                       core_reset_n;
+  logic                       reset_release;
+  logic                       phase_reset_n;
+  logic                       bus_reset_n;
+  logic                       lms_reset_n;
+  logic                       stage_reset_n;
+  logic [PAIRS-1:0]           pair_reset_n;
   logic                       reg_reset_n;
   logic                       core_running;
   logic                       reg_running;
@@ -121,24 +127,29 @@ module txffe
   );
 
   txffe_clocking u_clocking (
-    .pll_clk      (pll_clk),
-    .scan_clk     (scan_clk),
-    .test_mode    (test_mode),
-    .core_rst_n   (core_rst_n),
-    .lock         (lock),
-    .reg_clk      (reg_clk),
-    .reg_rst_n    (reg_rst_n),
-    .core_clk     (core_clk),
-    .pin_reset_n  (pin_reset_n),
-    .core_reset_n (core_reset_n),
-    .reg_reset_n  (reg_reset_n),
-    .core_running (core_running),
-    .reg_running  (reg_running)
+    .pll_clk       (pll_clk),
+    .scan_clk      (scan_clk),
+    .test_mode     (test_mode),
+    .core_rst_n    (core_rst_n),
+    .lock          (lock),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .core_clk      (core_clk),
+    .pin_reset_n   (pin_reset_n),
+    .core_reset_n  (core_reset_n),
+    .reset_release (reset_release),
+    .phase_reset_n (phase_reset_n),
+    .bus_reset_n   (bus_reset_n),
+    .lms_reset_n   (lms_reset_n),
+    .stage_reset_n (stage_reset_n),
+    .reg_reset_n   (reg_reset_n),
+    .core_running  (core_running),
+    .reg_running   (reg_running)
   );
 
   txffe_lock_phase u_lock_phase (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (phase_reset_n),
     .pin_reset_n     (pin_reset_n),
     .pll_lock        (pll_lock),
     .pair_phase_code (pair_phase_code),
@@ -167,7 +178,7 @@ module txffe
 
   txffe_reg_bridge u_reg_bridge (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (bus_reset_n),
     .reg_running (reg_running),
     .req_toggle  (req_toggle),
     .xfer_we     (xfer_we),
@@ -186,7 +197,7 @@ module txffe
   // CORE REGISTER BUS
   txffe_bus_master u_bus_master (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (bus_reset_n),
     .bus_req      (bus_req),
     .bus_we       (bus_we),
     .bus_addr     (bus_addr),
@@ -214,7 +225,7 @@ module txffe
 
   txffe_top_regs u_top_regs (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (bus_reset_n),
     .write           (top_write),
     .address         (bus_addr[7:0]),
     .wdata           (bus_wdata),
@@ -243,7 +254,7 @@ module txffe
 
   txffe_cycle_count u_cycle_count (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (bus_reset_n),
     .pat_valid        (pat_valid),
     .lms_stamp_strobe (lms_stamp_strobe),
     .cycle            (cycle),
@@ -255,7 +266,7 @@ module txffe
   // Only staging writes through the engine port, so the target's is tied off.
   txffe_wide_mem u_target_mem (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (stage_reset_n),
     .test_enable  (scan_en),
     .host_read    (target_read),
     .host_write   (target_write),
@@ -273,7 +284,7 @@ module txffe
 
   txffe_wide_mem u_staged_mem (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (stage_reset_n),
     .test_enable  (scan_en),
     .host_read    (staged_read),
     .host_write   (staged_write),
@@ -292,7 +303,7 @@ module txffe
   // STAGING
   txffe_stage_ctrl u_stage_ctrl (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (stage_reset_n),
     .test_enable  (scan_en),
     .start        (stg_start),
     .pause        (stage_pause),
@@ -311,7 +322,7 @@ module txffe
   // LMS ENGINE
   txffe_lms u_lms (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (lms_reset_n),
     .test_enable (scan_en),
     .start       (lms_start),
     .stop        (lms_stop),
@@ -336,10 +347,35 @@ module txffe
     .lms_seed    (lms_seed)
   );
 
+  // PAIR LINKS
+  txffe_pair_link u_link0 (
+    .clk           (core_clk),
+    .reset_release (reset_release),
+    .pair_rst_n    (pair_reset_n[0])
+  );
+
+  txffe_pair_link u_link1 (
+    .clk           (core_clk),
+    .reset_release (reset_release),
+    .pair_rst_n    (pair_reset_n[1])
+  );
+
+  txffe_pair_link u_link2 (
+    .clk           (core_clk),
+    .reset_release (reset_release),
+    .pair_rst_n    (pair_reset_n[2])
+  );
+
+  txffe_pair_link u_link3 (
+    .clk           (core_clk),
+    .reset_release (reset_release),
+    .pair_rst_n    (pair_reset_n[3])
+  );
+
   // PAIRS
   txffe_pair u_pair0 (
     .clk        (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (pair_reset_n[0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[11:0]),
@@ -373,7 +409,7 @@ module txffe
 
   txffe_pair u_pair1 (
     .clk        (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (pair_reset_n[1]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[23:12]),
@@ -407,7 +443,7 @@ module txffe
 
   txffe_pair u_pair2 (
     .clk        (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (pair_reset_n[2]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[35:24]),
@@ -441,7 +477,7 @@ module txffe
 
   txffe_pair u_pair3 (
     .clk        (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (pair_reset_n[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[47:36]),

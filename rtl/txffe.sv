@@ -113,6 +113,10 @@ module txffe
   logic [7:0]                 stg_point;
   logic [32*PAIRS-1:0]        stg_data;
   logic [PAIRS-1:0]           stg_busy;
+  logic [PAIRS-1:0]           pair_stg_active;
+  logic [PAIRS-1:0]           pair_stg_req;
+  logic [8*PAIRS-1:0]         pair_stg_point;
+  logic [PAIRS-1:0]           pair_stg_busy;
   logic                       stage_write;
   logic [7:0]                 stage_point;
   logic [127:0]               stage_word;
@@ -349,27 +353,59 @@ module txffe
 
   // PAIR LINKS
   txffe_pair_link u_link0 (
-    .clk           (core_clk),
-    .reset_release (reset_release),
-    .pair_rst_n    (pair_reset_n[0])
+    .clk               (core_clk),
+    .reset_release     (reset_release),
+    .pair_rst_n        (pair_reset_n[0]),
+    .centre_stg_active (stg_active),
+    .centre_stg_req    (stg_req),
+    .centre_stg_point  (stg_point),
+    .pair_stg_active   (pair_stg_active[0]),
+    .pair_stg_req      (pair_stg_req[0]),
+    .pair_stg_point    (pair_stg_point[7:0]),
+    .pair_stg_busy     (pair_stg_busy[0]),
+    .centre_stg_busy   (stg_busy[0])
   );
 
   txffe_pair_link u_link1 (
-    .clk           (core_clk),
-    .reset_release (reset_release),
-    .pair_rst_n    (pair_reset_n[1])
+    .clk               (core_clk),
+    .reset_release     (reset_release),
+    .pair_rst_n        (pair_reset_n[1]),
+    .centre_stg_active (stg_active),
+    .centre_stg_req    (stg_req),
+    .centre_stg_point  (stg_point),
+    .pair_stg_active   (pair_stg_active[1]),
+    .pair_stg_req      (pair_stg_req[1]),
+    .pair_stg_point    (pair_stg_point[15:8]),
+    .pair_stg_busy     (pair_stg_busy[1]),
+    .centre_stg_busy   (stg_busy[1])
   );
 
   txffe_pair_link u_link2 (
-    .clk           (core_clk),
-    .reset_release (reset_release),
-    .pair_rst_n    (pair_reset_n[2])
+    .clk               (core_clk),
+    .reset_release     (reset_release),
+    .pair_rst_n        (pair_reset_n[2]),
+    .centre_stg_active (stg_active),
+    .centre_stg_req    (stg_req),
+    .centre_stg_point  (stg_point),
+    .pair_stg_active   (pair_stg_active[2]),
+    .pair_stg_req      (pair_stg_req[2]),
+    .pair_stg_point    (pair_stg_point[23:16]),
+    .pair_stg_busy     (pair_stg_busy[2]),
+    .centre_stg_busy   (stg_busy[2])
   );
 
   txffe_pair_link u_link3 (
-    .clk           (core_clk),
-    .reset_release (reset_release),
-    .pair_rst_n    (pair_reset_n[3])
+    .clk               (core_clk),
+    .reset_release     (reset_release),
+    .pair_rst_n        (pair_reset_n[3]),
+    .centre_stg_active (stg_active),
+    .centre_stg_req    (stg_req),
+    .centre_stg_point  (stg_point),
+    .pair_stg_active   (pair_stg_active[3]),
+    .pair_stg_req      (pair_stg_req[3]),
+    .pair_stg_point    (pair_stg_point[31:24]),
+    .pair_stg_busy     (pair_stg_busy[3]),
+    .centre_stg_busy   (stg_busy[3])
   );
 
   // PAIRS
@@ -399,11 +435,11 @@ module txffe
     .lms_taps   (lms_taps),
     .lms_done   (lms_done[0]),
     .lms_seed   (lms_seed[TAP_VECTOR * 0 +: TAP_VECTOR]),
-    .stg_active (stg_active),
-    .stg_req    (stg_req),
-    .stg_point  (stg_point),
+    .stg_active (pair_stg_active[0]),
+    .stg_req    (pair_stg_req[0]),
+    .stg_point  (pair_stg_point[7:0]),
     .stg_data   (stg_data[31:0]),
-    .stg_busy   (stg_busy[0]),
+    .stg_busy   (pair_stg_busy[0]),
     .phase_code (pair_phase_code[15:0])
   );
 
@@ -433,11 +469,11 @@ module txffe
     .lms_taps   (lms_taps),
     .lms_done   (lms_done[1]),
     .lms_seed   (lms_seed[TAP_VECTOR * 1 +: TAP_VECTOR]),
-    .stg_active (stg_active),
-    .stg_req    (stg_req),
-    .stg_point  (stg_point),
+    .stg_active (pair_stg_active[1]),
+    .stg_req    (pair_stg_req[1]),
+    .stg_point  (pair_stg_point[15:8]),
     .stg_data   (stg_data[63:32]),
-    .stg_busy   (stg_busy[1]),
+    .stg_busy   (pair_stg_busy[1]),
     .phase_code (pair_phase_code[31:16])
   );
 
@@ -467,11 +503,11 @@ module txffe
     .lms_taps   (lms_taps),
     .lms_done   (lms_done[2]),
     .lms_seed   (lms_seed[TAP_VECTOR * 2 +: TAP_VECTOR]),
-    .stg_active (stg_active),
-    .stg_req    (stg_req),
-    .stg_point  (stg_point),
+    .stg_active (pair_stg_active[2]),
+    .stg_req    (pair_stg_req[2]),
+    .stg_point  (pair_stg_point[23:16]),
     .stg_data   (stg_data[95:64]),
-    .stg_busy   (stg_busy[2]),
+    .stg_busy   (pair_stg_busy[2]),
     .phase_code (pair_phase_code[47:32])
   );
 
@@ -501,11 +537,11 @@ module txffe
     .lms_taps   (lms_taps),
     .lms_done   (lms_done[3]),
     .lms_seed   (lms_seed[TAP_VECTOR * 3 +: TAP_VECTOR]),
-    .stg_active (stg_active),
-    .stg_req    (stg_req),
-    .stg_point  (stg_point),
+    .stg_active (pair_stg_active[3]),
+    .stg_req    (pair_stg_req[3]),
+    .stg_point  (pair_stg_point[31:24]),
     .stg_data   (stg_data[127:96]),
-    .stg_busy   (stg_busy[3]),
+    .stg_busy   (pair_stg_busy[3]),
     .phase_code (pair_phase_code[63:48])
   );
 

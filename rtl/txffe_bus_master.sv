@@ -62,7 +62,9 @@ module txffe_bus_master (
   assign staged_read = (state == ISSUE) & region_staged & ~bus_we & (slice == 2'd0);
   assign staged_write = (state == ISSUE) & region_staged & bus_we;
   assign mem_claim = (state == DRAIN) & stage_quiet & mem_port_access;
-  assign stage_pause = (state != IDLE);
+  // Staging pauses from the request pulse on, a cycle before DRAIN, so that
+  // the wait for reads in flight through the pair links stays at 4 cycles.
+  assign stage_pause = (state != IDLE) | bus_req;
 
   // READ DATA
   assign mem_rdata = region_target ? target_rdata : staged_rdata;

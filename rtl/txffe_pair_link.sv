@@ -4,7 +4,17 @@ module txffe_pair_link
 (
   input  logic                  clk,
   input  logic                  reset_release,      // next state of the core reset, from u_clocking
-  output logic                  pair_rst_n
+  output logic                  pair_rst_n,
+
+  // STAGING
+  input  logic                  centre_stg_active,
+  input  logic                  centre_stg_req,
+  input  logic [7:0]            centre_stg_point,
+  output logic                  pair_stg_active,
+  output logic                  pair_stg_req,
+  output logic [7:0]            pair_stg_point,
+  input  logic                  pair_stg_busy,
+  output logic                  centre_stg_busy
 );
 
   // RESET
@@ -12,6 +22,28 @@ module txffe_pair_link
   // copies in u_clocking.
   always_ff @(posedge clk) begin
     pair_rst_n <= reset_release;
+  end
+
+  // TO THE PAIR
+  always_ff @(posedge clk) begin
+    if (!pair_rst_n) begin
+      pair_stg_active <= 1'b0;
+      pair_stg_req <= 1'b0;
+      pair_stg_point <= '0;
+    end else begin
+      pair_stg_active <= centre_stg_active;
+      pair_stg_req <= centre_stg_req;
+      pair_stg_point <= centre_stg_point;
+    end
+  end
+
+  // TO THE CENTRE
+  always_ff @(posedge clk) begin
+    if (!pair_rst_n) begin
+      centre_stg_busy <= 1'b0;
+    end else begin
+      centre_stg_busy <= pair_stg_busy;
+    end
   end
 
 endmodule

@@ -19,13 +19,15 @@ module txffe_stage_ctrl (
 
   logic       issued_all;
   logic [7:0] next_point;
+  logic       link_wait;             // request crosses the pair links
   logic       read_wait;             // pair reads its accumulator
   logic       data_wait;             // pair output register loads
   logic       capture_clk;
 
   // REQUESTS
-  // One point per cycle. The pair answers from an output register loaded two
-  // edges after stg_req, and the word is taken at the edge after that.
+  // One point per cycle. The pair links register stg_req on its way out, the
+  // pair answers from an output register loaded two edges after its link, and
+  // the word is taken at the edge after that.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -61,12 +63,14 @@ module txffe_stage_ctrl (
   // RETURN PIPELINE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      link_wait <= 1'b0;
       read_wait <= 1'b0;
       data_wait <= 1'b0;
       write_enable <= 1'b0;
       write_point <= '0;
     end else begin
-      read_wait <= stg_req;
+      link_wait <= stg_req;
+      read_wait <= link_wait;
       data_wait <= read_wait;
       write_enable <= data_wait;
       if (write_enable) begin
@@ -78,7 +82,7 @@ module txffe_stage_ctrl (
     end
   end
 
-  assign quiet = ~(stg_req | read_wait | data_wait | write_enable);
+  assign quiet = ~(stg_req | link_wait | read_wait | data_wait | write_enable);
 
   // STAGED WORD
   txffe_clock_gate u_capture_gate (

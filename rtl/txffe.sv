@@ -73,6 +73,12 @@ module txffe
   logic [31:0]                rb_wdata;
   logic [PAIRS-1:0]           rb_ack;
   logic [32*PAIRS-1:0]        rb_rdata;
+  logic [PAIRS-1:0]           pair_rb_req;
+  logic [PAIRS-1:0]           pair_rb_we;
+  logic [13*PAIRS-1:0]        pair_rb_addr;
+  logic [32*PAIRS-1:0]        pair_rb_wdata;
+  logic [PAIRS-1:0]           pair_rb_ack;
+  logic [32*PAIRS-1:0]        pair_rb_rdata;
 
   // TIME STAMPS
   logic [31:0]                cycle;
@@ -363,7 +369,19 @@ module txffe
     .pair_stg_req      (pair_stg_req[0]),
     .pair_stg_point    (pair_stg_point[7:0]),
     .pair_stg_busy     (pair_stg_busy[0]),
-    .centre_stg_busy   (stg_busy[0])
+    .centre_stg_busy   (stg_busy[0]),
+    .centre_rb_req     (rb_req[0]),
+    .centre_rb_we      (rb_we),
+    .centre_rb_addr    (rb_addr),
+    .centre_rb_wdata   (rb_wdata),
+    .pair_rb_req       (pair_rb_req[0]),
+    .pair_rb_we        (pair_rb_we[0]),
+    .pair_rb_addr      (pair_rb_addr[12:0]),
+    .pair_rb_wdata     (pair_rb_wdata[31:0]),
+    .pair_rb_ack       (pair_rb_ack[0]),
+    .pair_rb_rdata     (pair_rb_rdata[31:0]),
+    .centre_rb_ack     (rb_ack[0]),
+    .centre_rb_rdata   (rb_rdata[31:0])
   );
 
   txffe_pair_link u_link1 (
@@ -377,7 +395,19 @@ module txffe
     .pair_stg_req      (pair_stg_req[1]),
     .pair_stg_point    (pair_stg_point[15:8]),
     .pair_stg_busy     (pair_stg_busy[1]),
-    .centre_stg_busy   (stg_busy[1])
+    .centre_stg_busy   (stg_busy[1]),
+    .centre_rb_req     (rb_req[1]),
+    .centre_rb_we      (rb_we),
+    .centre_rb_addr    (rb_addr),
+    .centre_rb_wdata   (rb_wdata),
+    .pair_rb_req       (pair_rb_req[1]),
+    .pair_rb_we        (pair_rb_we[1]),
+    .pair_rb_addr      (pair_rb_addr[25:13]),
+    .pair_rb_wdata     (pair_rb_wdata[63:32]),
+    .pair_rb_ack       (pair_rb_ack[1]),
+    .pair_rb_rdata     (pair_rb_rdata[63:32]),
+    .centre_rb_ack     (rb_ack[1]),
+    .centre_rb_rdata   (rb_rdata[63:32])
   );
 
   txffe_pair_link u_link2 (
@@ -391,7 +421,19 @@ module txffe
     .pair_stg_req      (pair_stg_req[2]),
     .pair_stg_point    (pair_stg_point[23:16]),
     .pair_stg_busy     (pair_stg_busy[2]),
-    .centre_stg_busy   (stg_busy[2])
+    .centre_stg_busy   (stg_busy[2]),
+    .centre_rb_req     (rb_req[2]),
+    .centre_rb_we      (rb_we),
+    .centre_rb_addr    (rb_addr),
+    .centre_rb_wdata   (rb_wdata),
+    .pair_rb_req       (pair_rb_req[2]),
+    .pair_rb_we        (pair_rb_we[2]),
+    .pair_rb_addr      (pair_rb_addr[38:26]),
+    .pair_rb_wdata     (pair_rb_wdata[95:64]),
+    .pair_rb_ack       (pair_rb_ack[2]),
+    .pair_rb_rdata     (pair_rb_rdata[95:64]),
+    .centre_rb_ack     (rb_ack[2]),
+    .centre_rb_rdata   (rb_rdata[95:64])
   );
 
   txffe_pair_link u_link3 (
@@ -405,7 +447,19 @@ module txffe
     .pair_stg_req      (pair_stg_req[3]),
     .pair_stg_point    (pair_stg_point[31:24]),
     .pair_stg_busy     (pair_stg_busy[3]),
-    .centre_stg_busy   (stg_busy[3])
+    .centre_stg_busy   (stg_busy[3]),
+    .centre_rb_req     (rb_req[3]),
+    .centre_rb_we      (rb_we),
+    .centre_rb_addr    (rb_addr),
+    .centre_rb_wdata   (rb_wdata),
+    .pair_rb_req       (pair_rb_req[3]),
+    .pair_rb_we        (pair_rb_we[3]),
+    .pair_rb_addr      (pair_rb_addr[51:39]),
+    .pair_rb_wdata     (pair_rb_wdata[127:96]),
+    .pair_rb_ack       (pair_rb_ack[3]),
+    .pair_rb_rdata     (pair_rb_rdata[127:96]),
+    .centre_rb_ack     (rb_ack[3]),
+    .centre_rb_rdata   (rb_rdata[127:96])
   );
 
   // PAIRS
@@ -422,12 +476,12 @@ module txffe
     .dac_code   (dac_code[255:0]),
     .cap_data   (cap_data[23:0]),
     .cap_valid  (cap_valid[1:0]),
-    .rb_req     (rb_req[0]),
-    .rb_we      (rb_we),
-    .rb_addr    (rb_addr),
-    .rb_wdata   (rb_wdata),
-    .rb_ack     (rb_ack[0]),
-    .rb_rdata   (rb_rdata[31:0]),
+    .rb_req     (pair_rb_req[0]),
+    .rb_we      (pair_rb_we[0]),
+    .rb_addr    (pair_rb_addr[12:0]),
+    .rb_wdata   (pair_rb_wdata[31:0]),
+    .rb_ack     (pair_rb_ack[0]),
+    .rb_rdata   (pair_rb_rdata[31:0]),
     .lms_valid  (lms_valid[0]),
     .lms_op     (lms_op),
     .lms_pin    (lms_pin[0]),
@@ -456,12 +510,12 @@ module txffe
     .dac_code   (dac_code[511:256]),
     .cap_data   (cap_data[47:24]),
     .cap_valid  (cap_valid[3:2]),
-    .rb_req     (rb_req[1]),
-    .rb_we      (rb_we),
-    .rb_addr    (rb_addr),
-    .rb_wdata   (rb_wdata),
-    .rb_ack     (rb_ack[1]),
-    .rb_rdata   (rb_rdata[63:32]),
+    .rb_req     (pair_rb_req[1]),
+    .rb_we      (pair_rb_we[1]),
+    .rb_addr    (pair_rb_addr[25:13]),
+    .rb_wdata   (pair_rb_wdata[63:32]),
+    .rb_ack     (pair_rb_ack[1]),
+    .rb_rdata   (pair_rb_rdata[63:32]),
     .lms_valid  (lms_valid[1]),
     .lms_op     (lms_op),
     .lms_pin    (lms_pin[0]),
@@ -490,12 +544,12 @@ module txffe
     .dac_code   (dac_code[767:512]),
     .cap_data   (cap_data[71:48]),
     .cap_valid  (cap_valid[5:4]),
-    .rb_req     (rb_req[2]),
-    .rb_we      (rb_we),
-    .rb_addr    (rb_addr),
-    .rb_wdata   (rb_wdata),
-    .rb_ack     (rb_ack[2]),
-    .rb_rdata   (rb_rdata[95:64]),
+    .rb_req     (pair_rb_req[2]),
+    .rb_we      (pair_rb_we[2]),
+    .rb_addr    (pair_rb_addr[38:26]),
+    .rb_wdata   (pair_rb_wdata[95:64]),
+    .rb_ack     (pair_rb_ack[2]),
+    .rb_rdata   (pair_rb_rdata[95:64]),
     .lms_valid  (lms_valid[2]),
     .lms_op     (lms_op),
     .lms_pin    (lms_pin[0]),
@@ -524,12 +578,12 @@ module txffe
     .dac_code   (dac_code[1023:768]),
     .cap_data   (cap_data[95:72]),
     .cap_valid  (cap_valid[7:6]),
-    .rb_req     (rb_req[3]),
-    .rb_we      (rb_we),
-    .rb_addr    (rb_addr),
-    .rb_wdata   (rb_wdata),
-    .rb_ack     (rb_ack[3]),
-    .rb_rdata   (rb_rdata[127:96]),
+    .rb_req     (pair_rb_req[3]),
+    .rb_we      (pair_rb_we[3]),
+    .rb_addr    (pair_rb_addr[51:39]),
+    .rb_wdata   (pair_rb_wdata[127:96]),
+    .rb_ack     (pair_rb_ack[3]),
+    .rb_rdata   (pair_rb_rdata[127:96]),
     .lms_valid  (lms_valid[3]),
     .lms_op     (lms_op),
     .lms_pin    (lms_pin[0]),

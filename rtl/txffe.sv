@@ -107,6 +107,8 @@ module txffe
   logic [1:0]                 lms_op;
   logic [PAIRS-1:0]           lms_done;
   logic [PAIRS*TAP_VECTOR-1:0] lms_seed;
+  logic [PAIRS-1:0]           pair_lms_done;
+  logic [PAIRS*TAP_VECTOR-1:0] pair_lms_seed;
 
   // STAGING
   logic                       stg_start;
@@ -381,7 +383,11 @@ module txffe
     .pair_rb_ack       (pair_rb_ack[0]),
     .pair_rb_rdata     (pair_rb_rdata[31:0]),
     .centre_rb_ack     (rb_ack[0]),
-    .centre_rb_rdata   (rb_rdata[31:0])
+    .centre_rb_rdata   (rb_rdata[31:0]),
+    .pair_lms_done     (pair_lms_done[0]),
+    .pair_lms_seed     (pair_lms_seed[TAP_VECTOR * 0 +: TAP_VECTOR]),
+    .centre_lms_done   (lms_done[0]),
+    .centre_lms_seed   (lms_seed[TAP_VECTOR * 0 +: TAP_VECTOR])
   );
 
   txffe_pair_link u_link1 (
@@ -407,7 +413,11 @@ module txffe
     .pair_rb_ack       (pair_rb_ack[1]),
     .pair_rb_rdata     (pair_rb_rdata[63:32]),
     .centre_rb_ack     (rb_ack[1]),
-    .centre_rb_rdata   (rb_rdata[63:32])
+    .centre_rb_rdata   (rb_rdata[63:32]),
+    .pair_lms_done     (pair_lms_done[1]),
+    .pair_lms_seed     (pair_lms_seed[TAP_VECTOR * 1 +: TAP_VECTOR]),
+    .centre_lms_done   (lms_done[1]),
+    .centre_lms_seed   (lms_seed[TAP_VECTOR * 1 +: TAP_VECTOR])
   );
 
   txffe_pair_link u_link2 (
@@ -433,7 +443,11 @@ module txffe
     .pair_rb_ack       (pair_rb_ack[2]),
     .pair_rb_rdata     (pair_rb_rdata[95:64]),
     .centre_rb_ack     (rb_ack[2]),
-    .centre_rb_rdata   (rb_rdata[95:64])
+    .centre_rb_rdata   (rb_rdata[95:64]),
+    .pair_lms_done     (pair_lms_done[2]),
+    .pair_lms_seed     (pair_lms_seed[TAP_VECTOR * 2 +: TAP_VECTOR]),
+    .centre_lms_done   (lms_done[2]),
+    .centre_lms_seed   (lms_seed[TAP_VECTOR * 2 +: TAP_VECTOR])
   );
 
   txffe_pair_link u_link3 (
@@ -459,7 +473,11 @@ module txffe
     .pair_rb_ack       (pair_rb_ack[3]),
     .pair_rb_rdata     (pair_rb_rdata[127:96]),
     .centre_rb_ack     (rb_ack[3]),
-    .centre_rb_rdata   (rb_rdata[127:96])
+    .centre_rb_rdata   (rb_rdata[127:96]),
+    .pair_lms_done     (pair_lms_done[3]),
+    .pair_lms_seed     (pair_lms_seed[TAP_VECTOR * 3 +: TAP_VECTOR]),
+    .centre_lms_done   (lms_done[3]),
+    .centre_lms_seed   (lms_seed[TAP_VECTOR * 3 +: TAP_VECTOR])
   );
 
   // PAIRS
@@ -487,8 +505,8 @@ module txffe
     .lms_pin    (lms_pin[0]),
     .lms_prof   (lms_profile),
     .lms_taps   (lms_taps),
-    .lms_done   (lms_done[0]),
-    .lms_seed   (lms_seed[TAP_VECTOR * 0 +: TAP_VECTOR]),
+    .lms_done   (pair_lms_done[0]),
+    .lms_seed   (pair_lms_seed[TAP_VECTOR * 0 +: TAP_VECTOR]),
     .stg_active (pair_stg_active[0]),
     .stg_req    (pair_stg_req[0]),
     .stg_point  (pair_stg_point[7:0]),
@@ -521,8 +539,8 @@ module txffe
     .lms_pin    (lms_pin[0]),
     .lms_prof   (lms_profile),
     .lms_taps   (lms_taps),
-    .lms_done   (lms_done[1]),
-    .lms_seed   (lms_seed[TAP_VECTOR * 1 +: TAP_VECTOR]),
+    .lms_done   (pair_lms_done[1]),
+    .lms_seed   (pair_lms_seed[TAP_VECTOR * 1 +: TAP_VECTOR]),
     .stg_active (pair_stg_active[1]),
     .stg_req    (pair_stg_req[1]),
     .stg_point  (pair_stg_point[15:8]),
@@ -555,8 +573,8 @@ module txffe
     .lms_pin    (lms_pin[0]),
     .lms_prof   (lms_profile),
     .lms_taps   (lms_taps),
-    .lms_done   (lms_done[2]),
-    .lms_seed   (lms_seed[TAP_VECTOR * 2 +: TAP_VECTOR]),
+    .lms_done   (pair_lms_done[2]),
+    .lms_seed   (pair_lms_seed[TAP_VECTOR * 2 +: TAP_VECTOR]),
     .stg_active (pair_stg_active[2]),
     .stg_req    (pair_stg_req[2]),
     .stg_point  (pair_stg_point[23:16]),
@@ -589,8 +607,8 @@ module txffe
     .lms_pin    (lms_pin[0]),
     .lms_prof   (lms_profile),
     .lms_taps   (lms_taps),
-    .lms_done   (lms_done[3]),
-    .lms_seed   (lms_seed[TAP_VECTOR * 3 +: TAP_VECTOR]),
+    .lms_done   (pair_lms_done[3]),
+    .lms_seed   (pair_lms_seed[TAP_VECTOR * 3 +: TAP_VECTOR]),
     .stg_active (pair_stg_active[3]),
     .stg_req    (pair_stg_req[3]),
     .stg_point  (pair_stg_point[31:24]),

@@ -24,7 +24,7 @@ module txffe_lms
   output logic [TAP_VECTOR-1:0]   taps,
   output logic [PAIRS-1:0]        lms_valid,
   output logic [1:0]              lms_op,
-  input  logic [PAIRS-1:0]        lms_done,
+  input  logic [PAIRS-1:0]        lms_done,       // from the pair links, a cycle after the pairs
   input  logic [PAIRS*TAP_VECTOR-1:0] lms_seed
 );
 

@@ -28,7 +28,13 @@ module txffe_pair_link
   input  logic                  pair_rb_ack,
   input  logic [31:0]           pair_rb_rdata,
   output logic                  centre_rb_ack,
-  output logic [31:0]           centre_rb_rdata
+  output logic [31:0]           centre_rb_rdata,
+
+  // LMS SEED
+  input  logic                  pair_lms_done,
+  input  logic [TAP_VECTOR-1:0] pair_lms_seed,
+  output logic                  centre_lms_done,
+  output logic [TAP_VECTOR-1:0] centre_lms_seed
 );
 
   // RESET
@@ -65,10 +71,14 @@ module txffe_pair_link
       centre_stg_busy <= 1'b0;
       centre_rb_ack <= 1'b0;
       centre_rb_rdata <= '0;
+      centre_lms_done <= 1'b0;
+      centre_lms_seed <= '0;
     end else begin
       centre_stg_busy <= pair_stg_busy;
       centre_rb_ack <= pair_rb_ack;
       centre_rb_rdata <= pair_rb_rdata;
+      centre_lms_done <= pair_lms_done;
+      centre_lms_seed <= pair_lms_seed;
     end
   end
 

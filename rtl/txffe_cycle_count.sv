@@ -11,13 +11,21 @@ module txffe_cycle_count (
 
   logic pat_valid_q;                // same edge as the pairs' input register
   logic pat_seen;
+  logic low_wraps;                  // cycle[15:0] is all ones
 
   // CYCLE
+  // The upper half counts on a carry registered a cycle ahead, so no add
+  // spans all 32 bits. The count is the same on every edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycle <= '0;
+      low_wraps <= 1'b0;
     end else begin
-      cycle <= cycle + 32'd1;
+      cycle[15:0] <= cycle[15:0] + 16'd1;
+      low_wraps <= (cycle[15:0] == 16'hFFFE);
+      if (low_wraps) begin
+        cycle[31:16] <= cycle[31:16] + 16'd1;
+      end
     end
   end
 

@@ -14,7 +14,7 @@ CI_STEP = @echo "$@ done at $$(date +%T)"
 
 .PHONY: ci ci-steps ci-model ci-views ci-lock ci-pair-bench ci-top-bench ci-cases \
 	ci-pair-place ci-pair-flow ci-pair-early ci-pair-checks ci-pair-equiv ci-pair-layout \
-	ci-top-place ci-top-flow ci-top-early ci-top-checks ci-top-equiv ci-top-layout
+	ci-top-place ci-top-flow ci-top-early ci-top-checks ci-top-equiv ci-top-layout ci-clock-balance
 
 ci:
 	@echo "ci started at $$(date +%T)"
@@ -23,7 +23,7 @@ ci:
 
 # The mutants and the chain of both flows are the longest, so they start first.
 ci-steps: ci-top-bench ci-top-layout ci-pair-early ci-pair-layout ci-top-early ci-pair-checks ci-top-checks \
-	ci-pair-equiv ci-top-equiv ci-pair-bench ci-model ci-views sim reset_check ci-reset-bad ci-cases
+	ci-clock-balance ci-pair-equiv ci-top-equiv ci-pair-bench ci-model ci-views sim reset_check ci-reset-bad ci-cases
 
 # MODEL AND VIEWS
 ci-model:
@@ -97,6 +97,11 @@ ci-top-checks: ci-top-flow
 		--top build/top/final.def $(CI_LEFS)
 	$(CI_STEP)
 
+# CLOCK BALANCE OF THE FINISHED LEVELS
+ci-clock-balance: ci-top-flow
+	python3 checks/clock_balance.py --batch '$(PNR_BATCH)' --build build --out $(CI_OUT)/clock_balance $(CLOCK_BALANCE_LIMITS)
+	$(CI_STEP)
+
 # EQUIVALENCE
 ci-pair-equiv: ci-pair-flow
 	$(MAKE) equiv LEVEL=pair
@@ -133,6 +138,7 @@ ci-top-early: ci-top-place
 LAYOUT_CASES := tests/cases/layout
 SLACK_CASES := tests/cases/slack
 PLL_CROSSING_CASE := python3 checks/pll_crossing.py --lef views/txffe_pll.lef --out build/checks/pll_crossing_case.tsv
+BALANCE_CASE := python3 checks/clock_balance.py --limit 'pair*-top=-20:20' --limit 'dac*-port=-20:20' --table tests/cases/balance
 IR_CASE := --def tests/cases/ir/pll_far_feed.def --lef views/txffe_pll.lef --lef tests/cases/ir/txffe_pair_stub.lef \
 	--config tests/cases/ir/txffe.toml --signoff tests/cases/ir/signoff --pair-report tests/cases/ir/pair_report.json
 ci-cases:
@@ -155,6 +161,12 @@ ci-cases:
 		--sources $(LAYOUT_CASES)/vdda_m8_feed.toml
 	python3 checks/ir_drop.py $(IR_CASE) --out build/checks/ir_case; test $$? -eq 1
 	python3 checks/ir_drop.py $(IR_CASE) --pll-power whole --out build/checks/ir_case_whole; test $$? -eq 2
+	$(BALANCE_CASE)/good.tsv
+	$(BALANCE_CASE)/pair_late.tsv; test $$? -eq 1
+	$(BALANCE_CASE)/truncated.tsv; test $$? -eq 2
+	$(BALANCE_CASE)/cut_at_row.tsv; test $$? -eq 2
+	$(BALANCE_CASE)/no_dac.tsv; test $$? -eq 2
+	$(BALANCE_CASE)/empty_group.tsv; test $$? -eq 2
 	$(MAKE) --no-print-directory handoff-cases
 	! python3 scripts/power_breakdown.py --run tests/cases/power/unparsed --title case
 	! python3 scripts/power_breakdown.py --run tests/cases/power/nan_field --title case

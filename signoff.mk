@@ -3,7 +3,7 @@
 # then on the top, and the project's own checks of what the command does not
 # measure.
 # Run it in a clean checkout; every stage rebuilds from the sources.
-.PHONY: signoff signoff-build signoff-pair signoff-top signoff-own flat_timing layout_checks scan_shift ir_drop
+.PHONY: signoff signoff-build signoff-pair signoff-top signoff-own flat_timing clock_balance layout_checks scan_shift ir_drop
 
 signoff: signoff-pair signoff-top signoff-own ir_drop
 	@echo "signoff: both sign-off runs and the project's own checks are done"
@@ -22,11 +22,21 @@ signoff-top: signoff-pair
 	signoff run signoff/txffe.toml --record
 
 # OWN CHECKS
-signoff-own: signoff-build flat_timing layout_checks scan_shift reset_check
+signoff-own: signoff-build flat_timing clock_balance layout_checks scan_shift reset_check
 
 flat_timing: THREADS = 4
 flat_timing:
 	python3 checks/flat_timing.py --batch '$(PNR_BATCH)' --build $(BLOCK_BUILD) --out $(BLOCK_BUILD)/flat
+
+# CORE CLOCK BALANCE
+# Each pair's register mean against the top's, and each pair's DAC output
+# registers against the port reference, in ps. doc/plan.rst derives the limits.
+CLOCK_BALANCE_LIMITS ?= --limit 'pair*-top=-20:20' --limit 'dac*-port=-20:20'
+
+clock_balance: THREADS = 4
+clock_balance:
+	python3 checks/clock_balance.py --batch '$(PNR_BATCH)' --build $(BLOCK_BUILD) --out $(BLOCK_BUILD)/clock_balance \
+		$(CLOCK_BALANCE_LIMITS)
 
 OWN_LEFS := --lef views/txffe_pll.lef --lef $(BLOCK_BUILD)/pair/views/txffe_pair.lef
 

@@ -1,20 +1,9 @@
 # SESSION
-# The session is the one that checks/flat_timing.tcl builds: its text up to the
-# first report section is run here, so that both checks read the same
-# netlists, parasitics, SDC, port-budget hook and block derates.
-set ::env(FLAT_STEP) timing
-set ::env(CHECK) setup
-set ::env(REPORT_FILE) /dev/null
-set flat_script [file join [file dirname [info script]] flat_timing.tcl]
-set channel [open $flat_script]
-set flat_text [read $channel]
-close $channel
-set cut [string first "\nsection session\n" $flat_text]
-if {$cut < 0} {
-  error "$flat_script has no 'section session' line, so its session setup can't be told from its reports"
-}
-eval [string range $flat_text 0 $cut]
-close $::report
+# The same flat session as checks/flat_timing.tcl's.
+set started [clock milliseconds]
+proc name {object} { get_full_name $object }
+proc names {objects} { lmap object $objects { get_full_name $object } }
+source [file join [file dirname [info script]] flat_session.tcl]
 
 set clock_name core_clk
 if {![llength [get_clocks -quiet $clock_name]]} {

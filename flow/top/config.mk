@@ -101,34 +101,30 @@ export SETUP_SLACK_MARGIN = 25
 # a tree of its own, 170 ps ahead of the real root. The mux stays single.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_gate_clones
 
-# The phase-code and lock registers stand in a region under the PLL's pins
-# (flow/top/place.tcl). The phase-code registers leave the tree for a branch
-# of their own, taken from the tree net nearest below EARLY_BRANCH_TARGET ps
-# at SS (flow/top/early_taps.tcl), and shift as one run in their chain. The
-# lock register stays on the tree: on the early branch, the hold padding after
-# it fell into the reset counter's setup paths (-174 ps), while on the tree it
-# pads only the PLL's lock net.
-export PHASE_REGION_CELLS = u_lock_phase.pll_phase_code* u_lock_phase.lock*
+# The pairs take the core clock from a trunk of our own (flow/top/clock_trunk.tcl):
+# one buffer under the PLL, one beside each gap of the PLL in the north
+# strip, CLOCK_TRUNK_GAP um outside the centre column, and one midway
+# between the clock pins of each side, on CLOCK_TRUNK_LAYERS. The tree
+# builder builds the top's tree while the trunk stands undriven, and the
+# step after the tree drives it from the clock mux and balances the pairs'
+# registers against the top's mean with buffers at the root of the earlier
+# side (flow/top/clock_balance.tcl). The pair's registers sit
+# PAIR_CLOCK_INSERTION behind its clock pin at SS (doc/plan.rst).
 export CTS_EDIT_TCL = flow/top/clock_edits.tcl
-# Planned skew by register group, after the tree (flow/top/seed_skew.tcl,
-# flow/top/bus_taps.tcl): pattern and number of late buffers, and the
-# registers that move one buffer earlier.
-export LATE_TAP_GROUPS = u_lms.seed_q* 4 u_bus_master.bus_rdata* 2
-export LATE_TAP_BUFFER = BUFx4_ASAP7_75t_L
-export EARLY_TAP_CELLS = u_stage_ctrl.stg_point* u_stage_ctrl.stg_active* u_stage_ctrl.stg_req* u_bus_master.rb_* u_top_regs.lms_profile*
-export EARLY_BRANCH_ROOT = u_clocking.u_clock_mux.u_select
-export EARLY_BRANCH_TAP = u_pair*/clk
-export EARLY_BRANCH_TARGET = 250
-export EARLY_BRANCH_SINKS = u_lock_phase.pll_phase_code*
-export EARLY_BRANCH_BUFFER = BUFx12f_ASAP7_75t_R
-# The pairs' registers sit about 300 ps behind their clock pins at SS (the
-# pair's own mean arrival in its flow at 689.6 ps: 305 ps), which the tree
-# step logs against the top's mean (flow/top/pair_balance.tcl).
-export PAIR_CLOCK_INSERTION = 300
+export CLOCK_MUX = u_clocking.u_clock_mux.u_select
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_GAP = 4
+export CLOCK_TRUNK_LAYERS = M6-M7
+export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_STEP = 20
+export PAIR_CLOCK_INSERTION = 238
+# The phase-code and lock registers stand in a region under the PLL's pins
+# (flow/top/place.tcl), on the top's tree, and shift as one run in their chain.
+export PHASE_REGION_CELLS = u_lock_phase.pll_phase_code* u_lock_phase.lock*
 export PHASE_REGION_ROWS = 16
 export PHASE_STAGE_CELLS = u_lock_phase.phase_stage*
 export PHASE_STAGE_ROWS = 16
-export SCAN_GROUP = $(EARLY_BRANCH_SINKS)
+export SCAN_GROUP = u_lock_phase.pll_phase_code*
 export BUS_REGION_CELLS = u_bus_master.*
 export BUS_REGION_ROWS = 60
 

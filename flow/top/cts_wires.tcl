@@ -3,3 +3,6 @@
 # repair settings as the routed stages, so that the tree builder and setup
 # repair price wires as extraction will.
 source $::env(REPAIR_SETTINGS_TCL)
+
+# PAIRS' TRUNK
+source flow/top/clock_trunk.tcl

@@ -6,13 +6,29 @@ source flow/top/geometry.tcl
 # keeps it whole. The region is inclusive, so other cells may still use it.
 # Core-clock units get no region. Only registers keep their names after
 # synthesis, and a region around them pulled them away from their logic.
+# The region lies between pair 0's two runs of pattern pins, where the
+# register port's own pins are. Over the runs, its cells pushed the pattern
+# ports' buffers up to 60 um away from their pins, and pat_prof[4] then
+# took 155 ps from its port to pair 0 and missed setup by 31 ps.
 set strip_bottom [expr {$pair_y + $pair_height}]
-set region_right [expr {$pair_x(0) + 0.6 * $pair_width}]
+set pair_middle [expr {$pair_x(0) + $pair_width / 2.0}]
+set region_left $pair_x(0)
+foreach bterm [$block getBTerms] {
+  if {![string match pat_* [$bterm getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {[$box xMax] / double($dbu)}]
+  if {$x < $pair_middle} {
+    set region_left [expr {max($region_left, $x + 0.5)}]
+  }
+}
+set region_right [expr {$pair_middle - 0.5}]
 set patterns {u_reg_port.* u_clocking.u_reg_pin_sync.* u_clocking.u_core_state_sync.*}
 
 set region [odb::dbRegion_create $block register_port]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($pair_x(0) * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
+odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
   [expr {round($region_right * $dbu)}] [expr {round($die_height * $dbu)}]
 set group [odb::dbGroup_create $region register_port]
 set count 0
@@ -25,7 +41,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 912 "region register_port holds $count cells"
+utl::info FLW 912 [format "region register_port holds %d cells in %.1f-%.1f um" $count $region_left $region_right]
 
 # NORTH STRIP
 # Logic in the north strip pulled the column's own nets up through the gaps

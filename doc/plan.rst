@@ -162,7 +162,11 @@ point's word, ``2^m`` times over. The accumulator needs no saturation because,
 with ``n + m`` at most 20, a sum of 12-bit samples stays within 32 bits signed.
 
 The stage controller in the centre column drives ``stg_point`` to all four pairs
-and collects ``stg_data``, one point a cycle. Each pair shifts its two pins'
+and collects ``stg_data``, one point a cycle. From the 1.45 GHz grade the
+request (``stg_active``, ``stg_req``, ``stg_point``) and each pair's
+``stg_busy`` pass a register in a link beside each pair (``u_link0`` to
+``u_link3``), and the controller waits one cycle more for each word, so the
+staged words are unchanged and staging takes about two cycles longer. Each pair shifts its two pins'
 sums by that pin's ``n + m`` and saturates them to 16 bits before they leave.
 The staged-capture word then holds the average of one sample whatever the pass
 count. A full staging takes about 256 cycles.
@@ -185,7 +189,9 @@ synchronized.
 In the core domain the register bus master in the centre column decodes the
 address. It serves the top registers and the two top memories itself and sends
 pin accesses over ``rb_`` to the pair, one request cycle out and one completion
-cycle back, registered at both ends. The bus needs no tags because only one
+cycle back, registered at both ends. From the 1.45 GHz grade the request and
+the completion also pass the pair's link, which adds two core cycles to a pin
+access, far inside the register port's own crossing time. The bus needs no tags because only one
 access is in flight.
 
 Memories
@@ -249,41 +255,117 @@ The PLL makes ``core_clk`` (8 x ``ref_clk``) with 50 ps of source latency at its
 output pin. A clock mux beside it selects ``scan_clk`` when ``test_mode`` is 1,
 and the tree's root is the mux output.
 
-- A balanced trunk in the north strip feeds the four pair clock pins, one at the
-  middle of each pair's north edge, over equal legs.
-- The top's own registers are balanced to the pairs' register arrival, which is
-  the pin arrival plus the pair's insertion delay from its timing view.
-- The lock and phase-code registers sit beside the PLL on an early branch. Lock
-  is valid only 150 ps after the PLL edge, so a capture clock as late as the
-  balanced tree would miss hold.
+- A trunk of our own in the north strip feeds the four pair clock pins, one
+  at the middle of each pair's north edge, over equal legs.
+- Inside each pair a spine takes the clock from the pin to the middle of the
+  pair, and the pair's tree hangs from it.
+- The top's own registers, the phase-code and lock registers among them, are
+  on one tree, balanced to the pairs' register arrival.
 - ``reg_clk`` has its own tree in the register-port area at the west end.
 
-As built, the tree's root is the single clock mux, fixed beside the PLL's
-clock output. The 64 registers that drive the PLL's ``phase_code`` pins stand in
-a region of 16 rows under those pins and hang on one buffer fed from the tree
-net upstream of the nearest pair's clock pin whose arrival at SS lies nearest
-below 250 ps (flow/top/early_taps.tcl). The buffer stands beside that net's
-driver, so the pair's clock sees only its input. In release 1.2 the buffer
-hung at the mux output, and the registers launched about 130 ps after the
-source. Their data come from the ``phase_stage`` registers on the
-balanced tree. The lock register stands in
-the same region but stays on the balanced tree: on the early branch, the hold
-padding after it fell into the reset counter's setup paths. Its hold against
-the PLL's lock output is met with delay cells on that one net. The flow has no
-balance step of its own for the top's registers. As the tree builder leaves
-them, flat timing put the pairs' registers 25 to 35 ps after the top's mean at
-SS in the 1.35 GHz grade (runs/top_closure.rst).
+The trunk (flow/top/clock_trunk.tcl) is five BUFx16f cells: one under the
+PLL midway between the four pins, one in the north strip just outside each
+side of the centre column, and one midway between the two pins of each side.
+Each pin therefore lies behind the same three buffers and about 300 um of
+wire, most of it on M6 and M7. The trunk stands undriven while the tree
+builder builds the top's tree from the mux, so the builder neither buffers it
+again nor balances the top's registers against the pairs. The step after the
+tree (flow/top/clock_balance.tcl) drives the trunk from the mux and then puts
+delay buffers at the root of whichever side is earlier until the pairs'
+registers, at their pins' arrival plus the pair's own insertion, lie within
+half a buffer of the top's mean.
 
-Three groups of the top's registers move on the tree once it is built
-(flow/top/clock_edits.tcl). The LMS seed registers take their clock four
-buffers later and the bus master's read-data registers two buffers later,
-because they capture from all four pairs and their paths onward keep over
-140 ps. The staging, register-bus and LMS profile registers in the centre
-column take theirs one buffer earlier, because they launch to all four pairs.
-The tree step also logs each pair's clock-pin arrival against the top's mean
-(flow/top/pair_balance.tcl). On the layout of commit 0e84380 the top's
-registers average 571.5 ps at SS on placement estimates, and the pairs'
-registers sit 77 to 95 ps behind that (runs/speed_grade_1_45.rst).
+The pair's spine (flow/pair/clock_spine.tcl) is two BUFx24 SLVT cells on M5
+and M6, one below the pin and one at the pair's middle. The trees behind the
+pair's 71 clock gates are built first and the main tree then hangs from the
+spine's lower buffer, so the builder balances each gate's input against the
+time behind it.
+
+Clock latency budget
+~~~~~~~~~~~~~~~~~~~~
+
+The budget is set at SS with 5% OCV. A path's launch and capture clocks share
+the route from the PLL to the clock mux only, so the OCV cost of a path is 5%
+of both clock paths from the mux output onwards. Arrivals below include the
+PLL's 50 ps of source latency and are the midpoint of early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - budget at SS
+     - as the tree was at 0e84380
+   * - clock mux output
+     - 77 ps
+     - 77 ps
+   * - pair clock pins
+     - 205 to 215 ps, matched within 10 ps
+     - 351 to 373 ps
+   * - inside a pair, pin to registers' mean
+     - 240 ps (237.8 ps routed)
+     - 281 ps
+   * - pair registers' mean
+     - about 450 ps
+     - 631 to 654 ps
+   * - DAC output registers' mean
+     - about 10 ps before their pair's mean
+     - 619 to 642 ps
+   * - top registers' mean
+     - the pairs' mean, within 20 ps
+     - 578 ps, 53 to 76 ps before the pairs
+
+The band of 20 ps on the pairs' mean against the top's comes from the
+classes on both sides of the offset. The pattern and capture inputs and the
+paths from the top into the pairs gain what the pairs lose, and the DAC
+outputs and the paths from the pairs into the top lose it. None of them can
+be pipelined or retimed at the ports, and 20 ps stays inside the flow's 25 ps
+setup margin. The DAC output registers are held to the same band against the
+port reference, which is the top's own mean.
+
+.. list-table:: Non-common clock by path class at SS
+   :header-rows: 1
+
+   * - path class
+     - non-common clock (budget)
+     - OCV cost (budget)
+     - OCV cost at 0e84380
+   * - top to pair and pair to top (staging, bus, taps, seed, reset)
+     - about 375 ps on each side
+     - 37 ps
+     - 46 ps
+   * - pattern and capture inputs into the pairs
+     - the port reference against the pair's registers, as above
+     - 37 ps
+     - 46 ps
+   * - DAC outputs
+     - the DAC registers against the port reference
+     - 37 ps
+     - 45 ps
+   * - top to top in the centre column
+     - the top's tree below its first branches, up to 300 ps a side
+     - up to 30 ps
+     - up to 40 ps
+   * - phase code into the PLL
+     - the top's tree from the mux, against the PLL's own edge
+     - 19 ps
+     - 7 ps on the early branch
+   * - inside a pair
+     - the pair's tree below the spine, about 150 ps a side
+     - 15 ps
+     - 20 ps
+
+The lower insertion saves 8 to 9 ps of OCV on every cross-die class. The
+larger gain is the balance itself: flat timing of 0e84380 put the pairs'
+registers 53 to 76 ps behind the top's mean and the DAC output registers 41 to
+64 ps behind the port reference, which is where the flat DAC misses came
+from. checks/clock_balance.py measures both offsets on the flat design with
+extracted parasitics at SS in make signoff and CI, and fails outside the
+band.
+
+The phase-code registers leave the early branch. With the top's mean near
+450 ps they launch into the PLL's 80 ps setup with about 100 ps to spare, and
+the paths into them from the reset copies and the phase stage are on the same
+tree.
 
 ``core_clk`` and ``reg_clk`` are asynchronous. Every crossing is a two-flop
 synchronizer or data qualified by one. We bound each crossing path with
@@ -296,7 +378,11 @@ used, in either direction.
 reset synchronizers in their own domains. Every flop then uses a synchronous
 reset. The core reset is also asserted while the PLL reports no lock, and after
 both the pin is high and lock is reported it is held for 64 more core cycles
-(44.1 ns), whatever its source.
+(44.1 ns), whatever its source. From the 1.45 GHz grade the core reset register
+has copies, one for each region of the top (phase code, register bus, LMS,
+staging) and one in each pair's link, all loaded from the same next state.
+Every block leaves reset on the same edge as before, and no reset reaches
+across the die from one register.
 
 The stretch is there because each domain's reset state is synchronized into the
 other, so that both ends of the register handshake clear together. The register

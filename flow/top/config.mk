@@ -99,7 +99,13 @@ export SETUP_SLACK_MARGIN = 25
 
 # The tree builder copied the clock mux five times and drove the copies from
 # a tree of its own, 170 ps ahead of the real root. The mux stays single.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_gate_clones
+# The tree, the trunk and the balance buffers are SLVT, like the pair's tree.
+# With the top's tree in RVT, the pairs balanced at SS came 31 to 37 ps late
+# at FF, where the pattern and capture inputs need hold, because the trunk's
+# long wires and the pair's SLVT tree speed up less from SS to FF than RVT
+# cells do. All in SLVT, they come 7 to 12 ps late at FF.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_gate_clones \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # The pairs take the core clock from a trunk of our own (flow/top/clock_trunk.tcl):
 # one buffer under the PLL, one beside each gap of the PLL in the north
@@ -112,10 +118,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_gate_clones
 # PAIR_CLOCK_INSERTION behind its clock pin at SS (doc/plan.rst).
 export CTS_EDIT_TCL = flow/top/clock_edits.tcl
 export CLOCK_MUX = u_clocking.u_clock_mux.u_select
-export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_GAP = 4
 export CLOCK_TRUNK_LAYERS = M6-M7
-export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
 export CLOCK_BALANCE_STEP = 20
 export PAIR_CLOCK_INSERTION = 238
 # The phase-code and lock registers stand in a region under the PLL's pins

@@ -214,6 +214,29 @@ $(SIM_OUT)/%.log: $(SIM_OUT)/files.f $(SIM_SOURCES)
 sim: $(addprefix $(SIM_OUT)/,$(addsuffix .log,$(SIM_TESTS)))
 	@echo "sim: every run passed but the listed misses ($(SIM_MISSES)), which failed as listed"
 
+# ONE RUN ON ANOTHER COPY
+# BENCH_CASE_RTL names another copy of rtl/, such as a patched one. The log is
+# kept whatever the run gives, and the caller judges it.
+BENCH_CASE_RTL ?= rtl
+BENCH_CASE_TEST ?= reset_reg
+BENCH_CASE_PERIOD_NS ?= $(BENCH_PERIOD_NS)
+BENCH_CASE_OUT ?= build/bench_case
+
+.PHONY: bench_case ci-bench-bad
+bench_case:
+	@mkdir -p $(BENCH_CASE_OUT)
+	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(f.replace('rtl/', '$(BENCH_CASE_RTL)/', 1) for f in d['files']))" > $(BENCH_CASE_OUT)/files.f
+	ls sim/*.sv >> $(BENCH_CASE_OUT)/files.f
+	echo views/txffe_pll_model.sv >> $(BENCH_CASE_OUT)/files.f
+	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['bench']['files']))" >> $(BENCH_CASE_OUT)/files.f
+	$(call run_sim,$(BENCH_CASE_OUT)/files.f,txffe_tb,+test=$(BENCH_CASE_TEST) +period_ns=$(BENCH_CASE_PERIOD_NS),$(SIM_SEED),$(BENCH_CASE_OUT)/$(BENCH_CASE_TEST).log)
+
+# The staging case of reset_reg at the grade's period and at release 1.2's.
+# It stays out of ci-steps while the clean reset_reg fails at the grade's
+# period (signoff/pending).
+ci-bench-bad:
+	bash checks/bench_bad.sh tests/cases/bench/staging_held_after_reg_reset.patch $(BENCH_PERIOD_NS) 5.926
+
 # RESET CHECK
 # The top in four states from an unknown start, through both pin resets and a
 # lock loss. RESET_CHECK_RTL and RESET_CHECK_TB name other copies of rtl/ and

@@ -23,7 +23,7 @@ ci:
 
 # The mutants and the chain of both flows are the longest, so they start first.
 ci-steps: ci-top-bench ci-top-layout ci-pair-early ci-pair-layout ci-top-early ci-pair-checks ci-top-checks \
-	ci-clock-balance ci-pair-equiv ci-top-equiv ci-pair-bench ci-model ci-views sim reset_check ci-reset-bad ci-cases
+	ci-clock-balance ci-pair-equiv ci-top-equiv ci-pair-bench ci-model ci-views sim reset_check ci-reset-bad ci-bench-bad ci-cases
 
 # MODEL AND VIEWS
 ci-model:
@@ -243,11 +243,11 @@ bench_case:
 	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['bench']['files']))" >> $(BENCH_CASE_OUT)/files.f
 	$(call run_sim,$(BENCH_CASE_OUT)/files.f,txffe_tb,+test=$(BENCH_CASE_TEST) +period_ns=$(BENCH_CASE_PERIOD_NS),$(SIM_SEED),$(BENCH_CASE_OUT)/$(BENCH_CASE_TEST).log)
 
-# The staging case of reset_reg at the grade's period and at release 1.2's.
-# It stays out of ci-steps while the clean reset_reg fails at the grade's
-# period (signoff/pending).
+# The staging case of reset_reg runs at release 1.2's period, where the clean
+# copy passes. At the grade's period the clean reset_reg fails too (the listed
+# miss above), so a failure there would show nothing.
 ci-bench-bad:
-	bash checks/bench_bad.sh tests/cases/bench/staging_held_after_reg_reset.patch $(BENCH_PERIOD_NS) 5.926
+	bash checks/bench_bad.sh tests/cases/bench/staging_held_after_reg_reset.patch 5.926
 
 # RESET CHECK
 # The top in four states from an unknown start, through both pin resets and a

@@ -22,6 +22,7 @@ module txffe_wide_mem (
   logic         capture;
   logic         holding_enable;
   logic         holding_clk;
+  logic         ram_clk;
   logic [127:0] holding;
   logic         ram_enable;
   logic         ram_write;
@@ -37,12 +38,21 @@ module txffe_wide_mem (
   assign ram_point = host_port ? host_point : (read_enable ? read_point : write_point);
   assign ram_wdata = commit ? {host_wdata, holding[95:0]} : write_data;
 
+  // MEMORY CLOCK
+  // The memory's clock runs only in a cycle that enables it, as in the pair.
+  txffe_clock_gate u_ram_gate (
+    .clk         (clk),
+    .enable      (ram_enable),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram_256x128 u_ram (
     .rd_out  (read_data),
     .addr_in (ram_point),
     .we_in   (ram_write),
     .wd_in   (ram_wdata),
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ram_enable)
   );
 

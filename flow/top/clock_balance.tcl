@@ -17,8 +17,9 @@ estimate_parasitics -placement
 
 # BALANCE
 # The pairs' registers sit PAIR_CLOCK_INSERTION behind their clock pins at
-# SS. Whichever side comes earlier gets delay buffers at its root, one at a
-# time, until the pairs' mean lies within half a buffer of the top's.
+# SS. Whichever side is early against CLOCK_BALANCE_AIM (the pairs' mean less
+# the top's) gets delay buffers at its root, one at a time, until the offset
+# lies within half a buffer of the aim.
 proc pair_mean {} {
   set sum 0.0
   foreach index {0 1 2 3} {
@@ -45,8 +46,9 @@ utl::info FLW 964 [format "clock balance: top registers %.1f ps, pairs' register
 set added(column) 0
 set added(trunk) 0
 set step 0
-while {abs($offset) > $::env(CLOCK_BALANCE_STEP) / 2.0 && $step < 12} {
-  if {$offset > 0} {
+set aim $::env(CLOCK_BALANCE_AIM)
+while {abs($offset - $aim) > $::env(CLOCK_BALANCE_STEP) / 2.0 && $step < 12} {
+  if {$offset > $aim} {
     set side column
     set loads [root_loads $root $trunk_root]
   } else {
@@ -61,7 +63,7 @@ while {abs($offset) > $::env(CLOCK_BALANCE_STEP) / 2.0 && $step < 12} {
   set top_mean [mean_clock_arrival core_clk slow]
   set last $offset
   set offset [expr {[pair_mean] - $top_mean}]
-  if {abs($offset) >= abs($last)} {
+  if {abs($offset - $aim) >= abs($last - $aim)} {
     break
   }
 }

@@ -123,6 +123,10 @@ export CLOCK_TRUNK_GAP = 4
 export CLOCK_TRUNK_LAYERS = M6-M7
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
 export CLOCK_BALANCE_STEP = 20
+# The pairs' registers come about 15 ps later against the top's at FF than at
+# SS, and the pattern and capture inputs need hold there, so the balance aims
+# them 5 ps early at SS.
+export CLOCK_BALANCE_AIM = -5
 export PAIR_CLOCK_INSERTION = 238
 # The phase-code and lock registers stand in a region under the PLL's pins
 # (flow/top/place.tcl), on the top's tree, and shift as one run in their chain.
@@ -133,6 +137,7 @@ export PHASE_STAGE_ROWS = 16
 export SCAN_GROUP = u_lock_phase.pll_phase_code*
 export BUS_REGION_CELLS = u_bus_master.*
 export BUS_REGION_ROWS = 60
+export LINK_INSTANCE_PREFIX = u_link
 
 # ROUTING
 # The top repairs on global routes in its own hook instead of the stock step,

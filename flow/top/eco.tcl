@@ -128,6 +128,13 @@ remove_fillers
 # ROUNDS
 # A buffer that a round adds on a long wire is placed by estimate, and its own
 # routed input can still miss the limit, so rounds go on while limits fail.
+# The rounds already hold slew to the routed repair's limit. On the layout of
+# 0e84380 six nets that the flow's extraction read between 280 and 320 ps
+# passed the rounds at the SDC's 320 ps, the routed repair mends timing only,
+# and sign-off read them up to 349 ps.
+if {[info exists ::env(ECO_ROUTED_MAX_SLEW)]} {
+  set_max_transition $::env(ECO_ROUTED_MAX_SLEW) [current_design]
+}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   start_edits
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose

@@ -18,8 +18,10 @@ PNR_EXE ?= /usr/local/bin/laypnr
 PNR_BATCH = $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS)
 
 # Settings the stock flow passes to the router, beside its own variables. The
-# level's repair scripts source REPAIR_SETTINGS_TCL before they estimate wires.
-PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE) REPAIR_SETTINGS_TCL=tools/hooks/repair_settings.tcl
+# level's repair scripts source REPAIR_SETTINGS_TCL before they estimate wires,
+# and the clock scripts source NET_LAYERS_TCL to keep nets to given layers.
+PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE) REPAIR_SETTINGS_TCL=tools/hooks/repair_settings.tcl \
+	NET_LAYERS_TCL=tools/hooks/net_layers.tcl
 
 # SIMULATION AND EQUIVALENCE
 SIM_EXE ?= poppy

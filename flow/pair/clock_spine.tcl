@@ -30,7 +30,9 @@ foreach iterm [$port_net getITerms] {
 [$spine_top findITerm Y] connect $spine_wire
 [$spine_middle findITerm A] connect $spine_wire
 [$spine_middle findITerm Y] connect $spine
-set_net_routing -layers $::env(CLOCK_SPINE_LAYERS) [get_nets clock_spine_wire]
+set ::net_layer_nets clock_spine_wire
+set ::net_layer_range $::env(CLOCK_SPINE_LAYERS)
+source $::env(NET_LAYERS_TCL)
 detailed_placement
 
 # GATED TREES FIRST

@@ -69,9 +69,9 @@ trunk_net clock_trunk_west [list $west] [list [$west_node findITerm A]]
 trunk_net clock_trunk_east [list $east] [list [$east_node findITerm A]]
 trunk_net clock_trunk_pairs_west $west_node [lrange $pins 0 1]
 trunk_net clock_trunk_pairs_east $east_node [lrange $pins 2 3]
-foreach net {clock_trunk clock_trunk_west clock_trunk_east} {
-  set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) [get_nets $net]
-}
+set ::net_layer_nets {clock_trunk clock_trunk_west clock_trunk_east}
+set ::net_layer_range $::env(CLOCK_TRUNK_LAYERS)
+source $::env(NET_LAYERS_TCL)
 
 detailed_placement
 utl::info FLW 962 [format "clock trunk: root at %.1f, sides at %.1f and %.1f, pair nodes at %.1f and %.1f um" \

@@ -50,6 +50,8 @@ foreach inst [$block getInsts] {
     lappend gated [$net getName]
   }
 }
-clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated
+if {[llength $gated]} {
+  clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated
+}
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets clock_spine]
 utl::info FLW 970 "clock spine: [llength $gated] gated trees built, the main tree on clock_spine"

@@ -39,15 +39,28 @@ proc root_loads {root skip} {
   return $pins
 }
 
+proc take_back {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
 set top_mean [mean_clock_arrival core_clk slow]
 set offset [expr {[pair_mean] - $top_mean}]
 utl::info FLW 964 [format "clock balance: top registers %.1f ps, pairs' registers %.1f ps at SS before balance" \
   $top_mean [expr {$top_mean + $offset}]]
 set added(column) 0
 set added(trunk) 0
-set step 0
 set aim $::env(CLOCK_BALANCE_AIM)
-while {abs($offset - $aim) > $::env(CLOCK_BALANCE_STEP) / 2.0 && $step < 12} {
+for {set step 0} {$step < 16 && abs($offset - $aim) > $::env(CLOCK_BALANCE_STEP) / 2.0} {incr step} {
   if {$offset > $aim} {
     set side column
     set loads [root_loads $root $trunk_root]
@@ -57,15 +70,24 @@ while {abs($offset - $aim) > $::env(CLOCK_BALANCE_STEP) / 2.0 && $step < 12} {
   }
   insert_buffer -load_pins [get_pins $loads] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
     -buffer_name clock_balance_$step -net_name clock_balance_net_$step
-  incr added($side)
-  incr step
+  set first [lindex $loads 0]
+  set buffer ""
+  foreach iterm [[[$block findITerm $first] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
   estimate_parasitics -placement
-  set top_mean [mean_clock_arrival core_clk slow]
-  set last $offset
-  set offset [expr {[pair_mean] - $top_mean}]
-  if {abs($offset - $aim) >= abs($last - $aim)} {
+  set new_mean [mean_clock_arrival core_clk slow]
+  set new_offset [expr {[pair_mean] - $new_mean}]
+  if {abs($new_offset - $aim) >= abs($offset - $aim)} {
+    take_back $buffer
+    estimate_parasitics -placement
     break
   }
+  incr added($side)
+  set top_mean $new_mean
+  set offset $new_offset
 }
 foreach index {0 1 2 3} {
   set arrival [slow_arrival u_pair$index/clk]
@@ -74,6 +96,32 @@ foreach index {0 1 2 3} {
 }
 utl::info FLW 966 [format "clock balance: %d buffers at the column's root, %d at the trunk's; top mean %.1f ps, pairs' %.1f ps at SS" \
   $added(column) $added(trunk) $top_mean [expr {$top_mean + $offset}]]
+
+# FAST CORNER
+# Logged only: the pairs come later against the top at FF than at SS, and
+# hold repair takes up what the aim leaves.
+set fast_pairs 0.0
+foreach index {0 1 2 3} {
+  with_output_to_variable text [list report_arrival -scene fast -digits 6 [get_pins u_pair$index/clk]]
+  if {![regexp {\(core_clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+    utl::error FLW 967 "clock balance: no fast arrival of core_clk at u_pair$index/clk"
+  }
+  set fast_pairs [expr {$fast_pairs + ($early + $late) / 8.0}]
+}
+set fast_top [mean_clock_arrival core_clk fast]
+utl::info FLW 968 [format "clock balance: at FF the top's mean is %.1f ps and the pairs' registers %.1f ps" \
+  $fast_top [expr {$fast_pairs + $::env(PAIR_CLOCK_INSERTION_FF)}]]
+
+# LIMITS
+# Outside the plan's band the tree is not what the budget assumed. Above
+# CLOCK_TOP_MEAN_MAX the phase-code registers lose their setup into the PLL.
+if {abs($offset) > $::env(CLOCK_BALANCE_BAND)} {
+  utl::error FLW 969 [format "clock balance: the pairs end %.1f ps from the top's mean, outside the %s ps band" \
+    $offset $::env(CLOCK_BALANCE_BAND)]
+}
+if {$top_mean > $::env(CLOCK_TOP_MEAN_MAX)} {
+  utl::error FLW 971 [format "clock balance: the top's mean of %.1f ps is above %s ps" $top_mean $::env(CLOCK_TOP_MEAN_MAX)]
+}
 
 # KEEP THE TRUNK
 foreach name {clock_trunk_root clock_trunk_west clock_trunk_east clock_trunk_west_pairs clock_trunk_east_pairs} {

@@ -1,11 +1,12 @@
 # CORE CLOCK TRUNK
 # The four pairs take the core clock from a trunk of our own, not from the
-# tree builder: one buffer beside the clock mux, one at each side of the
-# PLL in the north strip, and one midway between the two clock pins of each
-# side, so that each pair's pin lies behind the same three buffers and about
-# the same 300 um of wire. The top's registers hang from the mux through a
-# column root of their own, and the tree builder builds only that tree and
-# the trees behind its clock gates (CTS_ARGS gets them as -clk_nets).
+# tree builder: one buffer under the PLL midway between the four pins, one in
+# the north strip just outside each side of the centre column, and one midway
+# between the two clock pins of each side, so that each pair's pin lies
+# behind the same three buffers and about 300 um of wire. The trunk's first
+# two legs keep to CLOCK_TRUNK_LAYERS, and the last 72 um to each pin are
+# left to the router. The trunk stands undriven while the tree builder builds
+# the top's tree from the mux, and flow/top/clock_balance.tcl drives it.
 source flow/top/geometry.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

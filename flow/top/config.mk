@@ -127,6 +127,13 @@ export CLOCK_BALANCE_STEP = 20
 # SS, and the pattern and capture inputs need hold there, so the balance aims
 # them 5 ps early at SS.
 export CLOCK_BALANCE_AIM = -5
+export CLOCK_BALANCE_BAND = 20
+export PAIR_CLOCK_INSERTION_FF = 156
+# The PLL takes its phase code 80 ps before its own edge, at 637.6 ps at SS
+# with the uncertainty, counted as the means are. Clock-to-output and the wire take
+# about 65 ps, and 5% OCV on the launch clock 25 ps, so the top's mean may be
+# 545 ps at most; the flow stops above 520 ps.
+export CLOCK_TOP_MEAN_MAX = 520
 export PAIR_CLOCK_INSERTION = 238
 # The phase-code and lock registers stand in a region under the PLL's pins
 # (flow/top/place.tcl), on the top's tree, and shift as one run in their chain.

@@ -167,6 +167,8 @@ ci-cases:
 	$(BALANCE_CASE)/cut_at_row.tsv; test $$? -eq 2
 	$(BALANCE_CASE)/no_dac.tsv; test $$? -eq 2
 	$(BALANCE_CASE)/empty_group.tsv; test $$? -eq 2
+	$(BALANCE_CASE)/one_block.tsv; test $$? -eq 2
+	$(BALANCE_CASE)/dac_outside.tsv; test $$? -eq 2
 	$(MAKE) --no-print-directory handoff-cases
 	! python3 scripts/power_breakdown.py --run tests/cases/power/unparsed --title case
 	! python3 scripts/power_breakdown.py --run tests/cases/power/nan_field --title case

@@ -35,7 +35,7 @@ def parse_limit(text):
     return {"text": text, "group": left, "reference": right, "low": float(low), "high": float(high)}
 
 
-def read_table(path):
+def read_table(path, blocks_expected, dac_registers):
     path = Path(path)
     if not path.is_file():
         raise Unjudged(f"{path} is missing")
@@ -86,8 +86,8 @@ def read_table(path):
 
     # Every block must give its register, DAC and clock pin groups.
     blocks = meta["blocks"].split()
-    if not blocks:
-        raise Unjudged(f"{path}: the blocks line names no block")
+    if len(blocks) != blocks_expected:
+        raise Unjudged(f"{path}: the blocks line names {len(blocks)} blocks, not {blocks_expected}")
     needed = ["top", "port"]
     for block in blocks:
         index = re.search(r"(\d+)$", block)
@@ -99,6 +99,15 @@ def read_table(path):
         raise Unjudged(f"{path}: no group {', '.join(missing)}")
     if groups["port"]["count"] != 1:
         raise Unjudged(f"{path}: the port reference has {groups['port']['count']} pins, not one")
+    for name, row in groups.items():
+        if name.startswith("dac") and row["count"] != dac_registers:
+            raise Unjudged(f"{path}: group {name} has {row['count']} registers, not {dac_registers}")
+    try:
+        outside = int(meta.get("dac_outside", "").split(" ")[0])
+    except ValueError:
+        raise Unjudged(f"{path}: can't read the dac_outside line")
+    if outside:
+        raise Unjudged(f"{path}: {outside} DAC outputs start outside the blocks, which no limit judges")
     return meta, groups
 
 
@@ -187,6 +196,8 @@ def main():
     parser.add_argument("--signoff", default="signoff", help="folder of the levels' sign-off configurations")
     parser.add_argument("--pll", default="txffe_pll", help="master of the PLL")
     parser.add_argument("--timeout", type=float, default=900)
+    parser.add_argument("--blocks", type=int, default=4, help="hardened blocks the table must name")
+    parser.add_argument("--dac-registers", type=int, default=256, help="registers each DAC group must count")
     arguments = parser.parse_args()
 
     try:
@@ -202,7 +213,7 @@ def main():
             out = Path(arguments.out)
             out.mkdir(parents=True, exist_ok=True)
             table = run_session(arguments, out)
-        meta, groups = read_table(table)
+        meta, groups = read_table(table, arguments.blocks, arguments.dac_registers)
         verdicts, misses = judge(limits, groups)
     except (OSError, flat.CheckError, Unjudged) as error:
         print(f"FAIL clock balance cannot be judged: {error}")

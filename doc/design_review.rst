@@ -763,3 +763,212 @@ at that commit is the covering run (runs/speed_grade_1_45.rst).
   layouts.
 - Q12 and Q13: the comments and the message id are mended; the locked
   limits file keeps its comment.
+
+Clock plan and cross-die paths for the 1.45 GHz grade
+-----------------------------------------------------
+
+The grade's clock plan and its cross-die RTL were reviewed at de0589c against
+de3d551: the plan's section on clocks and resets with its latency budget, the
+scripts that build the trunk, the pair's spine and the balance
+(flow/top/clock_trunk.tcl, clock_balance.tcl, clock_edits.tcl, cts_wires.tcl,
+flow/pair/clock_spine.tcl, both levels' config.mk and
+flow/common/cts_timing.tcl), the pair links, reset copies and retimed cycle
+counter in rtl/, and the clock balance check (checks/clock_balance.py and
+.tcl, checks/flat_session.tcl, tests/cases/balance, signoff.mk and ci.mk).
+
+Runs at de0589c: ``make sim`` (11 runs pass, ``reset_reg`` fails as listed),
+``make reset_check`` (pass), ``python3 -m pytest -q tests`` (59 passed),
+sign-off's ``--only lock,design,bench`` on the top (lock and design pass, the
+bench is open on ``reset_reg`` alone, with 128 codes a cycle and latencies of
+8 and 14 cycles), and the six balance cases as ci.mk runs them (each ends as
+listed). The retimed counter was simulated in Verilator against the
+de3d551 counter over 2^32 + 3 x 2^16 edges with resets in the first 400,000
+edges, through the 32-bit wrap, and ``cycle``, ``pat_stamp`` and
+``lms_stamp`` agreed on every edge. No layout was built here. The figures of
+the integration build come from the logs of its first two top runs (the
+first stopped in detailed routing, the second still running) and from its
+routed pair. They are flow figures on placement estimates unless stated.
+The routed pair (with its extraction) and the second run's tree database
+(with the platform's wire estimates) were also timed in OpenROAD at SS and
+FF.
+
+The RTL changes hold. Staged words and points, bus accesses, the seed and
+its done and the LMS latency are unchanged, as the bench shows. Every reset
+copy loads ``reset_release`` (``source_good & hold_count[6]``, the old next
+state of ``core_reset_n``) on the same edge, the links run on ``core_clk``
+alone, so no crossing is added, and the copies sit on the scan chains like
+any flop. Staging ends one cycle later (``link_wait``), and doc/plan.rst says
+about two.
+
+The derivation holds where it could be recomputed. The non-common clock of
+about 375 ps a side gives 37 ps of OCV at 5%, 300 ps a side gives 30 ps, 373
+ps against the PLL's edge 19 ps and about 160 ps below the spine 16 ps. The
+first integration run's tree matched the plan. Its pair clock pins arrived at
+203.2 to 210.0 ps, and the top's registers at 368.4 ps before the balance and
+436.0 ps after three BUFx4 at the column's root, with the pairs' registers
+8.6 ps behind (FLW 964 to 966). On the routed pair the registers average
+237.9 ps at SS and 156.0 ps at FF, and the DAC output registers 233.7 ps at
+SS, so the constant of 238 ps and the DAC row stand. The spine's main tree
+drew all 11,641 clock sinks of the pair through the 71 gated trees. Its
+reported skew of 89 ps includes the four memories, whose clock pins arrive at
+165 to 215 ps on the routed pair, while the flops lie within 23 ps of each
+other (228 to 251 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - finding and failing case
+     - severity
+     - proposed fix
+     - covering run
+   * - R1
+     - The balance is set once, at SS, on placement estimates, and nothing
+       in the flow measures it again. The trunk is mostly wire and the
+       top's tree mostly cells, so the two scale apart. On the second
+       run's tree database with the platform's wire estimates, the pairs'
+       registers (pin arrival plus the routed pair's own mean at that
+       corner) lie 54.4 ps behind the top's mean at SS and 66.5 ps behind
+       at FF. The flow's estimate on the same database read 8.8 ps at SS.
+       A balance made at SS therefore leaves the pairs about 12 ps later at
+       FF, and hold from the top into the pairs pays for it. In both runs
+       the flow's hold repair stopped short on the capture inputs into
+       pair 1 (``u_pair1/cap_data[9]`` at -18.8 ps after the tree and
+       -33.8 ps at global route, ``u_pair1/cap_data[0]`` at -11.1 ps at
+       global route in the second run).
+     - minor
+     - Log FLW 965 at FF as well, and again after global routing in
+       flow/top/route_repair.tcl. Add FF rows to the balance check with a
+       hold-side limit, and set the band's corner by the class that binds.
+     - the balance check on the routed top at SS and FF; sign-off's hold at
+       FF
+   * - R2
+     - flow/top/clock_balance.tcl stops after 12 buffers or at the first
+       step that does not improve the offset. It keeps that last buffer even
+       when it made the offset worse, and it ends on an info line. With
+       BUFx4 steps of 22.5 ps (integration build), an offset of +11 ps
+       becomes -11.5 ps and stays, and an offset beyond about 270 ps leaves
+       the tree unbalanced while the flow goes on.
+     - minor
+     - Remove the buffer of a step that does not improve the offset, and
+       end with ``utl::error`` when the final offset lies outside half a
+       step (or the plan's 20 ps).
+     - the flow log (FLW 966)
+   * - R3
+     - The phase-code registers now hang on the top's tree with no guard
+       on its latency. The plan's "about 100 ps to spare" assumes a mean
+       near 450 ps and a path of about 100 ps from the registers' clock pin
+       to the PLL pin, which neither the plan nor the flow derives. At
+       019e6be that path took 157 ps with 264 ps of clock slew. With 100
+       ps and 5% OCV on the launch clock, a mean of 450 ps leaves about 70
+       ps. If the tree builder's latency returned to the 578 ps of
+       0e84380, the balance would add its buffers on the trunk, and the
+       PLL's 80 ps setup would miss by 40 ps or more with no message. The
+       second integration run put seven BUFx4 in series at the column's
+       root (top registers at 280.1 ps before the balance, 422.3 ps
+       after).
+     - minor
+     - Give the plan the phase-code path as measured. Have the balance
+       step stop with an error above a ceiling on the top's mean (about
+       495 ps at SS for a 120 ps path), or log the phase-code slack at the
+       tree.
+     - flat timing's PLL rows; sign-off's setup at SS
+   * - R4
+     - ``set_net_routing`` belongs to the router, not OpenROAD
+       (tools/README.rst lists it, and OpenROAD 26Q2 has no such command).
+       flow/top/clock_trunk.tcl and flow/pair/clock_spine.tcl call it
+       outside tools/, so another tool set cannot run these steps.
+     - minor
+     - Move the layer settings to a hook under tools/hooks, named by a
+       variable in each config.mk, or express them with OpenROAD's own
+       means.
+     - the flow under OpenROAD
+   * - R5
+     - The header of flow/top/clock_trunk.tcl says the root stands "beside
+       the clock mux" and that the top's registers hang from "a column root
+       of their own" built as ``-clk_nets`` in CTS_ARGS. The root stands
+       under the PLL midway between the pins (280.4 um, 8 um from the mux),
+       no column root exists until the balance adds one, and the top's
+       CTS_ARGS has no ``-clk_nets``. The plan's "about 300 um of wire,
+       most of it on M6 and M7" recomputes to about 287 um a pin, of which
+       the last 72 um (``clock_trunk_pairs_*``) have no layer setting.
+     - minor
+     - Make the comments describe the trunk as built, and the plan the
+       legs' layers.
+     - review
+   * - R6
+     - Table mode of checks/clock_balance.py judges the blocks that the
+       table names. A copy of good.tsv that names ``u_pair0`` alone passes
+       with two offsets (exit 0). The session takes the blocks from the
+       netlist, so the layout run is safe. Separately, DAC outputs launched
+       from a top register are counted in ``dac_outside`` and never judged,
+       and a DAC group of one register passes.
+     - minor
+     - Take the expected block count (4) and DAC registers per block (256)
+       as arguments, and fail when ``dac_outside`` is non-zero. Add the
+       one-block table as a case that must end 2.
+     - ``make ci-cases``
+   * - R7
+     - The integration build's worst setup endpoints before repair are
+       ``u_pair3/lms_prof[4]`` (-96.2 ps at the tree) and
+       ``u_pair3/lms_prof[1]`` (-20.6 ps at global route). The LMS profile,
+       taps, valid, op and pin still go from the centre column to all four
+       pairs unregistered, and the profile lost its early tap with the
+       group edits. The repairs met them in that run (+13.6 ps in the
+       tree's report).
+     - minor
+     - Pass ``lms_profile`` through the links. It loads with the start
+       pulse, two edges before the seed command reaches the pairs, so a
+       cycle's delay costs no latency. The taps and commands keep their
+       timing for the 14-cycle latency.
+     - sign-off's setup at SS
+   * - R8
+     - flow/pair/clock_spine.tcl builds the gated trees with ``-clk_nets``
+       on the nets behind every ``ICG*`` instance. With no such instance
+       the list is empty, the first call builds every clock net, the spine
+       included, and the second call builds ``clock_spine`` again. The
+       script does not test for this.
+     - note
+     - Skip the first call, or stop with an error, when no gated net is
+       found.
+     - the pair's flow log (FLW 970)
+   * - R9
+     - The link registers (about 194 a pair, 100 of them the seed and 32
+       the read data) load every cycle without a clock gate, where the pair
+       gates its own seed register. Their clock power was not measured.
+     - note
+     - Gate the seed and read-data registers on the pair's done and
+       acknowledge, as the pair does, if the top's power needs it.
+     - sign-off's power
+   * - R10
+     - checks/flat_session.tcl keeps the port reference to the top's
+       registers by wrapping ``::clock_arrival::sinks``, which the
+       sign-off helper defines only for tools without OpenSTA's inner
+       commands. Under OpenROAD the session stops with its own error, so it
+       cannot pass silently, but the balance check and flat timing run only
+       in the router.
+     - note
+     - Wrap ``::clock_arrival::latencies`` or ``measure`` as well when
+       they exist.
+     - review
+
+Also checked, with no finding. If a pair's clock pin is not on the mux's
+net, the trunk script stops (FLW 961). A clock gate added at the top falls to
+the tree builder, and one in a pair is found by the spine's loop. In test
+mode ``scan_clk`` takes the same mux, trunk and balance buffers, so the
+balance holds in shift as in function. The reg_clk tree is unchanged (91
+sinks, 86 to 91 ps, skew 5 ps in the integration build). At 0e84380
+sign-off's clock-pin slew item counted the top's own flops only (4,030 pins,
+3,939 core and 91 register-port flops), not the pairs' pins. The pair pins'
+slew was 67 to 77 ps on the platform's estimates, and it enters only through
+the pair's timing view. The ``pat_valid`` register sat 49.2 ps from the mean
+at 0e84380, on a tree that also carried the pairs and the group edits. The
+top's tree alone now reports a skew of 10 to 12 ps (CTS-0901), so the
+port-skew item should pass, which a routed run must still show.
+
+Not checked: routed or extracted timing of the plan's top, flat timing, the
+balance check's session, sign-off's clocks, slack and power checks,
+equivalence, the scan shift simulation, the OCV figures of 0e84380 in the
+plan's last column, and the bus master's drain of at most 4 cycles beyond
+what the bench's capture test holds.

@@ -166,7 +166,7 @@ and collects ``stg_data``, one point a cycle. From the 1.45 GHz grade the
 request (``stg_active``, ``stg_req``, ``stg_point``) and each pair's
 ``stg_busy`` pass a register in a link beside each pair (``u_link0`` to
 ``u_link3``), and the controller waits one cycle more for each word, so the
-staged words are unchanged and staging takes about two cycles longer. Each pair shifts its two pins'
+staged words are unchanged and staging takes one cycle longer. Each pair shifts its two pins'
 sums by that pin's ``n + m`` and saturates them to 16 bits before they leave.
 The staged-capture word then holds the average of one sample whatever the pass
 count. A full staging takes about 256 cycles.
@@ -263,17 +263,25 @@ and the tree's root is the mux output.
   on one tree, balanced to the pairs' register arrival.
 - ``reg_clk`` has its own tree in the register-port area at the west end.
 
-The trunk (flow/top/clock_trunk.tcl) is five BUFx16f cells: one under the
-PLL midway between the four pins, one in the north strip just outside each
-side of the centre column, and one midway between the two pins of each side.
-Each pin therefore lies behind the same three buffers and about 300 um of
-wire, most of it on M6 and M7. The trunk stands undriven while the tree
+The trunk (flow/top/clock_trunk.tcl) is five BUFx16f SLVT cells: one under
+the PLL midway between the four pins, one in the north strip just outside
+each side of the centre column, and one midway between the two pins of each
+side. Each pin therefore lies behind the same three buffers and about 300 um
+of wire. The first two legs keep to M6 and M7, and the last 72 um to each
+pin are left to the router. The trunk stands undriven while the tree
 builder builds the top's tree from the mux, so the builder neither buffers it
 again nor balances the top's registers against the pairs. The step after the
 tree (flow/top/clock_balance.tcl) drives the trunk from the mux and then puts
 delay buffers at the root of whichever side is earlier until the pairs'
 registers, at their pins' arrival plus the pair's own insertion, lie within
-half a buffer of the top's mean.
+half a buffer of an aim 5 ps early. The top's tree, the trunk and the
+balance buffers are SLVT like the pair's tree. With the top's tree in RVT,
+the pairs balanced at SS came 31 to 37 ps late at FF, where the pattern and
+capture inputs need hold, because the trunk's long wires and SLVT cells
+speed up less from SS to FF than RVT cells do. All in SLVT they come 7 to
+12 ps late at FF on the same placement, and the aim takes 5 ps of that. The
+step stops the flow when the pairs end outside the band below, or when the
+top's mean passes 520 ps.
 
 The pair's spine (flow/pair/clock_spine.tcl) is two BUFx24 SLVT cells on M5
 and M6, one below the pin and one at the pair's middle. The trees behind the
@@ -362,9 +370,12 @@ from. checks/clock_balance.py measures both offsets on the flat design with
 extracted parasitics at SS in make signoff and CI, and fails outside the
 band.
 
-The phase-code registers leave the early branch. With the top's mean near
-450 ps they launch into the PLL's 80 ps setup with about 100 ps to spare, and
-the paths into them from the reset copies and the phase stage are on the same
+The phase-code registers leave the early branch. The PLL takes its code
+80 ps before its own edge, at 637.6 ps at SS with the uncertainty, counted
+as the means are. Clock-to-output and the wire from the region under the
+pins take about 65 ps, and 5% OCV on the launch clock about 25 ps, so the
+top's mean may reach 545 ps. The flow stops above 520 ps. The paths into the
+phase-code registers from the reset copy and the phase stage are on the same
 tree.
 
 ``core_clk`` and ``reg_clk`` are asynchronous. Every crossing is a two-flop

@@ -207,11 +207,12 @@ SIM_SOURCES := $(wildcard rtl/*.sv sim/*.sv tb/*.sv) views/txffe_pll_model.sv
 BENCH_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
 # LISTED MISSES
-# reset_reg reads STG_STATUS from the 14th register-port clock edge on and
-# must see staging still busy once. At the 1.45 GHz grade staging ends before
-# that edge, and the bench is locked (signoff/pending, doc/design_review.rst
-# Q3). The run must still end with exactly that failure, and a pass fails the
-# step until the row is taken out.
+# reset_reg's first STG_STATUS read after the register reset and its one read
+# comes at the 19th register-port edge, after staging has ended at the
+# 1.45 GHz grade, and its check that a read moves the end of staging needs a
+# read inside a gap narrower than one register-port period (signoff/pending,
+# doc/design_review.rst Q3). The run must still end with exactly that
+# failure, and a pass fails the step until the row is taken out.
 SIM_MISSES := reset_reg
 SIM_MISS_reset_reg := STG_STATUS reads did not meet the end of staging
 

@@ -124,10 +124,10 @@ if {$top_mean > $::env(CLOCK_TOP_MEAN_MAX)} {
 }
 
 # KEEP THE TRUNK
-foreach name {clock_trunk_root clock_trunk_west clock_trunk_east clock_trunk_west_pairs clock_trunk_east_pairs} {
+foreach name {clock_trunk_root clock_trunk_root_west clock_trunk_root_east clock_trunk_west clock_trunk_east clock_trunk_west_pairs clock_trunk_east_pairs} {
   set_dont_touch [get_cells $name]
 }
-foreach name {clock_trunk clock_trunk_west clock_trunk_east clock_trunk_pairs_west clock_trunk_pairs_east} {
+foreach name {clock_trunk clock_trunk_side_west clock_trunk_side_east clock_trunk_leg_west clock_trunk_leg_east clock_trunk_pairs_west clock_trunk_pairs_east} {
   set_dont_touch [get_nets $name]
 }
 detailed_placement

@@ -1,9 +1,10 @@
 # CORE CLOCK TRUNK
 # The four pairs take the core clock from a trunk of our own, not from the
-# tree builder: one buffer under the PLL midway between the four pins, one in
-# the north strip just outside each side of the centre column, and one midway
-# between the two clock pins of each side, so that each pair's pin lies
-# behind the same three buffers and about 300 um of wire. The trunk's first
+# tree builder: a root buffer under the PLL midway between the four pins with
+# one buffer beside it for each side, one in the north strip just outside
+# each side of the centre column, and one midway between the two clock pins
+# of each side, so that each pair's pin lies behind the same four buffers and
+# about 300 um of wire. The trunk's first
 # two legs keep to CLOCK_TRUNK_LAYERS, and the last 72 um to each pin are
 # left to the router. The trunk stands undriven while the tree builder builds
 # the top's tree from the mux, and flow/top/clock_balance.tcl drives it.
@@ -60,17 +61,26 @@ set side_offset [expr {$centre_x - $column_left + $::env(CLOCK_TRUNK_GAP)}]
 set buffer $::env(CLOCK_TRUNK_BUFFER)
 
 set trunk_root [trunk_cell clock_trunk_root $buffer $centre_x [expr {$pll_y - 2 * 0.27}]]
+set root_west [trunk_cell clock_trunk_root_west $buffer [expr {$centre_x - 1.0}] [expr {$pll_y - 4 * 0.27}]]
+set root_east [trunk_cell clock_trunk_root_east $buffer [expr {$centre_x + 1.0}] [expr {$pll_y - 4 * 0.27}]]
 set west [trunk_cell clock_trunk_west $buffer [expr {$centre_x - $side_offset}] $strip_y]
 set east [trunk_cell clock_trunk_east $buffer [expr {$centre_x + $side_offset}] $strip_y]
 set west_node [trunk_cell clock_trunk_west_pairs $buffer [expr {($pin_x(0) + $pin_x(1)) / 2.0}] $strip_y]
 set east_node [trunk_cell clock_trunk_east_pairs $buffer [expr {($pin_x(2) + $pin_x(3)) / 2.0}] $strip_y]
 
-trunk_net clock_trunk [list $trunk_root] [list [$west findITerm A] [$east findITerm A]]
-trunk_net clock_trunk_west [list $west] [list [$west_node findITerm A]]
-trunk_net clock_trunk_east [list $east] [list [$east_node findITerm A]]
+# Each side has a leg of its own from the root. One net to both sides
+# branched where the router chose, and pairs 2 and 3 took the clock 15 ps
+# before pairs 0 and 1 on the routed layout of the first run.
+trunk_net clock_trunk $trunk_root [list [$root_west findITerm A] [$root_east findITerm A]]
+trunk_net clock_trunk_side_west $root_west [list [$west findITerm A]]
+trunk_net clock_trunk_side_east $root_east [list [$east findITerm A]]
+trunk_net clock_trunk_leg_west $west [list [$west_node findITerm A]]
+trunk_net clock_trunk_leg_east $east [list [$east_node findITerm A]]
+# No net takes the name of a cell: sign-off's timer then found no parasitics
+# on two such legs.
 trunk_net clock_trunk_pairs_west $west_node [lrange $pins 0 1]
 trunk_net clock_trunk_pairs_east $east_node [lrange $pins 2 3]
-set ::net_layer_nets {clock_trunk clock_trunk_west clock_trunk_east}
+set ::net_layer_nets {clock_trunk_side_west clock_trunk_side_east clock_trunk_leg_west clock_trunk_leg_east}
 set ::net_layer_range $::env(CLOCK_TRUNK_LAYERS)
 source $::env(NET_LAYERS_TCL)
 

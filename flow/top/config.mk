@@ -123,10 +123,10 @@ export CLOCK_TRUNK_GAP = 4
 export CLOCK_TRUNK_LAYERS = M6-M7
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
 export CLOCK_BALANCE_STEP = 20
-# The pairs' registers come about 15 ps later against the top's at FF than at
-# SS, and the pattern and capture inputs need hold there, so the balance aims
-# them 5 ps early at SS.
-export CLOCK_BALANCE_AIM = -5
+# The aim is the pairs' registers level with the top's mean at SS. Aimed 5 ps
+# early on placement estimates, flat timing of the routed layout put them 3
+# to 20 ps early, and hold repair met the inputs at FF as well.
+export CLOCK_BALANCE_AIM = 0
 export CLOCK_BALANCE_BAND = 20
 export PAIR_CLOCK_INSERTION_FF = 156
 # The PLL takes its phase code 80 ps before its own edge, at 637.6 ps at SS
@@ -144,7 +144,6 @@ export PHASE_STAGE_ROWS = 16
 export SCAN_GROUP = u_lock_phase.pll_phase_code*
 export BUS_REGION_CELLS = u_bus_master.*
 export BUS_REGION_ROWS = 60
-export LINK_INSTANCE_PREFIX = u_link
 
 # ROUTING
 # The top repairs on global routes in its own hook instead of the stock step,

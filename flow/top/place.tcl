@@ -154,30 +154,6 @@ if {$count == 0} {
 }
 utl::info FLW 926 "region register_bus holds $count cells in [format %.1f $bus_left]-[format %.1f $bus_right] x [format %.1f $bus_bottom]-[format %.1f $bus_top] um"
 
-# PAIR LINKS
-# Each pair's link registers take the north strip's open rows above their own
-# pair, beside its pins. Left to the placer, about half of them went into the
-# centre column or beside another pair, so that an outbound bus bit crossed
-# the gaps beside the PLL once for each pair, and global routing overflowed by
-# 2,968 tracks.
-foreach index {0 1 2 3} {
-  set region [odb::dbRegion_create $block link_$index]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($pair_x($index) * $dbu)}] [expr {round($buffer_rows_bottom * $dbu)}] \
-    [expr {round(($pair_x($index) + $pair_width) * $dbu)}] [expr {round($core_top * $dbu)}]
-  set group [odb::dbGroup_create $region link_$index]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string match "$::env(LINK_INSTANCE_PREFIX)$index.*" [$inst getName]]} {
-      $group addInst $inst
-      incr count
-    }
-  }
-  if {$count == 0} {
-    utl::error FLW 928 "region link_$index: no cell matches $::env(LINK_INSTANCE_PREFIX)$index.*"
-  }
-  utl::info FLW 929 "region link_$index holds $count cells above pair $index"
-}
 
 # The taps and row-end cells there are already fixed, and a hard blockage
 # may not cover them, so each row gets blockages between them.

@@ -20,15 +20,6 @@ set reg_outside [at_mean_arrival reg_clk]
 set_input_delay {*}$reg_outside -max 4000 [get_ports {scan_in[48]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[48]}]
 
-# DAC OUTPUTS
-# The flow times both corners in one session and takes the early arrival at
-# the port reference register, so it reads the top's DAC outputs 38 to 54 ps
-# worse than sign-off at SS (runs/correlation.rst) and 56.5 ps worse on
-# dac_code[282] of the first 1.45 GHz top. Repair chasing that gap buffered
-# the pairs' outputs until global routing overflowed. The flow therefore
-# works to 30 ps less output delay than sign-off's 449 ps, which stays below
-# the smallest gap measured.
-set_output_delay {*}$core_outside -max [expr {449 - 30}] [get_ports dac_code*]
 
 # SHIFT-MODE PORT BUDGETS
 # The flow repairs hold once, so the shift mode's clock and port budgets stand

@@ -263,23 +263,25 @@ and the tree's root is the mux output.
   on one tree, balanced to the pairs' register arrival.
 - ``reg_clk`` has its own tree in the register-port area at the west end.
 
-The trunk (flow/top/clock_trunk.tcl) is five BUFx16f SLVT cells: one under
-the PLL midway between the four pins, one in the north strip just outside
-each side of the centre column, and one midway between the two pins of each
-side. Each pin therefore lies behind the same three buffers and about 300 um
-of wire. The first two legs keep to M6 and M7, and the last 72 um to each
-pin are left to the router. The trunk stands undriven while the tree
+The trunk (flow/top/clock_trunk.tcl) is seven BUFx16f SLVT cells: a root
+under the PLL midway between the four pins with one buffer beside it for
+each side, one in the north strip just outside each side of the centre
+column, and one midway between the two pins of each side. Each pin therefore
+lies behind the same four buffers and about 300 um of wire. Each side has a
+leg of its own from the root, since one net to both sides branched where the
+router chose and put one side 15 ps ahead of the other. The legs keep to M6
+and M7, and the last 72 um to each pin are left to the router. The trunk stands undriven while the tree
 builder builds the top's tree from the mux, so the builder neither buffers it
 again nor balances the top's registers against the pairs. The step after the
 tree (flow/top/clock_balance.tcl) drives the trunk from the mux and then puts
 delay buffers at the root of whichever side is earlier until the pairs'
 registers, at their pins' arrival plus the pair's own insertion, lie within
-half a buffer of an aim 5 ps early. The top's tree, the trunk and the
+half a buffer of the aim, level at SS. The top's tree, the trunk and the
 balance buffers are SLVT like the pair's tree. With the top's tree in RVT,
 the pairs balanced at SS came 31 to 37 ps late at FF, where the pattern and
 capture inputs need hold, because the trunk's long wires and SLVT cells
 speed up less from SS to FF than RVT cells do. All in SLVT they come 7 to
-12 ps late at FF on the same placement, and the aim takes 5 ps of that. The
+12 ps late at FF on the same placement, and hold repair takes that up. The
 step stops the flow when the pairs end outside the band below, or when the
 top's mean passes 520 ps.
 

@@ -80,6 +80,15 @@ trunk_net clock_trunk_leg_east $east [list [$east_node findITerm A]]
 # on two such legs.
 trunk_net clock_trunk_pairs_west $west_node [lrange $pins 0 1]
 trunk_net clock_trunk_pairs_east $east_node [lrange $pins 2 3]
+# Twice the width and spacing on every trunk net. With the default rule the
+# west leg, beside the busier half of the north strip, took 10 fF more
+# coupling than the east one, and pairs 0 and 1 took the clock 11 ps after
+# pairs 2 and 3 in flat timing.
+create_ndr -name clock_trunk_rule -width *2 -spacing *2
+foreach net {clock_trunk clock_trunk_side_west clock_trunk_side_east clock_trunk_leg_west clock_trunk_leg_east \
+    clock_trunk_pairs_west clock_trunk_pairs_east} {
+  assign_ndr -ndr clock_trunk_rule -net $net
+}
 set ::net_layer_nets {clock_trunk_side_west clock_trunk_side_east clock_trunk_leg_west clock_trunk_leg_east}
 set ::net_layer_range $::env(CLOCK_TRUNK_LAYERS)
 source $::env(NET_LAYERS_TCL)

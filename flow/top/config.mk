@@ -123,10 +123,11 @@ export CLOCK_TRUNK_GAP = 4
 export CLOCK_TRUNK_LAYERS = M6-M7
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
 export CLOCK_BALANCE_STEP = 20
-# The aim is the pairs' registers level with the top's mean at SS. Aimed 5 ps
-# early on placement estimates, flat timing of the routed layout put them 3
-# to 20 ps early, and hold repair met the inputs at FF as well.
-export CLOCK_BALANCE_AIM = 0
+# The balance aims the pairs' registers 5 ps early at SS, for the DAC
+# outputs, whose registers sit a few ps before the pairs' mean. Aimed level,
+# flat timing put the DAC outputs 0.8 ps short and the inputs into the pairs
+# 22 ps clear at sign-off.
+export CLOCK_BALANCE_AIM = -5
 export CLOCK_BALANCE_BAND = 20
 export PAIR_CLOCK_INSERTION_FF = 156
 # The PLL takes its phase code 80 ps before its own edge, at 637.6 ps at SS

@@ -297,15 +297,161 @@ the top's clock at their pins. Sign-off's IR check at version 1.6d still
 loads the PLL's whole 7.5 mW on VDD and VSS (4.2551% and 2.6856%), so the
 ``tool:`` row stands.
 
+The third attempt
+-----------------
+
+The third attempt changes the clock structure and the cross-die paths
+instead of moving taps on a stock tree (doc/plan.rst, "Clocks and resets"
+and its latency budget).
+
+- The pairs take the core clock from a trunk of seven SLVT BUFx16f cells
+  built before the tree, undriven while the tree builder builds the top's
+  tree, and driven from the clock mux after it (flow/top/clock_trunk.tcl).
+  The step after the tree balances the pairs' registers against the top's
+  mean with delay buffers at the column's root (flow/top/clock_balance.tcl).
+- Inside the pair a spine of two SLVT BUFx24 cells takes the clock from the
+  pin to the middle of the pair, the gated trees are built first, and the
+  main tree hangs from the spine (flow/pair/clock_spine.tcl).
+- Staging, the register bus and the LMS seed pass a register in a link beside
+  each pair, the core reset register has a copy per region and per pair, and
+  the cycle counter is retimed. The top's two memories are gated again.
+- The flow's 30 ps relief on the DAC outputs is gone, the ECO's rounds hold
+  slew to the routed repair's 280 ps, and the register port's region leaves
+  pair 0's pattern pins free for their port buffers.
+- checks/clock_balance.py measures the balance on the flat design with
+  extracted parasitics at SS.
+
+Each run below is a development build at 8 threads of the commit named, the
+top judged by sign-off's ``--only parasitics,slack,electrical,clocks`` and the
+flat checks where they ran.
+
+.. list-table:: Runs of the third attempt
+   :header-rows: 1
+
+   * - build
+     - change
+     - result
+   * - 77c35cc, release 1.2's RTL
+     - trunk and balance, the tree in RVT
+     - flow -247.7 ps on the LMS seed and read data without their old taps;
+       on the same placement the pairs, balanced at SS, came 31 to 37 ps
+       late at FF, so the tree went to SLVT (trial, not routed)
+   * - 737adb1
+     - pair links, SLVT tree
+     - global routing overflow 3,531 tracks; stopped in detailed routing
+   * - fcd9125
+     - each link in the north strip's rows above its pair
+     - global routing failed, overflow 6,475 tracks
+   * - c751256
+     - no link regions, memories gated, balance loop with its stops
+     - flow +1.2 ps; sign-off setup -30.1 ps on 388 pattern and capture
+       inputs; two trunk nets named like their driving cells had no
+       parasitics at sign-off, so the pair pins read 18 ps early
+   * - c18c4c7
+     - a leg per side, no net named like a cell, aim level
+     - sign-off setup +21.8 ps, slew, shift hold and clocks pass; flat
+       timing -10.4 ps inside the pairs, DAC outputs -0.8 ps
+   * - 47b7deb
+     - trunk nets at twice width and spacing, aim 5 ps early, DAC relief gone
+     - sign-off setup +17.6 ps at SS, hold +12.8 ps at FF, shift hold
+       +13.3 ps; flat timing -10.4 ps on six paths inside the pairs, DAC
+       outputs +30.6 ps; balance check pass
+
+.. list-table:: Clock budget against the result, flat timing at SS with
+   extracted parasitics, 47b7deb (ps, midpoint of early and late)
+   :header-rows: 1
+
+   * - group
+     - budget
+     - result
+     - at 0e84380
+   * - pair clock pins
+     - 205 to 215
+     - 200.4 to 209.3
+     - 350.9 to 373.4
+   * - pair registers' mean
+     - about 450
+     - 432.6 to 442.1
+     - 630.1 to 653.5
+   * - inside a pair
+     - 240
+     - 232.2 to 232.9
+     - 277.2 to 281.5
+   * - DAC output registers' mean
+     - about 10 before their pair's
+     - 428.4 to 438.0
+     - 618.7 to 642.1
+   * - top registers' mean (the port reference)
+     - the pairs', within 20
+     - 427.9; pairs +4.7 to +14.2, DAC +0.5 to +10.0
+     - 577.6; pairs +52.6 to +76.0
+
+.. list-table:: Sign-off of the top at SS, before and after
+   :header-rows: 1
+
+   * - figure
+     - 0e84380
+     - 47b7deb
+   * - setup, worst (failing endpoints)
+     - -31.1 ps (88)
+     - +17.6 ps (0), ``u_link0.centre_lms_seed[42]``
+   * - capture and pattern inputs
+     - -31.1 ps
+     - +24.8 ps
+   * - staging, LMS seed, register bus
+     - -25.8, -19.1, -8.6 ps
+     - all above +17.6 ps
+   * - hold, func FF / shift FF
+     - +13.3 / -1.6 ps
+     - +12.8 / +13.3 ps
+   * - clock slew, port skew, slew
+     - fail (268.5 ps at TT, 49.2 ps, 349 ps)
+     - pass
+   * - flat timing, func setup at SS
+     - -43.8 ps (1,115, DAC outputs)
+     - -10.4 ps (6, inside the pairs)
+
+The balance was aimed on placement estimates, and the routed layout put the
+pairs later than the estimate: 5 ps at c18c4c7 and 14 ps at 47b7deb, whose
+wider trunk wires carry more capacitance. Pairs 0 and 1 still take the clock
+8 to 9 ps after pairs 2 and 3 on the routed layout, where the estimates put
+them within 1 ps. A leg of their own, the same lengths on the same layers
+(M6 and M7, 94 and 116 um a leg) and twice the spacing did not remove it,
+and its cause was not found. Both stay inside the 20 ps band.
+
+Flat timing's six misses are inside the pairs, into the averagers' sum[30]
+and sum[31]. The same path reads +46.5 ps in the pair's own sign-off and
++39.8 ps in the router's session on the pair's database. In the flat session
+the full adders on it read about 12 ps slower each on the same slews and
+loads (u_pair3/_096619_ CI to CON: 52.7 ps against 40.8 ps), and with
+sign-off's extraction of the pair the miss is 5.8 ps. We did not find why
+the flat session reads these arcs slower, and the row stays in
+signoff/pending.
+
+What did not work:
+
+- Link registers held in the north strip above their pairs: the strip's
+  eight open rows took the links and the port buffers, and global routing
+  failed (6,475 tracks). Left to the placer, half of each link's registers
+  sit in the centre column or by another pair, and the overflow of 4,168
+  tracks still routes clean.
+- A tree in RVT with the trunk and the pair's tree in SLVT: the corners
+  scale apart by 31 to 37 ps.
+- The probe window of ``reset_reg``: see Open.
+
 Open
 ----
 
-- The locked bench's ``reset_reg`` window (doc/design_review.rst, Q3): the
-  pair cannot reach SIGNOFF PASS at the grade's reference period until the
-  bench's owner widens it.
-- The top's setup, shift hold, slew, clock slew and port skew, and flat
-  timing, as above. The tree has no fixed aim for the pairs' balance, and
-  100 nets still route round the PLL.
-- The correlation was not measured again on the grade's layouts, and the
-  top's two memories stay ungated.
+- ``reset_reg`` in the locked bench (doc/design_review.rst, Q3). Its first
+  STG_STATUS read after the register reset and the read comes at the 19th
+  register-port edge, after staging has ended at 689.6 ps, and its check that
+  a read moves the end of staging needs a read inside a gap of 4 to 6 ns,
+  less than one register-port period. No probe window alone meets every
+  period from 689.6 to 740.7 ps, so the test is unchanged, and the bench,
+  gate-level runs, coverage and mutants stay open at both levels. A bench
+  case that holds staging after a register reset
+  (tests/cases/bench/staging_held_after_reg_reset.patch) fails the test at
+  5.926 ns and at the grade's period, and CI runs it at 5.926 ns.
+- Flat timing inside the pairs, as above.
+- The IR ``tool:`` row.
 - No release is declared at 1.45 GHz; release 1.2 is the current release.

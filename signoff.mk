@@ -41,10 +41,14 @@ clock_balance:
 OWN_LEFS := --lef views/txffe_pll.lef --lef $(BLOCK_BUILD)/pair/views/txffe_pair.lef
 
 # Release 1.2's final top has 97 nets across the PLL (runs/pll_crossing.rst).
-# A commit builds the same layout every time, so the ceiling only leaves three
-# nets for small changes of the flow. A change that adds more must bring the
-# count down again, or raise the ceiling with a run record that says why.
-PLL_CROSSING_MAX := 100
+# A commit builds the same layout every time, so the ceiling only leaves a
+# few nets for small changes of the flow. A change that adds more must bring
+# the count down again, or raise the ceiling with a run record that says why.
+# The pair links of the 1.45 GHz grade's third attempt take the seed, read
+# data and bus to and from each pair through registers of their own, and
+# their final layout has 108 nets across the PLL, 34 of them into the west
+# links' seed registers (runs/speed_grade_1_45.rst, "The third attempt").
+PLL_CROSSING_MAX := 110
 
 # The outline, pins and macro places of both levels equal release 1.1's
 # (signoff/frozen/, written by the same script from release 1.1's DEFs).

@@ -823,7 +823,7 @@ other (228 to 251 ps).
      - severity
      - proposed fix
      - covering run
-   * - R1
+   * - C1
      - The balance is set once, at SS, on placement estimates, and nothing
        in the flow measures it again. The trunk is mostly wire and the
        top's tree mostly cells, so the two scale apart. On the second
@@ -843,7 +843,7 @@ other (228 to 251 ps).
        hold-side limit, and set the band's corner by the class that binds.
      - the balance check on the routed top at SS and FF; sign-off's hold at
        FF
-   * - R2
+   * - C2
      - flow/top/clock_balance.tcl stops after 12 buffers or at the first
        step that does not improve the offset. It keeps that last buffer even
        when it made the offset worse, and it ends on an info line. With
@@ -855,7 +855,7 @@ other (228 to 251 ps).
        end with ``utl::error`` when the final offset lies outside half a
        step (or the plan's 20 ps).
      - the flow log (FLW 966)
-   * - R3
+   * - C3
      - The phase-code registers now hang on the top's tree with no guard
        on its latency. The plan's "about 100 ps to spare" assumes a mean
        near 450 ps and a path of about 100 ps from the registers' clock pin
@@ -874,7 +874,7 @@ other (228 to 251 ps).
        495 ps at SS for a 120 ps path), or log the phase-code slack at the
        tree.
      - flat timing's PLL rows; sign-off's setup at SS
-   * - R4
+   * - C4
      - ``set_net_routing`` belongs to the router, not OpenROAD
        (tools/README.rst lists it, and OpenROAD 26Q2 has no such command).
        flow/top/clock_trunk.tcl and flow/pair/clock_spine.tcl call it
@@ -884,7 +884,7 @@ other (228 to 251 ps).
        variable in each config.mk, or express them with OpenROAD's own
        means.
      - the flow under OpenROAD
-   * - R5
+   * - C5
      - The header of flow/top/clock_trunk.tcl says the root stands "beside
        the clock mux" and that the top's registers hang from "a column root
        of their own" built as ``-clk_nets`` in CTS_ARGS. The root stands
@@ -897,7 +897,7 @@ other (228 to 251 ps).
      - Make the comments describe the trunk as built, and the plan the
        legs' layers.
      - review
-   * - R6
+   * - C6
      - Table mode of checks/clock_balance.py judges the blocks that the
        table names. A copy of good.tsv that names ``u_pair0`` alone passes
        with two offsets (exit 0). The session takes the blocks from the
@@ -909,7 +909,7 @@ other (228 to 251 ps).
        as arguments, and fail when ``dac_outside`` is non-zero. Add the
        one-block table as a case that must end 2.
      - ``make ci-cases``
-   * - R7
+   * - C7
      - The integration build's worst setup endpoints before repair are
        ``u_pair3/lms_prof[4]`` (-96.2 ps at the tree) and
        ``u_pair3/lms_prof[1]`` (-20.6 ps at global route). The LMS profile,
@@ -923,7 +923,7 @@ other (228 to 251 ps).
        cycle's delay costs no latency. The taps and commands keep their
        timing for the 14-cycle latency.
      - sign-off's setup at SS
-   * - R8
+   * - C8
      - flow/pair/clock_spine.tcl builds the gated trees with ``-clk_nets``
        on the nets behind every ``ICG*`` instance. With no such instance
        the list is empty, the first call builds every clock net, the spine
@@ -933,7 +933,7 @@ other (228 to 251 ps).
      - Skip the first call, or stop with an error, when no gated net is
        found.
      - the pair's flow log (FLW 970)
-   * - R9
+   * - C9
      - The link registers (about 194 a pair, 100 of them the seed and 32
        the read data) load every cycle without a clock gate, where the pair
        gates its own seed register. Their clock power was not measured.
@@ -941,7 +941,7 @@ other (228 to 251 ps).
      - Gate the seed and read-data registers on the pair's done and
        acknowledge, as the pair does, if the top's power needs it.
      - sign-off's power
-   * - R10
+   * - C10
      - checks/flat_session.tcl keeps the port reference to the top's
        registers by wrapping ``::clock_arrival::sinks``, which the
        sign-off helper defines only for tools without OpenSTA's inner
@@ -972,3 +972,31 @@ balance check's session, sign-off's clocks, slack and power checks,
 equivalence, the scan shift simulation, the OCV figures of 0e84380 in the
 plan's last column, and the bus master's drain of at most 4 cycles beyond
 what the bench's capture test holds.
+
+After the clock review
+~~~~~~~~~~~~~~~~~~~~~~
+
+The findings were taken up before the layouts that the run record names
+(runs/speed_grade_1_45.rst, "The third attempt"), and the covering runs are
+the development builds there and the clean ``make signoff`` that follows.
+
+- C1: the step after the tree logs the balance at FF (FLW 968), and the tree,
+  trunk and balance buffers are SLVT, which brought the pairs' lateness at FF
+  against SS from 31 to 37 ps down to 7 to 12 ps on the same placement.
+  Hold repair meets the inputs at FF (sign-off hold +12.8 ps at FF on
+  47b7deb). The balance is still set once on placement estimates. The routed
+  layout put the pairs 5 to 14 ps later than the estimate, which the balance
+  check measures on the flat design.
+- C2: a buffer that does not bring the offset nearer the aim is taken back,
+  and the step stops the flow outside the 20 ps band.
+- C3: the plan derives the phase code's setup into the PLL (the top's mean
+  may reach 545 ps), and the step stops the flow above 520 ps. Flat timing
+  of 47b7deb reads the phase code into the PLL at +60.0 ps.
+- C4: the layer settings moved into tools/hooks/net_layers.tcl.
+- C5: the trunk's header and the plan were corrected.
+- C6: the balance check wants four blocks and 256 registers in each DAC
+  group, and DAC outputs from the top's own registers leave it unjudged;
+  two cases were added.
+- C7: not changed. ``lms_prof`` and the LMS taps met at sign-off on 47b7deb.
+- C8: the spine skips its first tree call when there are no gated nets.
+- C9 and C10: not changed, as notes.

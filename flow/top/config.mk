@@ -145,7 +145,6 @@ export PHASE_STAGE_ROWS = 16
 export SCAN_GROUP = u_lock_phase.pll_phase_code*
 export BUS_REGION_CELLS = u_bus_master.*
 export BUS_REGION_ROWS = 60
-export LINK_INSTANCE_PREFIX = u_link
 
 # ROUTING
 # The top repairs on global routes in its own hook instead of the stock step,

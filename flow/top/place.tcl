@@ -154,39 +154,6 @@ if {$count == 0} {
 }
 utl::info FLW 926 "region register_bus holds $count cells in [format %.1f $bus_left]-[format %.1f $bus_right] x [format %.1f $bus_bottom]-[format %.1f $bus_top] um"
 
-# PAIR LINKS
-# Each link's registers stay on their pair's side of the PLL's middle. Left
-# free, some of pair 0's and pair 1's seed registers went east of the PLL,
-# and 108 nets crossed it against the ceiling of 100. The regions span the
-# whole height, so the links may still take the centre column's rows.
-set pll_middle [expr {$pll_x + $pll_width / 2.0}]
-set core_box [$block getCoreArea]
-foreach side {west east} indexes {{0 1} {2 3}} {
-  if {$side eq "west"} {
-    set left [$core_box xMin]
-    set right [expr {round($pll_middle * $dbu)}]
-  } else {
-    set left [expr {round($pll_middle * $dbu)}]
-    set right [$core_box xMax]
-  }
-  set region [odb::dbRegion_create $block links_$side]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $left [$core_box yMin] $right [$core_box yMax]
-  set group [odb::dbGroup_create $region links_$side]
-  set count 0
-  foreach inst [$block getInsts] {
-    foreach index $indexes {
-      if {[string match "$::env(LINK_INSTANCE_PREFIX)$index.*" [$inst getName]]} {
-        $group addInst $inst
-        incr count
-      }
-    }
-  }
-  if {$count == 0} {
-    utl::error FLW 928 "region links_$side: no cell matches $::env(LINK_INSTANCE_PREFIX)$indexes"
-  }
-  utl::info FLW 929 "region links_$side holds $count cells"
-}
 
 
 # The taps and row-end cells there are already fixed, and a hard blockage

@@ -42,11 +42,25 @@ macro places, and shortens the core period. For chip integration:
   and 178.0 mW for the die on sign-off's workload at TT. Power and drop
   figures are under Power.
 - The PLL's figures and views are unchanged.
-- Sign-off of the grade, from the clean ``make signoff`` at 0e84380: the pair
-  is SIGNOFF OPEN on the locked bench's ``reset_reg`` window alone (setup
-  +4.5 ps at SS), and the top is SIGNOFF FAIL (setup -31.1 ps at SS, the
-  phase-code registers' clock slew and the ``pat_valid`` register's port
-  skew), so the grade is not signed off and no release is declared at it
+- The core clock reaches the four pairs over a trunk of the top's own, and
+  the pair's tree hangs from a spine at its middle. At SS, with extracted
+  parasitics and 50 ps of source latency, the pairs' clock pins take the
+  clock at 200.4 to 209.3 ps, the pair's registers sit 232.2 to 232.9 ps
+  behind its pin (156 ps at FF), and the top's registers' mean, which the
+  port budgets count from, is 427.9 ps. The pairs' registers lie 4.7 to
+  14.2 ps after it and their DAC output registers 0.5 to 10.0 ps after it,
+  inside the plan's band of 20 ps, which checks/clock_balance.py holds in
+  ``make signoff``. A pair used elsewhere needs its clock pin about 233 ps
+  at SS ahead of the registers that it talks to. Figures are those of the
+  development build of 47b7deb (runs/speed_grade_1_45.rst).
+- Staging, the register bus and the LMS seed pass a register beside each
+  pair on their way to and from it, and a pin access takes two core cycles
+  more. Nothing changes at the pins.
+- Sign-off of the grade: the pair and the top meet every timing, clocks and
+  electrical check at 689.6 ps on the layouts of 47b7deb, but the locked
+  bench's ``reset_reg`` test fails at the grade's reference period at both
+  levels, and flat timing misses by 10.4 ps inside the pairs, so the grade
+  is not signed off and no release is declared at it
   (runs/speed_grade_1_45.rst). Use release 1.2's views for integration.
 
 Release 1.2
@@ -254,9 +268,10 @@ Clocks and modes
    * - ``core_clk``
      - made by the PLL
      - 689.6 ps (8 x ``ref_clk``)
-     - 50 ps source latency at the PLL's output, and a mean insertion at SS to
-       the registers of 587.9 ps on the layout of commit 0e84380 (not signed
-       off), about 520 ps on the layout of commit 7028b46
+     - 50 ps source latency at the PLL's output. The top's registers take
+       the clock at 427.9 ps at SS on average, source latency included, on
+       the development build of 47b7deb (flat timing, not signed off), and at
+       577.6 ps by the same measure on the layout of 0e84380
    * - ``reg_clk``
      - ``reg_clk``
      - 10 ns

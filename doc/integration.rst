@@ -288,11 +288,11 @@ shift mode (``shift``) holds both at 1, and every core register then shifts on
 The block has 53 scan chains. ``scan_in[12k+11:12k]`` and
 ``scan_out[12k+11:12k]`` are pair k's 12 chains of 969 and 970 flops.
 ``scan_in[48]`` holds the top's 91 register-port flops and shifts on
-``reg_clk``, and ``scan_in[49]`` to ``scan_in[52]`` hold the top's 3,939
-core flops in chains of 984 and 985 on ``scan_clk``. Each scan flop passes on
+``reg_clk``, and ``scan_in[49]`` to ``scan_in[52]`` hold the top's 4,717
+core flops in chains of 1,179 and 1,180 on ``scan_clk``. Each scan flop passes on
 its QN, so a chain inverts its data once per flop. The hand-off's ``scan/``
 files give each chain's flops in shift order with its length and parity. The
-longest chain takes 985 ``scan_clk`` cycles, 9.85 us at 100 MHz.
+longest chain takes 1,180 ``scan_clk`` cycles, 11.8 us at 100 MHz.
 
 ``test_mode`` must be static. The clock mux in front of the core tree is a
 plain gate mux (one AO22 with an inverter, rtl/txffe_clock_mux.sv), which is

@@ -442,7 +442,10 @@ end, so its east chains run back along the column. The flow's placement, tree an
 flow SDC that releases ``scan_en`` and ``scan_in`` from their case analysis, so
 repair builds the scan-enable buffer tree and sees every chain hop for hold.
 Synthesis, the pair's timing views and sign-off read the functional and shift
-SDCs.
+SDCs. From the
+1.45 GHz grade the pair links bring the core-domain flops to 4,717, in four
+chains of 1,179 and 1,180, 18% over the aim. A fifth core chain would need a
+scan port, and the pins are frozen.
 
 Floorplan
 ---------

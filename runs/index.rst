@@ -397,6 +397,17 @@ same figures.
      - 0
      - 21,842, 121,526 die
      - speed_grade_1_45.rst
+   * - 1.45 GHz grade, third attempt (clean make signoff, 1e46db0)
+     - pair, top
+     - 10
+     - whole sign-off runs and every own check
+     - +9.3, +17.6
+     - 0, 0
+     - +4.8 (FF), +12.8 (FF)
+     - 0
+     - 0
+     - 21,842, 121,526 die
+     - speed_grade_1_45.rst
 
 Other records: flat_timing.rst (flat timing of both levels and its fidelity),
 review_top_rtl.rst (review of the top's RTL changes and the bench's new
@@ -412,5 +423,6 @@ work, with the breakdowns in power/), pll_crossing.rst (the own check that
 counts the top's nets across the PLL, on release 1.2's layouts),
 correlation.rst (the flow's extraction against sign-off's on release 1.2's
 layouts, and the margins that follow), speed_grade_1_45.rst (the 1.45 GHz
-grade: release 1.2's layouts timed at 689.6 ps, the attempts on the top and
-the clean make signoff at 0e84380).
+grade: release 1.2's layouts timed at 689.6 ps, the attempts on the top, the
+clean make signoff at 0e84380, and the third attempt with its clean make
+signoff at 1e46db0).

@@ -4,19 +4,19 @@ txffe,bench_lms_latency_cycles,14
 txffe,bench_pattern_latency_cycles,8
 txffe,bench_workload_end_ns,11819
 txffe,bench_workload_start_ns,9751
-txffe,cell_area_um2,4497.59
+txffe,cell_area_um2,4849.89
 txffe,core_area_um2,119852
 txffe,die_area_um2,121526
 txffe,excepted_endpoints,405
 txffe,exceptions,19
-txffe,hold_slack_ns,-0.00163
+txffe,hold_slack_ns,0.012833
 txffe,max_delays_ns,0.6896
 txffe,period_ns,5.5168
-txffe,power_mw,145.448
-txffe,setup_slack_ns,-0.03113
-txffe,synth_cells,23932
-txffe,timed_endpoints,21122
-txffe,wire_length_um,505895
+txffe,power_mw,139.631
+txffe,setup_slack_ns,0.01762
+txffe,synth_cells,27211
+txffe,timed_endpoints,24238
+txffe,wire_length_um,568692
 txffe-cap_passes,bench_dac_codes_per_cycle,128
 txffe-cap_passes,bench_lms_latency_cycles,14
 txffe-cap_passes,bench_pattern_latency_cycles,8
@@ -40,18 +40,18 @@ txffe_pair,bench_lms_latency_cycles,14
 txffe_pair,bench_pattern_latency_cycles,8
 txffe_pair,bench_workload_end_ns,11819
 txffe_pair,bench_workload_start_ns,9751
-txffe_pair,cell_area_um2,9502.46
+txffe_pair,cell_area_um2,9523.87
 txffe_pair,core_area_um2,21188.4
 txffe_pair,die_area_um2,21842.5
 txffe_pair,excepted_endpoints,12
 txffe_pair,exceptions,6
-txffe_pair,hold_slack_ns,0.009896
+txffe_pair,hold_slack_ns,0.004817
 txffe_pair,period_ns,0.6896
-txffe_pair,power_mw,28.6605
-txffe_pair,setup_slack_ns,0.004476
+txffe_pair,power_mw,28.7608
+txffe_pair,setup_slack_ns,0.009333
 txffe_pair,synth_cells,53924
 txffe_pair,timed_endpoints,48792
-txffe_pair,wire_length_um,500728
+txffe_pair,wire_length_um,507931
 txffe_pair-cap_passes,bench_dac_codes_per_cycle,128
 txffe_pair-cap_passes,bench_lms_latency_cycles,14
 txffe_pair-cap_passes,bench_pattern_latency_cycles,8

@@ -439,6 +439,62 @@ What did not work:
   scale apart by 31 to 37 ps.
 - The probe window of ``reset_reg``: see Open.
 
+The clean make signoff at 1e46db0
+---------------------------------
+
+``make -k signoff`` ran in a clean checkout of 1e46db0 with an empty build
+folder, 8 threads, from 11:52 to 13:22, and ended 0. The layouts are those of
+the development build of 47b7deb (the flow's figures and the balance log are
+the same to the digit, and the flow's inputs equal that commit's).
+
+::
+
+   SIGNOFF OPEN txffe_pair (not signed off): 25 passed; open: bench, coverage,
+     mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF OPEN txffe (not signed off): 23 passed; open: bench, coverage,
+     mutants, gatesim, ir, levels; not applicable: frozen, antenna, rebuilt,
+     faults, record
+   open flat_setup_func_ss -10.40 ps, listed
+   PASS clock balance: 0 of 8 offsets outside their limits
+   PASS PLL crossing build/top/final.def: 108 nets across u_pll, at most 110
+   scan shift top: PASS, 53 chains traced, 53 shifted, lengths 91 to 1180
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - pair
+     - top
+   * - setup at SS, TT, FF (ps)
+     - +9.3, +50.6, +61.8
+     - +17.6, +98.3, +111.6
+   * - hold, worst (ps)
+     - +4.8 (FF)
+     - +12.8 (FF, func and shift)
+   * - clock latency, skew, port skew (ps)
+     - 239.4, 23.5, 12.1
+     - 439.4, 30.6, 15.6
+   * - power (mW)
+     - 28.76
+     - 139.6
+   * - drop
+     - 0.52%
+     - sign-off 4.26% and 2.69% (tool row); own check 0.86% and 0.56% at
+       the PLL's pins, 0.95% and 1.09% worst
+   * - synthesized cells
+     - 53,924
+     - 27,211
+
+The top's two memories, gated again, read 0.13 mW each in sign-off's power
+table, against 4.02 mW each at 0e84380, so the gating takes 7.8 mW off the
+die, and the die reads 139.6 mW against 145.4. With the pairs on a trunk of
+their own the gating no longer moves the pairs' balance, which the step
+after the tree sets for the top's tree as built.
+
+The locked bench's ``reset_reg`` alone keeps both levels open, and with it
+the gate-level runs, coverage and mutants. Flat timing's six misses inside
+the pairs stay open. No release is declared at 1.45 GHz.
+
 Open
 ----
 

@@ -509,5 +509,8 @@ Open
   (tests/cases/bench/staging_held_after_reg_reset.patch) fails the test at
   5.926 ns and at the grade's period, and CI runs it at 5.926 ns.
 - Flat timing inside the pairs, as above.
+- The top's four core scan chains of 1,179 and 1,180 flops, over the
+  floorplan check's 1,100 (``scan_chain_txffe`` in signoff/pending). CI at
+  c20fd70 failed on it, with every other step that had ended passing.
 - The IR ``tool:`` row.
 - No release is declared at 1.45 GHz; release 1.2 is the current release.

@@ -20,7 +20,6 @@ set reg_outside [at_mean_arrival reg_clk]
 set_input_delay {*}$reg_outside -max 4000 [get_ports {scan_in[48]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[48]}]
 
-
 # SHIFT-MODE PORT BUDGETS
 # The flow repairs hold once, so the shift mode's clock and port budgets stand
 # here beside the functional ones. scan_clk and core_clk share the tree

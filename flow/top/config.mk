@@ -108,9 +108,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_gate_clones \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # The pairs take the core clock from a trunk of our own (flow/top/clock_trunk.tcl):
-# one buffer under the PLL, one beside each gap of the PLL in the north
-# strip, CLOCK_TRUNK_GAP um outside the centre column, and one midway
-# between the clock pins of each side, on CLOCK_TRUNK_LAYERS. The tree
+# a root under the PLL with one buffer beside it for each side, one in the
+# north strip CLOCK_TRUNK_GAP um outside each side of the centre column, and
+# one midway between the clock pins of each side, on CLOCK_TRUNK_LAYERS. The tree
 # builder builds the top's tree while the trunk stands undriven, and the
 # step after the tree drives it from the clock mux and balances the pairs'
 # registers against the top's mean with buffers at the root of the earlier

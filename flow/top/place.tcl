@@ -154,7 +154,6 @@ if {$count == 0} {
 }
 utl::info FLW 926 "region register_bus holds $count cells in [format %.1f $bus_left]-[format %.1f $bus_right] x [format %.1f $bus_bottom]-[format %.1f $bus_top] um"
 
-
 # The taps and row-end cells there are already fixed, and a hard blockage
 # may not cover them, so each row gets blockages between them.
 set pll_right [expr {$pll_x + $pll_width}]

@@ -23,6 +23,11 @@ PNR_BATCH = $(PNR_EXE) -exit -no_init -no_splash -threads $(THREADS)
 PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE) REPAIR_SETTINGS_TCL=tools/hooks/repair_settings.tcl \
 	NET_LAYERS_TCL=tools/hooks/net_layers.tcl
 
+# TIMING CHECKS
+# Flat timing and the clock balance source this file in their sessions, so
+# that the router's timer reads every arc from the Liberty tables alone.
+export TIMER_SETTINGS_TCL = tools/timer_settings.tcl
+
 # SIMULATION AND EQUIVALENCE
 SIM_EXE ?= poppy
 EQUIV_EXE ?= eqcheck

@@ -13,6 +13,16 @@ foreach netlist $::env(NETLIST_FILES) {
 }
 link_design $::env(DESIGN_NAME)
 
+# TIMER SETTINGS
+# The timer's own settings that keep every arc to its Liberty tables, as
+# sign-off reads them. Flat timing always passes them.
+if {[info exists ::env(TIMER_SETTINGS_TCL)]} {
+  if {![file isfile $::env(TIMER_SETTINGS_TCL)]} {
+    error "timer settings $::env(TIMER_SETTINGS_TCL) are missing"
+  }
+  source $::env(TIMER_SETTINGS_TCL)
+}
+
 # The block must come from its netlist. A Liberty view of it would hide its registers.
 set block_master $::env(BLOCK_NAME)
 if {[llength [get_lib_cells -quiet */$block_master]]} {

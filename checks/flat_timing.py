@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import hashlib
+import json
 import os
 import re
 import shlex
@@ -16,6 +18,7 @@ SECTIONS = ["session", "annotation", "check_setup", "groups", "endpoints", "path
             "boundary", "internal", "pll", "skew", "end"]
 SESSIONS = [("setup", "ss"), ("hold", "ss"), ("hold", "ff")]
 CORNER_LIBS = {"ss": "CFG_SLOW_LIB_FILES", "ff": "CFG_FAST_LIB_FILES"}
+SIGNOFF_CORNERS = {"ss": "SS", "ff": "FF"}
 
 
 class CheckError(Exception):
@@ -69,6 +72,32 @@ def signoff_sdcs(folder, name, modes):
             raise CheckError(f"{path} has no [[mode]] {mode} with SDC files")
         sdcs[mode] = [need_file(sdc, f"{name} constraints") for sdc in listed[mode]]
     return sdcs
+
+
+# Sign-off's own extraction of a level at a corner is taken when its report
+# lists the same final DEF, byte for byte, as the level's build holds.
+# Otherwise the flow's extraction stays, and the reason is given.
+def level_spef(signoff_out, name, level_dir, flow_spef, corner):
+    report = Path(signoff_out) / name / "report.json"
+    spef = Path(signoff_out) / name / "parasitics" / f"{SIGNOFF_CORNERS[corner]}.spef"
+    if not report.is_file():
+        return need_file(flow_spef, f"{name} parasitics"), f"the flow's extraction, no sign-off report {report}"
+    if not spef.is_file():
+        return need_file(flow_spef, f"{name} parasitics"), f"the flow's extraction, sign-off wrote no {spef.name}"
+    try:
+        inputs = json.loads(report.read_text())["inputs"]
+        listed = [digest for path, digest in inputs.items()
+                  if Path(path).name == "final.def" and Path(path).parent.name == level_dir.name]
+    except (ValueError, KeyError, TypeError, AttributeError):
+        raise CheckError(f"{report} has no readable list of inputs")
+    if len(listed) != 1:
+        raise CheckError(f"{report} lists {len(listed)} digests of a {level_dir.name}/final.def, not one")
+    listed = listed[0]
+    own = hashlib.sha256(Path(need_file(level_dir / "final.def", f"{name} layout")).read_bytes()).hexdigest()
+    if own != listed:
+        reason = f"the flow's extraction, sign-off in {report.parent} ran on another layout"
+        return need_file(flow_spef, f"{name} parasitics"), reason
+    return str(spef), "sign-off's extraction"
 
 
 def need_file(path, what):
@@ -154,6 +183,8 @@ def parse_report(path, mode):
     if not result["blocks"]:
         raise CheckError(f"{path}: no blocks line")
     result["derates"] = [line[7:] for line in session if line.startswith("derate ")]
+    result["timer_settings"] = next((line.split(None, 1)[1] for line in session
+                                     if line.startswith("timer_settings ")), "none")
     result["references"] = [line[10:] for line in session if line.startswith("reference ")]
     if not result["references"]:
         raise CheckError(f"{path}: no clock reference lines")
@@ -186,6 +217,17 @@ def parse_report(path, mode):
     result["paths"] = [line[5:] for line in sections["paths"] if line.startswith("path ")]
     result["ports"] = [line[5:] for line in sections["boundary"] if line.startswith("port ")]
     result["internal"] = [line[9:] for line in sections["internal"] if line.startswith("internal ")]
+    result["alike"] = []
+    for line in sections["internal"]:
+        if not line.startswith("alike "):
+            continue
+        words = line.split()
+        times = dict(word.split("=", 1) for word in words[3:] if "=" in word)
+        if len(words) < 4 or len(times) != len(words) - 3:
+            raise CheckError(f"{path}: can't read '{line}'")
+        result["alike"].append((words[1], words[2], times))
+    if len(result["blocks"]) > 1 and not result["alike"]:
+        raise CheckError(f"{path}: no path inside the blocks was compared between them")
     result["latency"] = [line[8:] for line in sections["skew"] if line.startswith("latency ")]
     if not result["latency"]:
         raise CheckError(f"{path}: no register latencies")
@@ -236,6 +278,12 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--pll", default="txffe_pll", help="master of the PLL")
     parser.add_argument("--block-spef", help="parasitics of the block, in place of its finished layout's")
+    parser.add_argument("--signoff-out", default="build/signoff",
+                        help="sign-off's results, whose extraction of a level is used when it ran on the same layout")
+    parser.add_argument("--timer-settings", default=os.environ.get("TIMER_SETTINGS_TCL"),
+                        help="the timer's own settings, sourced in every session (TIMER_SETTINGS_TCL)")
+    parser.add_argument("--block-spread", type=float, default=1.0,
+                        help="largest difference in ps between block instances on the same inner path")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=float, default=1200)
     arguments = parser.parse_args()
@@ -257,8 +305,18 @@ def main():
         block = read_config(block_dir / "config.vars")
         top_name = top["CFG_DESIGN_NAME"][0]
         block_name = block["CFG_DESIGN_NAME"][0]
-        top_spef = need_file(final_spef(top_dir, top), "top parasitics")
-        block_spef = need_file(arguments.block_spef or final_spef(block_dir, block), "block parasitics")
+        if not arguments.timer_settings:
+            raise CheckError("no timer settings given (--timer-settings or TIMER_SETTINGS_TCL)")
+        timer_settings = need_file(arguments.timer_settings, "timer settings")
+        spefs = {}
+        for corner in CORNER_LIBS:
+            top_spef = level_spef(arguments.signoff_out, top_name, top_dir, final_spef(top_dir, top), corner)
+            spefs[corner] = {top_name: top_spef}
+            if arguments.block_spef:
+                spefs[corner][block_name] = (need_file(arguments.block_spef, "block parasitics"), "given")
+            else:
+                spefs[corner][block_name] = level_spef(arguments.signoff_out, block_name, block_dir,
+                                                       final_spef(block_dir, block), corner)
         libs = {corner: corner_libs(block, top, corner) for corner in CORNER_LIBS}
         sdcs = signoff_sdcs(arguments.signoff, top_name, arguments.modes)
         block_sdcs = signoff_sdcs(arguments.signoff, block_name, arguments.modes)
@@ -286,7 +344,8 @@ def main():
                     "CHECK": check, "LIB_FILES": " ".join(libs[corner]),
                     "NETLIST_FILES": " ".join(netlists), "DESIGN_NAME": top_name,
                     "BLOCK_NAME": block_name, "PLL_NAME": arguments.pll,
-                    "SPEF_FILE": top_spef, "BLOCK_SPEF_FILE": block_spef,
+                    "SPEF_FILE": spefs[corner][top_name][0], "BLOCK_SPEF_FILE": spefs[corner][block_name][0],
+                    "TIMER_SETTINGS_TCL": timer_settings,
                     "SDC_FILES": " ".join(sdcs[mode]),
                     "BLOCK_SDC_FILES": " ".join(block_sdcs[mode]), "REPORT_FILE": str(out / f"{name}.rpt"),
                 },
@@ -316,6 +375,20 @@ def main():
         result.update(job)
         results.append(result)
 
+        if result["timer_settings"] != timer_settings:
+            problems.append(f"{label}: the session read timer settings {result['timer_settings']}, "
+                            f"not {timer_settings}")
+        for start, end, times in result["alike"]:
+            if "none" in times.values():
+                missing = [block for block, time in times.items() if time == "none"]
+                problems.append(f"{label}: no path from {start} to {end} in {' '.join(missing)}")
+                continue
+            values = {block: float(time) for block, time in times.items()}
+            spread = max(values.values()) - min(values.values())
+            if spread > arguments.block_spread:
+                readings = ", ".join(f"{block} {time:.2f}" for block, time in values.items())
+                problems.append(f"{label}: the blocks time {start} to {end} {spread:.2f} ps apart "
+                                f"({readings}; at most {arguments.block_spread:.2f})")
         for reference in result["references"]:
             words = reference.split()
             if len(words) > 2 and any(words[2].startswith(block + "/") for block in result["blocks"]):
@@ -345,8 +418,12 @@ def main():
             problems.append(f"{key}: {wns:.2f} ps, not listed in {arguments.pending}")
 
     # SUMMARY
+    used = [f"timer settings {timer_settings}"]
+    for corner in CORNER_LIBS:
+        for name, (spef, source) in spefs[corner].items():
+            used.append(f"{corner} {name} parasitics {spef} ({source})")
     lines = [f"Flat timing of {top_name} with {block_name} from its netlist, on extracted parasitics",
-             "", f"{'mode':6} {'corner':6} {'check':6} {'WNS':>9} {'TNS':>11} {'failing':>8} "
+             ""] + used + ["", f"{'mode':6} {'corner':6} {'check':6} {'WNS':>9} {'TNS':>11} {'failing':>8} "
              f"{'PLL code':>9} {'PLL lock':>9}  status", ""]
     for result in results:
         total = result["total"]
@@ -363,6 +440,9 @@ def main():
         lines += ["", "worst paths:"] + [f"  {path}" for path in result["paths"]]
         lines += ["", "block ports:"] + [f"  {port}" for port in result["ports"]]
         lines += ["", "inside each block:"] + [f"  {line}" for line in result["internal"]]
+        lines += ["", "the same inner path in every block (data time in ps):"]
+        lines += [f"  {start} -> {end}: " + " ".join(f"{block}={time}" for block, time in times.items())
+                  for start, end, times in result["alike"]]
         if result["pll_constraint"] is not None:
             lines += ["", f"PLL library {result['check']} time {result['pll_constraint']:.2f}"]
         lines += ["", "clock arrival at registers:"] + [f"  {line}" for line in result["latency"]]
@@ -376,6 +456,8 @@ def main():
     lines.append(f"{'FAIL' if problems else 'PASS'} flat timing: {len(problems)} problems")
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
 
+    for line in used:
+        print(line)
     for result in results:
         total = result["total"]
         print(f"{result['name']}: wns {total['wns']:.2f} tns {total['tns']:.2f} failing {total['failing']} "

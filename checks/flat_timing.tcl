@@ -91,6 +91,7 @@ emit "blocks [join $block_names { }]"
 emit "pll $pll"
 emit "clocks [join [names [all_clocks]] { }]"
 emit "registers [llength [all_registers -cells]]"
+emit "timer_settings [expr {[info exists ::env(TIMER_SETTINGS_TCL)] ? $::env(TIMER_SETTINGS_TCL) : {none}}]"
 
 # ANNOTATION
 # A driver whose net has no other pin is a dangling output (a carry out left
@@ -259,8 +260,16 @@ foreach block $block_names {
 }
 
 # INSIDE EACH BLOCK
+# Every block instance has the same netlist and parasitics, so the data part
+# of a path from and to its own registers must read the same in each. The
+# worst paths of every block are timed again in the others.
 section internal
 set register_names [names [all_registers -cells]]
+proc data_time {path_end} {
+  set points [$path_end points]
+  expr {[[lindex $points end] arrival] - [[lindex $points 0] arrival]}
+}
+set compared {}
 foreach block $block_names {
   set own [get_cells [lsearch -all -inline -glob $register_names $block/*]]
   set top [find_timing_paths -from $own -to $own -path_delay $side -group_path_count 3 \
@@ -272,6 +281,20 @@ foreach block $block_names {
   emit "internal $block wns [ui [[lindex $top 0] slack]]"
   foreach path_end $top {
     emit "  [path_line $path_end]"
+    set start [string range [name [[[lindex [$path_end points] 0] pin] instance]] [string length $block/] end]
+    set end [string range [name [$path_end pin]] [string length $block/] end]
+    if {[list $start $end] in $compared} continue
+    lappend compared [list $start $end]
+    set times {}
+    foreach other $block_names {
+      set again [find_timing_paths -from [get_cells $other/$start] -to [get_pins $other/$end] -path_delay $side]
+      if {[llength $again] && [name [[lindex $again 0] pin]] eq "$other/$end"} {
+        lappend times "$other=[ui [data_time [lindex $again 0]]]"
+      } else {
+        lappend times "$other=none"
+      }
+    }
+    emit "alike $start $end [join $times { }]"
   }
 }
 

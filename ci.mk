@@ -14,7 +14,7 @@ CI_STEP = @echo "$@ done at $$(date +%T)"
 
 .PHONY: ci ci-steps ci-model ci-views ci-lock ci-pair-bench ci-top-bench ci-cases \
 	ci-pair-place ci-pair-flow ci-pair-early ci-pair-checks ci-pair-equiv ci-pair-layout \
-	ci-top-place ci-top-flow ci-top-early ci-top-checks ci-top-equiv ci-top-layout ci-clock-balance
+	ci-top-place ci-top-flow ci-top-early ci-top-checks ci-top-equiv ci-top-layout ci-clock-balance ci-flat-timing
 
 ci:
 	@echo "ci started at $$(date +%T)"
@@ -23,7 +23,7 @@ ci:
 
 # The mutants and the chain of both flows are the longest, so they start first.
 ci-steps: ci-top-bench ci-top-layout ci-pair-early ci-pair-layout ci-top-early ci-pair-checks ci-top-checks \
-	ci-clock-balance ci-pair-equiv ci-top-equiv ci-pair-bench ci-model ci-views sim reset_check ci-reset-bad ci-bench-bad ci-cases
+	ci-clock-balance ci-flat-timing ci-pair-equiv ci-top-equiv ci-pair-bench ci-model ci-views sim reset_check ci-reset-bad ci-bench-bad ci-cases
 
 # MODEL AND VIEWS
 ci-model:
@@ -100,6 +100,23 @@ ci-top-checks: ci-top-flow
 # CLOCK BALANCE OF THE FINISHED LEVELS
 ci-clock-balance: ci-top-flow
 	python3 checks/clock_balance.py --batch '$(PNR_BATCH)' --build build --out $(CI_OUT)/clock_balance $(CLOCK_BALANCE_LIMITS)
+	$(CI_STEP)
+
+# FLAT TIMING OF THE FINISHED LEVELS
+# CI runs no sign-off, so both levels keep the flow's extraction. The first
+# case keeps the timer's own defaults, under which the pairs read the same
+# inner path up to 53 ps apart, and must fail on that alone. The second adds
+# a global derate to the pair's SDC that the top's does not have.
+FLAT_CASES := tests/cases/flat
+
+ci-flat-timing: ci-top-flow
+	python3 checks/flat_timing.py --batch '$(PNR_BATCH)' --build build --out $(CI_OUT)/flat
+	python3 checks/flat_timing.py --batch '$(PNR_BATCH)' --build build --out $(CI_OUT)/flat_defaults --modes func \
+		--timer-settings $(FLAT_CASES)/timer_defaults.tcl > $(CI_OUT)/flat_defaults.txt; test $$? -eq 1
+	grep -q "^FAIL func_setup_ss: the blocks time .* apart" $(CI_OUT)/flat_defaults.txt
+	python3 checks/flat_timing.py --batch '$(PNR_BATCH)' --build build --out $(CI_OUT)/flat_derate --modes func \
+		--signoff $(FLAT_CASES); test $$? -eq 1
+	grep -q "the block's derate '-late -cell_delay 1.08' is global" $(CI_OUT)/flat_derate/func_setup_ss.log
 	$(CI_STEP)
 
 # EQUIVALENCE

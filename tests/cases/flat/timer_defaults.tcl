@@ -1,0 +1,1 @@
+# No settings: the timer keeps its own defaults.

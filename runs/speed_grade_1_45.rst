@@ -523,3 +523,209 @@ Open
   c20fd70 failed on it, with every other step that had ended passing.
 - The IR ``tool:`` row.
 - No release is declared at 1.45 GHz; release 1.2 is the current release.
+
+Flat timing's adder arcs
+------------------------
+
+Flat timing at 1e46db0 missed func setup at SS by 10.4 ps inside the pairs,
+on paths that the pair's own sign-off reads at +46.5 ps. We timed the arc
+``CI`` to ``CON`` of ``u_pair3/_096619_`` (``FAx1_ASAP7_75t_L``, falling
+``CI``, rising ``CON``, late) in three sessions on the layouts of the clean
+``make -k signoff`` at 1e46db0 (/var/cache/txffe-s8-clean):
+
+- (a) the flat session of checks/flat_session.tcl, in the router, on the
+  flow's extraction of both levels;
+- (b) the router's session on the pair's database: ``read_db`` of
+  ``pair/final.odb``, the pair's slow libraries, constraints/txffe_pair_func.sdc
+  and the pair's ``6_final.spef``;
+- (c) OpenROAD, as sign-off's log shows it, with sign-off's list of 19
+  libraries in its order, its ``layout/final.odb``, its
+  ``parasitics/SS.spef`` and the same SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc of ``_096619_``
+     - (a) flat
+     - (b) router, pair
+     - (c) sign-off's inputs
+   * - Liberty file and cell
+     - SIMPLE_LVT_SS_nldm_211120, FAx1_ASAP7_75t_L
+     - the same
+     - the same
+   * - table
+     - ``cell_rise``, delay_template_7x7_x1
+     - the same
+     - the same
+   * - input slew (ps)
+     - 29.20
+     - 29.20
+     - 28.80
+   * - effective load (fF)
+     - 1.815
+     - 1.815
+     - 1.810
+   * - table value (ps)
+     - 38.863
+     - 38.863
+     - 38.706
+   * - term of the router's own (ps)
+     - 11.358
+     - none
+     - none
+   * - late derate
+     - 1.05
+     - 1.05
+     - 1.05
+   * - arc on the path (ps)
+     - 52.73
+     - 40.81
+     - 40.64
+   * - slack, ``sample[0]`` to ``sum[31]`` (ps)
+     - -10.40
+     - +39.84
+     - +46.47
+
+Three arcs lead from ``CI`` to ``CON``, conditioned on ``A * !B``, on
+``!A * B`` and on nothing. Every session takes the worst, the first two at
+38.863 ps. Process, voltage and temperature read 1, 0.63 V and 100 C in all
+three. The slew and the load agree to 0.4 ps and 0.005 fF, so neither the
+layout nor the libraries make the 12 ps.
+
+The router's timer adds a delay of its own to a gate whose inputs it takes to
+switch together, here ``A`` (the sign of the sample, through a buffer) and
+``CI`` (the carry, which comes from the same sign bit further down the
+adder). Sign-off's timer has no such term. The router picks the gates for it
+by the instance's hierarchical name: of the pair's full adders' arcs it takes
+12 with the pair as the top, and 10, 14, 24 and 28 in ``u_pair0`` to
+``u_pair3`` of the top, without constraints or parasitics. In (b) the term
+falls on the last AO32 of the same path (2.6 ps) and not on the adders, which
+is why that session read +39.8 ps. tools/README.rst holds the router's own
+report lines. With the term turned off, (a) and (b) both read the path at
++42.47 ps, and the arc moves as follows (report_checks, ``slew cap``):
+
+::
+
+   1.82   85.29   52.73  869.34 ^ u_pair3/_096619_/CON (FAx1_ASAP7_75t_L)   (a), before
+   1.82   82.58   40.81  857.34 ^ u_pair3/_096619_/CON (FAx1_ASAP7_75t_L)   (a), settings
+   1.81   82.28   40.64  861.15 ^ u_pair3/_096619_/CON (FAx1_ASAP7_75t_L)   (a), settings, sign-off's SPEF
+   1.81   82.31   40.64  650.42 ^ _096619_/CON (FAx1_ASAP7_75t_L)           (c)
+
+The libraries and derates were not the cause:
+
+- Flat timing reads the kit's files, LVT first, with the top's memory and the
+  PLL's view. Sign-off reads RVT first and its own copies of the three SEQ
+  files, in which the ``when`` of the clock gates' ``CLK`` to ``GCLK`` arc is
+  removed (10 arcs a file). The full adder comes from the same SIMPLE LVT
+  file (revision 1.0) in all three sessions. The flat session with sign-off's
+  list and order, on sign-off's extraction, gave the same figures as with
+  the kit's (+17.83 ps worst, 40.64 ps on the arc).
+- Both read the global derates of 0.95 and 1.05 on cells and nets, and the
+  pair's memories keep 0.90 and 1.10 on their instances in the flat session.
+
+Fix
+~~~
+
+The router's own settings for timing checks now stand in
+tools/timer_settings.tcl, named by ``TIMER_SETTINGS_TCL`` in tools/tools.mk.
+It turns the term off. checks/flat_session.tcl sources it whenever
+``TIMER_SETTINGS_TCL`` is set, which make exports for flat timing and the
+clock balance, and checks/flat_timing.py fails without it. Because each pair has the same netlist and parasitics, flat
+timing now also times the worst inner paths of every pair in the others and
+fails when their data times differ by more than 1 ps. With the timer's
+defaults the four pairs read ``sample[0]`` to ``sum[31]`` of pin 0's
+averager at 476.99, 504.12, 517.64 and 529.78 ps, and with the settings
+all 18 compared paths of each run agree exactly. CI runs flat timing on its own build
+(``ci-flat-timing``) and then the case tests/cases/flat/timer_defaults.tcl,
+which must fail on exactly that disagreement. The clock arrivals at the
+registers did not move, so the clock balance keeps its figures.
+
+Extraction
+~~~~~~~~~~
+
+Flat timing takes sign-off's own extraction of a level for each corner
+(``parasitics/SS.spef`` and ``FF.spef``) when sign-off's ``report.json``
+lists the same final DEF, by its SHA-256, as the build holds. Otherwise it
+keeps the flow's ``6_final.spef``, and its output names the SPEF and the
+reason for each level and corner. In ``make signoff`` flat timing runs in
+``signoff-own`` after both sign-off runs, so it reads sign-off's files. CI
+runs no sign-off and keeps the flow's. Sign-off sets the via resistances
+before it extracts. Its SS and FF files were the same byte for byte in this
+run. Sign-off's extraction moves the worst setup from +7.88 to +17.83 ps, and
+the DAC outputs from +30.62 to +18.18 ps, because the top's own file moves the
+port reference.
+
+Results
+~~~~~~~
+
+Flat timing at d7da0e8 (``--jobs 1``, 4 threads) on the layouts of 1e46db0.
+Before is the timer's defaults on the flow's extraction, which gives the
+figures of the clean run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session (ps)
+     - before
+     - settings, flow's SPEF
+     - settings, sign-off's SPEF
+   * - func setup SS
+     - -10.40 (6 failing)
+     - +7.88
+     - +17.83
+   * - func hold SS
+     - +24.03
+     - +24.03
+     - +23.41
+   * - func hold FF
+     - +8.92
+     - +8.92
+     - +8.53
+   * - shift setup SS
+     - +123.88
+     - +123.88
+     - +126.12
+   * - shift hold SS
+     - +24.03
+     - +24.03
+     - +23.41
+   * - shift hold FF
+     - +8.92
+     - +8.92
+     - +8.53
+   * - DAC outputs, setup SS
+     - +30.62
+     - +30.62
+     - +18.18
+   * - PLL phase code, setup SS and hold FF
+     - +60.02, +235.37
+     - +60.02, +235.37
+     - +58.15, +237.11
+   * - PLL lock, setup SS
+     - +351.27
+     - +351.27
+     - +353.97
+   * - check
+     - FAIL (pairs disagree by 52.79 ps)
+     - PASS
+     - PASS
+
+The worst setup after the fix is inside every pair, in pin 1's lanes:
+``partial[1][1][11]`` to ``sum[15]`` of lane 14 on the flow's extraction and
+``partial[1][1][5]`` to ``sum[6]`` of lane 9 on sign-off's. With sign-off's extraction the pairs'
+inputs hold by 15.9 ps in func at FF and 11.8 ps in shift, against 25.8 and
+21.8 ps on the flow's. Flat timing now passes func and shift at SS and FF on
+either extraction, so the row ``flat_setup_func_ss`` left signoff/pending.
+
+What ran and what did not:
+
+- The three sessions above, the same sessions with the term off, and the
+  count of adder arcs by instance, by hand on the read-only build.
+- checks/flat_timing.py at d7da0e8, three times as in the table, and the
+  global derate case, which failed as listed.
+- ``ci-flat-timing`` did not run as a target. Its commands ran by hand
+  against /var/cache/txffe-s8-clean instead of a CI build.
+- No whole sign-off, and no clock balance run. Setup at FF and TT is not part
+  of flat timing.
+- tools/tools.mk changed, so the next build reruns every stage of both
+  levels.

@@ -64,7 +64,7 @@ export MAX_ROUTING_LAYER = M7
 # placement puts back beside its pin. Setup is repaired after legalization.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/top/place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/top/global_place_done.tcl
-export POST_DETAIL_PLACE_TCL = flow/common/place_timing.tcl
+export POST_DETAIL_PLACE_TCL = flow/top/place_done.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
@@ -86,7 +86,7 @@ export GDS_ALLOW_EMPTY = fakeram.*|txffe_pll
 # from the registers' mean clock arrival, and setup is repaired after that.
 export PRE_CTS_TCL = flow/top/cts_wires.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/common/cts_timing.tcl
+export POST_CTS_TCL = flow/top/cts_done.tcl
 export LEVEL_SDC = $(FLOW_SDC)
 export HOLD_SLACK_MARGIN = 10
 # The flow times both corners in one session, where the signoff helper picks
@@ -168,6 +168,13 @@ export ECO_SETUP_MARGIN = 25
 # top's slowest nets (runs/correlation.rst), so the routed repair aims at
 # 320 / 1.143 = 280 ps.
 export ECO_ROUTED_MAX_SLEW = 280
+
+# NETS ACROSS THE PLL
+# After global placement, setup repair, the tree and every repair on routes,
+# nets with pins in the north strip on both sides of the PLL are taken apart
+# below it (flow/top/pll_sides.tcl), where a load that must stay on the far
+# side gets a buffer of this cell.
+export PLL_SIDE_BUFFER = BUFx4_ASAP7_75t_R
 
 # THRESHOLD SHARE
 # The last gasp of setup repair closes near misses with threshold swaps on

@@ -135,11 +135,16 @@ remove_fillers
 if {[info exists ::env(ECO_ROUTED_MAX_SLEW)]} {
   set_max_transition $::env(ECO_ROUTED_MAX_SLEW) [current_design]
 }
+# Each round takes the nets across the PLL apart below it before routing
+# (flow/top/pll_sides.tcl), so the moved cells are legal before the kept
+# ones are locked.
+source flow/top/pll_sides.tcl
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   start_edits
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
   repair_timing_helper -setup
   repair_timing_helper -hold
+  keep_pll_sides eco_$round
   set violations [route_edits "round $round"]
   extract $spef
   report_state "round $round"

@@ -33,6 +33,24 @@ if {$::env(LIB_FILE) ne ""} {
   }
   report_checks -path_delay max -group_path_count 1
   write_timing_model -library_name $::env(LIB_NAME) $::env(LIB_FILE)
+
+  # CLOCK INSERTION
+  # The parent balances its own registers against this block's, which sit
+  # the mean clock arrival behind the block's clock pin. The view has only
+  # the earliest and latest register, and the mean moves with the slew at
+  # the pin, so each corner's mean at slews from 0 to 120 ps goes into a
+  # file beside the view: clock, slew and mean a line, in ps.
+  if {$::env(VIEW_CLOCKS) eq "propagated"} {
+    set stream [open [file rootname $::env(LIB_FILE)].clock w]
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      foreach slew {0 20 40 60 80 100 120} {
+        set_input_transition $slew [get_property $clock sources]
+        puts $stream [format "%s %d %.1f" $name $slew [mean_clock_arrival $name]]
+      }
+    }
+    close $stream
+  }
 }
 
 # ABSTRACT

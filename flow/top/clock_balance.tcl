@@ -15,17 +15,67 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# PAIR INSERTION
+# The pair's abstract step writes the mean clock arrival at its registers
+# behind its clock pin for slews at the pin from 0 to 120 ps, a file a corner
+# beside its views. Each pair takes the figure at the slew that the trunk
+# gives its pin.
+proc read_pair_insertion {path} {
+  if {![file readable $path]} {
+    utl::error FLW 972 "clock balance: no pair clock figures in $path"
+  }
+  set stream [open $path]
+  set table {}
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if {![regexp {^core_clk ([0-9]+) ([0-9]+\.[0-9])$} $line -> slew mean]} {
+      close $stream
+      utl::error FLW 973 "clock balance: $path: cannot read the line '$line'"
+    }
+    lappend table $slew $mean
+  }
+  close $stream
+  if {[llength $table] < 4} {
+    utl::error FLW 973 "clock balance: $path: fewer than two core_clk figures"
+  }
+  return $table
+}
+
+proc pin_slew {pin_name scene} {
+  with_output_to_variable text [list report_slews -scenes $scene -digits 6 [get_pins $pin_name]]
+  if {![regexp {\^ ([-0-9.e]+):([-0-9.e]+)} $text -> low high]} {
+    utl::error FLW 974 "clock balance: no $scene slew at $pin_name"
+  }
+  expr {($low + $high) / 2}
+}
+
+proc pair_insertion {pin_name scene table} {
+  set slew [pin_slew $pin_name $scene]
+  set last [expr {[llength $table] - 2}]
+  if {$slew < [lindex $table 0] || $slew > [lindex $table $last]} {
+    utl::error FLW 975 [format "clock balance: slew %.1f ps at %s lies outside the pair's figures" $slew $pin_name]
+  }
+  set index 2
+  while {$index < $last && $slew > [lindex $table $index]} {
+    incr index 2
+  }
+  lassign [lrange $table [expr {$index - 2}] [expr {$index + 1}]] slew_low mean_low slew_high mean_high
+  expr {$mean_low + ($mean_high - $mean_low) * ($slew - $slew_low) / ($slew_high - $slew_low)}
+}
+
+set ::pair_slow_table [read_pair_insertion $::env(PAIR_CLOCK_SLOW)]
+set pair_fast_table [read_pair_insertion $::env(PAIR_CLOCK_FAST)]
+
 # BALANCE
-# The pairs' registers sit PAIR_CLOCK_INSERTION behind their clock pins at
-# SS. Whichever side is early against CLOCK_BALANCE_AIM (the pairs' mean less
-# the top's) gets delay buffers at its root, one at a time, until the offset
-# lies within half a buffer of the aim.
+# Whichever side is early against CLOCK_BALANCE_AIM (the pairs' mean less the
+# top's) gets delay buffers at its root, one at a time, until the offset lies
+# within half a buffer of the aim.
 proc pair_mean {} {
   set sum 0.0
   foreach index {0 1 2 3} {
-    set sum [expr {$sum + [slow_arrival u_pair$index/clk]}]
+    set pin u_pair$index/clk
+    set sum [expr {$sum + [slow_arrival $pin] + [pair_insertion $pin slow $::pair_slow_table]}]
   }
-  expr {$sum / 4 + $::env(PAIR_CLOCK_INSERTION)}
+  expr {$sum / 4}
 }
 
 proc root_loads {root skip} {
@@ -90,9 +140,11 @@ for {set step 0} {$step < 16 && abs($offset - $aim) > $::env(CLOCK_BALANCE_STEP)
   set offset $new_offset
 }
 foreach index {0 1 2 3} {
-  set arrival [slow_arrival u_pair$index/clk]
-  utl::info FLW 965 [format "clock balance: u_pair%d/clk at %.1f ps, its registers %.1f ps from the top's mean" \
-    $index $arrival [expr {$arrival + $::env(PAIR_CLOCK_INSERTION) - $top_mean}]]
+  set pin u_pair$index/clk
+  set arrival [slow_arrival $pin]
+  set insertion [pair_insertion $pin slow $::pair_slow_table]
+  utl::info FLW 965 [format "clock balance: %s at %.1f ps with a slew of %.1f ps, its registers %.1f ps behind it and %.1f ps from the top's mean" \
+    $pin $arrival [pin_slew $pin slow] $insertion [expr {$arrival + $insertion - $top_mean}]]
 }
 utl::info FLW 966 [format "clock balance: %d buffers at the column's root, %d at the trunk's; top mean %.1f ps, pairs' %.1f ps at SS" \
   $added(column) $added(trunk) $top_mean [expr {$top_mean + $offset}]]
@@ -106,11 +158,11 @@ foreach index {0 1 2 3} {
   if {![regexp {\(core_clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
     utl::error FLW 967 "clock balance: no fast arrival of core_clk at u_pair$index/clk"
   }
-  set fast_pairs [expr {$fast_pairs + ($early + $late) / 8.0}]
+  set fast_pairs [expr {$fast_pairs + ($early + $late) / 8.0 + [pair_insertion u_pair$index/clk fast $pair_fast_table] / 4.0}]
 }
 set fast_top [mean_clock_arrival core_clk fast]
 utl::info FLW 968 [format "clock balance: at FF the top's mean is %.1f ps and the pairs' registers %.1f ps" \
-  $fast_top [expr {$fast_pairs + $::env(PAIR_CLOCK_INSERTION_FF)}]]
+  $fast_top $fast_pairs]
 
 # LIMITS
 # Outside the plan's band the tree is not what the budget assumed. Above

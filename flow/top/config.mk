@@ -19,8 +19,12 @@ PAIR_VIEWS ?= $(BLOCK_BUILD)/pair/views
 export PAIR_LEF ?= $(PAIR_VIEWS)/txffe_pair.lef
 export PAIR_SLOW_LIB ?= $(PAIR_VIEWS)/txffe_pair_ss.lib
 export PAIR_FAST_LIB ?= $(PAIR_VIEWS)/txffe_pair_ff.lib
+# The mean clock arrival at the pair's registers behind its clock pin, at SS
+# and FF, which the clock balance reads (flow/common/abstract.tcl writes it).
+export PAIR_CLOCK_SLOW ?= $(PAIR_VIEWS)/txffe_pair_ss.clock
+export PAIR_CLOCK_FAST ?= $(PAIR_VIEWS)/txffe_pair_ff.clock
 export BLOCK_LEVELS = pair
-export BLOCK_VIEWS = $(PAIR_LEF) $(PAIR_SLOW_LIB) $(PAIR_FAST_LIB)
+export BLOCK_VIEWS = $(PAIR_LEF) $(PAIR_SLOW_LIB) $(PAIR_FAST_LIB) $(PAIR_CLOCK_SLOW) $(PAIR_CLOCK_FAST)
 
 # LIBRARIES
 # LVT leads, so flops, ties and clock buffers come from it. The 256x128
@@ -114,8 +118,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_gate_clones \
 # builder builds the top's tree while the trunk stands undriven, and the
 # step after the tree drives it from the clock mux and balances the pairs'
 # registers against the top's mean with buffers at the root of the earlier
-# side (flow/top/clock_balance.tcl). The pair's registers sit
-# PAIR_CLOCK_INSERTION behind its clock pin at SS (doc/plan.rst).
+# side (flow/top/clock_balance.tcl), with the pair's insertion from its
+# build (PAIR_CLOCK_SLOW).
 export CTS_EDIT_TCL = flow/top/clock_edits.tcl
 export CLOCK_MUX = u_clocking.u_clock_mux.u_select
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
@@ -129,13 +133,11 @@ export CLOCK_BALANCE_STEP = 20
 # 22 ps clear at sign-off.
 export CLOCK_BALANCE_AIM = -5
 export CLOCK_BALANCE_BAND = 20
-export PAIR_CLOCK_INSERTION_FF = 156
 # The PLL takes its phase code 80 ps before its own edge, at 637.6 ps at SS
 # with the uncertainty, counted as the means are. Clock-to-output and the wire take
 # about 65 ps, and 5% OCV on the launch clock 25 ps, so the top's mean may be
 # 545 ps at most; the flow stops above 520 ps.
 export CLOCK_TOP_MEAN_MAX = 520
-export PAIR_CLOCK_INSERTION = 238
 # The phase-code and lock registers stand in a region under the PLL's pins
 # (flow/top/place.tcl), on the top's tree, and shift as one run in their chain.
 export PHASE_REGION_CELLS = u_lock_phase.pll_phase_code* u_lock_phase.lock*

@@ -44,12 +44,10 @@ OWN_LEFS := --lef views/txffe_pll.lef --lef $(BLOCK_BUILD)/pair/views/txffe_pair
 # A commit builds the same layout every time, so the ceiling only leaves a
 # few nets for small changes of the flow. A change that adds more must bring
 # the count down again, or raise the ceiling with a run record that says why.
-# The third attempt of the 1.45 GHz grade has 108 (the clean make signoff at
-# 1e46db0). 103 of them are driven by buffers that the repairs after
-# placement put across the PLL's top, 53 for slew and 50 for setup, against
-# 35 and 62 of 97 at 0e84380: the ECO's rounds now repair slew to 280 ps
-# (runs/speed_grade_1_45.rst, "The clean make signoff at 1e46db0").
-PLL_CROSSING_MAX := 110
+# The top's flow now takes every such net apart below the PLL after each step
+# that places or repairs cells (flow/top/pll_sides.tcl), and its final layout
+# has none (runs/speed_grade_1_45.rst, "PLL crossing and clock figures").
+PLL_CROSSING_MAX := 100
 
 # The outline, pins and macro places of both levels equal release 1.1's
 # (signoff/frozen/, written by the same script from release 1.1's DEFs).

@@ -276,7 +276,13 @@ again nor balances the top's registers against the pairs. The step after the
 tree (flow/top/clock_balance.tcl) drives the trunk from the mux and then puts
 delay buffers at the root of whichever side is earlier until the pairs'
 registers, at their pins' arrival plus the pair's own insertion, lie within
-half a buffer of the aim, level at SS. The top's tree, the trunk and the
+half a buffer of the aim at SS. The pair's insertion comes from the pair's
+build: its abstract step writes the mean clock arrival at its registers
+behind its clock pin for slews of 0 to 120 ps at the pin, at SS, TT and FF
+(build/pair/views/txffe_pair_ss.clock and the like), and the balance takes
+each pair's figure at the slew that the trunk gives its pin. The mean moves
+with that slew, from 223.7 ps at 0 ps to 239.2 ps at 80 ps at SS, so no
+single figure fits both the pair's own constraints and the trunk. The top's tree, the trunk and the
 balance buffers are SLVT like the pair's tree. With the top's tree in RVT,
 the pairs balanced at SS came 31 to 37 ps late at FF, where the pattern and
 capture inputs need hold, because the trunk's long wires and SLVT cells
@@ -331,6 +337,25 @@ outputs and the paths from the pairs into the top lose it. None of them can
 be pipelined or retimed at the ports, and 20 ps stays inside the flow's 25 ps
 setup margin. The DAC output registers are held to the same band against the
 port reference, which is the top's own mean.
+
+The aim trades the same classes. A pair d later than the top's mean gains d
+on the paths into its registers (pattern and capture inputs, staging, bus,
+taps and reset from the column) and loses d on the paths out of them (the
+seed, read data, ``stg_busy`` and ``lms_done`` into the links, and the DAC
+outputs against the port reference). At FF it also loses d of hold on the
+paths in. On the layouts of 47b7deb sign-off read the worst path out at
++17.6 ps (the seed into ``u_link0``) and the worst path in at +24.8 ps (the
+capture inputs), and flat timing read the DAC outputs at +30.6 ps, so the
+DAC outputs no longer bind. The two sides would be equal with the pairs
+3.6 ps earlier than that layout put them (flat, +4.7 to +14.2 ps). The
+balance sets the offset on placement estimates, and the routed trunk puts
+the pairs 19 ps (47b7deb) to 30 ps (runs/speed_grade_1_45.rst, "PLL crossing
+and clock figures") later than the estimate. The aim derived from 47b7deb is
+9.8 - 3.6 - 19 = -13 ps, and from the later one -24 ps. A balance
+buffer moves the offset by about 21 ps and the step stops within 10 ps of
+the aim, so neither aim of -5 or -13 ps can hold the routed pairs inside the
+band while the routed shift varies by 11 ps. The aim stays at -5 ps until
+the balance can see the routed trunk or take finer steps.
 
 .. list-table:: Non-common clock by path class at SS
    :header-rows: 1
@@ -512,6 +537,26 @@ Everything that crosses between the halves of the north strip and the column
 passes beside the PLL through the two gaps, about 300 nets in each (first cut).
 The clock trunk, the register bus and the tap, staging and phase-code buses
 therefore start in the column.
+
+A net with pins in the north strip on both sides of the PLL must route down
+one gap, under the PLL and up the other, about 130 um more than the straight
+line. The repairs on placement estimates put a buffer at each end of such a
+detour, where the gaps give way to the strip, and at caff796 103 of the 108
+nets across the PLL were driven by such buffers. The top's flow therefore
+takes these nets apart below the PLL after every step that places or repairs
+cells (flow/top/pll_sides.tcl):
+
+- a driver with no load on its own side moves below the PLL, where the
+  detour passes anyway
+- a fixed driver, one below the PLL, or one with loads on its own side keeps
+  its place, and its loads on the far side get a buffer below the PLL
+- after global placement, each pair link's registers that stand across the
+  PLL's middle line go to the mirror place on their pair's side, with the
+  gate before D that feeds them alone
+
+The repairs on global routes and in the ECO estimate the detour, and at
+ee85e1f they made no new net across the PLL. Sign-off keeps the ceiling of
+100 nets (signoff.mk) from release 1.2.
 
 Derivation of the sizes
 ~~~~~~~~~~~~~~~~~~~~~~~

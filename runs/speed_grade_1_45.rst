@@ -523,3 +523,133 @@ Open
   c20fd70 failed on it, with every other step that had ended passing.
 - The IR ``tool:`` row.
 - No release is declared at 1.45 GHz; release 1.2 is the current release.
+
+PLL crossing and clock figures
+------------------------------
+
+At caff796 the final top had 108 nets across the PLL. We counted them with
+checks/pll_crossing.py on the DEF of every step of that build. Global
+placement and the move below the PLL left 4, the placement's limit repair 5,
+and the setup repair after legalization brought 115, of which 73 were
+driven by its own ``rebuffer`` cells and 34 by ``load_slew`` buffers. The
+repair takes out the buffers that the move had put below the PLL, and its
+new buffers land at both ends of the detour, where the gaps give way to the
+strip (``load_slew13811`` at x 234 um driving ``_38287_`` at x 339 um, both
+at y 215 um). The tree kept 114, the repairs on global routes made 123 and
+the ECO ended at 108. Pairs 0 and 1's links also had 27 seed registers each
+east of the PLL, so pair 1's seed went round the PLL to them and back.
+
+The flow now takes such nets apart below the PLL after global placement,
+the setup repair after placement, the tree and each repair on routes
+(doc/plan.rst, "PLL"), and the links' registers go back to their own
+pair's side. We built the top at 01e04ff (ee85e1f's flow with the clock
+figures below) with ``make finish LEVEL=top THREADS=4``. The flow logged:
+
+.. code-block:: text
+
+   [INFO FLW-0936] 59 pair link cells moved back to their pair's side of the PLL
+   [INFO FLW-0928] nets across the PLL placement, round 1: 198, 180 drivers moved below it, 14 buffers below it so far
+   [INFO FLW-0928] nets across the PLL place, round 1: 73, 67 drivers moved below it, 6 buffers below it so far
+   [INFO FLW-0928] nets across the PLL cts, round 1: 54, 51 drivers moved below it, 3 buffers below it so far
+   [INFO FLW-0937] nets across the PLL after route_setup and legalization: 0
+   [INFO FLW-0937] nets across the PLL after eco_1 and legalization: 0
+   PASS PLL crossing build/top/final.def: 0 nets across u_pll, at most 100
+
+The repairs on global routes and the ECO made no net across the PLL, so the
+cause lay in the repairs on placement estimates alone. The final layout
+keeps 10 of the 23 buffers below the PLL. PLL_CROSSING_MAX is 100 again.
+
+.. list-table:: Nets across the PLL by step (the check's count, clock nets included)
+   :header-rows: 1
+
+   * - step
+     - caff796
+     - 01e04ff
+   * - after global placement and its hook
+     - 4
+     - 6
+   * - placed
+     - 115
+     - 1 (the core clock before the tree)
+   * - tree, routes, ECO
+     - 114, 123, 108
+     - 0, 0, 0
+   * - final, by driver
+     - 108: 53 ``load_slew``, 50 ``rebuffer``, 1 ``max_length``, 4 logic
+     - 0
+
+The pair's abstract step now writes the mean clock arrival at its
+registers behind its clock pin for slews of 0 to 120 ps at the pin. The
+figures at 0 ps are 223.7 ps at SS and 149.4 ps at FF. We timed the pair's
+final layout in a session of our own with its SPEF and all 11,637 register
+clock pins, ICGs and memories left out. With the pair's own driver on
+``clk`` (its SDC without ``PAIR_VIEW``) the mean was 237.85 ps at SS and
+156.02 ps at FF, which are the 238 and 156 that were copied by hand. The
+abstract's session with an input slew of 0 to 80 ps gave 223.7 to 239.2 ps,
+the same figures as the file. Flat timing of 47b7deb read 232.2 to 232.9 ps
+inside the pairs, which the file gives at about 35 ps. At the tree the trunk
+gives the pins 29.2 to 29.8 ps, and the balance takes 230.7 ps. Only the
+pair's views and its abstract step reran (flow/common/abstract.tcl). Its
+final DEF, LEF and Liberty views equal those of the clean run at 1e46db0
+byte for byte.
+
+.. list-table:: The top before and after (SS unless named)
+   :header-rows: 1
+
+   * - figure
+     - 1e46db0 (caff796's flow)
+     - 01e04ff
+   * - flow, final report: setup, hold
+     - +25.2, +37.7 ps
+     - +18.1, +35.3 ps
+   * - flow, ECO: hold at FF
+     - +8.1 ps
+     - +1.5 ps
+   * - sign-off setup at SS, TT, FF
+     - +17.6, +98.3, +111.6 ps
+     - +29.1, +90.0, +103.6 ps
+   * - sign-off hold at FF, func / shift
+     - +12.8 / +12.8 ps
+     - +11.2 / +7.0 ps
+   * - sign-off electrical, clocks
+     - pass
+     - pass
+   * - balance at the tree (estimate)
+     - 5 buffers, pairs 3.9 ps early
+     - 6 buffers, pairs 10.8 ps early
+   * - clock balance check (flat, routed)
+     - pairs +4.7 to +14.2 ps, DAC +0.5 to +10.0 ps
+     - pairs +14.8 to +24.9 ps, DAC +10.7 to +20.7 ps
+   * - SLVT share of the top's cells
+     - 11.3%
+     - 19.9%
+
+Sign-off's worst setup at SS is now a capture input (``cap_data[69]`` into
+pair 2), and its worst hold the capture input ``cap_data[0]`` into pair 0
+in shift at FF. Both follow from the pairs coming later against the top.
+
+``make clock_balance`` fails. The flat session puts the pair clock pins at
+210.6 to 221.3 ps, about 10 ps later than at 47b7deb (200.4 to 209.3 ps),
+while the top's mean moved from 427.9 to 429.2 ps:
+
+.. code-block:: text
+
+   FAIL pair0-top   +22.80 ps in [-20, 20]
+   FAIL pair1-top   +24.87 ps in [-20, 20]
+   FAIL dac1-port   +20.69 ps in [-20, 20]
+   FAIL clock balance: 3 of 8 offsets outside their limits
+
+The trunk's cells stand where they stood. The cells that the flow moves
+below the PLL fill the rows where the trunk's root and the balance buffers
+stand (the balance buffers moved about 5 um east), which may have pushed the
+trunk's routes about, but we did not trace it. The balance's estimate misses
+the routed trunk by 30 ps here against 19 ps at 47b7deb, and CLOCK_BALANCE_AIM
+stays at -5 ps (doc/plan.rst, "Clock latency budget").
+
+Run and not run: ``make layout_checks`` passed (frozen outline, keep-out,
+crossing, VDDA 0.0006%, 12 layout targets). ``signoff run signoff/txffe.toml
+-j 4 --only lock,design,parasitics,timing,electrical`` passed 10 items
+(SIGNOFF PARTIAL). ``make clock_balance`` failed as above. We did not run
+flat timing, the scan shift, the reset check, equivalence, the GDS or
+``make abstract`` at the top, or a whole sign-off. checks/pll_crossing.py
+did not change, so its cases were not rerun.

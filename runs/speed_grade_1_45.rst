@@ -531,7 +531,8 @@ At caff796 the final top had 108 nets across the PLL. We counted them with
 checks/pll_crossing.py on the DEF of every step of that build. Global
 placement and the move below the PLL left 4, the placement's limit repair 5,
 and the setup repair after legalization brought 115, of which 73 were
-driven by its own ``rebuffer`` cells and 34 by ``load_slew`` buffers. The
+driven by ``rebuffer`` cells and 34 by ``load_slew`` buffers (legalization
+alone gave 19). The
 repair takes out the buffers that the move had put below the PLL, and its
 new buffers land at both ends of the detour, where the gaps give way to the
 strip (``load_slew13811`` at x 234 um driving ``_38287_`` at x 339 um, both
@@ -588,10 +589,10 @@ clock pins, ICGs and memories left out. With the pair's own driver on
 abstract's session with an input slew of 0 to 80 ps gave 223.7 to 239.2 ps,
 the same figures as the file. Flat timing of 47b7deb read 232.2 to 232.9 ps
 inside the pairs, which the file gives at about 35 ps. At the tree the trunk
-gives the pins 29.2 to 29.8 ps, and the balance takes 230.7 ps. Only the
-pair's views and its abstract step reran (flow/common/abstract.tcl). Its
-final DEF, LEF and Liberty views equal those of the clean run at 1e46db0
-byte for byte.
+gives the pins 29.2 to 29.8 ps, and the balance takes 230.7 ps. The pair's
+flow reran from its floorplan, since the abstract step lives in flow/common,
+and its final DEF, LEF and Liberty views equal those of the clean run at
+1e46db0 byte for byte.
 
 .. list-table:: The top before and after (SS unless named)
    :header-rows: 1

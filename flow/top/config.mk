@@ -175,3 +175,12 @@ export ECO_ROUTED_MAX_SLEW = 280
 # ended with 32% SLVT cells against the 25% limit. The top's repairs leave it
 # out.
 export SKIP_LAST_GASP = 1
+
+# SCAN LINKS
+# Each pair's link registers extend that pair's own chains between its
+# scan_out pins and the top's ports, and those beyond the PLL's middle stay
+# on the top's chains (flow/common/scan_stitch.tcl). The pair's chain file
+# gives the length of each chain inside the pair.
+export SCAN_LINKS = u_pair0:u_link0.* u_pair1:u_link1.* u_pair2:u_link2.* u_pair3:u_link3.*
+export SCAN_LINK_DIVIDER = u_pll
+export SCAN_BLOCK_CHAINS = $(BLOCK_BUILD)/pair/orfs/results/asap7/txffe_pair/base/scan_chains.json

@@ -141,7 +141,15 @@ PLL_CROSSING_CASE := python3 checks/pll_crossing.py --lef views/txffe_pll.lef --
 BALANCE_CASE := python3 checks/clock_balance.py --limit 'pair*-top=-20:20' --limit 'dac*-port=-20:20' --table tests/cases/balance
 IR_CASE := --def tests/cases/ir/pll_far_feed.def --lef views/txffe_pll.lef --lef tests/cases/ir/txffe_pair_stub.lef \
 	--config tests/cases/ir/txffe.toml --signoff tests/cases/ir/signoff --pair-report tests/cases/ir/pair_report.json
+SCAN_CASE := python3 checks/floorplan_check.py --level top --only-chains --def tests/cases/scan/links.def \
+	--config flow/top/config.mk --lef tests/cases/scan/txffe_pair_scan_stub.lef --lef views/txffe_pll.lef \
+	--pending /dev/null --chains tests/cases/scan
 ci-cases:
+	$(SCAN_CASE)/good.json
+	! $(SCAN_CASE)/link_across_pll.json
+	! $(SCAN_CASE)/link_other_domain.json
+	! $(SCAN_CASE)/chain_over_aim.json
+	! $(SCAN_CASE)/block_without_lengths.json
 	! python3 checks/pll_keepout.py --def $(LAYOUT_CASES)/pll_cell_in_ring.def --lef views/txffe_pll.lef
 	! python3 checks/pll_keepout.py --def $(LAYOUT_CASES)/pll_wires.def --lef views/txffe_pll.lef
 	python3 checks/pll_keepout.py --def $(LAYOUT_CASES)/pll_pin_access.def --lef views/txffe_pll.lef

@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from defread import ParseError, footprint, overlap, read_def, read_lef_macros  # noqa: E402
+from defread import ParseError, RoutingReader, footprint, overlap, read_def, read_lef_macros  # noqa: E402
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 EDGE_TOLERANCE = 1.2          # um; the row halo beside a flush macro
@@ -20,8 +20,9 @@ OUTLINE_RATIO = (2.3, 2.7)
 NON_SCAN_FLOPS = re.compile(r"^(DFF|DHL|DLL)")
 SCAN_FLOPS = re.compile(r"^SDF")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP|FILL)")
-CHAINS = {"pair": 12, "top": 5}
+OWN_CHAINS = {"pair": 12, "top": 5}
 MAX_CHAIN = 1100              # flops
+PLL = "u_pll"
 
 
 class Report:
@@ -119,16 +120,195 @@ def check_scan(report, design):
     report.check(not non_scan, f"no flop without scan" + (f" ({len(non_scan)}, e.g. {non_scan[0]})" if non_scan else ""))
 
 
-def check_chains(report, design, path, level):
+# SCAN CHAINS
+# A chain through a hardened block lists only this level's flops, its link
+# segment, which follows the block's own flops in shift order.
+def read_chains(path):
     with open(path) as chain_file:
         chains = json.load(chain_file)["chains"]
-    lengths = [int(chain["length"]) for chain in chains]
-    scan = sum(1 for component in design["components"].values() if SCAN_FLOPS.match(component["master"]))
-    report.check(len(chains) == CHAINS[level], f"{len(chains)} scan chains, planned {CHAINS[level]}")
+    for chain in chains:
+        for field in ("index", "length", "domain", "flops"):
+            if field not in chain:
+                raise ParseError(f"{path}: a chain has no {field}")
+        if "block" in chain and not all(field in chain for field in ("block_chain", "block_length", "link_length")):
+            raise ParseError(f"{path}: chain {chain['index']} names a block without its chain and lengths")
+    return chains
+
+
+def read_connections(path):
+    nets = {}
+    for section, tokens in RoutingReader(path, None).statements():
+        if section != "NETS":
+            continue
+        pins = []
+        index = 2
+        while index + 3 < len(tokens) and tokens[index] == "(":
+            if tokens[index + 3] != ")":
+                raise ParseError(f"{path}: net {tokens[1]}: unparsed connection {' '.join(tokens[index:index + 5])}")
+            pins.append((tokens[index + 1], tokens[index + 2]))
+            index += 4
+        nets[tokens[1]] = pins
+    pin_net = {}
+    for net, pins in nets.items():
+        for pin in pins:
+            pin_net[pin] = net
+    return nets, pin_net
+
+
+class ClockTracer:
+    # The stitch's rule: back from a clock pin through buffers, inverters and
+    # clock gates to the port or cell that starts the domain.
+    def __init__(self, design, macros, nets, pin_net):
+        self.design = design
+        self.macros = macros
+        self.nets = nets
+        self.pin_net = pin_net
+        self.roots = {}
+
+    def direction(self, component, pin):
+        master = self.design["components"][component]["master"]
+        return self.macros[master]["pin_info"].get(pin, {}).get("direction")
+
+    def inputs(self, component):
+        macro = self.macros[self.design["components"][component]["master"]]
+        return [pin for pin, info in macro["pin_info"].items()
+                if info["direction"] == "INPUT" and info["use"] not in ("POWER", "GROUND")]
+
+    def root(self, net):
+        if net in self.roots:
+            return self.roots[net]
+        start = net
+        root = ""
+        for _ in range(100):
+            if net is None:
+                break
+            pins = self.nets.get(net, [])
+            ports = [pin for component, pin in pins
+                     if component == "PIN" and self.design["pins"].get(pin, {}).get("direction") == "INPUT"]
+            if ports:
+                root = ports[0]
+                break
+            drivers = [component for component, pin in pins
+                       if component != "PIN" and self.direction(component, pin) == "OUTPUT"]
+            if not drivers:
+                break
+            driver = drivers[-1]
+            master = self.design["components"][driver]["master"]
+            if master.startswith("ICG"):
+                net = self.pin_net.get((driver, "CLK"))
+                continue
+            inputs = self.inputs(driver)
+            if len(inputs) != 1 or self.macros[master]["class"] == "BLOCK":
+                root = driver
+                break
+            net = self.pin_net.get((driver, inputs[0]))
+        self.roots[start] = root
+        return root
+
+    def flop_root(self, name):
+        return self.root(self.pin_net.get((name, "CLK")))
+
+    def block_root(self, name):
+        return self.root(self.pin_net.get((name, "clk")))
+
+
+def pll_side(point, pll):
+    # As the crossing check counts it: west or east of the PLL, above its south edge.
+    left, bottom, right, _ = pll
+    x, y = point
+    if y <= bottom:
+        return None
+    if x < left:
+        return "west"
+    if x > right:
+        return "east"
+    return None
+
+
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def check_chains(report, design, path, level, macros, def_path, planned=True):
+    chains = read_chains(path)
+    scan = {name for name, component in design["components"].items() if SCAN_FLOPS.match(component["master"])}
     design_name = "txffe_pair" if level == "pair" else "txffe"
+
+    # COUNTS AND LENGTHS
+    own = [chain for chain in chains if "block" not in chain]
+    if planned:
+        report.check(len(own) == OWN_CHAINS[level], f"{len(own)} scan chains of the level's own, planned {OWN_CHAINS[level]}")
+    ports = sorted(bus_index(name) for name in design["pins"] if base_name(name) == "scan_in")
+    indices = sorted(int(chain["index"]) for chain in chains)
+    report.check(indices == ports, f"{len(chains)} chains for {len(ports)} scan_in ports, one each")
+    lengths = [int(chain["length"]) for chain in chains]
+    longest = max(chains, key=lambda chain: int(chain["length"]), default=None)
+    where = f" (chain {longest['index']})" if longest else ""
     report.check_listed(lengths and max(lengths) <= MAX_CHAIN, f"scan_chain_{design_name}",
-                        f"longest chain {max(lengths, default=0)} flops, at most {MAX_CHAIN}")
-    report.check(sum(lengths) == scan, f"{sum(lengths)} flops on chains, {scan} scan flops placed")
+                        f"longest chain {max(lengths, default=0)} flops{where}, at most {MAX_CHAIN}")
+    for kind, group in (("own", own), ("through blocks", [chain for chain in chains if "block" in chain])):
+        if group:
+            group_lengths = [int(chain["length"]) for chain in group]
+            print(f"note {len(group)} chains {kind}: {min(group_lengths)} to {max(group_lengths)} flops")
+
+    # FLOPS
+    listed = [flop for chain in chains for flop in chain["flops"]]
+    unknown = [flop for flop in listed if flop not in scan]
+    report.check(not unknown, "every chain flop is a placed scan flop" + (f" ({len(unknown)} not, e.g. {unknown[0]})" if unknown else ""))
+    report.check(len(set(listed)) == len(listed), f"no flop on two chains ({len(listed) - len(set(listed))} repeated)")
+    report.check(len(listed) == len(scan), f"{len(listed)} flops on chains, {len(scan)} scan flops placed")
+    miscounted = [chain["index"] for chain in chains
+                  if len(chain["flops"]) != int(chain["length"]) - int(chain.get("block_length", 0))
+                  or len(chain["flops"]) != int(chain.get("link_length", len(chain["flops"])))]
+    report.check(not miscounted, "each chain's length is its block's flops and its own listed flops"
+                 + (f" ({len(miscounted)} not, e.g. chain {miscounted[0]})" if miscounted else ""))
+
+    # CLOCK DOMAINS
+    nets, pin_net = read_connections(def_path)
+    tracer = ClockTracer(design, macros, nets, pin_net)
+    mixed = []
+    for chain in chains:
+        roots = {tracer.flop_root(flop) for flop in chain["flops"] if flop in scan}
+        if "block" in chain:
+            roots.add(tracer.block_root(chain["block"]))
+        if roots - {chain["domain"]}:
+            mixed.append(f"chain {chain['index']} on {', '.join(sorted(root or '?' for root in roots))} against {chain['domain']}")
+    report.check(not mixed, "every chain keeps to its one clock domain" + (f" ({len(mixed)} not, e.g. {mixed[0]})" if mixed else ""))
+
+    # LINK SEGMENTS AND THE PLL
+    # Each hop of a segment, from the block's scan_out pin through its flops to
+    # the level's port, stays on one side of the PLL.
+    pll = design["components"].get(PLL)
+    linked = [chain for chain in chains if "block" in chain]
+    if not linked:
+        return
+    if pll is None:
+        report.check(False, f"{PLL} placed, to judge the link segments")
+        return
+    pll_box = footprint(pll, macros)
+    across = []
+    for chain in linked:
+        block = design["components"].get(chain["block"])
+        if block is None:
+            raise ParseError(f"chain {chain['index']}: no block {chain['block']} in the DEF")
+        pin = f"scan_out[{chain['block_chain']}]"
+        shapes = macros[block["master"]]["pins"].get(pin)
+        if not shapes or block["orient"] != "N":
+            raise ParseError(f"chain {chain['index']}: cannot place {chain['block']} pin {pin}")
+        x, y = centre(shapes[0])
+        points = [(f"{chain['block']}/{pin}", (block["x"] + x, block["y"] + y))]
+        for flop in chain["flops"]:
+            component = design["components"][flop]
+            points.append((flop, centre(footprint(component, macros))))
+        port = design["pins"].get(f"scan_out[{chain['index']}]")
+        if port is None or port["x"] is None:
+            raise ParseError(f"chain {chain['index']}: scan_out[{chain['index']}] is not placed")
+        points.append((f"scan_out[{chain['index']}]", (port["x"], port["y"])))
+        for (first, first_point), (second, second_point) in zip(points, points[1:]):
+            if {pll_side(first_point, pll_box), pll_side(second_point, pll_box)} == {"west", "east"}:
+                across.append(f"chain {chain['index']} from {first} to {second}")
+    report.check(not across, f"no link hop across {PLL} ({len(linked)} segments)"
+                 + (f" ({len(across)} across, e.g. {across[0]})" if across else ""))
 
 
 def check_placed(report, design):
@@ -263,6 +443,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--chains", help="the level's scan_chains.json from the stitch step")
     parser.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
+    parser.add_argument("--only-chains", action="store_true", help="check the chain file alone against the DEF")
     arguments = parser.parse_args()
 
     lefs = glob.glob(os.path.join(PLATFORM, "lef", "*.lef")) + arguments.lef
@@ -277,14 +458,18 @@ def main():
         missing = {component["master"] for component in design["components"].values()} - set(macros)
         if missing:
             raise ParseError(f"no LEF for {sorted(missing)[:5]}")
-        if arguments.level == "pair":
+        if arguments.only_chains:
+            if not arguments.chains:
+                raise ParseError("--only-chains needs --chains")
+        elif arguments.level == "pair":
             if not arguments.start_def:
                 raise ParseError("--start-def is needed for the pair")
             pair_checks(report, design, macros, arguments.config, arguments.start_def)
         else:
             top_checks(report, design, macros, arguments.config)
         if arguments.chains:
-            check_chains(report, design, arguments.chains, arguments.level)
+            check_chains(report, design, arguments.chains, arguments.level, macros, arguments.def_file,
+                         planned=not arguments.only_chains)
     except (OSError, ParseError, KeyError, TypeError, ValueError) as error:
         print(f"FAIL cannot check: {error}")
         return 1

@@ -15,53 +15,7 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# PAIR INSERTION
-# The pair's abstract step writes the mean clock arrival at its registers
-# behind its clock pin for slews at the pin from 0 to 120 ps, a file a corner
-# beside its views. Each pair takes the figure at the slew that the trunk
-# gives its pin.
-proc read_pair_insertion {path} {
-  if {![file readable $path]} {
-    utl::error FLW 972 "clock balance: no pair clock figures in $path"
-  }
-  set stream [open $path]
-  set table {}
-  foreach line [split [string trim [read $stream]] "\n"] {
-    if {![regexp {^core_clk ([0-9]+) ([0-9]+\.[0-9])$} $line -> slew mean]} {
-      close $stream
-      utl::error FLW 973 "clock balance: $path: cannot read the line '$line'"
-    }
-    lappend table $slew $mean
-  }
-  close $stream
-  if {[llength $table] < 4} {
-    utl::error FLW 973 "clock balance: $path: fewer than two core_clk figures"
-  }
-  return $table
-}
-
-proc pin_slew {pin_name scene} {
-  with_output_to_variable text [list report_slews -scenes $scene -digits 6 [get_pins $pin_name]]
-  if {![regexp {\^ ([-0-9.e]+):([-0-9.e]+)} $text -> low high]} {
-    utl::error FLW 974 "clock balance: no $scene slew at $pin_name"
-  }
-  expr {($low + $high) / 2}
-}
-
-proc pair_insertion {pin_name scene table} {
-  set slew [pin_slew $pin_name $scene]
-  set last [expr {[llength $table] - 2}]
-  if {$slew < [lindex $table 0] || $slew > [lindex $table $last]} {
-    utl::error FLW 975 [format "clock balance: slew %.1f ps at %s lies outside the pair's figures" $slew $pin_name]
-  }
-  set index 2
-  while {$index < $last && $slew > [lindex $table $index]} {
-    incr index 2
-  }
-  lassign [lrange $table [expr {$index - 2}] [expr {$index + 1}]] slew_low mean_low slew_high mean_high
-  expr {$mean_low + ($mean_high - $mean_low) * ($slew - $slew_low) / ($slew_high - $slew_low)}
-}
-
+source flow/top/pair_clock.tcl
 set ::pair_slow_table [read_pair_insertion $::env(PAIR_CLOCK_SLOW)]
 set pair_fast_table [read_pair_insertion $::env(PAIR_CLOCK_FAST)]
 
@@ -69,40 +23,6 @@ set pair_fast_table [read_pair_insertion $::env(PAIR_CLOCK_FAST)]
 # Whichever side is early against CLOCK_BALANCE_AIM (the pairs' mean less the
 # top's) gets delay buffers at its root, one at a time, until the offset lies
 # within half a buffer of the aim.
-proc pair_mean {} {
-  set sum 0.0
-  foreach index {0 1 2 3} {
-    set pin u_pair$index/clk
-    set sum [expr {$sum + [slow_arrival $pin] + [pair_insertion $pin slow $::pair_slow_table]}]
-  }
-  expr {$sum / 4}
-}
-
-proc root_loads {root skip} {
-  set pins {}
-  foreach iterm [$root getITerms] {
-    if {[$iterm isOutputSignal] || [$iterm getInst] eq $skip} {
-      continue
-    }
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return $pins
-}
-
-proc take_back {buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $buffer} {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-}
-
 set top_mean [mean_clock_arrival core_clk slow]
 set offset [expr {[pair_mean] - $top_mean}]
 utl::info FLW 964 [format "clock balance: top registers %.1f ps, pairs' registers %.1f ps at SS before balance" \

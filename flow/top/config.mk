@@ -127,11 +127,14 @@ export CLOCK_TRUNK_GAP = 4
 export CLOCK_TRUNK_LAYERS = M6-M7
 export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_SL
 export CLOCK_BALANCE_STEP = 20
-# The balance aims the pairs' registers 5 ps early at SS, for the DAC
-# outputs, whose registers sit a few ps before the pairs' mean. Aimed level,
-# flat timing put the DAC outputs 0.8 ps short and the inputs into the pairs
-# 22 ps clear at sign-off.
-export CLOCK_BALANCE_AIM = -5
+# The balance after the tree aims on placement estimates, and the routed trunk
+# then puts the pairs 19 to 34 ps later against the top than estimated. Aimed
+# 20 ps early there, the pairs land near level once routed, where the paths
+# into and out of them have equal margins (doc/plan.rst). The ECO measures the
+# offset again on extracted wires and corrects it by whole buffers towards
+# CLOCK_BALANCE_ROUTED_AIM.
+export CLOCK_BALANCE_AIM = -20
+export CLOCK_BALANCE_ROUTED_AIM = 0
 export CLOCK_BALANCE_BAND = 20
 # The PLL takes its phase code 80 ps before its own edge, at 637.6 ps at SS
 # with the uncertainty, counted as the means are. Clock-to-output and the wire take

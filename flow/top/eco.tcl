@@ -125,6 +125,122 @@ extract $spef
 report_state before
 remove_fillers
 
+# CLOCK BALANCE ON ROUTED WIRES
+# The step after the tree balances on placement estimates, and the routed trunk
+# has put the pairs 19 to 34 ps later against the top than that estimate
+# (doc/plan.rst). Here the offset is measured on the extracted wires, and
+# buffers at the column's root are added or taken back until it lies within
+# half a buffer of CLOCK_BALANCE_ROUTED_AIM.
+source flow/top/slow_arrival.tcl
+source flow/top/pair_clock.tcl
+set ::pair_slow_table [read_pair_insertion $::env(PAIR_CLOCK_SLOW)]
+
+proc top_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {![string match {*DFF*} [$master getName]] && ![string match {SDF*} [$master getName]]} continue
+    set sum [expr {$sum + [slow_arrival [$inst getName]/CLK]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 976 "clock balance: no registers at the top"
+  }
+  expr {$sum / $count}
+}
+
+# A balance buffer stands on the trunk's side when the trunk's root lies
+# behind it.
+proc leads_to_trunk {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} continue
+    if {[$load getName] eq "clock_trunk_root"} {
+      return 1
+    }
+    if {[string match clock_balance_* [$load getName]] && [leads_to_trunk $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc balance_buffers {side} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_balance_* [$inst getName]]} continue
+    if {[leads_to_trunk $inst] == ($side eq "trunk")} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+proc trunk_load {root} {
+  foreach iterm [$root getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isOutputSignal]} continue
+    if {[$load getName] eq "clock_trunk_root" || ([string match clock_balance_* [$load getName]] && [leads_to_trunk $load])} {
+      return $load
+    }
+  }
+  utl::error FLW 980 "clock balance: the clock mux drives no path to clock_trunk_root"
+}
+
+proc report_balance {title} {
+  set top [top_register_mean]
+  set worst 0.0
+  foreach index {0 1 2 3} {
+    set pin u_pair$index/clk
+    set offset [expr {[slow_arrival $pin] + [pair_insertion $pin slow $::pair_slow_table] - $top}]
+    utl::info FLW 977 [format "clock balance %s: u_pair%d's registers %.1f ps from the top's mean of %.1f ps" \
+      $title $index $offset $top]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return [list [expr {[pair_mean] - $top}] $worst]
+}
+
+set block [ord::get_db_block]
+set root [[[$block findInst $::env(CLOCK_MUX)] findITerm Y] getNet]
+lassign [report_balance routed] offset worst
+set aim $::env(CLOCK_BALANCE_ROUTED_AIM)
+set step $::env(CLOCK_BALANCE_STEP)
+set buffers [concat [balance_buffers column] [balance_buffers trunk]]
+if {[llength $buffers]} {
+  set buffer [lindex $buffers 0]
+  set step [expr {[slow_arrival [$buffer getName]/Y] - [slow_arrival [$buffer getName]/A]}]
+}
+set count [expr {round(($offset - $aim) / $step)}]
+utl::info FLW 978 [format "clock balance routed: pairs %.1f ps from the top's mean against an aim of %s ps, %.1f ps a buffer, %+d buffers" \
+  $offset $aim $step $count]
+if {$count != 0} {
+  start_edits
+  for {set index 0} {$index < abs($count)} {incr index} {
+    if {$count > 0} {
+      set shorten trunk
+    } else {
+      set shorten column
+    }
+    set kept [balance_buffers $shorten]
+    if {[llength $kept]} {
+      take_back [lindex $kept 0]
+    } elseif {$shorten eq "trunk"} {
+      insert_buffer -load_pins [get_pins [root_loads $root [trunk_load $root]]] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
+        -buffer_name clock_balance_routed_$index -net_name clock_balance_routed_net_$index
+    } else {
+      insert_buffer -load_pins [get_pins [[trunk_load $root] getName]/A] -buffer_cell $::env(CLOCK_BALANCE_BUFFER) \
+        -buffer_name clock_balance_routed_$index -net_name clock_balance_routed_net_$index
+    }
+  }
+  route_edits balance
+  extract $spef
+  report_state balance
+}
+
 # ROUNDS
 # A buffer that a round adds on a long wire is placed by estimate, and its own
 # routed input can still miss the limit, so rounds go on while limits fail.
@@ -149,6 +265,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   extract $spef
   report_state "round $round"
   if {$violations > 0 || [limit_misses] == 0} break
+}
+
+# The balance after the rounds must lie in the plan's band.
+lassign [report_balance final] offset worst
+if {abs($worst) > $::env(CLOCK_BALANCE_BAND)} {
+  utl::error FLW 979 [format "clock balance: a pair ends %.1f ps from the top's mean on routed wires, outside the %s ps band" \
+    $worst $::env(CLOCK_BALANCE_BAND)]
 }
 
 # ROUTED REPAIR

@@ -317,15 +317,21 @@ def read_chain_file(path):
             data = json.load(chain_file)
         chains = {}
         for chain in data["chains"]:
-            chains[int(chain["index"])] = {
+            entry = {
                 "length": int(chain["length"]), "parity": int(chain["parity"]),
                 "domain": chain["domain"], "flops": [flop.replace("\\", "") for flop in chain["flops"]],
             }
+            if "block" in chain:
+                entry.update(block=chain["block"], block_length=int(chain["block_length"]),
+                             link_length=int(chain["link_length"]))
+            chains[int(chain["index"])] = entry
         return chains
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise CheckError(f"cannot read chain file {path}: {error}")
 
 
+# A chain through a block lists only this level's flops, its link segment,
+# which must follow all of the block's own flops.
 def compare_file(name, traces, chains):
     errors = []
     for index, chain in sorted(chains.items()):
@@ -333,13 +339,33 @@ def compare_file(name, traces, chains):
             errors.append(f"{name} chain {index}: in the chain file but not traced in the netlist")
             continue
         trace = traces[index]
+        flops = trace["flops"]
+        if "block" in chain:
+            inner = [flop for flop in flops if "/" in flop]
+            link = [flop for flop in flops if "/" not in flop]
+            if len(chain["flops"]) != chain["link_length"] or chain["length"] != chain["block_length"] + chain["link_length"]:
+                errors.append(f"{name} chain {index}: chain file gives {chain['length']} flops, {chain['block_length']} "
+                              f"in {chain['block']} and a segment of {chain['link_length']}, "
+                              f"but lists {len(chain['flops'])}")
+                continue
+            if len(inner) != chain["block_length"] or any(not flop.startswith(chain["block"] + "/") for flop in inner):
+                errors.append(f"{name} chain {index}: netlist has {len(inner)} flops in blocks, chain file "
+                              f"{chain['block_length']} in {chain['block']}")
+                continue
+            if flops[:len(inner)] != inner:
+                errors.append(f"{name} chain {index}: the link segment does not follow all of {chain['block']}'s flops")
+                continue
+            flops = link
         if trace["length"] != chain["length"] or trace["parity"] != chain["parity"]:
             errors.append(f"{name} chain {index}: netlist has {trace['length']} flops, parity {trace['parity']}; "
                           f"chain file {chain['length']}, parity {chain['parity']}")
-        elif trace["flops"] != chain["flops"]:
-            position = next(i for i, (a, b) in enumerate(zip(trace["flops"], chain["flops"])) if a != b)
+        elif flops != chain["flops"]:
+            position = next((i for i, (a, b) in enumerate(zip(flops, chain["flops"])) if a != b),
+                            min(len(flops), len(chain["flops"])))
+            found = flops[position] if position < len(flops) else "the end"
+            wanted = chain["flops"][position] if position < len(chain["flops"]) else "the end"
             errors.append(f"{name} chain {index}: order differs from the chain file at flop {position} "
-                          f"({trace['flops'][position]} against {chain['flops'][position]})")
+                          f"({found} against {wanted})")
     for index in sorted(set(traces) - set(chains)):
         errors.append(f"{name} chain {index}: traced in the netlist but not in the chain file")
     return errors
@@ -369,7 +395,7 @@ def check_structure(netlists, chain_files, level):
     traces, top_errors = trace_all(module, blocks)
     errors += top_errors
     top_chains = read_chain_file(chain_files["top"])
-    errors += compare_file("top", own_chains(traces), top_chains)
+    errors += compare_file("top", traces, top_chains)
     return module, text, traces, errors, top_chains
 
 
@@ -624,6 +650,9 @@ def main():
     parser.add_argument("--out", help="work folder, default <build>/shift_<level>")
     parser.add_argument("--break", dest="breakage", choices=["skip", "invert"],
                         help="break one chain in a copy of the netlist first; the check must then fail")
+    parser.add_argument("--break-chain", type=int,
+                        help="the chain to break, by default the first of the level's own; a chain through a "
+                             "block is broken in its link segment")
     parser.add_argument("--pairs-structural", action="store_true",
                         help="at the top, shift only the top's own chains and trace the pairs' chains")
     parser.add_argument("--seed", type=int, default=1)
@@ -635,6 +664,8 @@ def main():
     design = DESIGNS[level]
     build = os.path.join(ROOT, arguments.build)
     suffix = f"_break_{arguments.breakage}" if arguments.breakage else ""
+    if arguments.breakage and arguments.break_chain is not None:
+        suffix += f"_{arguments.break_chain}"
     out = os.path.abspath(arguments.out or os.path.join(build, f"shift_{level}{suffix}"))
     os.makedirs(out, exist_ok=True)
 
@@ -661,7 +692,9 @@ def main():
             module, text, traces, errors, _ = check_structure(netlists, chain_files, level)
             if errors:
                 raise CheckError("the netlist to break fails already: " + "; ".join(errors))
-            index = min(own_chains(traces))
+            index = min(own_chains(traces)) if arguments.break_chain is None else arguments.break_chain
+            if index not in traces:
+                raise CheckError(f"no chain {index} to break")
             text, note = break_netlist(text, module, traces, arguments.breakage, index)
             broken = os.path.join(out, f"{design}_broken.v")
             with open(broken, "w") as netlist:

@@ -228,7 +228,6 @@ proc scan_link_order {flops locations start end} {
   return $best
 }
 
-set links {}
 set link_entries {}
 if {[info exists ::env(SCAN_LINKS)] && $::env(SCAN_LINKS) ne ""} {
   set divider [$block findInst $::env(SCAN_LINK_DIVIDER)]
@@ -632,4 +631,5 @@ if {[llength $link_records] > 0} {
     utl::info FLW 943 "scan links of $block_name: segments of [join $lengths {, }] flops"
   }
 }
-utl::info FLW 935 "scan stitch: [llength $records] chains, [dict size $locations] flops, written to $chain_file"
+utl::info FLW 935 "scan stitch: [llength $records] chains of the level's own and [llength $link_records] through blocks,\
+  [dict size $locations] flops, written to $chain_file"

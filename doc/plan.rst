@@ -421,6 +421,10 @@ floorplan and the chains are stitched by placement after global placement.
   synchronizer's first stage.
 - The scan ports of pairs 0 and 1 are at the west end of the north edge, and
   those of pairs 2 and 3 at the east end, so no chain crosses the PLL.
+- The registers of a pair's link at the top extend that pair's own chains,
+  between the pair's ``scan_out`` pins and the top's ports. A link register
+  beyond the PLL's middle from its pair stays on the top's own chains, so no
+  link hop crosses the PLL.
 - In shift mode every core-domain register runs on ``scan_clk`` through the mux,
   and the register-port registers on ``reg_clk``, both at 100 MHz.
 - Clock gates are the kit's ICG behind a wrapper, with ``scan_en`` as the test
@@ -442,10 +446,38 @@ end, so its east chains run back along the column. The flow's placement, tree an
 flow SDC that releases ``scan_en`` and ``scan_in`` from their case analysis, so
 repair builds the scan-enable buffer tree and sees every chain hop for hold.
 Synthesis, the pair's timing views and sign-off read the functional and shift
-SDCs. From the
-1.45 GHz grade the pair links bring the core-domain flops to 4,717, in four
-chains of 1,179 and 1,180, 18% over the aim. A fifth core chain would need a
-scan port, and the pins are frozen.
+SDCs.
+
+From the 1.45 GHz grade the pair links add 772 core-domain registers at the
+top, 193 beside each pair. On the top's own chains they made four chains of
+1,179 and 1,180 flops, 18% over the aim, and a fifth core chain would have
+needed a scan port on the frozen pins. They now extend the pairs' chains
+(flow/common/scan_stitch.tcl, ``SCAN_LINKS`` in flow/top/config.mk). Each
+pair's registers are cut into one sector around its ``scan_out`` pins for
+each of its 12 chains, and each segment is ordered by nearest neighbour from
+the pin or back from the port, whichever is shorter. On the layout that
+b3fb56d and b6769d0 build (runs/speed_grade_1_45.rst, "Scan chains with the
+links"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+   * - 24 through pairs 0 and 1
+     - 982 to 984 (segments of 13 and 14)
+   * - 24 through pairs 2 and 3
+     - 984 to 987 (segments of 15 to 17)
+   * - 4 top core
+     - 1,001 each
+   * - 1 register port
+     - 91
+
+The other 59 link registers lie beyond the PLL's middle and stay on the top's
+core chains: 27 seed registers of each of links 0 and 1 sit in the north strip
+east of the PLL, and 5 read-data registers of link 3 west of it. The chain
+file gives each chain through a pair its length in the pair and in its
+segment, and lists the segment's flops.
 
 Floorplan
 ---------

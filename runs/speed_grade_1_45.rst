@@ -523,3 +523,131 @@ Open
   c20fd70 failed on it, with every other step that had ended passing.
 - The IR ``tool:`` row.
 - No release is declared at 1.45 GHz; release 1.2 is the current release.
+
+Scan chains with the links
+--------------------------
+
+The pair links put 772 core-domain registers at the top, 193 beside each
+pair, and the stitch gave them to the top's own chains. The top's four core
+chains then held 1,179 and 1,180 flops against the floorplan check's 1,100,
+while the 48 chains through the pairs held only the pairs' 969 and 970. The
+pending row counted 778 link flops, the rise from the 3,939 core flops
+before the links, but the top's other core flops had also grown by 6, to
+3,945.
+
+The stitch now gives each pair's link registers to that pair's own chains
+(b3fb56d). A link segment starts on the net of the pair's ``scan_out`` pin
+and ends on a new buffer beside the top's port, as the top's own chains do,
+and the placer's port buffer goes. Each pair's registers are cut into one
+sector around its pins for each of its 12 chains, and each segment is
+ordered by nearest neighbour from the pin or back from the port, whichever
+is shorter. A register joins only if it has its pair's clock root and lies
+on its pair's side of the PLL's middle. The links' reset copies
+(``pair_rst_n``) are plain registers of the core reset's next state, not
+synchronizers, so they may end a chain. We found 59 registers on the far
+side, which stay on the top's core chains::
+
+   [INFO FLW-0942] scan links of u_pair0: 166 registers on its chains, 27 beyond the middle of u_pll and 0 on other clocks left on the level's own
+   [INFO FLW-0942] scan links of u_pair3: 188 registers on its chains, 5 beyond the middle of u_pll and 0 on other clocks left on the level's own
+   [INFO FLW-0934] scan chains on u_clocking.u_clock_mux.u_select: 4 chains of 1001, 1001, 1001, 1001 flops
+   [INFO FLW-0943] scan links of u_pair2: segments of 16, 16, 16, 16, 16, 16, 16, 16, 16, 16, 16, 17 flops
+   [INFO FLW-0935] scan stitch: 5 chains of the level's own and 48 through blocks, 4808 flops, written to .../scan_chains.json
+
+Links 0 and 1 each have 27 seed registers in the north strip east of the
+PLL, and link 3 has 5 read-data registers west of it. The chain file gives
+each chain through a pair its whole length, the pair's share
+(``block_length``) and the segment's (``link_length``), and lists the
+segment's flops. The stitch reads the pair's lengths from the pair's own
+chain file (``SCAN_BLOCK_CHAINS``).
+
+The pair was rebuilt first, since the stitch is a common script. Its final
+DEF and its LEF and Liberty views came out byte for byte as before, and its
+GDS differs only in the library and structure dates. The top was then built
+from synthesis, whose netlist equals the clean run's at 1e46db0. Both levels
+were built again at b6769d0, which only rewords the stitch's summary, and
+gave the same pair DEF and the same placed and final top DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean make signoff at 1e46db0
+     - layout of b3fb56d
+   * - top core chains
+     - 1,179, 1,179, 1,179, 1,180
+     - 1,001 each
+   * - register-port chain
+     - 91
+     - 91
+   * - chains through the pairs, at the top
+     - 969 and 970
+     - 982 to 987 (segments of 13 to 17)
+   * - link registers on the pairs' chains
+     - none
+     - 713 of 772
+   * - floorplan check, top
+     - longest chain 1,180, open under ``scan_chain_txffe``
+     - 401 passed, 0 failed
+   * - scan shift, top
+     - PASS, 53 chains
+     - PASS, 53 chains, lengths 91 to 1,001
+   * - sign-off func setup SS, hold FF (ps)
+     - +17.6, +12.8
+     - +19.3, +12.4
+   * - sign-off shift setup SS, hold FF (ps)
+     - +126.5, +12.8
+     - +126.8, +8.7
+   * - flow's final report, setup and hold at SS (ps)
+     - +25.2, +37.7
+     - +26.4, +32.2
+   * - nets across the PLL (ceiling 110)
+     - 108
+     - 110
+   * - chain wire at placement, hop by hop (um)
+     - 21,825
+     - 27,102
+   * - global routing after the last repair, over adjusted capacity
+     - 4,313 tracks
+     - 5,304 tracks
+   * - router violations
+     - 0
+     - 0
+
+Sign-off's timing group (``signoff run signoff/txffe.toml -j 4 --only
+lock,design,timing``) passed every item::
+
+   PASS  slack        36 of 36 items passed, 214 s
+   PASS  electrical   13 of 13 items passed, 214 s
+   figures: period_ns=5.5168 setup_slack_ns=0.019318 hold_slack_ns=0.00875 timed_endpoints=24238
+
+Shift hold at FF fell from +12.8 to +8.7 ps, but the worst paths are the
+capture inputs into pair 0 (``cap_data[9]`` to ``u_pair0``), not the
+chains. The router's session on the final layout, with the shift SDC and
+propagated clocks, reads the hops from a pair's ``scan_out`` pin into its
+segment at +57.7 ps hold at FF (+119.8 ps at SS), the worst hop into any
+link register at +14.2 ps at FF (+38.5 ps at SS), and the hops to the
+``scan_out`` ports at +71.6 ps at FF. Setup in shift has over 9 ns on every
+one of them.
+
+The segments add about 5,300 um of chain wire, mostly in the north strip
+where the link registers sit. Global routing ended about 1,000 tracks
+further over its adjusted capacity, with free tracks left on every edge, and
+the router finished clean. The nets across the PLL rose from 108 to 110,
+exactly the ceiling: no chain net is among the new ones (the one scan net
+across is the tail of a top core chain, as before), and the difference lies
+in the repairs' buffers on the seed and write-data nets, which moved with
+the placement.
+
+Also run: ``make layout_checks`` (frozen layout of both levels, PLL
+keep-out, crossing, VDDA drop, 12 layout targets, all passing), the flow's
+slack and router checks of the top, the floorplan check of both levels,
+the scan shift of the pair (PASS, 12 chains), equivalence of the top's
+finished netlist (``make equiv LEVEL=top``, PASS), the new chain cases in
+tests/cases/scan, and the top's shift with chain 0's segment broken
+(``--break skip --break-chain 0``), which failed as it must::
+
+   FAIL txffe scan_in[0]: chain branches at net _01236_ after 975 flops, to u_link0.pair_rb_addr[9]$_DFF_P_.SI, u_link0.pair_rb_wdata[0]$_DFF_P_.SI
+   FAIL chain 0: simulation shifts through 981 flops with parity 1, the chain file gives 982 with parity 0
+
+Not run: a whole sign-off, flat timing, the clock balance check, the IR
+checks and CI as a whole.

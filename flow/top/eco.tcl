@@ -142,12 +142,15 @@ proc top_register_mean {} {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     if {![string match {*DFF*} [$master getName]] && ![string match {SDF*} [$master getName]]} continue
-    set sum [expr {$sum + [slow_arrival [$inst getName]/CLK]}]
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins [$inst getName]/CLK]]
+    if {![regexp {\(core_clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} continue
+    set sum [expr {$sum + ($early + $late) / 2}]
     incr count
   }
   if {$count == 0} {
-    utl::error FLW 976 "clock balance: no registers at the top"
+    utl::error FLW 976 "clock balance: no core_clk registers at the top"
   }
+  set ::top_register_count $count
   expr {$sum / $count}
 }
 
@@ -195,8 +198,8 @@ proc report_balance {title} {
   foreach index {0 1 2 3} {
     set pin u_pair$index/clk
     set offset [expr {[slow_arrival $pin] + [pair_insertion $pin slow $::pair_slow_table] - $top}]
-    utl::info FLW 977 [format "clock balance %s: u_pair%d's registers %.1f ps from the top's mean of %.1f ps" \
-      $title $index $offset $top]
+    utl::info FLW 977 [format "clock balance %s: u_pair%d's registers %.1f ps from the mean of the top's %d registers, %.1f ps" \
+      $title $index $offset $::top_register_count $top]
     if {abs($offset) > abs($worst)} {
       set worst $offset
     }

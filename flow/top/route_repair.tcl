@@ -20,3 +20,11 @@ global_route -start_incremental
 keep_pll_sides route_setup
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# WHOLE GLOBAL ROUTE
+# The incremental routes after the repairs crowded the mouth of the channel
+# between pairs 0 and 1 (5 gcell edges short of tracks near x 121, y 191), and
+# detailed routing left 18 shorts there. A whole global route spreads the
+# nets again in seconds.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing

@@ -348,14 +348,25 @@ paths in. On the layouts of 47b7deb sign-off read the worst path out at
 capture inputs), and flat timing read the DAC outputs at +30.6 ps, so the
 DAC outputs no longer bind. The two sides would be equal with the pairs
 3.6 ps earlier than that layout put them (flat, +4.7 to +14.2 ps). The
-balance sets the offset on placement estimates, and the routed trunk puts
-the pairs 19 ps (47b7deb) to 30 ps (runs/speed_grade_1_45.rst, "PLL crossing
-and clock figures") later than the estimate. The aim derived from 47b7deb is
-9.8 - 3.6 - 19 = -13 ps, and from the later one -24 ps. A balance
-buffer moves the offset by about 21 ps and the step stops within 10 ps of
-the aim, so neither aim of -5 or -13 ps can hold the routed pairs inside the
-band while the routed shift varies by 11 ps. The aim stays at -5 ps until
-the balance can see the routed trunk or take finer steps.
+balance after the tree sets the offset on placement estimates, and the
+routed trunk puts the pairs 19 ps (47b7deb) to 34 ps (runs/speed_grade_1_45.rst,
+"PLL crossing and clock figures") later than the estimate. The aim derived
+from 47b7deb is 9.8 - 3.6 - 19 = -13 ps, and from the later one -24 ps, so
+that step aims at -20 ps (``CLOCK_BALANCE_AIM``). A balance buffer moves
+the offset by about 21 ps and the step stops within 10 ps of its aim, and the
+routed shift varies by 15 ps, so no aim on estimates alone holds the routed
+pairs inside the band. The ECO on the routed layout therefore measures the
+offset again on extracted wires, as the balance check does, and adds or takes
+back whole buffers at the column's or the trunk's root until the pairs' mean
+lies within half a buffer of ``CLOCK_BALANCE_ROUTED_AIM``, 0 ps. The
+equal-margin point of +6 ps lies inside that half buffer, and with the 10 ps
+spread between the west and east pairs every pair then ends within 16 ps of
+the top's mean. The ECO stops the flow if a pair ends outside the band. On
+the routed top of 01e04ff the ECO's measurement read the four pairs at
++22.7, +24.8, +15.0 and +14.7 ps, within 0.2 ps of the balance check, and
+one buffer at the column's root brought them to +2.3, +4.4, -5.4 and
+-5.7 ps. Against the earlier aim of -5 ps, the routed aim of 0 ps moves
+about 5 ps of margin from the paths into the pairs to the paths out of them.
 
 .. list-table:: Non-common clock by path class at SS
    :header-rows: 1

@@ -70,6 +70,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/top/place.tcl
 export POST_GLOBAL_PLACE_TCL = flow/top/global_place_done.tcl
 export POST_DETAIL_PLACE_TCL = flow/top/place_done.tcl
 export PLACE_DENSITY = 0.60
+# The top 40 um of the channels between pairs 0 and 1 and pairs 2 and 3 take
+# no cells, for the pins on both sides (flow/top/place.tcl).
+export PAIR_CHANNEL_KEEPOUT = 40
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 

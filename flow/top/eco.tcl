@@ -291,27 +291,30 @@ if {[info exists ::env(ECO_ROUTED_REPAIR_TCL)]} {
 }
 
 # FILL AND SAVE
-# The gaps beside the PLL are kept free of cells only while cells are placed
-# (flow/top/place.tcl), so fill and decaps go there too.
+# The gaps beside the PLL and the channel mouths are kept free of cells only
+# while cells are placed (flow/top/place.tcl), so fill and decaps go there too.
 source flow/top/geometry.tcl
-set gap_bottom [expr {round($pll_y * $dbu)}]
-set gaps [list [expr {round($column_left * $dbu)}] [expr {round($pll_x * $dbu)}] \
-  [expr {round(($pll_x + $pll_width) * $dbu)}] [expr {round($column_right * $dbu)}]]
+set mouth_bottom [expr {$pair_y + $pair_height - $::env(PAIR_CHANNEL_KEEPOUT)}]
+set freed_areas [list \
+  $column_left $pll_x $pll_y \
+  [expr {$pll_x + $pll_width}] $column_right $pll_y \
+  [expr {$pair_x(0) + $pair_width}] $pair_x(1) $mouth_bottom \
+  [expr {$pair_x(2) + $pair_width}] $pair_x(3) $mouth_bottom]
 set freed 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$blockage isSoft] || [$box yMin] < $gap_bottom} {
+  if {[$blockage isSoft]} {
     continue
   }
-  foreach {left right} $gaps {
-    if {[$box xMin] >= $left && [$box xMax] <= $right} {
+  foreach {left right bottom} $freed_areas {
+    if {[$box yMin] >= round($bottom * $dbu) && [$box xMin] >= round($left * $dbu) && [$box xMax] <= round($right * $dbu)} {
       odb::dbBlockage_destroy $blockage
       incr freed
       break
     }
   }
 }
-puts "ECO: $freed blockages beside the PLL taken out before fill"
+puts "ECO: $freed blockages beside the PLL and in the channel mouths taken out before fill"
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(ECO_RESULT_ODB)

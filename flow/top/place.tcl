@@ -156,54 +156,73 @@ utl::info FLW 926 "region register_bus holds $count cells in [format %.1f $bus_l
 
 # The taps and row-end cells there are already fixed, and a hard blockage
 # may not cover them, so each row gets blockages between them.
-set pll_right [expr {$pll_x + $pll_width}]
-set gap_bottom [expr {round($pll_y * $dbu)}]
-set gap_top [expr {round($core_top * $dbu)}]
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst isFixed] && [[$inst getMaster] getType] ne "BLOCK"} {
-    set box [$inst getBBox]
-    if {[$box yMin] >= $gap_bottom && [$box yMax] <= $gap_top} {
-      lappend fixed [list [$box xMin] [$box yMin] [$box xMax]]
-    }
-  }
-}
-set blockages 0
-foreach {left right} [list $column_left $pll_x $pll_right $column_right] {
-  set left [expr {round($left * $dbu)}]
-  set right [expr {round($right * $dbu)}]
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row_box yMin] < $gap_bottom || [$row_box yMax] > $gap_top} {
-      continue
-    }
-    if {[$row_box xMax] <= $left || [$row_box xMin] >= $right} {
-      continue
-    }
-    set taken {}
-    foreach cell $fixed {
-      lassign $cell x0 y0 x1
-      if {$y0 == [$row_box yMin] && $x1 > $left && $x0 < $right} {
-        lappend taken [list $x0 $x1]
+proc block_rows {spans bottom top} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bottom [expr {round($bottom * $dbu)}]
+  set top [expr {round($top * $dbu)}]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && [[$inst getMaster] getType] ne "BLOCK"} {
+      set box [$inst getBBox]
+      if {[$box yMin] >= $bottom && [$box yMax] <= $top} {
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax]]
       }
     }
-    set start [expr {max($left, [$row_box xMin])}]
-    set end [expr {min($right, [$row_box xMax])}]
-    foreach span [lsort -integer -index 0 $taken] {
-      lassign $span x0 x1
-      if {$x0 > $start} {
-        odb::dbBlockage_create $block $start [$row_box yMin] $x0 [$row_box yMax]
+  }
+  set blockages 0
+  foreach {left right} $spans {
+    set left [expr {round($left * $dbu)}]
+    set right [expr {round($right * $dbu)}]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] < $bottom || [$row_box yMax] > $top} {
+        continue
+      }
+      if {[$row_box xMax] <= $left || [$row_box xMin] >= $right} {
+        continue
+      }
+      set taken {}
+      foreach cell $fixed {
+        lassign $cell x0 y0 x1
+        if {$y0 == [$row_box yMin] && $x1 > $left && $x0 < $right} {
+          lappend taken [list $x0 $x1]
+        }
+      }
+      set start [expr {max($left, [$row_box xMin])}]
+      set end [expr {min($right, [$row_box xMax])}]
+      foreach span [lsort -integer -index 0 $taken] {
+        lassign $span x0 x1
+        if {$x0 > $start} {
+          odb::dbBlockage_create $block $start [$row_box yMin] $x0 [$row_box yMax]
+          incr blockages
+        }
+        set start [expr {max($start, $x1)}]
+      }
+      if {$end > $start} {
+        odb::dbBlockage_create $block $start [$row_box yMin] $end [$row_box yMax]
         incr blockages
       }
-      set start [expr {max($start, $x1)}]
-    }
-    if {$end > $start} {
-      odb::dbBlockage_create $block $start [$row_box yMin] $end [$row_box yMax]
-      incr blockages
     }
   }
+  return $blockages
 }
+
+set pll_right [expr {$pll_x + $pll_width}]
+set blockages [block_rows [list $column_left $pll_x $pll_right $column_right] $pll_y $core_top]
 utl::info FLW 927 "no cells beside the PLL: $blockages blockages in [format %.1f $column_left]-[format %.1f $pll_x] and [format %.1f $pll_right]-[format %.1f $column_right] x [format %.1f $pll_y]-[format %.1f $core_top] um"
+
+# CHANNEL MOUTHS
+# The pins of pairs 0 and 1, and of pairs 2 and 3, face each other across an
+# 8 um channel, and near its north end they meet the strip's routes. With
+# cells there as well, detailed routing left 18 to 46 shorts in the mouth
+# between pairs 0 and 1 (5 gcell edges short of tracks near x 121, y 191), so
+# the top PAIR_CHANNEL_KEEPOUT um of each channel take no cells.
+set mouth_top [expr {$pair_y + $pair_height}]
+set mouth_bottom [expr {$mouth_top - $::env(PAIR_CHANNEL_KEEPOUT)}]
+set mouths [list [expr {$pair_x(0) + $pair_width}] $pair_x(1) [expr {$pair_x(2) + $pair_width}] $pair_x(3)]
+set blockages [block_rows $mouths $mouth_bottom $mouth_top]
+utl::info FLW 981 "no cells in the channel mouths: $blockages blockages in [format %.1f $mouth_bottom]-[format %.1f $mouth_top] um"
 
 # CLOCK MUX
 # The mux is the root of every core clock path, so it stands fixed beside the

@@ -2490,104 +2490,292 @@ module txffe_tb;
   endtask
 
   // STAGING ACROSS A REGISTER RESET
-  // A register reset performs no register access, so it must not delay staging, whatever the
-  // number of accesses that the core completed before it. Each trial starts staging, resets
-  // the register side, may make one read, and reads STG_STATUS a set number of reg_clk cycles
-  // after the start.
+  // Staging takes one point a core cycle unless something pauses it, so the point it has reached
+  // at a known core edge fixes its end to one core cycle. Each trial writes a new value into pin
+  // 0's accumulator at one point, starts staging and reads that point of the staged-capture
+  // memory at a probe edge, where the new value shows that staging had taken the point. Trials at
+  // chosen points find the lag (the probe's distance from the start in core edges, less the
+  // points taken), and staging's last point comes 256 edges after the lag.
+  localparam real REG_PERIOD = 10.0;
+  logic [15:0] stage_reads [5];
   int accesses_at_reset = 0;
+  int stage_trials = 0;
+  int probe_ready [10];                    // earliest probe edge, by read and reset
+  int last_distance [10];
+  logic [15:0] staged_value [int];         // pin 0's staged average by point, once written
+  real phase_low;
+  real phase_high;
+
+  // CORE EDGE PLACES
+  // The bench's core edges restart at every ref_clk rise, two core_half apart. The ref_clk period
+  // is measured instead of taken from ref_period, because the simulator rounds each half period
+  // to the picosecond (5.516 ns for 5.5168 ns) and clear_of_core_edges drifts by that much.
+  real ref_rise = 0.0;
+  real ref_step = 0.0;
+  always @(posedge ref_clk) begin
+    ref_step = $realtime - ref_rise;
+    ref_rise = $realtime;
+  end
+
+  // time since the last core edge, and the core edges up to that time
+  function automatic real core_phase(real when, output longint count);
+    real offset;
+    longint periods;
+    longint slot;
+    periods = longint'($floor((when - ref_rise) / ref_step));
+    offset = when - ref_rise - periods * ref_step;
+    slot = longint'($floor(offset / (2.0 * core_half)));
+    if (slot > 7)
+      slot = 7;
+    count = 8 * periods + slot + 1;
+    return offset - slot * 2.0 * core_half;
+  endfunction
+
+  // The gap after a ref_clk period's eighth edge is taken as a plain core period, which can only
+  // turn a clear edge down.
+  function automatic bit edge_clear(real when);
+    longint count;
+    real phase;
+    phase = core_phase(when, count);
+    return phase > 0.03 && 2.0 * core_half - phase > 0.03;
+  endfunction
+
+  function automatic int edges_after(real when, int cycles);
+    longint first;
+    longint last;
+    void'(core_phase(when, first));
+    void'(core_phase(when + REG_PERIOD * cycles, last));
+    return int'(last - first);
+  endfunction
 
   task automatic reg_reset_pulse();
     @(negedge reg_clk);
     reg_rst_n = 1'b0;
-    accesses_at_reset = completed_accesses;
     #(30.0);
     reg_rst_n = 1'b1;
+    repeat (3) @(posedge reg_clk);
+    accesses_at_reset = completed_accesses;
   endtask
 
-  task automatic stage_trial(int parity, logic [15:0] address, int probe_cycles,
-                             output longint distance, output bit done_seen, output bit placed);
+  task automatic stage_trial(int kind, bit with_reset, int parity, int target,
+                             output int distance, output int point, output bit staged);
+    int shape;
+    int cycles;
+    int planned;
+    int probe_at;
+    int ready;
+    int accesses;
+    logic [15:0] value;
     logic [31:0] data;
     longint start_edge;
-    real probe_time;
+    longint count;
+    real start_time;
+    real phase;
+    shape = 2 * kind + int'(with_reset);
+
+    // PROBE POINT
+    // Only the first trial of a read guesses its probe edge. Later ones use the edge and the
+    // distance that the earlier trials measured.
+    ready = probe_ready[shape];
+    cycles = ready;
+    if (cycles == 0)
+      cycles = probe_ready[shape ^ 1];
+    if (cycles == 0)
+      cycles = kind == 0 ? 11 : 17;
+    planned = last_distance[shape];
+    if (planned < 0)
+      planned = int'(REG_PERIOD * cycles / (ref_period / 8.0));
+    point = planned - target;
+    if (point < 0)
+      point = 0;
+    if (point > POINTS - 1)
+      point = POINTS - 1;
+
+    // NEW VALUE AND PARITY
+    stage_trials++;
+    value = 16'h1000 + 16'(stage_trials);
     reg_write(ADDR_STG_STATUS, 32'h7);
-    if ((completed_accesses - accesses_at_reset + 1) % 2 != parity)
+    write_accum(0, point, {16'h0, value});
+    if (with_reset && (completed_accesses - accesses_at_reset + 1) % 2 != parity)
       reg_read(ADDR_ID, data);
-    align_requests = 1;
-    reg_write(ADDR_STG_CTRL, 32'h1);
-    align_requests = 0;
-    start_edge = request_edge;
-    probe_time = request_time + 10.0 * probe_cycles;
-    reg_reset_pulse();
-    if (address != 16'hFFFF)
-      reg_read(address, data);
-    else
-      repeat (3) @(posedge reg_clk);
-    placed = $realtime < probe_time - 6.0;
-    if (placed) begin
-      #(probe_time - 6.0 - $realtime);
-      align_requests = 1;
-      reg_read(ADDR_STG_STATUS, data);
-      align_requests = 0;
-      distance = request_edge - start_edge;
-      done_seen = data[1];
+    accesses = completed_accesses - accesses_at_reset + 1;
+
+    // START EDGE
+    // reg_access takes its request at the second reg_clk rise from here. The start and probe
+    // edges must both be clear of core edges for their distance to be exact, so the probe moves
+    // one cycle later when its first edge is not. An edge that gives the planned distance is
+    // preferred for a few cycles.
+    for (int waited = 0; waited < 12; waited++) begin
+      @(negedge reg_clk);
+      start_time = $realtime + 15.0;
+      probe_at = 0;
+      if (!edge_clear(start_time))
+        continue;
+      if (ready == 0)
+        break;
+      if (edge_clear(start_time + REG_PERIOD * ready))
+        probe_at = ready;
+      else if (edge_clear(start_time + REG_PERIOD * (ready + 1)))
+        probe_at = ready + 1;
+      if (probe_at > 0 && (waited >= 6 || edges_after(start_time, probe_at) == planned))
+        break;
     end
-    wait_status(ADDR_STG_STATUS, 32'h3, 32'h2, 40, data);
+
+    // START AND REGISTER RESET
+    // The reset falls as the bench lowers reg_req on the start's reg_ack, so the start counts as
+    // completed before it. A trial without a reset waits the same time.
+    fork
+      reg_write(ADDR_STG_CTRL, 32'h1);
+      begin
+        wait (reg_req === 1'b1);
+        wait (reg_req === 1'b0);
+        if (with_reset)
+          reg_rst_n = 1'b0;
+        #(30.0);
+        reg_rst_n = 1'b1;
+      end
+    join
+    start_edge = request_edge;
+    start_time = request_time;
+    phase = core_phase(start_time, count);
+    if (phase < phase_low)
+      phase_low = phase;
+    if (phase > phase_high)
+      phase_high = phase;
+    if (with_reset)
+      accesses_at_reset = completed_accesses;
+    @(posedge reg_clk);
+
+    // READ DURING STAGING
+    if (stage_reads[kind] != 16'hFFFF)
+      reg_read(stage_reads[kind], data);
+    else
+      repeat (2) @(posedge reg_clk);
+
+    // PROBE
+    cycles = int'(($realtime - start_time) / REG_PERIOD) + 1;
+    if (cycles > probe_ready[shape])
+      probe_ready[shape] = cycles;
+    while ($realtime + REG_PERIOD + 0.5 < start_time + REG_PERIOD * probe_at)
+      @(posedge reg_clk);
+    reg_read(STAGED_BASE + 16'(4 * point), data);
+    distance = int'(request_edge - start_edge);
+    last_distance[shape] = distance;
+    staged = data[15:0] === value;
+    if ($isunknown(data[15:0]))
+      fail($sformatf("staged word %0d reads %h during staging", point, data));
+    else if (!staged && staged_value.exists(point) && data[15:0] !== staged_value[point])
+      fail($sformatf("staged word %0d reads %h during staging, neither %h nor %h", point,
+                     data[15:0], staged_value[point], value));
+
+    // END OF STAGING
+    wait_status(ADDR_STG_STATUS, 32'h7, 32'h2, 40, data);
+    staged_value[point] = value;
+    $display("reset_reg: trial %0d, read of %h, %s: start %0.3f ns after a core edge, %s",
+             stage_trials, stage_reads[kind],
+             with_reset ? $sformatf("reset after %0d accesses", accesses) : "no reset", phase,
+             $sformatf("probe %0d edges later, point %0d %s", distance, point,
+                       staged ? "staged" : "not staged"));
   endtask
 
-  // Each kind of read pauses staging for its own number of cycles, which moves the end of
-  // staging against the reg_clk grid of the STG_STATUS reads.
-  task automatic staging_across_reset();
-    logic [15:0] reads [5];
-    longint plain_done;
-    bit paused;
-    reads[0] = 16'hFFFF;
-    reads[1] = ADDR_ID;
-    reads[2] = STAGED_BASE + 16'(4 * 250);
-    reads[3] = pin_address(1, CAP_STATUS);
-    reads[4] = accum_address(6, 3);
-    plain_done = 0;
-    paused = 0;
-    foreach (reads[i]) begin
-      longint busy_high;
-      longint done_low;
-      busy_high = -1;
-      done_low = 64'h7FFFFFFFFFFFFFFF;
-      for (int probe = 14; probe < 30; probe++) begin
-        bit all_done;
-        all_done = 1;
-        for (int parity = 0; parity < 2; parity++) begin
-          longint distance;
-          bit done_seen;
-          bit placed;
-          stage_trial(parity, reads[i], probe, distance, done_seen, placed);
-          if (!placed) begin
-            all_done = 0;
-            continue;
-          end
-          if (done_seen && distance < done_low)
-            done_low = distance;
-          if (!done_seen && distance > busy_high)
-            busy_high = distance;
-          all_done &= done_seen;
-        end
-        if (all_done)
-          break;
-      end
-      $display("reset_reg: read of %h, staging busy up to %0d edges, done from %0d", reads[i],
-               busy_high, done_low);
-      if (busy_high < 0 || done_low > 100000)
-        fail($sformatf("STG_STATUS reads did not meet the end of staging with a read of %h",
-                       reads[i]));
-      else if (busy_high >= done_low)
-        fail($sformatf("staging with a read of %h ends later after some register resets",
-                       reads[i]));
-      if (i == 0)
-        plain_done = done_low;
-      else if (busy_high >= plain_done)
-        paused = 1;
+  // The lag lies from lag_low to lag_high, and a trial at target asks whether it is below target.
+  // A hint is tried first and then the value below it, and without one the range is halved.
+  task automatic find_lag(int kind, bit with_reset, int parity, int low, int high, int hint,
+                          output int lag_low, output int lag_high);
+    lag_low = low;
+    lag_high = high;
+    for (int trial = 0; trial < 10 && lag_low < lag_high; trial++) begin
+      int target;
+      int distance;
+      int point;
+      bit staged;
+      if (hint > lag_low && hint <= lag_high)
+        target = hint;
+      else if (hint - 1 > lag_low && hint - 1 <= lag_high)
+        target = hint - 1;
+      else
+        target = (lag_low + lag_high + 1) >>> 1;
+      stage_trial(kind, with_reset, parity, target, distance, point, staged);
+      if (staged && distance - point - 1 < lag_high)
+        lag_high = distance - point - 1;
+      if (!staged && distance - point > lag_low)
+        lag_low = distance - point;
     end
-    if (!paused)
-      fail("no read during staging moved its end");
+  endtask
+
+  function automatic string end_text(int low, int high, int range_low, int range_high);
+    if (low == high && low > range_low && high < range_high)
+      return $sformatf("%0d", POINTS + low);
+    if (low >= range_high)
+      return $sformatf("%0d or later", POINTS + range_high);
+    if (high <= range_low)
+      return $sformatf("%0d or earlier", POINTS + range_low);
+    return $sformatf("%0d to %0d", POINTS + low, POINTS + high);
+  endfunction
+
+  // A register reset performs no access, so each read must end staging where the same trial
+  // without a reset does, after an even and after an odd count of accesses. Every read must end
+  // it later than no read.
+  task automatic staging_across_reset();
+    int lag [5];
+    stage_reads[0] = 16'hFFFF;
+    stage_reads[1] = ADDR_ID;
+    stage_reads[2] = STAGED_BASE + 16'(4 * 250);
+    stage_reads[3] = pin_address(1, CAP_STATUS);
+    stage_reads[4] = accum_address(6, 3);
+    foreach (probe_ready[i]) begin
+      probe_ready[i] = 0;
+      last_distance[i] = -1;
+    end
+    phase_low = ref_period;
+    phase_high = 0.0;
+    reg_reset_pulse();
+    foreach (stage_reads[i]) begin
+      int base;
+      int low;
+      int high;
+      string reset_ends [2];
+      base = i == 0 ? 0 : lag[0];
+
+      // WITHOUT A RESET
+      find_lag(i, 0, 0, base - 16, base + 48, base - 16, low, high);
+      if (low != high || low <= base - 16 || high >= base + 48) begin
+        fail($sformatf("the end of staging with a read of %h was not found: %s core edges",
+                       stage_reads[i], end_text(low, high, base - 16, base + 48)));
+        if (i == 0)
+          return;
+        continue;
+      end
+      lag[i] = low;
+
+      // AFTER A REGISTER RESET
+      for (int parity = 0; parity < 2; parity++) begin
+        string count_text;
+        count_text = $sformatf("with a read of %h after an %s count of accesses", stage_reads[i],
+                               parity ? "odd" : "even");
+        find_lag(i, 1, parity, lag[i] - 8, lag[i] + 40, lag[i] + 1, low, high);
+        reset_ends[parity] = end_text(low, high, lag[i] - 8, lag[i] + 40);
+        if (low > lag[i] && low == high && high < lag[i] + 40)
+          fail($sformatf("a register reset delayed the end of staging by %0d core cycles %s",
+                         low - lag[i], count_text));
+        else if (low > lag[i])
+          fail($sformatf("a register reset delayed the end of staging by %0d or more cycles %s",
+                         low - lag[i], count_text));
+        else if (high < lag[i])
+          fail($sformatf("a register reset brought the end of staging forward %s", count_text));
+        else if (low != high)
+          fail($sformatf("the end of staging after a register reset was not found %s",
+                         count_text));
+      end
+      $display("reset_reg: read of %h, staging's last point %0d core edges after the start, %s",
+               stage_reads[i], POINTS + lag[i],
+               $sformatf("%s and %s after a register reset (even and odd accesses)",
+                         reset_ends[0], reset_ends[1]));
+      if (i > 0 && lag[i] <= lag[0])
+        fail($sformatf("a read of %h during staging did not delay its end", stage_reads[i]));
+    end
+    $display("reset_reg: %0d staging trials, started %0.3f to %0.3f ns after a core edge",
+             stage_trials, phase_low, phase_high);
   endtask
 
   task automatic test_reset_both();

@@ -207,14 +207,9 @@ SIM_SOURCES := $(wildcard rtl/*.sv sim/*.sv tb/*.sv) views/txffe_pll_model.sv
 BENCH_PERIOD_NS := $(shell python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
 
 # LISTED MISSES
-# reset_reg's first STG_STATUS read after the register reset and its one read
-# comes at the 19th register-port edge, after staging has ended at the
-# 1.45 GHz grade, and its check that a read moves the end of staging needs a
-# read inside a gap narrower than one register-port period (signoff/pending,
-# doc/design_review.rst Q3). The run must still end with exactly that
-# failure, and a pass fails the step until the row is taken out.
-SIM_MISSES := reset_reg
-SIM_MISS_reset_reg := STG_STATUS reads did not meet the end of staging
+# A run listed here must end with its SIM_MISS_<run> message, and a pass fails
+# the step until it is taken out. None is listed.
+SIM_MISSES :=
 
 $(SIM_OUT)/%.log: $(SIM_OUT)/files.f $(SIM_SOURCES)
 	$(call run_sim,$(SIM_OUT)/files.f,txffe_tb,+test=$* +period_ns=$(BENCH_PERIOD_NS),$(SIM_SEED),$@)
@@ -227,7 +222,7 @@ $(SIM_OUT)/%.log: $(SIM_OUT)/files.f $(SIM_SOURCES)
 
 .PHONY: sim
 sim: $(addprefix $(SIM_OUT)/,$(addsuffix .log,$(SIM_TESTS)))
-	@echo "sim: every run passed but the listed misses ($(SIM_MISSES)), which failed as listed"
+	@echo "sim: every run passed$(if $(strip $(SIM_MISSES)), but the listed misses ($(SIM_MISSES)) which failed as listed)"
 
 # ONE RUN ON ANOTHER COPY
 # BENCH_CASE_RTL names another copy of rtl/, such as a patched one. The log is
@@ -246,11 +241,11 @@ bench_case:
 	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['bench']['files']))" >> $(BENCH_CASE_OUT)/files.f
 	$(call run_sim,$(BENCH_CASE_OUT)/files.f,txffe_tb,+test=$(BENCH_CASE_TEST) +period_ns=$(BENCH_CASE_PERIOD_NS),$(SIM_SEED),$(BENCH_CASE_OUT)/$(BENCH_CASE_TEST).log)
 
-# The staging case of reset_reg runs at release 1.2's period, where the clean
-# copy passes. At the grade's period the clean reset_reg fails too (the listed
-# miss above), so a failure there would show nothing.
+# Both staging cases of reset_reg, at the grade's period and release 1.2's.
+BENCH_BAD_CASES := tests/cases/bench/staging_held_after_reg_reset.patch \
+	tests/cases/bench/staging_paused_at_reg_reset.patch
 ci-bench-bad:
-	bash checks/bench_bad.sh tests/cases/bench/staging_held_after_reg_reset.patch 5.926
+	bash checks/bench_bad.sh $(BENCH_PERIOD_NS),5.926 $(BENCH_BAD_CASES)
 
 # RESET CHECK
 # The top in four states from an unknown start, through both pin resets and a

@@ -523,3 +523,205 @@ Open
   c20fd70 failed on it, with every other step that had ended passing.
 - The IR ``tool:`` row.
 - No release is declared at 1.45 GHz; release 1.2 is the current release.
+
+The staging check
+-----------------
+
+``reset_reg`` read ``STG_STATUS`` on ``reg_clk`` edges, 10 ns apart, which
+is 13.5 to 14.5 core cycles. The first read that could follow the start, the
+register reset and a read came after staging had ended at the short periods,
+and a read moves the end by 7 to 12 core cycles, less than one ``reg_clk``
+period. Whether a read fell between two ends therefore depended on the
+period. At caff796 the unchanged test fails in the simulator at 8 of the 11
+periods below:
+
+::
+
+   reset_reg: read of 0000, staging busy up to -1 edges, done from 276
+   BENCH FAIL ...: STG_STATUS reads did not meet the end of staging with a read of 0000
+   BENCH FAIL ...: no read during staging moved its end
+
+The new test (5b182c6, tb/txffe_tb.sv, doc/verification.rst) reads back how
+far staging has got at a probe edge. Each trial writes a new value into pin
+0's accumulator at a chosen point, starts staging and reads that point from
+the staged-capture memory, and trials at chosen points give staging's lag to
+one core cycle. Each read is compared with the same trial without a reset,
+after an even and an odd count of accesses, and with no read. The trial's
+start and probe edges are kept at least 30 ps from core edges. Their places
+come from the ``ref_clk`` period as measured, since the simulator rounds
+5.5168 ns to 5.516 ns, and the bench's own ``clear_of_core_edges`` drifts by
+0.8 ps a reference period there.
+
+Runs of ``make bench_case BENCH_CASE_TEST=reset_reg
+BENCH_CASE_PERIOD_NS=<p>`` at 5b182c6, in the simulator. The ends are core
+edges from the start to staging's last point. They are the same at every
+period: 260 with no read, 267 with ``ID``, 269 with the staged-capture read,
+271 with ``CAP_STATUS`` and 272 with the accumulator read, and every trial
+after a register reset, both parities and every read, gives the end of the
+same read without one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ref_clk (ns)
+     - core (ps)
+     - trials
+     - starts after a core edge (ns)
+     - ends, no read / reads
+     - ends after a reset
+     - before (caff796)
+     - after
+   * - 5.5168
+     - 689.6
+     - 58
+     - 0.032 to 0.656
+     - 260 / 267, 269, 271, 272
+     - the same
+     - fail (4 reads, and no read moved the end)
+     - pass
+   * - 5.55
+     - 693.8
+     - 54
+     - 0.056 to 0.640
+     - the same
+     - the same
+     - fail (0000, 23e8, e803)
+     - pass
+   * - 5.61
+     - 701.3
+     - 55
+     - 0.050 to 0.670
+     - the same
+     - the same
+     - fail (9003, e803)
+     - pass
+   * - 5.63
+     - 703.8
+     - 56
+     - 0.030 to 0.644
+     - the same
+     - the same
+     - fail (e803)
+     - pass
+   * - 5.65
+     - 706.3
+     - 55
+     - 0.038 to 0.670
+     - the same
+     - the same
+     - fail (9003, e803)
+     - pass
+   * - 5.7
+     - 712.5
+     - 63
+     - 0.040 to 0.664
+     - the same
+     - the same
+     - fail (9003, e803)
+     - pass
+   * - 5.75
+     - 718.8
+     - 55
+     - 0.050 to 0.646
+     - the same
+     - the same
+     - fail (9003, e803)
+     - pass
+   * - 5.8
+     - 725.0
+     - 56
+     - 0.052 to 0.680
+     - the same
+     - the same
+     - fail (9003)
+     - pass
+   * - 5.85
+     - 731.3
+     - 56
+     - 0.030 to 0.650
+     - the same
+     - the same
+     - pass
+     - pass
+   * - 5.9
+     - 737.5
+     - 55
+     - 0.048 to 0.692
+     - the same
+     - the same
+     - pass
+     - pass
+   * - 5.926
+     - 740.7
+     - 59
+     - 0.032 to 0.708
+     - the same
+     - the same
+     - pass
+     - pass
+
+At every period the trial starts fall in all four quarters of the core
+period. Each trial's phase is in the run's log, for example
+``reset_reg: trial 23, read of 0000, reset after 6 accesses: start 0.034 ns
+after a core edge, probe 261 edges later, point 249 staged``.
+
+At 5.6 ns every run fails from its first output checks on, with the bench
+of caff796 as well (workload 24,165 errors, reset_reg 52,082). There 16 of
+the bench's core half periods (0.350 ns) fill the reference period exactly.
+It was not run further, and 5.61 and 5.63 ns were run beside it.
+
+One ``reset_reg`` run takes 1.6 to 2.7 s in the simulator (four at once)
+and 1.5 to 1.7 s in sign-off's Verilator bench, and reaches 37 us of
+simulated time against the bench's 80 us watchdog (33 us before). A patched
+copy that fails every comparison reaches about 60 us.
+
+Bench cases (``make ci-bench-bad``, checks/bench_bad.sh, 11.5 s):
+
+::
+
+   ok   clean at 5.5168 ns: BENCH PASS
+   ok   staging_held_after_reg_reset at 5.5168 ns: failed on the staging check
+   ok   staging_paused_at_reg_reset at 5.5168 ns: failed on the staging check
+   ok   clean at 5.926 ns: BENCH PASS
+   ok   staging_held_after_reg_reset at 5.926 ns: failed on the staging check
+   ok   staging_paused_at_reg_reset at 5.926 ns: failed on the staging check
+   PASS bench_bad: reset_reg fails staging_held_after_reg_reset staging_paused_at_reg_reset on the staging check and passes the clean copy at 5.5168 5.926 ns
+
+staging_paused_at_reg_reset pauses staging for four core cycles as the
+register reset reaches the core, and reads "a register reset delayed the
+end of staging by 4 core cycles" for every read and parity at both periods.
+The check fails, as it must, on an empty patch ("FAIL bench_bad: ... is
+missing or empty") and on staging_comment_only.patch, which the bench passes
+("FAIL staging_comment_only at 5.5168 ns: the bench passed the patched
+copy").
+
+With the reset_reg rows gone from signoff/pending, ``make sim`` passes all
+12 runs at 5.5168 ns, and sign-off (1.6d) on the sources gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - txffe_pair
+     - txffe
+   * - ``--only lock,design,bench``
+     - PASS, bench 15 of 15, 95 s (whole run 1 min 37 s)
+     - PASS, bench 17 of 17, 89 s (1 min 31 s)
+   * - ``--only lock,design,bench,coverage,mutants``, ``-j 6``
+     - PASS, 12 min 57 s
+     - PASS, 10 min 18 s
+   * - coverage, lines and branches
+     - 99.61% (505 of 507), 99.02% (202 of 204), 132 s
+     - 98.65% (1,020 of 1,034), 97.62% (411 of 421), 118 s
+   * - mutants, all and control
+     - 26 of 30 (86.7%), 17 of 20 (85%), 775 s
+     - 27 of 30 (90%), 16 of 20 (80%), 616 s
+
+``lock`` passed in each run: "0 of 5 locked files are missing or changed"
+(tb/txffe_tb.sv is not among them). The pair's bench notes that its runs
+took 42 s in all, over the 40 s that keeps gate-level runs and mutants
+quick. No survivor lies in the register port or staging. The top's coverage
+does not reach the bridge's branch for a register reset during an access
+the core is performing (rtl/txffe_reg_bridge.sv:59 and :65), since no run
+resets the register side while the core is busy. The gate-level runs were
+not run, since they need the netlists of a layout build.

@@ -1000,3 +1000,243 @@ the development builds there and the clean ``make signoff`` that follows.
 - C7: not changed. ``lms_prof`` and the LMS taps met at sign-off on 47b7deb.
 - C8: the spine skips its first tree call when there are no gated nets.
 - C9 and C10: not changed, as notes.
+
+Staging check across a register reset
+-------------------------------------
+
+The bench's ``reset_reg`` test was rewritten at 5b182c6, and its bench cases
+and ``ci-bench-bad`` followed at c0d5135. The block "STAGING ACROSS A REGISTER
+RESET" in tb/txffe_tb.sv (``stage_trial``, ``find_lag``,
+``staging_across_reset`` and the functions they call) was reviewed at
+c0d5135 against doc/interface.rst (register port, staging, ``STG_CTRL`` and
+``STG_STATUS``, the staged-capture memory, the requests that meet and the
+register reset) by an engineer with no part in the test or the RTL. The test
+writes a new value into one point of pin 0's accumulator, starts staging and
+reads that point of the staged-capture memory at a chosen core edge. Trials
+at chosen points find the lag of staging in core cycles, and each kind of
+read after a register reset must give the lag of the same trial without
+one.
+
+Runs at c0d5135, all in the project's simulator unless named otherwise:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - periods (ns)
+     - result
+   * - ``make bench_case`` of ``reset_reg``
+     - 5.5168, 5.5345, 5.777, 5.8895, 5.926, 5.7142, 5.7144, 5.7146, 5.715
+     - pass. Last point 260 core edges after the start without a read, 267
+       (``ID``), 269 (staged memory), 271 (``CAP_STATUS``) and 272
+       (accumulator), the same after a reset at both parities
+   * - the same
+     - 5.6, 5.8888, 5.92
+     - fail on the bench's clock (S4)
+   * - the same, a sweep of 122 periods: 101 from 5.5168 in steps of
+       4.09 ps and 21 from 5.710 to 5.720 in steps of 0.5 ps
+     - 5.5168 to 5.9258
+     - 111 pass, 8 fail on the bench's clock (S4), 3 fail in the search for
+       the lag (S2)
+   * - ``bash checks/bench_bad.sh 5.5168,5.926`` with both staging cases, as
+       ``ci-bench-bad``
+     - 5.5168, 5.926
+     - PASS. Both cases fail on the staging check, the clean copy passes
+   * - sign-off's bench on the pair (``--only lock,design,bench``,
+       Verilator)
+     - 5.5168
+     - ``reset_reg`` passes with the same lags. The bench check fails on
+       the pending row (S5)
+
+We also ran the test on scratch copies of rtl/, each with one bug planted,
+which are not kept in the project:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - planted bug
+     - 5.5168
+     - 5.5345
+     - 5.777
+     - 5.926
+   * - a register reset pauses staging for one core cycle
+     - fails
+     - fails
+     - fails
+     - fails
+   * - the same, only when the count of accesses before the reset is odd
+     - fails (odd)
+     - fails (odd)
+     - fails (odd)
+     - fails (odd)
+   * - reads of top registers neither pause staging nor wait for it
+     - fails
+     - fails
+     - fails
+     - fails
+   * - reads of top registers do not pause staging but wait until it drains
+     - fails
+     - fails
+     - fails
+     - fails
+   * - a register reset during staging holds its end (busy, ``stg_active``
+       and done) four cycles, every point on time
+     - passes
+     - passes
+     - passes
+     - passes
+   * - a register reset during staging pauses it four cycles at point 240
+     - fails
+     - fails
+     - passes
+     - passes
+
+The one-cycle pause fails with all ten messages (five kinds of read, two
+parities), and the odd-count pause with the five odd ones. The first read
+variant fails as "a read of 0000 during staging did not delay its end". The
+second fails as "the end of staging with a read of 0000 was not found",
+because the read itself waits for the end of staging and every probe comes
+too late.
+
+Here a serious finding lets the test pass a design that breaks the property
+it checks or fail a correct one at a period in 689.6 to 740.7 ps, a minor one
+weakens its result or costs effort, and a note has no effect on this RTL. The
+cases are numbered S1 to S7 within this section, apart from the plan review's
+S1 to S5 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - case
+     - finding and failing case
+     - severity
+     - proposed fix
+     - covering run
+   * - S1
+     - The test measures how far staging has gone at the probe edge and
+       adds 256 points to that lag. It never looks at the end itself. A
+       register reset that holds staging's end for four cycles, with every
+       point staged on time, passes at all four periods tried. A reset that
+       pauses staging four cycles once it reaches point 240 is caught at
+       5.5168 and 5.5345 ns, and only by the ``CAP_STATUS`` and accumulator
+       reads, whose probes fall after point 240. It passes at 5.777 and
+       5.926 ns. The old test read ``STG_STATUS``, so it looked at the end
+       as the host sees it, if only to one ``reg_clk`` period. The new test
+       does not.
+     - serious
+     - Add two measurements to every shape, each with and without a reset.
+       The first aims the probe at point 255 (distance about lag + 256). The
+       second finds the first core edge at which ``STG_STATUS`` reads busy 0
+       and done 1, by probes at chosen edges as for the points. Both must
+       agree with the trial without a reset. Add the two escaping bugs as
+       cases under tests/cases/bench for ``ci-bench-bad``.
+     - ``ci-bench-bad`` with the new cases; the simulator at the periods
+       above
+   * - S2
+     - ``stage_trial`` picks the point from the last trial's distance,
+       before the start edge is chosen. The probe then lands one core edge
+       either way with the phase, or a whole ``reg_clk`` period later
+       (``ready + 1``, 14 or 15 edges), so the target actually tried differs
+       from the one ``find_lag`` asked for, and its 10 trials run out.
+       At 5.7254 ns the read of ``23e8`` without a reset gave distances of
+       223 and 224 edges in turn and never tried target 14 ("the end of
+       staging with a read of 23e8 was not found: 269 to 270 core edges").
+       At 5.7704 ns distances of 221 and 235 left four of ten trials with no
+       new bound. The clean RTL fails so at 5.7049, 5.7254 and 5.7704 ns. At
+       5.5168 ns the read of ``9003``, whose timing the planted bug did not
+       change, ran out the same way in the first read variant's run, so the
+       grade's own period is not safe from it either.
+     - serious
+     - Choose the start and probe edges first, a fixed number of
+       ``reg_clk`` cycles ahead that leaves room for the accumulator write
+       and the parity read. Then take the distance from ``edges_after``,
+       set the point from it, write it and wait for the start edge. A trial
+       whose measured distance differs from the prediction should be
+       repeated, and ``find_lag`` should bound the lag by the target that
+       was actually tried.
+     - the 122-period sweep with no search failures
+   * - S3
+     - The start edge search gives up after 12 ``reg_clk`` cycles and starts
+       anyway. At 5.7142 to 5.7146 ns (714 ps core period, ``reg_clk``
+       nearly 14 core periods) trials started 2 to 24 ps from a core edge.
+       The probe edge is not checked at all in the first trial of each of
+       the ten shapes (``ready`` 0) or when the read ends after the planned
+       probe edge. At 5.5168 ns the bench's core edges (688 ps) run up to
+       10.5 ps ahead of the PLL model's (689.5 ps) by the eighth edge, where
+       the register port's comment says 6 ps. Every run here passed, but
+       the distance was exact only because no such edge fell between the
+       two clocks.
+     - minor
+     - Check ``edge_clear`` on ``request_time`` of both the start and the
+       probe after each trial and repeat a trial that fails it. Wait for a
+       clear start up to a bound that fails the test, and correct the 6 ps.
+     - the sweep's fine steps near 5.714 ns
+   * - S4
+     - When the simulator's rounded ``ref_clk`` period is a multiple of
+       16 ps, eight of the bench's core periods (``core_half`` rounded down)
+       end exactly on the next ``ref_clk`` rise. The clock block is then not
+       waiting for that rise, so the bench's copy of ``core_clk`` drops every
+       other reference period. The bench counts 72 core edges from the first
+       start to its probe (149 at 5.8895 ns), and the run ends with over
+       12,000 code mismatches. This hit 5.6, 5.8888 and 5.92 ns and 8
+       periods of the sweep. There are 26 such windows, each 1 ps wide, from
+       5.520 to 5.920 ns. The clock code predates 5b182c6, and every bench
+       run is exposed at these periods.
+     - minor
+     - Take ``core_half`` from the rounded reference period and make
+       sixteen halves fall at least 1 ps short of it, or place the bench's
+       edges at start + n x period / 16 as the PLL model does.
+     - the simulator at 5.6, 5.8888 and 5.92 ns
+   * - S5
+     - signoff/pending still lists ``reset_reg`` (bench, gate-level runs,
+       coverage and mutants at both levels). Sign-off's bench now passes the
+       run and fails the check: "nothing fails under the pending row
+       txffe_pair:bench:run/test=reset_reg: remove the row".
+     - minor
+     - Remove the ``reset_reg`` rows and the rows that waited on it, and
+       update README and runs/speed_grade_1_45.rst, which still call the
+       test open.
+     - sign-off's bench, gate-level runs, coverage and mutants
+   * - S6
+     - The test relies on staging taking exactly one point a core cycle in
+       ascending order from point 0. The specification says only that
+       staging takes about 256 cycles plus pauses for register accesses.
+       The 256 points and the pause on every access are the specification's,
+       and no pause length is assumed. Another order or rate would make the
+       test fail, not pass.
+     - note
+     - State the rate and order in the specification's staging section, or
+       have the test measure points at both ends of the memory.
+     - review
+   * - S7
+     - A run may make up to 150 trials, about 0.5 us each (102 trials
+       ended near 60 us with the four-cycle bench case). A design that makes
+       every search run out therefore meets the bench's 80 us watchdog
+       before the test's own messages. Separately, ``fail`` prints
+       ``$realtime`` with ``%0t``, which gives picoseconds, under an "ns"
+       label.
+     - note
+     - Give ``reset_reg`` its own watchdog bound, as ``long_average`` has,
+       or stop after the first search that runs out. Print the time in ns
+       with ``$timeformat``.
+     - review
+
+Also checked, with no finding. The five kinds of read and both parities of
+the old test are kept, the reset falls during staging after the start has
+completed, and the parity that the test tracks is the toggle state that the
+reset clears. The inference from a probe holds when the probe is too early
+or too late. A point at or after the one being taken at the probe follows
+every pause before it, and a clamped point 0 or 255 still gives a true bound.
+Unknown bits in the staged word fail the trial, and so does a word that is
+neither the new nor the last staged value. The lag is resolved to one core
+cycle, well below the shortest read's pause of 7 cycles (``ID``). The windows
+of the search are in core cycles, and the only figures in ns are the 10 ns
+``reg_clk``, the 30 ns reset and the 30 ps edge margin.
+
+Not checked here: the test in Verilator at any period but 5.5168 ns or at the
+top level, gate-level runs, the other 11 bench runs in the simulator, the
+sweep on the planted bugs, and whether the fixes proposed for S1 and S2 keep
+a run within the watchdog.

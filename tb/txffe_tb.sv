@@ -2490,26 +2490,39 @@ module txffe_tb;
   endtask
 
   // STAGING ACROSS A REGISTER RESET
-  // Staging takes one point a core cycle unless something pauses it, so the point it has reached
-  // at a known core edge fixes its end to one core cycle. Each trial writes a new value into pin
-  // 0's accumulator at one point, starts staging and reads that point of the staged-capture
+  // Staging takes one point a core cycle unless an access pauses it, so the point it has reached
+  // at a known core edge fixes its end to one core cycle. A point trial writes a new value into
+  // pin 0's accumulator at one point, starts staging and reads that point of the staged-capture
   // memory at a probe edge, where the new value shows that staging had taken the point. Trials at
   // chosen points find the lag (the probe's distance from the start in core edges, less the
-  // points taken), and staging's last point comes 256 edges after the lag.
+  // points taken), so the last point is taken 256 + lag edges after the start. A status trial
+  // reads STG_STATUS instead, at a probe edge just before or just after that end.
   localparam real REG_PERIOD = 10.0;
+  localparam int TRIAL_LIMIT = 100;        // keeps a failing run inside the watchdog
+  localparam int START_SEARCH = 24;        // reg_clk rises tried for a clear start
   logic [15:0] stage_reads [5];
   int accesses_at_reset = 0;
   int stage_trials = 0;
-  int probe_ready [10];                    // earliest probe edge, by read and reset
-  int last_distance [10];
+  int stage_repeats = 0;
+  bit stage_stopped = 0;
+  int probe_ready [10];                    // reg_clk cycles from start to probe, by read and reset
+  int write_cycles = 7;                    // reg_clk cycles from a write's request to the next
   logic [15:0] staged_value [int];         // pin 0's staged average by point, once written
+  int point_low;
+  int point_high;
+  int end_before_low;
+  int end_before_high;
+  int end_after_low;
+  int end_after_high;
   real phase_low;
   real phase_high;
 
   // CORE EDGE PLACES
   // The bench's core edges restart at every ref_clk rise, two core_half apart. The ref_clk period
   // is measured instead of taken from ref_period, because the simulator rounds each half period
-  // to the picosecond (5.516 ns for 5.5168 ns) and clear_of_core_edges drifts by that much.
+  // to the picosecond (5.516 ns for 5.5168 ns). At 5.5168 ns the bench's edges (688 ps) run up
+  // to 10.5 ps ahead of the PLL model's (689.5 ps) by the eighth edge, so start and probe edges
+  // are kept 30 ps from the bench's edges.
   real ref_rise = 0.0;
   real ref_step = 0.0;
   always @(posedge ref_clk) begin
@@ -2548,6 +2561,85 @@ module txffe_tb;
     return int'(last - first);
   endfunction
 
+  // reg_access raises reg_req at the next reg_clk fall (8.3 ns and every 10 ns after), and the
+  // port takes it at the rise after.
+  function automatic real next_request_time();
+    real since_fall;
+    since_fall = $realtime - 8.3 - REG_PERIOD * $floor(($realtime - 8.3) / REG_PERIOD);
+    if (since_fall < 0.001)
+      return $realtime + 1.5 * REG_PERIOD;
+    return $realtime + 1.5 * REG_PERIOD - since_fall;
+  endfunction
+
+  task automatic wait_for_request(real when);
+    while (next_request_time() < when - 0.001)
+      @(posedge reg_clk);
+  endtask
+
+  // PLANS
+  // A point plan takes the first clear start and, for a low point, the first clear probe edge.
+  // Otherwise it takes the last probe edge whose point is still in the memory, so that every
+  // pause up to that point shows in the lag.
+  task automatic plan_point(real earliest, int ready, int target, bit low_point,
+                            output real start_time, output int cycles, output int distance,
+                            output bit found);
+    found = 0;
+    for (int waited = 0; waited < START_SEARCH && !found; waited++) begin
+      real start;
+      start = earliest + REG_PERIOD * waited;
+      if (!edge_clear(start))
+        continue;
+      for (int k = ready; k < ready + 12; k++) begin
+        int span;
+        if (!edge_clear(start + REG_PERIOD * k))
+          continue;
+        span = edges_after(start, k);
+        if (found && span - target > POINTS - 1)
+          break;
+        found = 1;
+        start_time = start;
+        cycles = k;
+        distance = span;
+        if (low_point || span - target > POINTS - 1)
+          break;
+      end
+    end
+  endtask
+
+  // A status plan looks for the probe edge nearest the end on the side asked for, over the
+  // clear starts of the next START_SEARCH cycles, since the start's phase moves the distance by
+  // one edge.
+  task automatic plan_status(real earliest, int ready, int end_edge, bit after_end,
+                             output real start_time, output int cycles, output int distance,
+                             output bit found);
+    int best;
+    found = 0;
+    best = 1 << 20;
+    for (int waited = 0; waited < START_SEARCH && best > 0; waited++) begin
+      real start;
+      start = earliest + REG_PERIOD * waited;
+      if (!edge_clear(start))
+        continue;
+      for (int k = ready; k < ready + 12; k++) begin
+        int span;
+        int miss;
+        if (!edge_clear(start + REG_PERIOD * k))
+          continue;
+        span = edges_after(start, k);
+        miss = after_end ? span - end_edge : end_edge - 1 - span;
+        if (miss >= 0 && miss < best) begin
+          best = miss;
+          found = 1;
+          start_time = start;
+          cycles = k;
+          distance = span;
+        end
+        if (span >= end_edge)
+          break;
+      end
+    end
+  endtask
+
   task automatic reg_reset_pulse();
     @(negedge reg_clk);
     reg_rst_n = 1'b0;
@@ -2557,73 +2649,91 @@ module txffe_tb;
     accesses_at_reset = completed_accesses;
   endtask
 
-  task automatic stage_trial(int kind, bit with_reset, int parity, int target,
-                             output int distance, output int point, output bit staged);
+  // TRIAL
+  // A point trial (status_probe 0) aims at a target lag and gives the point and whether it was
+  // staged. A status trial aims at an end edge, before it or (option) after it, and gives the
+  // STG_STATUS bits. placed is 0 when the trial missed its planned edges and must be run again.
+  task automatic stage_trial(int kind, bit with_reset, int parity, bit status_probe, int aim,
+                             bit option, output int distance, output int point, output bit seen,
+                             output logic [2:0] status, output bit placed);
     int shape;
+    int ready;
     int cycles;
     int planned;
-    int probe_at;
-    int ready;
     int accesses;
+    bit found;
     logic [15:0] value;
     logic [31:0] data;
     longint start_edge;
     longint count;
     real start_time;
+    real probe_time;
     real phase;
+    real written;
+    string shape_text;
+    string result_text;
     shape = 2 * kind + int'(with_reset);
-
-    // PROBE POINT
-    // Only the first trial of a read guesses its probe edge. Later ones use the edge and the
-    // distance that the earlier trials measured.
-    ready = probe_ready[shape];
-    cycles = ready;
-    if (cycles == 0)
-      cycles = probe_ready[shape ^ 1];
-    if (cycles == 0)
-      cycles = kind == 0 ? 11 : 17;
-    planned = last_distance[shape];
-    if (planned < 0)
-      planned = int'(REG_PERIOD * cycles / (ref_period / 8.0));
-    point = planned - target;
-    if (point < 0)
-      point = 0;
-    if (point > POINTS - 1)
-      point = POINTS - 1;
-
-    // NEW VALUE AND PARITY
+    distance = -1;
+    point = -1;
+    seen = 0;
+    status = 'x;
+    placed = 0;
     stage_trials++;
     value = 16'h1000 + 16'(stage_trials);
-    reg_write(ADDR_STG_STATUS, 32'h7);
-    write_accum(0, point, {16'h0, value});
-    if (with_reset && (completed_accesses - accesses_at_reset + 1) % 2 != parity)
-      reg_read(ADDR_ID, data);
-    accesses = completed_accesses - accesses_at_reset + 1;
 
-    // START EDGE
-    // reg_access takes its request at the second reg_clk rise from here. The start and probe
-    // edges must both be clear of core edges for their distance to be exact, so the probe moves
-    // one cycle later when its first edge is not. An edge that gives the planned distance is
-    // preferred for a few cycles.
-    for (int waited = 0; waited < 12; waited++) begin
-      @(negedge reg_clk);
-      start_time = $realtime + 15.0;
-      probe_at = 0;
-      if (!edge_clear(start_time))
-        continue;
-      if (ready == 0)
-        break;
-      if (edge_clear(start_time + REG_PERIOD * ready))
-        probe_at = ready;
-      else if (edge_clear(start_time + REG_PERIOD * (ready + 1)))
-        probe_at = ready + 1;
-      if (probe_at > 0 && (waited >= 6 || edges_after(start_time, probe_at) == planned))
-        break;
+    // CLEAR AND PARITY
+    // The count runs to the start, and a point trial's write comes before it.
+    reg_write(ADDR_STG_STATUS, 32'h7);
+    accesses = completed_accesses - accesses_at_reset + (status_probe ? 1 : 2);
+    if (with_reset && accesses % 2 != parity) begin
+      reg_read(ADDR_ID, data);
+      accesses++;
+    end
+
+    // START AND PROBE EDGES
+    ready = probe_ready[shape];
+    if (ready == 0 && probe_ready[shape ^ 1] > 0)
+      ready = probe_ready[shape ^ 1] + int'(with_reset);
+    if (ready == 0)
+      ready = kind == 0 ? 11 : 17;
+    if (status_probe)
+      plan_status(next_request_time(), ready, aim, option, start_time, cycles, planned, found);
+    else
+      plan_point(next_request_time() + REG_PERIOD * write_cycles, ready, aim, option, start_time,
+                 cycles, planned, found);
+    if (!found) begin
+      fail($sformatf("no start and probe edge clear of core edges within %0d reg_clk cycles %s",
+                     START_SEARCH, status_probe ? $sformatf("on the %s side of edge %0d",
+                     option ? "done" : "busy", aim) : "for a staging trial"));
+      stage_stopped = 1;
+      return;
+    end
+    probe_time = start_time + REG_PERIOD * cycles;
+
+    // POINT AND NEW VALUE
+    if (!status_probe) begin
+      point = planned - aim;
+      if (point < 0)
+        point = 0;
+      if (point > POINTS - 1)
+        point = POINTS - 1;
+      written = next_request_time();
+      write_accum(0, point, {16'h0, value});
+      if (next_request_time() - written > REG_PERIOD * write_cycles + 0.001)
+        write_cycles = int'((next_request_time() - written) / REG_PERIOD);
     end
 
     // START AND REGISTER RESET
     // The reset falls as the bench lowers reg_req on the start's reg_ack, so the start counts as
     // completed before it. A trial without a reset waits the same time.
+    if (next_request_time() > start_time + 0.001) begin
+      if (point >= 0)
+        staged_value.delete(point);
+      stage_repeats++;
+      $display("reset_reg: trial %0d missed its start edge and is run again", stage_trials);
+      return;
+    end
+    wait_for_request(start_time);
     fork
       reg_write(ADDR_STG_CTRL, 32'h1);
       begin
@@ -2636,12 +2746,8 @@ module txffe_tb;
       end
     join
     start_edge = request_edge;
-    start_time = request_time;
-    phase = core_phase(start_time, count);
-    if (phase < phase_low)
-      phase_low = phase;
-    if (phase > phase_high)
-      phase_high = phase;
+    placed = request_time > start_time - 0.001 && request_time < start_time + 0.001;
+    phase = core_phase(request_time, count);
     if (with_reset)
       accesses_at_reset = completed_accesses;
     @(posedge reg_clk);
@@ -2653,53 +2759,113 @@ module txffe_tb;
       repeat (2) @(posedge reg_clk);
 
     // PROBE
-    cycles = int'(($realtime - start_time) / REG_PERIOD) + 1;
+    cycles = int'($floor((next_request_time() - start_time) / REG_PERIOD + 0.5));
     if (cycles > probe_ready[shape])
       probe_ready[shape] = cycles;
-    while ($realtime + REG_PERIOD + 0.5 < start_time + REG_PERIOD * probe_at)
-      @(posedge reg_clk);
-    reg_read(STAGED_BASE + 16'(4 * point), data);
-    distance = int'(request_edge - start_edge);
-    last_distance[shape] = distance;
-    staged = data[15:0] === value;
-    if ($isunknown(data[15:0]))
-      fail($sformatf("staged word %0d reads %h during staging", point, data));
-    else if (!staged && staged_value.exists(point) && data[15:0] !== staged_value[point])
-      fail($sformatf("staged word %0d reads %h during staging, neither %h nor %h", point,
-                     data[15:0], staged_value[point], value));
+    if (next_request_time() > probe_time + 0.001)
+      placed = 0;
+    if (placed) begin
+      wait_for_request(probe_time);
+      reg_read(status_probe ? ADDR_STG_STATUS : STAGED_BASE + 16'(4 * point), data);
+      distance = int'(request_edge - start_edge);
+      placed = distance == planned && request_time > probe_time - 0.001 &&
+               request_time < probe_time + 0.001;
+      if (status_probe) begin
+        status = data[2:0];
+        seen = data[0] === 1'b0;
+        if ($isunknown(data[2:0]))
+          fail($sformatf("STG_STATUS reads %h during staging", data));
+      end else begin
+        seen = data[15:0] === value;
+        if ($isunknown(data[15:0]))
+          fail($sformatf("staged word %0d reads %h during staging", point, data));
+        else if (!seen && staged_value.exists(point) && data[15:0] !== staged_value[point])
+          fail($sformatf("staged word %0d reads %h during staging, neither %h nor %h", point,
+                         data[15:0], staged_value[point], value));
+      end
+    end
 
     // END OF STAGING
     wait_status(ADDR_STG_STATUS, 32'h7, 32'h2, 40, data);
-    staged_value[point] = value;
+    if (point >= 0)
+      staged_value[point] = value;
+    shape_text = with_reset ? $sformatf("reset after %0d accesses", accesses) : "no reset";
+    if (!placed) begin
+      stage_repeats++;
+      $display("reset_reg: trial %0d, read of %h, %s: probe missed edge %0d and is run again",
+               stage_trials, stage_reads[kind], shape_text, planned);
+      return;
+    end
+    if (phase < phase_low)
+      phase_low = phase;
+    if (phase > phase_high)
+      phase_high = phase;
+    if (status_probe)
+      result_text = $sformatf("STG_STATUS %b, end at %0d", status, aim);
+    else
+      result_text = $sformatf("point %0d %s", point, seen ? "staged" : "not staged");
     $display("reset_reg: trial %0d, read of %h, %s: start %0.3f ns after a core edge, %s",
-             stage_trials, stage_reads[kind],
-             with_reset ? $sformatf("reset after %0d accesses", accesses) : "no reset", phase,
-             $sformatf("probe %0d edges later, point %0d %s", distance, point,
-                       staged ? "staged" : "not staged"));
+             stage_trials, stage_reads[kind], shape_text, phase,
+             $sformatf("probe %0d edges later, %s", distance, result_text));
+  endtask
+
+  // A trial that misses its edges is run again, up to three times in a row.
+  task automatic placed_trial(int kind, bit with_reset, int parity, bit status_probe, int aim,
+                              bit option, output int distance, output int point, output bit seen,
+                              output logic [2:0] status, output bit placed);
+    placed = 0;
+    for (int attempt = 0; attempt < 3 && !placed && !stage_stopped; attempt++) begin
+      if (stage_trials >= TRIAL_LIMIT) begin
+        fail($sformatf("staging check stopped after %0d trials", stage_trials));
+        stage_stopped = 1;
+        return;
+      end
+      stage_trial(kind, with_reset, parity, status_probe, aim, option, distance, point, seen,
+                  status, placed);
+    end
+    if (!placed && !stage_stopped) begin
+      fail($sformatf("three staging trials in a row with a read of %h missed their edges",
+                     stage_reads[kind]));
+      stage_stopped = 1;
+    end
   endtask
 
   // The lag lies from lag_low to lag_high, and a trial at target asks whether it is below target.
-  // A hint is tried first and then the value below it, and without one the range is halved.
+  // A hint is tried first and then the value below it, and without one the range is halved. A
+  // trial whose point was clamped tried another target, and its bound comes from the point used.
   task automatic find_lag(int kind, bit with_reset, int parity, int low, int high, int hint,
-                          output int lag_low, output int lag_high);
+                          bit low_point, output int lag_low, output int lag_high);
     lag_low = low;
     lag_high = high;
-    for (int trial = 0; trial < 10 && lag_low < lag_high; trial++) begin
+    point_low = POINTS;
+    point_high = -1;
+    for (int trial = 0; trial < 10 && lag_low < lag_high && !stage_stopped; trial++) begin
       int target;
       int distance;
       int point;
+      int tried;
       bit staged;
+      bit placed;
+      logic [2:0] status;
       if (hint > lag_low && hint <= lag_high)
         target = hint;
       else if (hint - 1 > lag_low && hint - 1 <= lag_high)
         target = hint - 1;
       else
         target = (lag_low + lag_high + 1) >>> 1;
-      stage_trial(kind, with_reset, parity, target, distance, point, staged);
-      if (staged && distance - point - 1 < lag_high)
-        lag_high = distance - point - 1;
-      if (!staged && distance - point > lag_low)
-        lag_low = distance - point;
+      placed_trial(kind, with_reset, parity, 0, target, low_point, distance, point, staged,
+                   status, placed);
+      if (!placed)
+        return;
+      if (point < point_low)
+        point_low = point;
+      if (point > point_high)
+        point_high = point;
+      tried = distance - point;
+      if (staged && tried - 1 < lag_high)
+        lag_high = tried - 1;
+      if (!staged && tried > lag_low)
+        lag_low = tried;
     end
   endtask
 
@@ -2713,9 +2879,68 @@ module txffe_tb;
     return $sformatf("%0d to %0d", POINTS + low, POINTS + high);
   endfunction
 
+  // STG_STATUS must read busy at the last reachable probe edge before the end, and not busy at
+  // the first one from the end on. How close these come is set by the reg_clk grid, and is
+  // printed. done is set a cycle after busy falls, and a probe that reaches the core while the
+  // last staging reads are in flight waits for them and is served in that cycle, so a probe up
+  // to DONE_LAG edges after the end may read neither bit.
+  localparam int DONE_LAG = 4;
+  int done_lag_reads = 0;
+
+  task automatic status_at_end(int kind, bit with_reset, int parity, int end_edge,
+                               string count_text, output string offsets);
+    int distance;
+    int point;
+    int busy_gap;
+    int done_gap;
+    bit ended;
+    bit placed;
+    logic [2:0] status;
+    offsets = "";
+
+    // BUSY SIDE
+    placed_trial(kind, with_reset, parity, 1, end_edge, 0, distance, point, ended, status,
+                 placed);
+    if (!placed)
+      return;
+    busy_gap = end_edge - distance;
+    if (status !== 3'b001 && with_reset)
+      fail($sformatf("a register reset brought the end of staging forward: %s %b at edge %0d, %s",
+                     "STG_STATUS reads", status, distance, $sformatf("before the end at %0d %s",
+                     end_edge, count_text)));
+    else if (status !== 3'b001)
+      fail($sformatf("STG_STATUS reads %b at edge %0d, before the end of staging at %0d %s",
+                     status, distance, end_edge, count_text));
+
+    // DONE SIDE
+    placed_trial(kind, with_reset, parity, 1, end_edge, 1, distance, point, ended, status,
+                 placed);
+    if (!placed)
+      return;
+    done_gap = distance - end_edge;
+    if (status === 3'b000 && done_gap <= DONE_LAG)
+      done_lag_reads++;
+    else if (status !== 3'b010 && with_reset)
+      fail($sformatf("a register reset delayed the end of staging: %s %b at edge %0d, %s",
+                     "STG_STATUS reads", status, distance, $sformatf("after the end at %0d %s",
+                     end_edge, count_text)));
+    else if (status !== 3'b010)
+      fail($sformatf("STG_STATUS reads %b at edge %0d, after the end of staging at %0d %s",
+                     status, distance, end_edge, count_text));
+    if (busy_gap < end_before_low)
+      end_before_low = busy_gap;
+    if (busy_gap > end_before_high)
+      end_before_high = busy_gap;
+    if (done_gap < end_after_low)
+      end_after_low = done_gap;
+    if (done_gap > end_after_high)
+      end_after_high = done_gap;
+    offsets = $sformatf("%0d/%0d", busy_gap, done_gap);
+  endtask
+
   // A register reset performs no access, so each read must end staging where the same trial
-  // without a reset does, after an even and after an odd count of accesses. Every read must end
-  // it later than no read.
+  // without a reset does, after an even and after an odd count of accesses, both in the points
+  // taken and in STG_STATUS. Every read must end it later than no read.
   task automatic staging_across_reset();
     int lag [5];
     stage_reads[0] = 16'hFFFF;
@@ -2723,39 +2948,65 @@ module txffe_tb;
     stage_reads[2] = STAGED_BASE + 16'(4 * 250);
     stage_reads[3] = pin_address(1, CAP_STATUS);
     stage_reads[4] = accum_address(6, 3);
-    foreach (probe_ready[i]) begin
+    foreach (probe_ready[i])
       probe_ready[i] = 0;
-      last_distance[i] = -1;
-    end
     phase_low = ref_period;
     phase_high = 0.0;
+    end_before_low = 1 << 20;
+    end_before_high = -1;
+    end_after_low = 1 << 20;
+    end_after_high = -1;
     reg_reset_pulse();
     foreach (stage_reads[i]) begin
       int base;
       int low;
       int high;
+      int first_point;
+      int last_point;
       string reset_ends [2];
+      string offsets [3];
       base = i == 0 ? 0 : lag[0];
 
       // WITHOUT A RESET
-      find_lag(i, 0, 0, base - 16, base + 48, base - 16, low, high);
+      find_lag(i, 0, 0, base - 16, base + 48, base - 16, 0, low, high);
+      if (stage_stopped)
+        break;
       if (low != high || low <= base - 16 || high >= base + 48) begin
         fail($sformatf("the end of staging with a read of %h was not found: %s core edges",
                        stage_reads[i], end_text(low, high, base - 16, base + 48)));
-        if (i == 0)
-          return;
-        continue;
+        break;
       end
       lag[i] = low;
+      first_point = point_low;
+      last_point = point_high;
+
+      // ONE POINT A CYCLE
+      // The lag found at the points next to the end must hold at the first points a probe can
+      // reach, or staging does not take its points one a cycle in order.
+      if (i == 0) begin
+        find_lag(0, 0, 0, lag[0] - 8, lag[0] + 40, lag[0] + 1, 1, low, high);
+        if (stage_stopped)
+          break;
+        if (low != lag[0] || high != lag[0])
+          fail($sformatf("staging's lag is %0d core cycles at points %0d to %0d and %s at %s",
+                         lag[0], first_point, last_point, end_text(low, high, lag[0] - 8,
+                         lag[0] + 40), $sformatf("points %0d to %0d (as last point)", point_low,
+                         point_high)));
+        $display("reset_reg: staging's lag %0d core cycles at points %0d to %0d and %s", lag[0],
+                 first_point, last_point, $sformatf("at points %0d to %0d", point_low,
+                 point_high));
+      end
 
       // AFTER A REGISTER RESET
-      for (int parity = 0; parity < 2; parity++) begin
+      for (int parity = 0; parity < 2 && !stage_stopped; parity++) begin
         string count_text;
         count_text = $sformatf("with a read of %h after an %s count of accesses", stage_reads[i],
                                parity ? "odd" : "even");
-        find_lag(i, 1, parity, lag[i] - 8, lag[i] + 40, lag[i] + 1, low, high);
-        reset_ends[parity] = end_text(low, high, lag[i] - 8, lag[i] + 40);
-        if (low > lag[i] && low == high && high < lag[i] + 40)
+        find_lag(i, 1, parity, lag[i] - 8, lag[i] + 16, lag[i] + 1, 0, low, high);
+        reset_ends[parity] = end_text(low, high, lag[i] - 8, lag[i] + 16);
+        if (stage_stopped)
+          break;
+        if (low > lag[i] && low == high && high < lag[i] + 16)
           fail($sformatf("a register reset delayed the end of staging by %0d core cycles %s",
                          low - lag[i], count_text));
         else if (low > lag[i])
@@ -2767,15 +3018,35 @@ module txffe_tb;
           fail($sformatf("the end of staging after a register reset was not found %s",
                          count_text));
       end
+      if (stage_stopped)
+        break;
       $display("reset_reg: read of %h, staging's last point %0d core edges after the start, %s",
                stage_reads[i], POINTS + lag[i],
                $sformatf("%s and %s after a register reset (even and odd accesses)",
                          reset_ends[0], reset_ends[1]));
       if (i > 0 && lag[i] <= lag[0])
         fail($sformatf("a read of %h during staging did not delay its end", stage_reads[i]));
+
+      // END AS STG_STATUS SHOWS IT
+      status_at_end(i, 0, 0, POINTS + lag[i], $sformatf("with a read of %h and no reset",
+                    stage_reads[i]), offsets[0]);
+      for (int parity = 0; parity < 2 && !stage_stopped; parity++)
+        status_at_end(i, 1, parity, POINTS + lag[i], $sformatf("%s %h after an %s count %s",
+                      "with a read of", stage_reads[i], parity ? "odd" : "even", "of accesses"),
+                      offsets[parity + 1]);
+      if (stage_stopped)
+        break;
+      $display("reset_reg: read of %h, STG_STATUS busy/done %s edges %s, %s and %s %s",
+               stage_reads[i], offsets[0], "before/after the end without a reset", offsets[1],
+               offsets[2], "after a register reset (even and odd accesses)");
     end
-    $display("reset_reg: %0d staging trials, started %0.3f to %0.3f ns after a core edge",
-             stage_trials, phase_low, phase_high);
+    $display("reset_reg: %0d staging trials, %0d run again, %0.1f us; %s", stage_trials,
+             stage_repeats, $realtime / 1000.0, $sformatf("%s %0.3f to %0.3f ns %s",
+             "started", phase_low, phase_high, "after a core edge"));
+    if (end_after_high >= 0)
+      $display("reset_reg: STG_STATUS busy %0d to %0d edges before the end, %s %0d to %0d %s %0d",
+               end_before_low, end_before_high, "not busy", end_after_low, end_after_high,
+               "after it, neither busy nor done in", done_lag_reads);
   endtask
 
   task automatic test_reset_both();

@@ -2499,7 +2499,7 @@ module txffe_tb;
   // reads STG_STATUS instead, at a probe edge just before or just after that end.
   localparam real REG_PERIOD = 10.0;
   localparam int TRIAL_LIMIT = 100;        // keeps a failing run inside the watchdog
-  localparam int START_SEARCH = 24;        // reg_clk rises tried for a clear start
+  localparam int START_SEARCH = 32;        // reg_clk rises tried for a clear start
   logic [15:0] stage_reads [5];
   int accesses_at_reset = 0;
   int stage_trials = 0;
@@ -2520,9 +2520,7 @@ module txffe_tb;
   // CORE EDGE PLACES
   // The bench's core edges restart at every ref_clk rise, two core_half apart. The ref_clk period
   // is measured instead of taken from ref_period, because the simulator rounds each half period
-  // to the picosecond (5.516 ns for 5.5168 ns). At 5.5168 ns the bench's edges (688 ps) run up
-  // to 10.5 ps ahead of the PLL model's (689.5 ps) by the eighth edge, so start and probe edges
-  // are kept 30 ps from the bench's edges.
+  // to the picosecond (5.516 ns for 5.5168 ns).
   real ref_rise = 0.0;
   real ref_step = 0.0;
   always @(posedge ref_clk) begin
@@ -2544,13 +2542,25 @@ module txffe_tb;
     return offset - slot * 2.0 * core_half;
   endfunction
 
-  // The gap after a ref_clk period's eighth edge is taken as a plain core period, which can only
-  // turn a clear edge down.
+  // The PLL model puts its rise j of a ref_clk period at floor(j x period / 8), so the bench's
+  // rise leads it by up to 15 ps (10.5 ps at 5.5168 ns, under 1 ps near 5.714 ns). A reg_clk
+  // edge is clear when it falls EDGE_GUARD after the model's rise and before the bench's next
+  // one, so that the bench and the core count the same edges before it. A flat 30 ps margin
+  // found no clear edge for up to 124 reg_clk cycles near 5.714 ns, where reg_clk drifts by
+  // 0.25 ps a cycle against the core edges.
+  localparam real EDGE_GUARD = 0.005;
+
   function automatic bit edge_clear(real when);
     longint count;
+    longint slot;
     real phase;
+    real lead;
+    real gap;
     phase = core_phase(when, count);
-    return phase > 0.03 && 2.0 * core_half - phase > 0.03;
+    slot = (count - 1) % 8;
+    lead = $floor(slot * ref_step * 125.0 + 0.000001) / 1000.0 - slot * 2.0 * core_half;
+    gap = slot == 7 ? ref_step - 14.0 * core_half : 2.0 * core_half;
+    return phase > lead + EDGE_GUARD && gap - phase > EDGE_GUARD;
   endfunction
 
   function automatic int edges_after(real when, int cycles);

@@ -102,7 +102,7 @@ Runs
 Beside the bench, ``make reset_check`` runs tb/txffe_reset_check.sv on the top
 in four states from an unknown start, and tests/test_lms_tap.py runs the tap
 bench tb/txffe_lms_tap_tb.sv. The bug cases of tests/cases/bench/ must each
-fail the bench, and ``make ci-bench-bad`` runs the two staging cases with
+fail the bench, and ``make ci-bench-bad`` runs the four staging cases with
 checks/bench_bad.sh.
 
 Staging across a register reset
@@ -112,48 +112,107 @@ A register reset performs no register access, so it must not delay staging.
 Each read, by contrast, pauses staging while it is in progress. reset_reg
 checks both with five kinds of read (none, ``ID``, staged-capture point 250
 slice 0, ``CAP_STATUS`` of pin 1, and the accumulator word of pin 6 at point 3),
-and with the reset after an even and after an odd count of completed
-accesses.
+without a reset and with the reset after an even and after an odd count of
+completed accesses.
 
-A status read cannot place the end of staging, since every access is taken
-on a ``reg_clk`` edge 10 ns apart, which is 13.5 to 14.5 core cycles, and a
-read moves the end by less than that. The test therefore reads back how far
-staging has got. Staging takes one point a core cycle when not paused, so the
-point reached at a known core edge fixes the end to one core cycle. A trial
-runs as follows:
+Every access is taken on a ``reg_clk`` rise, 10 ns apart, which is 13.5 to
+14.5 core cycles, and a read moves the end of staging by less than that. The
+test therefore measures how far staging has got with point trials, and then
+reads ``STG_STATUS`` next to the end with status trials.
 
-- A new value is written into pin 0's accumulator at a chosen point k.
-- Staging is started. The register reset (30 ns) falls as the bench lowers
-  ``reg_req`` after the start's ``reg_ack``, or the same time passes without
-  it.
+Point trials
+~~~~~~~~~~~~
+
+Staging takes one point a core cycle when not paused, so the point reached at
+a known core edge fixes the end to one core cycle. A point trial runs as
+follows:
+
+- The start and probe edges are chosen first, and their distance in core
+  edges is computed from the measured ``ref_clk`` period.
+- A new value is written into pin 0's accumulator at point k, the distance
+  less the lag being tried.
+- Staging is started on the chosen edge. The register reset (30 ns) falls as
+  the bench lowers ``reg_req`` after the start's ``reg_ack``, or the same time
+  passes without it.
 - The read under test is made.
-- Slice 0 of staged-capture point k is read at a probe edge. It holds the new
-  value exactly when staging had taken point k before the probe.
+- Slice 0 of staged-capture point k is read on the probe edge. It holds the
+  new value exactly when staging had taken point k before the probe.
 
-The probe's distance from the start in core edges, less the points taken,
-is staging's lag, and the end (staging's last point) is 256 + lag core edges
-after the start. Each trial bounds the lag from one side. A bisection over a
-range of 64 cycles finds it exactly in five to eight trials. After a reset,
-trials at the lag of the same read without one, and one cycle above it,
-confirm it in two or three trials for each parity.
-Start and probe edges are placed at least 30 ps from every core edge, from
-the measured ``ref_clk`` period, so the distance between them in core edges
-is exact.
+The probe's distance from the start, less the points taken, is staging's lag,
+and the last point is taken 256 + lag core edges after the start. We call this
+edge the end. Each trial bounds the lag from one side, from the point actually
+used. Without a reset a bisection over 64 cycles finds the lag in about six
+trials. After a reset, a trial at that lag and one cycle above it confirm it
+for each parity, and a search from 8 cycles early to 16 late measures any
+difference. A trial that misses its planned edges is run again.
 
-The resolution is one core cycle. The shortest pause that the test must see
-is that of an ``ID`` read, which the specification bounds only by the access
-itself, at least one core cycle. The measured pauses are 7 to 12 cycles
-(runs/speed_grade_1_45.rst, "The staging check").
+The probes take the highest point that the grid allows (about 230 to 255), so
+that a pause anywhere up to that point shows in the lag. The lag with no read
+is also measured at the first points a probe can reach (about 140 to 160). The
+two must agree, which shows that staging takes one point a cycle in order.
+
+Status trials
+~~~~~~~~~~~~~
+
+For each read, without a reset and after a reset at both parities, two trials
+read ``STG_STATUS`` instead of a staged point. The first reads it at the last
+probe edge before the end and must see busy alone. The second reads it at the
+first probe edge from the end on and must see done alone. It may also see
+neither bit when the probe is at most 4 edges past the end. In that case the
+probe reaches the core while the last staging reads are in flight, waits for
+them, and is served in the cycle after busy falls, before done is set.
+
+Resolution
+~~~~~~~~~~
+
+The lag is resolved to one core cycle, well below the shortest read's pause of
+7 cycles (``ID``).
+
+The status probes are as close to the end as the ``reg_clk`` grid allows. The
+start's phase moves a probe by one edge at most, and each read fixes its own
+end, so a probe lands 0 to 14 edges from the end depending on the period and
+the read. The run's log gives the distances for every read. A second read to
+shift the end against the grid does not fit. The start, the reset and the read
+under test leave the first probe 16 or 17 ``reg_clk`` cycles after the start,
+1 to 3 cycles before the end, and another read takes 7 cycles.
+
+The five reads end staging at five places on the grid (260, 267, 269, 271
+and 272 core edges after the start), 19 edges apart in all against a grid step
+of about 14. At every period, therefore, some read's first probe after a reset
+comes at most 6 edges after its end (we measured 0 to 6). A register reset that
+holds the end as ``STG_STATUS`` shows it for longer than that fails at every
+period, and one that pauses staging before the highest point probed fails on
+the lag.
+
+Start and probe edges
+~~~~~~~~~~~~~~~~~~~~~
+
+The PLL model puts rise j of a ``ref_clk`` period at floor(j x period / 8),
+and the bench's own core edges lead it by 0 to 15 ps. A start or probe edge
+is placed at least 5 ps after the model's rise and 5 ps before the bench's
+next one, so the bench and the core count the same edges before it. A start
+is sought over 32 ``reg_clk`` cycles, and the test fails if none is clear. The
+longest run without a clear edge from 5.5168 to 5.926 ns is 22 cycles.
+
+Failures
+~~~~~~~~
 
 The test fails when:
 
-- the end after a register reset differs from the end of the same read
-  without one, by even one cycle (a later end prints "a register reset
-  delayed the end of staging");
+- the lag after a register reset differs from the lag of the same read
+  without one, by even one cycle ("a register reset delayed the end of
+  staging by ...");
+- ``STG_STATUS`` after a reset reads busy at or after the end, or anything
+  but done more than 4 edges after it ("a register reset delayed the end of
+  staging: STG_STATUS reads ..."), or reads other than busy before the end;
+- ``STG_STATUS`` breaks the same rules in a trial without a reset;
 - any read fails to end staging later than no read;
-- a lag cannot be bracketed within its range (64 cycles without a reset,
-  8 early to 40 late after one).
+- the lag of no read differs between the high and the low points;
+- a lag cannot be bracketed within its range;
+- no clear start is found, three trials in a row miss their edges, or 100
+  trials have been made.
 
-reset_reg gave the same ends at eleven core periods from 689.6 to 740.7 ps,
-with trial starts spread over the whole core period (runs/speed_grade_1_45.rst,
-"The staging check").
+A run makes 82 or 83 trials and ends at 47 to 51 us of the bench's 80 us
+watchdog. The limit of 100 trials stops a failing run at about 57 us.
+reset_reg gave the same ends at eighteen core periods from 689.6 to 740.7 ps
+(runs/speed_grade_1_45.rst, "The staging check").

@@ -1033,12 +1033,12 @@ Runs at c0d5135, all in the project's simulator unless named otherwise:
        (accumulator), the same after a reset at both parities
    * - the same
      - 5.6, 5.8888, 5.92
-     - fail on the bench's clock (S4)
+     - fail on the bench's clock (B4)
    * - the same, a sweep of 122 periods: 101 from 5.5168 in steps of
        4.09 ps and 21 from 5.710 to 5.720 in steps of 0.5 ps
      - 5.5168 to 5.9258
-     - 111 pass, 8 fail on the bench's clock (S4), 3 fail in the search for
-       the lag (S2)
+     - 111 pass, 8 fail on the bench's clock (B4), 3 fail in the search for
+       the lag (B2)
    * - ``bash checks/bench_bad.sh 5.5168,5.926`` with both staging cases, as
        ``ci-bench-bad``
      - 5.5168, 5.926
@@ -1047,7 +1047,7 @@ Runs at c0d5135, all in the project's simulator unless named otherwise:
        Verilator)
      - 5.5168
      - ``reset_reg`` passes with the same lags. The bench check fails on
-       the pending row (S5)
+       the pending row (B5)
 
 We also ran the test on scratch copies of rtl/, each with one bug planted,
 which are not kept in the project:
@@ -1103,8 +1103,7 @@ too late.
 Here a serious finding lets the test pass a design that breaks the property
 it checks or fail a correct one at a period in 689.6 to 740.7 ps, a minor one
 weakens its result or costs effort, and a note has no effect on this RTL. The
-cases are numbered S1 to S7 within this section, apart from the plan review's
-S1 to S5 above.
+cases are numbered B1 to B7, apart from the plan review's S1 to S5 above.
 
 .. list-table::
    :header-rows: 1
@@ -1115,7 +1114,7 @@ S1 to S5 above.
      - severity
      - proposed fix
      - covering run
-   * - S1
+   * - B1
      - The test measures how far staging has gone at the probe edge and
        adds 256 points to that lag. It never looks at the end itself. A
        register reset that holds staging's end for four cycles, with every
@@ -1135,7 +1134,7 @@ S1 to S5 above.
        cases under tests/cases/bench for ``ci-bench-bad``.
      - ``ci-bench-bad`` with the new cases; the simulator at the periods
        above
-   * - S2
+   * - B2
      - ``stage_trial`` picks the point from the last trial's distance,
        before the start edge is chosen. The probe then lands one core edge
        either way with the phase, or a whole ``reg_clk`` period later
@@ -1158,7 +1157,7 @@ S1 to S5 above.
        repeated, and ``find_lag`` should bound the lag by the target that
        was actually tried.
      - the 122-period sweep with no search failures
-   * - S3
+   * - B3
      - The start edge search gives up after 12 ``reg_clk`` cycles and starts
        anyway. At 5.7142 to 5.7146 ns (714 ps core period, ``reg_clk``
        nearly 14 core periods) trials started 2 to 24 ps from a core edge.
@@ -1174,7 +1173,7 @@ S1 to S5 above.
        probe after each trial and repeat a trial that fails it. Wait for a
        clear start up to a bound that fails the test, and correct the 6 ps.
      - the sweep's fine steps near 5.714 ns
-   * - S4
+   * - B4
      - When the simulator's rounded ``ref_clk`` period is a multiple of
        16 ps, eight of the bench's core periods (``core_half`` rounded down)
        end exactly on the next ``ref_clk`` rise. The clock block is then not
@@ -1190,7 +1189,7 @@ S1 to S5 above.
        sixteen halves fall at least 1 ps short of it, or place the bench's
        edges at start + n x period / 16 as the PLL model does.
      - the simulator at 5.6, 5.8888 and 5.92 ns
-   * - S5
+   * - B5
      - signoff/pending still lists ``reset_reg`` (bench, gate-level runs,
        coverage and mutants at both levels). Sign-off's bench now passes the
        run and fails the check: "nothing fails under the pending row
@@ -1200,7 +1199,7 @@ S1 to S5 above.
        update README and runs/speed_grade_1_45.rst, which still call the
        test open.
      - sign-off's bench, gate-level runs, coverage and mutants
-   * - S6
+   * - B6
      - The test relies on staging taking exactly one point a core cycle in
        ascending order from point 0. The specification says only that
        staging takes about 256 cycles plus pauses for register accesses.
@@ -1211,7 +1210,7 @@ S1 to S5 above.
      - State the rate and order in the specification's staging section, or
        have the test measure points at both ends of the memory.
      - review
-   * - S7
+   * - B7
      - A run may make up to 150 trials, about 0.5 us each (102 trials
        ended near 60 us with the four-cycle bench case). A design that makes
        every search run out therefore meets the bench's 80 us watchdog
@@ -1238,5 +1237,62 @@ of the search are in core cycles, and the only figures in ns are the 10 ns
 
 Not checked here: the test in Verilator at any period but 5.5168 ns or at the
 top level, gate-level runs, the other 11 bench runs in the simulator, the
-sweep on the planted bugs, and whether the fixes proposed for S1 and S2 keep
+sweep on the planted bugs, and whether the fixes proposed for B1 and B2 keep
 a run within the watchdog.
+
+After the review
+~~~~~~~~~~~~~~~~
+
+The findings were taken up in the bench's staging section at 0a97ffb and
+26ab93f, with two new bench cases. The covering runs are in
+runs/speed_grade_1_45.rst, "The staging check": ``reset_reg`` at 18 periods
+from 5.5168 to 5.926 ns in the simulator, the same test at the old commit,
+the new cases at all 18 periods, ``make ci-bench-bad``, ``make sim`` and
+sign-off's bench, coverage and mutants at both levels.
+
+- B1: for each read, without a reset and after one at both parities, a
+  trial reads ``STG_STATUS`` at the last probe edge before the measured end,
+  which must read busy alone, and one at the first probe edge from the end
+  on, which must read done alone. Up to 4 edges after the end it may read
+  neither bit, because ``stg_done`` is registered a cycle after busy falls
+  (rtl/txffe_top_regs.sv) and such a probe is served in that cycle. The
+  point probes now take the highest point that the grid allows (about 230
+  to 255). The ``reg_clk`` grid leaves each read's probes 0 to 14 edges from
+  its end, and an extra read to shift the end does not fit, since the first
+  probe comes 16 or 17 ``reg_clk`` cycles after the start and a read takes
+  7. Across the five reads, one probe after a reset came at most 6 edges
+  after its end at every period run. Both bugs are now cases
+  (staging_end_held_after_reg_reset.patch and
+  staging_paused_late_after_reg_reset.patch) and fail at all 18 periods,
+  the first on ``STG_STATUS`` alone and the second on the lag at high
+  points. ``ci-bench-bad`` runs them beside the two earlier cases.
+- B2: a trial chooses its start and probe edges first, sets the point from
+  their distance and then writes it. A trial that misses its edges is run
+  again, and each bound on the lag comes from the point actually used. The
+  clean RTL passes at 5.7049, 5.7254 and 5.7704 ns, where the test of
+  c0d5135 fails in its search, with no trial run again at any period.
+- B3: the test fails when no clear start is found within 32 ``reg_clk``
+  cycles, and a trial whose start or probe request is not taken on its
+  planned clear edge is run again. An edge is now clear 5 ps after the PLL
+  model's core edge and 5 ps before the bench's next one. The flat 30 ps
+  margin found no clear edge for up to 124 cycles from 5.7131 to 5.7150 ns,
+  and the first rework failed at 5.7142 ns for that reason. The section's
+  comment gives the bench's lead over the PLL model (up to 10.5 ps at
+  5.5168 ns). The register port's comment that says 6 ps lies outside the
+  section and is unchanged.
+- B4: open, outside the section. The bench's core clock copy drops every
+  other reference period for periods from 16m ps up to 16m + 1 ps, m = 345
+  to 370, which are 26 windows from 5.520 to 5.920 ns in steps of 16 ps. The
+  runs here avoid them. For a later unlock of the clock block we propose to
+  place the bench's edges at start + n x period / 16 as the PLL model does,
+  or to take ``core_half`` from the rounded period so that sixteen halves
+  fall at least 1 ps short of it.
+- B5: done at 85252a9, before these changes.
+- B6: the lag of no read is measured at the highest points and again at the
+  first points a probe reaches (about 140 to 160), and the two must agree.
+  The specification still does not state the rate or the order.
+- B7: a clean run makes 82 or 83 trials and ends at 47 to 51 us. The test
+  stops with its own message after 100 trials, which the failing cases reach
+  at 56 to 59 us, and after the first search without a reset that fails.
+  The bench's 80 us watchdog and ``fail`` printing picoseconds under "ns"
+  lie outside the section and stay open.

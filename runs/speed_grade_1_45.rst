@@ -527,38 +527,68 @@ Open
 The staging check
 -----------------
 
-``reset_reg`` read ``STG_STATUS`` on ``reg_clk`` edges, 10 ns apart, which
-is 13.5 to 14.5 core cycles. The first read that could follow the start, the
-register reset and a read came after staging had ended at the short periods,
-and a read moves the end by 7 to 12 core cycles, less than one ``reg_clk``
-period. Whether a read fell between two ends therefore depended on the
-period. At caff796 the unchanged test fails in the simulator at 8 of the 11
-periods below:
+``reset_reg`` first read ``STG_STATUS`` on ``reg_clk`` edges, 10 ns apart,
+which is 13.5 to 14.5 core cycles, and failed at 8 of 11 periods at caff796.
+At 5b182c6 it was rewritten to read back how far staging had got, and found
+staging's lag to one core cycle. The review of that test (doc/design_review.rst,
+"Staging check across a register reset") found two serious faults. The test
+never read the end of staging as the host sees it, so a register reset that
+held the end four cycles with every point on time passed at every period, and
+one that paused staging four cycles at point 240 passed wherever the probes
+fell before that point. Its search for the lag also chose each point from the
+previous trial's distance before the start edge was known, and ran out of
+trials on the clean RTL at 5.7049, 5.7254 and 5.7704 ns.
+
+The test was reworked at 0a97ffb and 26ab93f (tb/txffe_tb.sv,
+doc/verification.rst):
+
+- For each read, without a reset and after one at both parities, two status
+  trials read ``STG_STATUS`` at the last probe edge before the measured end
+  (busy alone) and at the first one from the end on (done alone, or neither
+  bit up to 4 edges after the end).
+- Each trial chooses its start and probe edges first, sets the point from
+  their distance and then writes it. The point probes take the highest point
+  that the grid allows, and the lag of no read is checked again at the first
+  points a probe reaches.
+- Start and probe edges are judged clear against the PLL model's core edges
+  (5 ps guard) instead of 30 ps from the bench's own. With the 30 ps margin,
+  reg_clk drifts so slowly against the core edges from 5.7131 to 5.7150 ns
+  that no edge was clear for up to 124 cycles, and the first rework failed at
+  5.7142 ns with "no start and probe edge clear of core edges within 24
+  reg_clk cycles".
+- A run stops after 100 trials, after three missed trials in a row, or when
+  the first search without a reset fails.
+
+The status trials showed one behaviour of the RTL that the specification
+does not settle. A probe that reaches the core 0 to 4 edges after the end
+reads ``STG_STATUS`` as 0, neither busy nor done. ``stg_done`` is registered
+a cycle after ``stg_running`` falls (rtl/txffe_top_regs.sv), and such a probe
+waits for the last staging reads in flight and is served in exactly that
+cycle. The test accepts it within those 4 edges. 9 of the 30 probes after the
+end read so at 5.5168 ns.
+
+A run at 5.5168 ns logs, for example:
 
 ::
 
-   reset_reg: read of 0000, staging busy up to -1 edges, done from 276
-   BENCH FAIL ...: STG_STATUS reads did not meet the end of staging with a read of 0000
-   BENCH FAIL ...: no read during staging moved its end
+   reset_reg: staging's lag 4 core cycles at points 242 to 255 and at points 154 to 155
+   reset_reg: read of 0000, staging's last point 267 core edges after the start, 267 and 267 after a register reset (even and odd accesses)
+   reset_reg: read of 0000, STG_STATUS busy/done 5/8 edges before/after the end without a reset, 6/8 and 6/8 after a register reset (even and odd accesses)
+   reset_reg: 82 staging trials, 0 run again, 46.6 us; started 0.008 to 0.676 ns after a core edge
+   reset_reg: STG_STATUS busy 5 to 13 edges before the end, not busy 1 to 8 after it, neither busy nor done in 9
 
-The new test (5b182c6, tb/txffe_tb.sv, doc/verification.rst) reads back how
-far staging has got at a probe edge. Each trial writes a new value into pin
-0's accumulator at a chosen point, starts staging and reads that point from
-the staged-capture memory, and trials at chosen points give staging's lag to
-one core cycle. Each read is compared with the same trial without a reset,
-after an even and an odd count of accesses, and with no read. The trial's
-start and probe edges are kept at least 30 ps from core edges. Their places
-come from the ``ref_clk`` period as measured, since the simulator rounds
-5.5168 ns to 5.516 ns, and the bench's own ``clear_of_core_edges`` drifts by
-0.8 ps a reference period there.
-
-Runs of ``make bench_case BENCH_CASE_TEST=reset_reg
-BENCH_CASE_PERIOD_NS=<p>`` at 5b182c6, in the simulator. The ends are core
-edges from the start to staging's last point. They are the same at every
-period: 260 with no read, 267 with ``ID``, 269 with the staged-capture read,
-271 with ``CAP_STATUS`` and 272 with the accumulator read, and every trial
-after a register reset, both parities and every read, gives the end of the
-same read without one.
+Runs of ``make bench_case BENCH_CASE_TEST=reset_reg BENCH_CASE_PERIOD_NS=<p>
+BENCH_CASE_OUT=build/bc_<p>`` at 26ab93f in the simulator, four at once, and
+of the same test at c0d5135 for the column before. The ends are the same at
+every period and in every trial after a reset: 260 core edges from the start
+to the last point with no read, 267 with ``ID``, 269 with the staged-capture
+read, 271 with ``CAP_STATUS`` and 272 with the accumulator read. The status
+column gives, for the five reads in that order, how many edges before the end
+the busy probe fell and how many after it the done probe fell, in the trials
+without a reset. After a reset they were the same or one edge apart, except
+at 5.61 ns, where the odd trials with ``CAP_STATUS`` found their busy probe a
+grid step earlier (14 edges). The nearest column is the smallest distance
+after the end of any read's done probe after a reset.
 
 .. list-table::
    :header-rows: 1
@@ -566,137 +596,225 @@ same read without one.
    * - ref_clk (ns)
      - core (ps)
      - trials
+     - time (us)
      - starts after a core edge (ns)
-     - ends, no read / reads
-     - ends after a reset
-     - before (caff796)
+     - status probes, busy/done (edges)
+     - nearest
+     - before (c0d5135)
      - after
    * - 5.5168
      - 689.6
-     - 58
-     - 0.032 to 0.656
-     - 260 / 267, 269, 271, 272
-     - the same
-     - fail (4 reads, and no read moved the end)
+     - 82
+     - 46.6
+     - 0.008 to 0.676
+     - 13/1, 5/8, 8/6, 10/4, 11/3
+     - 1
+     - pass
+     - pass
+   * - 5.5345
+     - 691.8
+     - 83
+     - 47.3
+     - 0.022 to 0.694
+     - 14/0, 6/7, 8/5, 10/3, 11/2
+     - 0
+     - pass
      - pass
    * - 5.55
      - 693.8
-     - 54
-     - 0.056 to 0.640
-     - the same
-     - the same
-     - fail (0000, 23e8, e803)
+     - 82
+     - 46.6
+     - 0.008 to 0.666
+     - 1/0, 7/6, 9/4, 11/2, 12/1
+     - 0
+     - pass
      - pass
    * - 5.61
      - 701.3
-     - 55
-     - 0.050 to 0.670
-     - the same
-     - the same
-     - fail (9003, e803)
+     - 82
+     - 47.3
+     - 0.010 to 0.690
+     - 3/10, 10/3, 12/1, 1/0, 1/13
+     - 0
      - pass
-   * - 5.63
-     - 703.8
-     - 56
-     - 0.030 to 0.644
-     - the same
-     - the same
-     - fail (e803)
      - pass
    * - 5.65
      - 706.3
-     - 55
-     - 0.038 to 0.670
-     - the same
-     - the same
-     - fail (9003, e803)
+     - 82
+     - 47.8
+     - 0.014 to 0.694
+     - 5/9, 12/2, 14/0, 1/12, 2/11
+     - 0
      - pass
-   * - 5.7
-     - 712.5
-     - 63
-     - 0.040 to 0.664
-     - the same
-     - the same
-     - fail (9003, e803)
+     - pass
+   * - 5.7049
+     - 713.1
+     - 82
+     - 50.8
+     - 0.012 to 0.676
+     - 7/6, 1/0, 2/11, 4/9, 5/8
+     - 0
+     - fail, 0000 after a reset not found
+     - pass
+   * - 5.7131
+     - 714.1
+     - 83
+     - 47.4
+     - 0.006 to 0.706
+     - 8/6, 1/13, 3/11, 5/9, 6/8
+     - 6
+     - pass
+     - pass
+   * - 5.7142
+     - 714.3
+     - 83
+     - 47.4
+     - 0.006 to 0.706
+     - 8/6, 1/13, 3/11, 5/9, 6/8
+     - 6
+     - pass
+     - pass
+   * - 5.715
+     - 714.4
+     - 82
+     - 47.1
+     - 0.022 to 0.708
+     - 8/6, 1/12, 3/11, 5/9, 6/8
+     - 6
+     - pass
+     - pass
+   * - 5.7254
+     - 715.7
+     - 82
+     - 49.6
+     - 0.074 to 0.722
+     - 8/5, 1/12, 3/10, 5/8, 6/7
+     - 5
+     - fail, 0000 after a reset not found
      - pass
    * - 5.75
      - 718.8
-     - 55
-     - 0.050 to 0.646
-     - the same
-     - the same
-     - fail (9003, e803)
+     - 82
+     - 47.3
+     - 0.024 to 0.710
+     - 9/4, 2/11, 4/9, 6/7, 7/6
+     - 4
+     - pass
+     - pass
+   * - 5.7704
+     - 721.3
+     - 82
+     - 46.9
+     - 0.020 to 0.710
+     - 10/3, 3/10, 5/8, 7/6, 8/5
+     - 3
+     - fail, 23e8 not found
+     - pass
+   * - 5.777
+     - 722.1
+     - 82
+     - 48.3
+     - 0.006 to 0.716
+     - 10/3, 4/9, 5/7, 8/5, 8/4
+     - 3
+     - pass
      - pass
    * - 5.8
      - 725.0
-     - 56
-     - 0.052 to 0.680
-     - the same
-     - the same
-     - fail (9003)
+     - 82
+     - 49.8
+     - 0.032 to 0.700
+     - 11/2, 4/8, 6/6, 8/4, 9/3
+     - 2
+     - pass
      - pass
    * - 5.85
      - 731.3
-     - 56
-     - 0.030 to 0.650
-     - the same
-     - the same
+     - 82
+     - 47.4
+     - 0.010 to 0.720
+     - 1/0, 7/6, 9/4, 11/2, 12/1
+     - 0
+     - pass
+     - pass
+   * - 5.8895
+     - 736.2
+     - 82
+     - 48.1
+     - 0.006 to 0.730
+     - 1/11, 8/4, 10/2, 12/0, 1/0
+     - 0
      - pass
      - pass
    * - 5.9
      - 737.5
-     - 55
-     - 0.048 to 0.692
-     - the same
-     - the same
+     - 82
+     - 47.4
+     - 0.028 to 0.728
+     - 2/11, 9/4, 11/2, 13/0, 1/0
+     - 0
      - pass
      - pass
    * - 5.926
      - 740.7
-     - 59
-     - 0.032 to 0.708
-     - the same
-     - the same
+     - 82
+     - 47.4
+     - 0.016 to 0.726
+     - 3/10, 10/3, 12/1, 1/12, 2/11
+     - 1
      - pass
      - pass
 
-At every period the trial starts fall in all four quarters of the core
-period. Each trial's phase is in the run's log, for example
-``reset_reg: trial 23, read of 0000, reset after 6 accesses: start 0.034 ns
-after a core edge, probe 261 edges later, point 249 staged``.
+No trial was run again at any period. The lag search without a reset took 6
+trials a read, and the confirmations after a reset 2 a parity. One run took
+1.5 to 2.6 s of wall time.
 
-At 5.6 ns every run fails from its first output checks on, with the bench
-of caff796 as well (workload 24,165 errors, reset_reg 52,082). There 16 of
-the bench's core half periods (0.350 ns) fill the reference period exactly.
-It was not run further, and 5.61 and 5.63 ns were run beside it.
+Bench cases, each at the 18 periods above, the same test at c0d5135 before:
 
-One ``reset_reg`` run takes 1.6 to 2.7 s in the simulator (four at once)
-and 1.5 to 1.7 s in sign-off's Verilator bench, and reaches 37 us of
-simulated time against the bench's 80 us watchdog (33 us before). A patched
-copy that fails every comparison reaches about 60 us.
+.. list-table::
+   :header-rows: 1
 
-Bench cases (``make ci-bench-bad``, checks/bench_bad.sh, 11.5 s):
+   * - case
+     - before (c0d5135)
+     - after
+   * - staging_end_held_after_reg_reset
+     - passes at 15, fails at the 3 periods where the search fails on the
+       clean RTL
+     - fails at 18, on ``STG_STATUS`` alone, with 2 to 5 of the reads at each
+       period
+   * - staging_paused_late_after_reg_reset
+     - fails at 5.5168, 5.5345 and 5.55 ns on the lag, and at the 3 search
+       periods; passes at 12
+     - fails at 18, on the lag at high points (4 reads, both parities) and
+       on ``STG_STATUS``
+
+The failing runs of the cases stop at 100 trials, at 56 to 59 us of the 80 us
+watchdog. ``make ci-bench-bad`` (checks/bench_bad.sh, 19.0 s) gave:
 
 ::
 
    ok   clean at 5.5168 ns: BENCH PASS
    ok   staging_held_after_reg_reset at 5.5168 ns: failed on the staging check
    ok   staging_paused_at_reg_reset at 5.5168 ns: failed on the staging check
+   ok   staging_end_held_after_reg_reset at 5.5168 ns: failed on the staging check
+   ok   staging_paused_late_after_reg_reset at 5.5168 ns: failed on the staging check
    ok   clean at 5.926 ns: BENCH PASS
-   ok   staging_held_after_reg_reset at 5.926 ns: failed on the staging check
-   ok   staging_paused_at_reg_reset at 5.926 ns: failed on the staging check
-   PASS bench_bad: reset_reg fails staging_held_after_reg_reset staging_paused_at_reg_reset on the staging check and passes the clean copy at 5.5168 5.926 ns
+   ...
+   PASS bench_bad: reset_reg fails staging_held_after_reg_reset staging_paused_at_reg_reset staging_end_held_after_reg_reset staging_paused_late_after_reg_reset on the staging check and passes the clean copy at 5.5168 5.926 ns
 
-staging_paused_at_reg_reset pauses staging for four core cycles as the
-register reset reaches the core, and reads "a register reset delayed the
-end of staging by 4 core cycles" for every read and parity at both periods.
-The check fails, as it must, on an empty patch ("FAIL bench_bad: ... is
-missing or empty") and on staging_comment_only.patch, which the bench passes
-("FAIL staging_comment_only at 5.5168 ns: the bench passed the patched
-copy").
+The check failed as it must on staging_comment_only.patch ("FAIL
+staging_comment_only at 5.5168 ns: the bench passed the patched copy") and on
+an empty patch ("FAIL bench_bad: ... is missing or empty"). The case held
+until the next access now reads "delayed the end of staging by 16 or more
+cycles", since a search after a reset spans 16 cycles.
 
-With the reset_reg rows gone from signoff/pending, ``make sim`` passes all
-12 runs at 5.5168 ns, and sign-off (1.6d) on the sources gives:
+The bench's core clock copy drops every other reference period for periods
+from 16m ps up to 16m + 1 ps, m = 345 to 370 (5.520, 5.536, and so on to
+5.920 ns, 26 windows of 1 ps). This lies in the clock block, outside the test,
+and stays open. No period above falls in one.
+
+``make -j 4 sim`` passes all 12 runs at 5.5168 ns (5.6 s). Sign-off (1.6d) on
+the sources:
 
 .. list-table::
    :header-rows: 1
@@ -704,24 +822,33 @@ With the reset_reg rows gone from signoff/pending, ``make sim`` passes all
    * - run
      - txffe_pair
      - txffe
-   * - ``--only lock,design,bench``
-     - PASS, bench 15 of 15, 95 s (whole run 1 min 37 s)
-     - PASS, bench 17 of 17, 89 s (1 min 31 s)
+   * - ``--only lock,design,bench``, ``-j 4`` (build/so_pair_bench2,
+       so_top_bench2)
+     - PASS, bench 15 of 15, 121 s (whole run 122 s)
+     - PASS, bench 17 of 17, 107 s (109 s)
    * - ``--only lock,design,bench,coverage,mutants``, ``-j 6``
-     - PASS, 12 min 57 s
-     - PASS, 10 min 18 s
+       (so_pair_mut2, so_top_mut2)
+     - PASS, 715 s
+     - PASS, 729 s
    * - coverage, lines and branches
-     - 99.61% (505 of 507), 99.02% (202 of 204), 132 s
-     - 98.65% (1,020 of 1,034), 97.62% (411 of 421), 118 s
+     - 99.61% (505 of 507), 99.02% (202 of 204), 115 s
+     - 98.65% (1,020 of 1,034), 97.62% (411 of 421), 133 s
    * - mutants, all and control
-     - 26 of 30 (86.7%), 17 of 20 (85%), 775 s
-     - 27 of 30 (90%), 16 of 20 (80%), 616 s
+     - 26 of 30 (86.7%), 17 of 20 (85%), 713 s
+     - 27 of 30 (90%), 16 of 20 (80%), 727 s
 
-``lock`` passed in each run: "0 of 5 locked files are missing or changed"
-(tb/txffe_tb.sv is not among them). The pair's bench notes that its runs
-took 42 s in all, over the 40 s that keeps gate-level runs and mutants
-quick. No survivor lies in the register port or staging. The top's coverage
-does not reach the bridge's branch for a register reset during an access
-the core is performing (rtl/txffe_reg_bridge.sv:59 and :65), since no run
-resets the register side while the core is busy. The gate-level runs were
-not run, since they need the netlists of a layout build.
+Coverage and mutants give the same figures as before the rework. In
+Verilator ``reset_reg`` makes the same 82 trials and ends at 46.6 us as in
+the simulator. The bench's runs took 47 s in all on the pair and 44 s on the
+top (42 s before), over the 40 s that sign-off notes as keeping gate-level
+runs and mutants quick. The top's coverage still does not reach the bridge's
+branch for a register reset during an access the core is performing
+(rtl/txffe_reg_bridge.sv:59 and :65), since the staging trials reset the
+register side only after the start has completed.
+
+The gate-level runs were not run, since they need the netlists of a layout
+build. The bench was run in Verilator only through sign-off, at 5.5168 ns.
+The status probes come only as close to each read's end as the ``reg_clk``
+grid allows (the table above), so a held end shorter than a read's distance
+to its done probe escapes for that read. Across the five reads the nearest
+probe after a reset lay at most 6 edges past the end.

@@ -286,13 +286,16 @@ shift mode (``shift``) holds both at 1, and every core register then shifts on
 ``scan_clk`` and the register-port registers on ``reg_clk``.
 
 The block has 53 scan chains. ``scan_in[12k+11:12k]`` and
-``scan_out[12k+11:12k]`` are pair k's 12 chains of 969 and 970 flops.
-``scan_in[48]`` holds the top's 91 register-port flops and shifts on
-``reg_clk``, and ``scan_in[49]`` to ``scan_in[52]`` hold the top's 4,717
-core flops in chains of 1,179 and 1,180 on ``scan_clk``. Each scan flop passes on
-its QN, so a chain inverts its data once per flop. The hand-off's ``scan/``
-files give each chain's flops in shift order with its length and parity. The
-longest chain takes 1,180 ``scan_clk`` cycles, 11.8 us at 100 MHz.
+``scan_out[12k+11:12k]`` are pair k's 12 chains: each runs through the pair's
+969 or 970 flops and then through 14 to 16 of the registers of the pair's
+link at the top, 983 to 986 flops in all. ``scan_in[48]`` holds the top's 91
+register-port flops and shifts on ``reg_clk``, and ``scan_in[49]`` to
+``scan_in[52]`` hold the rest of the top's core flops in chains of 994 and
+995 on ``scan_clk``. Each scan flop passes on its QN, so a chain inverts its
+data once per flop. The hand-off's ``scan/`` files give each chain's flops in
+shift order with its length and parity, and for a chain through a pair its
+length inside the pair (``block_length``) and in the link (``link_length``).
+The longest chain takes 995 ``scan_clk`` cycles, 9.95 us at 100 MHz.
 
 ``test_mode`` must be static. The clock mux in front of the core tree is a
 plain gate mux (one AO22 with an inverter, rtl/txffe_clock_mux.sv), which is

@@ -491,29 +491,31 @@ needed a scan port on the frozen pins. They now extend the pairs' chains
 (flow/common/scan_stitch.tcl, ``SCAN_LINKS`` in flow/top/config.mk). Each
 pair's registers are cut into one sector around its ``scan_out`` pins for
 each of its 12 chains, and each segment is ordered by nearest neighbour from
-the pin or back from the port, whichever is shorter. On the layout that
-b3fb56d and b6769d0 build (runs/speed_grade_1_45.rst, "Scan chains with the
-links"):
+the pin or back from the port, whichever is shorter. On the integration build of
+7093e46, whose flow inputs the release builds:
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - flops
-   * - 24 through pairs 0 and 1
-     - 982 to 984 (segments of 13 and 14)
-   * - 24 through pairs 2 and 3
-     - 984 to 987 (segments of 15 to 17)
+   * - 12 through pair 0
+     - 984 to 986 (segments of 15 and 16)
+   * - 12 through pair 1
+     - 983 to 985 (segments of 14 and 15)
+   * - 12 through pair 2
+     - 985 and 986 (segments of 16)
+   * - 12 through pair 3
+     - 984 to 986 (segments of 15 and 16)
    * - 4 top core
-     - 1,001 each
+     - 994 and 995
    * - 1 register port
      - 91
 
-The other 59 link registers lie beyond the PLL's middle and stay on the top's
-core chains: 27 seed registers of each of links 0 and 1 sit in the north strip
-east of the PLL, and 5 read-data registers of link 3 west of it. The chain
-file gives each chain through a pair its length in the pair and in its
-segment, and lists the segment's flops.
+The other 34 link registers lie beyond the PLL's middle and stay on the top's
+core chains, most of them seed registers of link 1 (23) and read-data
+registers of link 3 (5). The chain file gives each chain through a pair its
+length in the pair and in its segment, and lists the segment's flops.
 
 Floorplan
 ---------

@@ -5,5 +5,13 @@
 source flow/common/place_timing.tcl
 source flow/top/pll_sides.tcl
 keep_pll_sides place
+
+# SETUP AFTER THE MOVES
+# The moved drivers and the buffers below the PLL lengthen the paths that
+# crossed it, the register bus's read data most (-117 ps at 9ef59b6), so setup
+# is repaired once more and the nets are taken apart again.
+estimate_parasitics -placement
+repair_timing_helper -setup
+keep_pll_sides place_repair
 check_placement -verbose
 estimate_parasitics -placement

@@ -85,11 +85,12 @@ utl::info FLW 968 [format "clock balance: at FF the top's mean is %.1f ps and th
   $fast_top $fast_pairs]
 
 # LIMITS
-# Outside the plan's band the tree is not what the budget assumed. Above
+# The estimates here run early against the routed trunk, so the band is held
+# around the aim. The ECO holds the routed offset to the band itself. Above
 # CLOCK_TOP_MEAN_MAX the phase-code registers lose their setup into the PLL.
-if {abs($offset) > $::env(CLOCK_BALANCE_BAND)} {
-  utl::error FLW 969 [format "clock balance: the pairs end %.1f ps from the top's mean, outside the %s ps band" \
-    $offset $::env(CLOCK_BALANCE_BAND)]
+if {abs($offset - $aim) > $::env(CLOCK_BALANCE_BAND)} {
+  utl::error FLW 969 [format "clock balance: the pairs end %.1f ps from the top's mean, outside the %s ps band round the aim of %s ps" \
+    $offset $::env(CLOCK_BALANCE_BAND) $aim]
 }
 if {$top_mean > $::env(CLOCK_TOP_MEAN_MAX)} {
   utl::error FLW 971 [format "clock balance: the top's mean of %.1f ps is above %s ps" $top_mean $::env(CLOCK_TOP_MEAN_MAX)]

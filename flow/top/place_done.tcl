@@ -8,10 +8,16 @@ keep_pll_sides place
 
 # SETUP AFTER THE MOVES
 # The moved drivers and the buffers below the PLL lengthen the paths that
-# crossed it, the register bus's read data most (-117 ps at 9ef59b6), so setup
-# is repaired once more and the nets are taken apart again.
-estimate_parasitics -placement
-repair_timing_helper -setup
-keep_pll_sides place_repair
+# crossed it, the register bus's read data most (-117 ps at 9ef59b6, and
+# -34 ps after one more repair), so setup is repaired and the nets are taken
+# apart again until setup is met, three times at most.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  if {[worst_slack -max] >= 0} {
+    break
+  }
+  repair_timing_helper -setup
+  keep_pll_sides place_repair_$round
+}
 check_placement -verbose
 estimate_parasitics -placement

@@ -747,7 +747,9 @@ at that commit is the covering run (runs/speed_grade_1_45.rst).
 - Q3: the bench is locked. ``reset_reg`` and the checks that need every
   bench run (gatesim, coverage, mutants) stand in signoff/pending at both
   levels, and ``make sim`` lists ``reset_reg`` as a known miss that must fail
-  as listed.
+  as listed. For release 1.3 the staging part of the test was rewritten, with
+  tb/txffe_tb.sv out of the lock for that one section, and the rows and the
+  listed miss are gone (section "Staging check across a register reset").
 - Q5: the pairs' chain inputs take one delay each, as proposed. The same
   cause also padded the capture and pattern inputs (100 to 130 ps of hold
   buffers) through the shift budgets and hold margins added with

@@ -9,14 +9,15 @@ the two 256x128 memories, the clocking and the register port. The ports,
 registers and their behaviour are given in doc/interface.rst, and these notes
 add what chip integration needs beyond them.
 
-These notes describe the 1.45 GHz grade, which becomes release 1.3 once it is
-signed off. The previous release, 1.2 (commit 2deb936), was built for the
-1.35 GHz grade. Figures measured on a layout name the run they come from, and
-those of release 1.2 come from its clean ``make signoff`` at 2deb936
+These notes describe release 1.3 (commit f6c273c), built to the 1.45 GHz
+grade. The previous release, 1.2 (commit 2deb936), was built for the 1.35 GHz
+grade. Figures measured on a layout name the run they come from; those of
+release 1.3 come from its clean ``make signoff`` at f6c273c
+(runs/release_1_3.rst) and those of release 1.2 from its own at 2deb936
 (runs/release_1_2.rst).
 
-The 1.45 GHz grade
-------------------
+Release 1.3, the 1.45 GHz grade
+-------------------------------
 
 The grade keeps release 1.2's function, latencies in cycles, outline, pins and
 macro places, and shortens the core period. For chip integration:
@@ -43,25 +44,21 @@ macro places, and shortens the core period. For chip integration:
   figures are under Power.
 - The PLL's figures and views are unchanged.
 - The core clock reaches the four pairs over a trunk of the top's own, and
-  the pair's tree hangs from a spine at its middle. At SS, with extracted
-  parasitics and 50 ps of source latency, the pairs' clock pins take the
-  clock at 200.4 to 209.3 ps, the pair's registers sit 232.2 to 232.9 ps
-  behind its pin (156 ps at FF), and the top's registers' mean, which the
-  port budgets count from, is 427.9 ps. The pairs' registers lie 4.7 to
-  14.2 ps after it and their DAC output registers 0.5 to 10.0 ps after it,
+  the pair's tree hangs from a spine at its middle. The pair's registers sit
+  about 231 ps at SS behind its clock pin (the pair's build writes the
+  figure by pin slew beside its views, build/pair/views/txffe_pair_ss.clock),
+  and the top's registers' mean, which the port budgets count from, is
+  444.5 ps at SS with 50 ps of source latency. The pairs' registers lie
+  -11.8 to +6.0 ps from it and their DAC output registers -15.9 to +1.9 ps,
   inside the plan's band of 20 ps, which checks/clock_balance.py holds in
-  ``make signoff``. A pair used elsewhere needs its clock pin about 233 ps
-  at SS ahead of the registers that it talks to. Figures are those of the
-  development build of 47b7deb (runs/speed_grade_1_45.rst).
+  ``make signoff``. A pair used elsewhere needs its clock pin about 231 ps
+  at SS ahead of the registers that it talks to.
 - Staging, the register bus and the LMS seed pass a register beside each
   pair on their way to and from it, and a pin access takes two core cycles
   more. Nothing changes at the pins.
-- Sign-off of the grade: the pair and the top meet every timing, clocks and
-  electrical check at 689.6 ps on the layouts of 47b7deb, but the locked
-  bench's ``reset_reg`` test fails at the grade's reference period at both
-  levels, and flat timing misses by 10.4 ps inside the pairs, so the grade
-  is not signed off and no release is declared at it
-  (runs/speed_grade_1_45.rst). Use release 1.2's views for integration.
+- Sign-off: the pair is SIGNOFF PASS and the top SIGNOFF OPEN on the IR
+  ``tool:`` row alone, as in every release (runs/release_1_3.rst). Use
+  release 1.3's views together for integration at 1.45 GHz.
 
 Release 1.2
 -----------

@@ -42,8 +42,8 @@ The mode ``func`` has ``test_mode`` at 0 and ``scan_en`` at 0. The mode
 ``shift`` has ``test_mode`` at 1 and ``scan_en`` at 1, so every core register
 runs on ``scan_clk`` and the register-port registers on ``reg_clk``.
 
-These are the clocks of the 1.45 GHz grade. With 16 symbols a core cycle, each
-pin runs at 16 / 689.6 ps = 23.2 GBd.
+These are the clocks of the 1.45 GHz grade, to which release 1.3 is built.
+With 16 symbols a core cycle, each pin runs at 16 / 689.6 ps = 23.2 GBd.
 
 Port timing
 ~~~~~~~~~~~

@@ -199,3 +199,26 @@ first 17 to 23 minutes of a clean ``make signoff``:
 
 Later commits change documents, records and runs/signoff.csv only. CI alone
 was not timed.
+
+Release 1.3 steps
+-----------------
+
+Release 1.3 adds flat timing on CI's own build (``ci-flat-timing``), the
+clock balance check, the timer-settings case of flat timing, the scan chain
+cases of the floorplan check, and four staging cases of the bench
+(``ci-bench-bad``), and ``make sim`` has no listed miss. From clean clones
+with an empty HOME:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - time
+     - result
+   * - 7093e46
+     - stopped at 13 minutes by the top's placement stage check (-117.4 ps)
+     - rc 2
+   * - f6c273c
+     - 9.6 min (578 s), its last minutes beside the start of the clean
+       ``make signoff``
+     - rc 0

@@ -408,6 +408,28 @@ same figures.
      - 0
      - 21,842, 121,526 die
      - speed_grade_1_45.rst
+   * - 1.45 GHz grade, fourth round (development build, f6c273c)
+     - pair, top
+     - 10
+     - finished, sign-off's top timing and the own checks
+     - +9.3, +8.6
+     - 0, 0
+     - +4.8 (FF), +8.4 (FF)
+     - 0
+     - 0
+     - 21,842, 121,526 die
+     - speed_grade_1_45.rst
+   * - release 1.3 (clean make signoff, f6c273c)
+     - pair, top
+     - 10
+     - whole sign-off runs and every own check
+     - +9.3, +8.6
+     - 0, 0
+     - +4.8 (FF), +8.4 (FF)
+     - 0
+     - 0
+     - 21,842, 121,526 die
+     - release_1_3.rst
 
 Other records: flat_timing.rst (flat timing of both levels and its fidelity),
 review_top_rtl.rst (review of the top's RTL changes and the bench's new
@@ -425,4 +447,5 @@ correlation.rst (the flow's extraction against sign-off's on release 1.2's
 layouts, and the margins that follow), speed_grade_1_45.rst (the 1.45 GHz
 grade: release 1.2's layouts timed at 689.6 ps, the attempts on the top, the
 clean make signoff at 0e84380, and the third attempt with its clean make
-signoff at 1e46db0).
+signoff at 1e46db0, and the fourth round's flat timing arcs, staging check, scan links,
+PLL crossing and integration).

@@ -4,19 +4,19 @@ txffe,bench_lms_latency_cycles,14
 txffe,bench_pattern_latency_cycles,8
 txffe,bench_workload_end_ns,11819
 txffe,bench_workload_start_ns,9751
-txffe,cell_area_um2,4849.89
+txffe,cell_area_um2,4901.55
 txffe,core_area_um2,119852
 txffe,die_area_um2,121526
 txffe,excepted_endpoints,405
 txffe,exceptions,19
-txffe,hold_slack_ns,0.012833
+txffe,hold_slack_ns,0.008354
 txffe,max_delays_ns,0.6896
 txffe,period_ns,5.5168
-txffe,power_mw,139.631
-txffe,setup_slack_ns,0.01762
+txffe,power_mw,139.693
+txffe,setup_slack_ns,0.008596
 txffe,synth_cells,27211
 txffe,timed_endpoints,24238
-txffe,wire_length_um,568692
+txffe,wire_length_um,567843
 txffe-cap_passes,bench_dac_codes_per_cycle,128
 txffe-cap_passes,bench_lms_latency_cycles,14
 txffe-cap_passes,bench_pattern_latency_cycles,8

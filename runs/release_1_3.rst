@@ -129,18 +129,37 @@ pattern and capture inputs into pairs 2 and 3, which the routed balance puts
 11.9 ps ahead of the top's mean, and on the DAC outputs. Port skew rose from
 15.6 to 25.0 ps, inside its limit.
 
-Release bars
-------------
+Release bars, commit 09cf569
+----------------------------
 
-Not yet run.
+``signoff run --release`` at 09cf569 (f6c273c with the run's figures in
+runs/signoff.csv and the records) on the same build, the pair and then the
+top, 18:33 to 19:12 by the machine's clock::
 
-Hand-off
---------
+   SIGNOFF PASS txffe_pair: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   FAIL  ir           2 of 4 items passed, 639 s
+   SIGNOFF FAIL txffe (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 
-Not yet run.
+The pair's record check passed 19 of 19 and its goals 2 of 2; the top's record
+check passed 20 of 20 and its goals 5 of 5. The top's bars fail on the IR
+``tool:`` row alone, as releases 1.0 to 1.2's did, since the bars allow
+nothing open.
+
+Hand-off, commit 09cf569
+------------------------
+
+``make handoff`` in the same checkout at 09cf569, on the same build after the
+release bars, 19:13 to 19:18 by the machine's clock, exit 0::
+
+   PASS flat timing: 0 problems, summary in build/flat/summary.txt
+   PASS handoff GDS: the top holds the txffe_pair GDS, equal on every layer
+   PASS handoff manifest: 52 files of commit 09cf56924099 (clean tree), every sha256 matches, every part present
+
+Flat timing in the hand-off read sign-off's extraction of both levels, from
+the release bars' runs, and gave the figures above.
 
 CI
 --
 
-From a clean clone with an empty HOME at f6c273c, beside the clean run's
-start: exit 0 (runs/ci_time.rst).
+From a clean clone with an empty HOME at f6c273c, its last minutes beside
+the clean run's start: exit 0 in 9.6 minutes (runs/ci_time.rst).

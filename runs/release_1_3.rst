@@ -124,10 +124,11 @@ figures within 0.001 points.
 
 Flat timing used sign-off's own extraction of both levels (its SPEF per
 corner), since each sign-off report lists the same final DEF. The top's setup
-margin at SS fell from the third attempt's +17.6 ps to +8.6 ps, on the
-pattern and capture inputs into pairs 2 and 3, which the routed balance puts
-11.9 ps ahead of the top's mean, and on the DAC outputs. Port skew rose from
-15.6 to 25.0 ps, inside its limit.
+margin at SS fell from the third attempt's +17.6 ps to +8.6 ps. Its worst
+paths are the pattern and capture inputs into the pairs, from
+``pat_sym[121]`` into pair 1 (+8.6 ps) to ``cap_data`` into pairs 0, 2 and 3
+within 0.9 ps of it (sign-off's SS timing). Port skew rose from 15.6 to
+25.0 ps, inside its limit.
 
 Release bars, commit 09cf569
 ----------------------------

@@ -129,8 +129,8 @@ remove_fillers
 # The step after the tree balances on placement estimates, and the routed trunk
 # has put the pairs 19 to 34 ps later against the top than that estimate
 # (doc/plan.rst). Here the offset is measured on the extracted wires, and
-# buffers at the column's root are added or taken back until it lies within
-# half a buffer of CLOCK_BALANCE_ROUTED_AIM.
+# whole buffers at the column's or the trunk's root are added or taken back
+# until it lies within half a buffer of CLOCK_BALANCE_ROUTED_AIM.
 source flow/top/slow_arrival.tcl
 source flow/top/pair_clock.tcl
 set ::pair_slow_table [read_pair_insertion $::env(PAIR_CLOCK_SLOW)]

@@ -22,9 +22,9 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 # WHOLE GLOBAL ROUTE
-# The incremental routes after the repairs crowded the mouth of the channel
-# between pairs 0 and 1 (5 gcell edges short of tracks near x 121, y 191), and
-# detailed routing left 18 shorts there. A whole global route spreads the
-# nets again in seconds.
+# The routes are laid again as a whole after the incremental ones of the
+# repairs, in seconds. It did not cure the shorts in the channel mouth
+# between pairs 0 and 1 (18 before it, 46 with it); keeping cells out of
+# that mouth did (flow/top/place.tcl). Release 1.3's layout was built with it.
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing

@@ -23,9 +23,9 @@ module txffe_lock_phase (
   end
 
   // PHASE CODES
-  // pll_phase_code sits beside the PLL on an early clock, which leaves too
-  // little of the cycle for the wire from the pairs. phase_stage takes that
-  // wire on the normal clock, at the cost of one cycle to the PLL.
+  // pll_phase_code sits beside the PLL's pins and has only the part of the
+  // cycle left after the top's clock insertion to reach them. phase_stage
+  // takes the wire from the pairs, at the cost of one cycle to the PLL.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_stage <= '0;

@@ -135,6 +135,8 @@ module txffe_top_regs
   end
 
   // READ
+  // The units drop busy on the edge that raises their done pulse, and the
+  // flags load it an edge later, so the pulse reads as done in that cycle.
   always_comb begin
     rdata = '0;
     case (address)
@@ -144,8 +146,8 @@ module txffe_top_regs
       ADDR_PAT_STAMP: rdata = pat_stamp;
       ADDR_LMS_STAMP: rdata = lms_stamp;
       ADDR_LMS_RANGE: rdata = {16'd0, lms_last, lms_first};
-      ADDR_LMS_STATUS: rdata = {16'd0, lms_passes_done, 5'd0, lms_refused, lms_done, lms_busy};
-      ADDR_STG_STATUS: rdata = {29'd0, stg_refused, stg_done, stg_running};
+      ADDR_LMS_STATUS: rdata = {16'd0, lms_passes_done, 5'd0, lms_refused, lms_done | lms_finished, lms_busy};
+      ADDR_STG_STATUS: rdata = {29'd0, stg_refused, stg_done | stg_finished, stg_running};
       default: begin
         for (int k = 0; k < TAPS; k++) begin
           if (address == ADDR_LMS_TAP + 8'(k)) begin

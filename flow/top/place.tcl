@@ -59,12 +59,13 @@ foreach {left right} [list $region_right $column_left $column_right $core_right]
 }
 
 # PHASE-CODE AND LOCK REGISTERS
-# The registers that drive the PLL's phase_code pins launch on an early branch
-# of the clock (flow/top/early_taps.tcl), so they must stand within a few
-# micrometres of those pins. An earlier region of 52 x 20 um under the whole
-# PLL overflowed the routes through the gaps beside it. This one spans only the
-# pins' own stretch of the PLL's south edge, plus a pitch or so each side,
-# and is a few rows deep.
+# The registers that drive the PLL's phase_code pins clock at the top's mean
+# on the balanced tree, and the PLL takes the code 80 ps before its own edge.
+# That leaves about 65 ps for clock-to-output and the wire at SS, so they must
+# stand within a few micrometres of those pins. An earlier region of 52 x 20 um
+# under the whole PLL overflowed the routes through the gaps beside it. This
+# one spans only the pins' own stretch of the PLL's south edge, plus a pitch or
+# so each side, and is a few rows deep.
 set phase_pins {}
 foreach mterm [[[ord::get_db] findMaster txffe_pll] getMTerms] {
   if {[string match {phase_code*} [$mterm getName]]} {
@@ -97,13 +98,10 @@ if {$count == 0} {
 utl::info FLW 914 "region phase_code holds $count cells in [format %.1f $phase_left]-[format %.1f $phase_right] x [format %.1f $phase_bottom]-[format %.1f $phase_top] um"
 
 # PHASE-CODE STAGE
-# The stage registers launch on the balanced tree, about 320 ps after the
-# early branch's registers take their clock, which leaves them some 370 ps of
-# the 689.6 ps cycle for the wire. The pairs' phase_code outputs have the
-# pairs' 345 ps share of a whole cycle to reach them. So the stage registers
-# take the rows just below the phase-code region, and the long wire from the pairs falls on the side
-# with the time. Left to the placer, the stage registers of pair 1 went to
-# pair 1's edge, 157 um from the PLL, and missed setup by 12 ps.
+# The stage registers take the rows just below the phase-code region, on the
+# same tree, so the hop into the phase-code registers stays short and the long
+# wire from the pairs falls on the path into the stage. That path has the
+# cycle less the pairs' 345 ps share.
 set stage_top $phase_bottom
 set stage_bottom [expr {$stage_top - $::env(PHASE_STAGE_ROWS) * $row_height}]
 set region [odb::dbRegion_create $block phase_stage]

@@ -300,7 +300,10 @@ free of glitches only while ``test_mode`` holds still. Change it only with
 ``scan_clk`` stopped and ``core_rst_n`` low, and keep ``core_rst_n`` low for at
 least 30 ns after the change, so that every core register is reset again on
 clean edges. The PLL's clock keeps running through the change, so a runt
-pulse at the mux cannot be ruled out.
+pulse at the mux cannot be ruled out. A shift leaves the contents of every
+memory undefined, because ``scan_en`` opens each memory's clock gate while the
+memory's chip and write enables come from flops that are shifting. Write the
+memories again after test mode.
 
 Resets
 ------

@@ -441,6 +441,12 @@ The engine's arithmetic is one point per cycle, and consecutive points use the
 accumulators as updated by the point before (the recurrence is one cycle). A
 point read that a register access delays gives no update in that cycle.
 
+A sweep is busy for 7 + ``passes`` x (``last`` - ``first`` + 18) core cycles
+(``passes`` 0 counts as 1): 7 for the seed, and per pass one a point and 17 for
+the drain and the write-back. A point read that a register access delays adds
+one cycle, as does each cycle in which the seed or a write-back waits for the
+profile memory.
+
 LMS latency is the number of core edges from the memory's read edge of a point
 (the edge at which the macro registers the point onto its output, which
 ``LMS_STAMP`` records) to the edge that loads the DAC register with the first
@@ -487,7 +493,10 @@ A start while the averager runs is refused. ``n``, ``m`` and ``settle`` are
 latched when a start is accepted; ``CAP_CTRL`` reads back the last written
 fields. ``CAP_STATUS`` current point equals the phase code. Each point ends with
 one write in the first pass, or a read and a write in later passes, and the
-phase code moves to the next point on the write edge. A register write that
+phase code moves to the next point on the write edge. With no register access
+to the accumulator, the write edge comes 2 edges after the edge that registers
+the point's last sample in the first pass, and 4 in later passes. Each cycle in
+which a register access takes the accumulator adds one. A register write that
 lands between the averager's read and write of a point makes it read again.
 
 The phase code changes at one edge and stays until the next point. A sample is
@@ -533,8 +542,10 @@ Staging
 Staging copies point 0 to 255 of all eight accumulators into the staged-capture
 memory. Word i holds pin p's value at ``[16p+15:16p]``, which is
 ``sat16(floor(sum / 2^(n+m)))`` with that pin's ``n`` and ``m`` from its last
-averager start (0 and 0 after reset). Staging takes about 256 cycles plus any
-pauses for register accesses.
+averager start (0 and 0 after reset). ``STG_STATUS`` busy lasts 262 core cycles
+from the edge at which the start is taken when no register access meets
+staging. Each cycle in which a register access pauses staging before the last
+point is issued adds one cycle.
 
 Register port
 -------------
@@ -583,7 +594,9 @@ ended with ``reg_ack`` and ``reg_rdata`` = 0 once the register side sees the
 reset, by the third ``reg_clk`` edge after the reset reaches the core domain's
 registers. A write ended so may or may not have taken effect; it is never repeated.
 
-While the register side is in reset ``reg_ack`` is 0. An access that the core was
+While the register side is in reset ``reg_ack`` is 0. The host is reset with
+the port, so ``reg_req`` must be low while ``reg_rst_n`` is low, and a request
+raised after ``reg_rst_n`` rises is served normally. An access that the core was
 performing for it completes inside the core, but its completion is discarded and
 no later access repeats it. The core accepts no request until it has seen the
 register side leave reset.
@@ -652,7 +665,8 @@ Top registers:
    * - ``0x012``
      - ``LMS_STATUS``
      - RO, W1C
-     - ``[0]`` busy, ``[1]`` done, ``[2]`` refused, ``[15:8]`` passes completed
+     - ``[0]`` busy, ``[1]`` done, ``[2]`` refused, ``[15:8]`` passes completed in
+       the current or last sweep (0 from an accepted start)
    * - ``0x020 + k``
      - ``LMS_TAP``
      - RO
@@ -703,8 +717,10 @@ Pin registers, at ``0x8000 + 0x1000 p``:
 
 W1C bits are cleared by writing 1, and only so: a new start leaves them as they
 are, and an event that sets a bit wins over a clearing write in the same cycle.
-Start, stop and reload bits act once and read 0. Every write returns read data 0,
-and unused register bits read 0.
+In ``LMS_STATUS``, ``STG_STATUS`` and ``CAP_STATUS``, done is set on the edge at
+which busy falls, so after an accepted start a read shows busy or done until
+done is cleared. Start, stop and reload bits act once and read 0. Every write
+returns read data 0, and unused register bits read 0.
 
 ``CYCLE`` is 0 while the core is in reset and counts every core edge after it.
 ``PAT_STAMP`` is the value that ``CYCLE`` takes at the edge where the pairs'
@@ -761,9 +777,11 @@ Requests that meet
      - staging write, LMS read, register access
      - The register access wins. Staging pauses while a register access is in
        progress, and a register access waits at most 4 cycles for staging reads
-       already in flight. An LMS read in the same cycle as a register access waits
-       one cycle. LMS and staging exclude each other: a start of either while the
-       other runs is refused.
+       already in flight. A word that staging writes while the register port
+       writes or reads it holds, or returns, either the register's word or
+       staging's, each whole. The order is otherwise free. An LMS read in the
+       same cycle as a register access waits one cycle. LMS and staging exclude
+       each other: a start of either while the other runs is refused.
    * - target memory
      - LMS read, register access
      - The register access wins, the LMS read waits one cycle. A target written

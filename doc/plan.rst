@@ -408,7 +408,7 @@ from. checks/clock_balance.py measures both offsets on the flat design with
 extracted parasitics at SS in make signoff and CI, and fails outside the
 band.
 
-The phase-code registers leave the early branch. The PLL takes its code
+The phase-code registers hang on the top's tree. The PLL takes its code
 80 ps before its own edge, at 637.6 ps at SS with the uncertainty, counted
 as the means are. Clock-to-output and the wire from the region under the
 pins take about 65 ps, and 5% OCV on the launch clock about 25 ps, so the
@@ -787,8 +787,8 @@ same share as 480 ps of 740.7 ps would have given 447 ps.
      - 10 - 4 = 6 ns less 22 ps
    * - PLL phase code
      - 80 ps setup, 20 ps hold to the PLL output pin
-     - launched from the early branch, so about 689.6 - 80 - 22 = 587.6 ps less
-       the branch delay, which itself covers the hold
+     - launched on the top's tree, whose mean may reach 545 ps at SS (Clock
+       latency budget). The flow stops above 520 ps.
    * - PLL lock
      - valid 150 ps after the PLL edge
      - captured on the balanced tree, with delay cells for hold on the lock net

@@ -99,6 +99,25 @@ add_pdn_stripe -grid rams -layer M5 -nets {VDD VSS} -width 0.12 -spacing 0.072 -
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 
+# GAPS BESIDE THE PLL
+# Every net between the centre column and the north strip climbs through the
+# two gaps beside the PLL, which hold no cells. An M7 strap there cut the
+# capacity of the gcells it crossed from 27 tracks to 21 or 22, and global
+# routing ran short of tracks in the west gap. So the gaps get no M6 or M7
+# straps between the PLL's south edge and the pairs' top, through blockages
+# that pdn_finish.tcl removes once the grid is built. M6 goes too, because
+# pdngen will not leave M6 there without M7 above it. The M5 straps stay and
+# carry the rails of the gap's rows to the grid above and below.
+set gap_bottom [expr {round($pll_y * $dbu)}]
+set gap_top [expr {round(($pair_y + $pair_height) * $dbu)}]
+foreach layer_name {M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  foreach {left right} [list $column_left $pll_x [expr {$pll_x + $pll_width}] $column_right] {
+    odb::dbObstruction_create $block $layer [expr {round($left * $dbu)}] $gap_bottom \
+      [expr {round($right * $dbu)}] $gap_top
+  }
+}
+
 # PLL
 # M7 stops at the PLL through the macro's own obstruction. M9 keeps 1 um off
 # the columns of the PLL's analog M9 pins, through routing blockages that

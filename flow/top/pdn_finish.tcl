@@ -3,10 +3,12 @@ set dbu [$block getDbUnitsPerMicron]
 set m8 [[ord::get_db_tech] findLayer M8]
 set m9 [[ord::get_db_tech] findLayer M9]
 
-# PLL BLOCKAGE
-# Only pdngen needs the M9 blockages beside the PLL's analog pins.
+# GRID BLOCKAGES
+# Only pdngen needs the M9 blockages beside the PLL's analog pins and the M6
+# and M7 blockages in the gaps beside it.
+set gap_layers [list [[ord::get_db_tech] findLayer M6] [[ord::get_db_tech] findLayer M7] $m9]
 foreach obstruction [$block getObstructions] {
-  if {[[$obstruction getBBox] getTechLayer] eq $m9} {
+  if {[[$obstruction getBBox] getTechLayer] in $gap_layers} {
     odb::dbObstruction_destroy $obstruction
   }
 }

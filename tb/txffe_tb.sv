@@ -724,10 +724,14 @@ module txffe_tb;
     traffic = was_on;
   endtask
 
-  task automatic wait_status(logic [15:0] address, logic [31:0] mask, logic [31:0] value,
-                             int limit, output logic [31:0] data);
+  // A poll of STG_STATUS or LMS_STATUS after an accepted start. Every read shows busy or done.
+  task automatic wait_run_status(logic [15:0] address, logic [31:0] mask, logic [31:0] value,
+                                 int limit, output logic [31:0] data);
     for (int i = 0; i < limit; i++) begin
       reg_read(address, data);
+      if (data[1:0] === 2'b00)
+        fail($sformatf("%s reads neither busy nor done (%h) in a poll after a start",
+                       address == ADDR_LMS_STATUS ? "LMS_STATUS" : "STG_STATUS", data));
       if ((data & mask) === value)
         return;
     end
@@ -898,7 +902,7 @@ module txffe_tb;
     logic [TAP_VECTOR-1:0] final_taps;
     int index;
     logic [7:0] passes_done;
-    wait_status(ADDR_LMS_STATUS, 32'h3, 32'h2, 200, data);
+    wait_run_status(ADDR_LMS_STATUS, 32'h3, 32'h2, 200, data);
     passes_done = data[15:8];
     if (passes_expected >= 0 && passes_done != 8'(passes_expected))
       fail($sformatf("LMS_STATUS passes %0d, expected %0d", passes_done, passes_expected));
@@ -1310,7 +1314,7 @@ module txffe_tb;
 
     // staging of words written straight into the accumulators
     reg_write(ADDR_STG_CTRL, 32'h1);
-    wait_status(ADDR_STG_STATUS, 32'h3, 32'h2, 40, data);
+    wait_run_status(ADDR_STG_STATUS, 32'h3, 32'h2, 40, data);
     for (int point = 5; point <= 6; point++) begin
       for (int p = 0; p < PINS; p++)
         staged_shadow[point][16*p +: 16] = stage_value(accum_shadow[p][point], 0);
@@ -1387,7 +1391,7 @@ module txffe_tb;
     reg_write(ADDR_LMS_CTRL, 32'h2);
     reg_check(ADDR_LMS_STATUS, 32'h1, 32'h7, "LMS_STATUS, stop written during a held seed");
     hog_last = edge_count + 3;
-    wait_status(ADDR_LMS_STATUS, 32'h3, 32'h2, 20, data);
+    wait_run_status(ADDR_LMS_STATUS, 32'h3, 32'h2, 20, data);
     if (data[15:8] != 8'd0)
       fail($sformatf("sweep stopped in its seed reports %0d passes", data[15:8]));
     for (int k = 0; k < TAPS; k++)
@@ -1948,7 +1952,7 @@ module txffe_tb;
     reg_write(ADDR_LMS_CTRL, {8'd1, 8'd9, 2'b00, 6'd2, 1'b0, 3'd6, 4'b0001});
     reg_read(STAGED_BASE + 16'(4 * 128), data);
     reg_check(ADDR_LMS_STATUS, 32'h4, 32'h7, "LMS_STATUS, start during staging");
-    wait_status(ADDR_STG_STATUS, 32'h3, 32'h2, 40, data);
+    wait_run_status(ADDR_STG_STATUS, 32'h3, 32'h2, 40, data);
 
     // averaged pins stage back to their samples
     for (int point = 0; point < POINTS; point += 5) begin
@@ -2002,7 +2006,7 @@ module txffe_tb;
       if (i == 0)
         reg_check(ADDR_STG_STATUS, 32'h1, 32'h1, "STG_STATUS after a read meant to meet staging");
     end
-    wait_status(ADDR_STG_STATUS, 32'h3, 32'h2, 40, data);
+    wait_run_status(ADDR_STG_STATUS, 32'h3, 32'h2, 40, data);
     staged_shadow[9][16*3 +: 16] = stage_value(accum_shadow[3][9], 2);
     staged_shadow[9][16*5 +: 16] = stage_value(accum_shadow[5][9], 1);
     check_quad(STAGED_BASE, 9, staged_shadow[9], {32'h0, 16'hFFFF, 16'h0, 16'hFFFF, 48'h0},
@@ -2193,7 +2197,7 @@ module txffe_tb;
     for (int p = 0; p < PINS; p++)
       staged[16*p +: 16] = stage_value(expected[p], LONG_M);
     reg_write(ADDR_STG_CTRL, 32'h1);
-    wait_status(ADDR_STG_STATUS, 32'h3, 32'h2, 40, data);
+    wait_run_status(ADDR_STG_STATUS, 32'h3, 32'h2, 40, data);
     foreach (points[i])
       check_quad(STAGED_BASE, points[i], staged, '1, "long_average staged");
     check_quad(STAGED_BASE, 200, staged, '1, "long_average staged");
@@ -2796,7 +2800,7 @@ module txffe_tb;
     end
 
     // END OF STAGING
-    wait_status(ADDR_STG_STATUS, 32'h7, 32'h2, 40, data);
+    wait_run_status(ADDR_STG_STATUS, 32'h7, 32'h2, 40, data);
     if (point >= 0)
       staged_value[point] = value;
     shape_text = with_reset ? $sformatf("reset after %0d accesses", accesses) : "no reset";

@@ -2893,13 +2893,11 @@ module txffe_tb;
     return $sformatf("%0d to %0d", POINTS + low, POINTS + high);
   endfunction
 
-  // STG_STATUS must read busy at the last reachable probe edge before the end, and not busy at
-  // the first one from the end on. How close these come is set by the reg_clk grid, and is
-  // printed. done is set a cycle after busy falls, and a probe that reaches the core while the
-  // last staging reads are in flight waits for them and is served in that cycle, so a probe up
-  // to DONE_LAG edges after the end may read neither bit.
-  localparam int DONE_LAG = 4;
-  int done_lag_reads = 0;
+  // STG_STATUS must read busy alone at the last reachable probe edge before the end, and done
+  // alone at the first one from the end on. How close these come is set by the reg_clk grid, and
+  // is printed. A probe that reaches the core while the last staging reads are in flight waits
+  // for them and is served in the cycle in which busy falls, where it must already read done.
+  int neither_reads = 0;
 
   task automatic status_at_end(int kind, bit with_reset, int parity, int end_edge,
                                string count_text, output string offsets);
@@ -2932,9 +2930,11 @@ module txffe_tb;
     if (!placed)
       return;
     done_gap = distance - end_edge;
-    if (status === 3'b000 && done_gap <= DONE_LAG)
-      done_lag_reads++;
-    else if (status !== 3'b010 && with_reset)
+    if (status === 3'b000) begin
+      neither_reads++;
+      fail($sformatf("STG_STATUS reads neither busy nor done at edge %0d, %0d after the end of %s",
+                     distance, done_gap, $sformatf("staging at %0d %s", end_edge, count_text)));
+    end else if (status !== 3'b010 && with_reset)
       fail($sformatf("a register reset delayed the end of staging: %s %b at edge %0d, %s",
                      "STG_STATUS reads", status, distance, $sformatf("after the end at %0d %s",
                      end_edge, count_text)));
@@ -3060,7 +3060,7 @@ module txffe_tb;
     if (end_after_high >= 0)
       $display("reset_reg: STG_STATUS busy %0d to %0d edges before the end, %s %0d to %0d %s %0d",
                end_before_low, end_before_high, "not busy", end_after_low, end_after_high,
-               "after it, neither busy nor done in", done_lag_reads);
+               "after it, neither busy nor done in", neither_reads);
   endtask
 
   task automatic test_reset_both();

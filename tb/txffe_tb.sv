@@ -1358,6 +1358,8 @@ module txffe_tb;
     select_force[5] = 37;
     core_cycles(30);
     reg_check(pin_address(5, PIN_STATUS), 32'h2500, 32'h3F01, "PIN_STATUS after a switch");
+
+    end_status_checks();
     traffic = 0;
     core_cycles(20);
   endtask
@@ -3061,6 +3063,343 @@ module txffe_tb;
       $display("reset_reg: STG_STATUS busy %0d to %0d edges before the end, %s %0d to %0d %s %0d",
                end_before_low, end_before_high, "not busy", end_after_low, end_after_high,
                "after it, neither busy nor done in", neither_reads);
+  endtask
+
+  // STATUS AT THE END OF A RUN
+  // The reads that matter reach the core in the last cycles of staging or a sweep, which the
+  // reg_clk grid alone places only to about 14 core cycles. A hog on a pin's profile memory holds
+  // the run for a chosen count of core edges instead (staging waits for a profile read made after
+  // its start, a sweep for its seed), so a poll d edges after the start lands at offset d - hold
+  // against the end, at any period.
+  localparam int HOLD_LOW = 12;            // core edges from the held request to the hog's end
+  localparam int HOLD_HIGH = 48;
+  localparam int HOLD_PIN = 2;
+  localparam int HOLD_PROFILE = 45;        // played by turns with profile 0 during a hog
+  localparam int HELD_CYCLES = 8;          // from the staging start to the held read
+  localparam int PLAN_SEARCH = 64;         // reg_clk rises tried for clear start, held read and probe
+  localparam int SWEEP_PROFILE = 44;
+  localparam int SWEEP_FIRST = 5;
+  localparam int SWEEP_LAST = 6;
+  localparam int SWEEP_PASSES = 7;
+  localparam int SWEEP_MU = 30;
+  localparam int RUN_SEARCH = 0;
+  localparam int RUN_AIMED = 1;
+  localparam int RUN_PLAIN = 2;
+  int run_mode = RUN_PLAIN;
+  int run_ready [2] = '{16, 7};            // reg_clk cycles from a start to its first poll
+  int run_trials [2];
+  int run_repeats [2];
+  int run_reads [2][3];
+  int run_neither [2][3];
+  real run_phase_low [2];
+  real run_phase_high [2];
+
+  // Done was cleared before the start, so each read shows busy or done alone. A sweep's passes
+  // completed never fall, and reach its passes with done.
+  task automatic check_run_status(bit lms, logic [31:0] data, inout int passes_seen,
+                                  input string where);
+    string name;
+    name = lms ? "LMS_STATUS" : "STG_STATUS";
+    run_reads[lms][run_mode]++;
+    if ($isunknown(data)) begin
+      fail($sformatf("%s reads %h %s", name, data, where));
+      return;
+    end
+    if (data[1:0] == 2'b00) begin
+      run_neither[lms][run_mode]++;
+      fail($sformatf("%s reads neither busy nor done (%h) %s", name, data, where));
+    end else if (data[1:0] == 2'b11) begin
+      fail($sformatf("%s reads busy and done (%h) %s", name, data, where));
+    end
+    if ((data & (lms ? 32'hFFFF00FC : 32'hFFFFFFFC)) != 32'h0)
+      fail($sformatf("%s reads %h %s, with bits set beside busy, done%s", name, data, where,
+                     lms ? " and passes completed" : ""));
+    if (!lms)
+      return;
+    if (int'(data[15:8]) < passes_seen || int'(data[15:8]) > SWEEP_PASSES)
+      fail($sformatf("LMS_STATUS reads %0d passes completed %s, after %0d, of %0d passes",
+                     data[15:8], where, passes_seen, SWEEP_PASSES));
+    else if (data[1] && int'(data[15:8]) != SWEEP_PASSES)
+      fail($sformatf("LMS_STATUS reads done with %0d of %0d passes completed %s", data[15:8],
+                     SWEEP_PASSES, where));
+    passes_seen = int'(data[15:8]);
+  endtask
+
+  // Polls until busy is 0, and gives the first poll's request edge and time.
+  task automatic poll_run(bit lms, string where, output bit first_busy, output longint first_edge,
+                          output real first_time);
+    logic [31:0] data;
+    int passes_seen;
+    passes_seen = 0;
+    first_busy = 0;
+    for (int poll = 0; poll < 40; poll++) begin
+      reg_read(lms ? ADDR_LMS_STATUS : ADDR_STG_STATUS, data);
+      if (poll == 0) begin
+        first_busy = data[0] === 1'b1;
+        first_edge = request_edge;
+        first_time = request_time;
+      end
+      check_run_status(lms, data, passes_seen, $sformatf("%s, poll %0d", where, poll));
+      if (data[0] !== 1'b1)
+        return;
+    end
+    fail($sformatf("%s stays busy %s", lms ? "LMS_STATUS" : "STG_STATUS", where));
+  endtask
+
+  // Starts staging or a sweep. With a hold, the hog ends that many edges after the request of
+  // the sweep's start or of the profile read that follows the staging start at held_time.
+  task automatic start_run(bit lms, int hold, real held_time, output longint start_edge,
+                           output real start_time, output bit held_placed);
+    logic [31:0] data;
+    int status;
+    held_placed = 1;
+    if (lms) begin
+      build_candidates(HOLD_PIN, SWEEP_PROFILE, SWEEP_FIRST, SWEEP_LAST, SWEEP_PASSES, SWEEP_MU);
+      fork
+        reg_write(ADDR_LMS_CTRL, {8'(SWEEP_PASSES), 8'(SWEEP_MU), 2'b00, 6'(SWEEP_PROFILE), 1'b0,
+                                  3'(HOLD_PIN), 4'b0001});
+        if (hold > 0) begin
+          @(request_taken);
+          hog_first = request_edge + 2;
+          hog_last = request_edge + hold;
+        end
+      join
+      start_edge = request_edge;
+      start_time = request_time;
+      profile_shadow[HOLD_PIN][SWEEP_PROFILE] = replace_taps(
+          profile_shadow[HOLD_PIN][SWEEP_PROFILE], lms_candidate[lms_candidate_count - 1]);
+      return;
+    end
+    reg_write(ADDR_STG_CTRL, 32'h1);
+    start_edge = request_edge;
+    start_time = request_time;
+    if (hold <= 0)
+      return;
+
+    // Staging pauses from the edge at which the core takes the read, so that edge must be a
+    // clear one, as the start's.
+    held_placed = next_request_time() < held_time + 0.001;
+    wait_for_request(held_time);
+    fork
+      reg_access(1'b0, profile_address(HOLD_PIN, HOLD_PROFILE, 0), 32'h0, data, status);
+      begin
+        @(request_taken);
+        hog_first = request_edge + 2;
+        hog_last = request_edge + hold;
+      end
+    join
+    if (status != STATUS_OK || data !== profile_shadow[HOLD_PIN][HOLD_PROFILE][31:0])
+      fail($sformatf("profile read held during staging returned %h, expected %h", data,
+                     profile_shadow[HOLD_PIN][HOLD_PROFILE][31:0]));
+  endtask
+
+  // A run whose first poll comes offset edges after the end less the hold, from the first clear
+  // start with a clear probe edge that leaves the hold in range. placed is 0 when the start or
+  // the probe missed its edge.
+  task automatic offset_trial(bit lms, int offset, output bit first_busy, output bit placed);
+    real start_time;
+    real probe_time;
+    real started;
+    real polled;
+    real phase;
+    int distance;
+    int hold;
+    int cycles;
+    bit found;
+    longint start_edge;
+    longint probe_edge;
+    longint count;
+    first_busy = 0;
+    placed = 0;
+    run_trials[lms]++;
+    reg_write(lms ? ADDR_LMS_STATUS : ADDR_STG_STATUS, 32'h7);
+
+    // START AND PROBE EDGES
+    found = 0;
+    for (int waited = 0; waited < PLAN_SEARCH && !found; waited++) begin
+      real start;
+      start = next_request_time() + REG_PERIOD * waited;
+      if (!edge_clear(start) || (!lms && !edge_clear(start + REG_PERIOD * HELD_CYCLES)))
+        continue;
+      for (int k = run_ready[lms]; k < run_ready[lms] + 40 && !found; k++) begin
+        if (!edge_clear(start + REG_PERIOD * k))
+          continue;
+        distance = edges_after(start, k);
+        hold = distance - offset;
+        if (hold >= HOLD_LOW && hold <= HOLD_HIGH) begin
+          found = 1;
+          start_time = start;
+          probe_time = start + REG_PERIOD * k;
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("%s: no clear start and probe edge for offset %0d within %0d reg_clk cycles",
+                     lms ? "LMS_STATUS" : "STG_STATUS", offset, PLAN_SEARCH));
+      return;
+    end
+
+    // RUN AND POLLS
+    wait_for_request(start_time);
+    start_run(lms, hold, start_time + REG_PERIOD * HELD_CYCLES, start_edge, started, placed);
+    placed &= started > start_time - 0.001 && started < start_time + 0.001;
+    cycles = int'($floor((next_request_time() - start_time) / REG_PERIOD + 0.5));
+    if (cycles > run_ready[lms])
+      run_ready[lms] = cycles;
+    if (next_request_time() > probe_time + 0.001)
+      placed = 0;
+    if (placed)
+      wait_for_request(probe_time);
+    poll_run(lms, $sformatf("%0d core edges after the start with a hold of %0d (offset %0d)",
+                            distance, hold, offset), first_busy, probe_edge, polled);
+    placed &= probe_edge - start_edge == distance && polled > probe_time - 0.001 &&
+              polled < probe_time + 0.001;
+    if (!placed) begin
+      run_repeats[lms]++;
+      $display("registers: %s trial %0d missed its edges and is run again",
+               lms ? "LMS_STATUS" : "STG_STATUS", run_trials[lms]);
+      return;
+    end
+    phase = core_phase(started, count);
+    if (phase < run_phase_low[lms])
+      run_phase_low[lms] = phase;
+    if (phase > run_phase_high[lms])
+      run_phase_high[lms] = phase;
+    $display("registers: %s trial %0d: start %0.3f ns after a core edge, hold %0d, %s",
+             lms ? "LMS_STATUS" : "STG_STATUS", run_trials[lms], phase, hold,
+             $sformatf("first poll %0d edges later (offset %0d) %s", distance, offset,
+                       first_busy ? "busy" : "not busy"));
+  endtask
+
+  task automatic placed_offset_trial(bit lms, int offset, output bit first_busy,
+                                     output bit placed);
+    placed = 0;
+    for (int attempt = 0; attempt < 3 && !placed; attempt++)
+      offset_trial(lms, offset, first_busy, placed);
+    if (!placed)
+      fail($sformatf("three %s trials in a row missed their edges",
+                     lms ? "LMS_STATUS" : "STG_STATUS"));
+  endtask
+
+  // The first offset whose first poll is not busy, by bisection from a busy low to a free high.
+  task automatic find_run_end(bit lms, int low, int high, output int first_free);
+    bit busy;
+    bit placed;
+    first_free = -1;
+    placed_offset_trial(lms, low, busy, placed);
+    if (placed && !busy)
+      fail($sformatf("the end was not found: %s is not busy at offset %0d",
+                     lms ? "LMS_STATUS" : "STG_STATUS", low));
+    if (!placed || !busy)
+      return;
+    placed_offset_trial(lms, high, busy, placed);
+    if (placed && busy)
+      fail($sformatf("the end was not found: %s is still busy at offset %0d",
+                     lms ? "LMS_STATUS" : "STG_STATUS", high));
+    if (!placed || busy)
+      return;
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      placed_offset_trial(lms, middle, busy, placed);
+      if (!placed)
+        return;
+      if (busy)
+        low = middle;
+      else
+        high = middle;
+    end
+    first_free = high;
+  endtask
+
+  // The search, reads aimed from one offset before the end to last after it, and a host's
+  // polling loops that start at once or a few reg_clk cycles after the start.
+  task automatic run_end_status(bit lms, int low, int high, int last, int repeats, int loops);
+    string name;
+    int first_free;
+    bit busy;
+    bit placed;
+    longint edge_seen;
+    real time_seen;
+    real began;
+    bit held_placed;
+    name = lms ? "LMS_STATUS" : "STG_STATUS";
+    began = $realtime;
+    run_trials[lms] = 0;
+    run_repeats[lms] = 0;
+    run_phase_low[lms] = ref_period;
+    run_phase_high[lms] = 0.0;
+    for (int mode = 0; mode < 3; mode++) begin
+      run_reads[lms][mode] = 0;
+      run_neither[lms][mode] = 0;
+    end
+
+    // SEARCH
+    run_mode = RUN_SEARCH;
+    find_run_end(lms, low, high, first_free);
+
+    // AIMED READS
+    run_mode = RUN_AIMED;
+    for (int offset = -1; offset <= last && first_free >= 0; offset++)
+      for (int i = 0; i < repeats; i++) begin
+        placed_offset_trial(lms, first_free + offset, busy, placed);
+        if (!placed)
+          break;
+        if (busy != (offset < 0))
+          fail($sformatf("%s reads %s at offset %0d, where the search found the end at %0d",
+                         name, busy ? "busy" : "not busy", first_free + offset, first_free));
+      end
+
+    // POLLING LOOPS
+    run_mode = RUN_PLAIN;
+    for (int i = 0; i < loops; i++) begin
+      reg_write(lms ? ADDR_LMS_STATUS : ADDR_STG_STATUS, 32'h7);
+      start_run(lms, 0, 0.0, edge_seen, time_seen, held_placed);
+      repeat (i % 8) @(posedge reg_clk);
+      poll_run(lms, $sformatf("in polling loop %0d", i), busy, edge_seen, time_seen);
+    end
+
+    $display("registers: %s, first poll not busy at offset %0d; %0d trials, %0d run again, %s",
+             name, first_free, run_trials[lms], run_repeats[lms],
+             $sformatf("starts %0.3f to %0.3f ns after a core edge, %0.1f us", run_phase_low[lms],
+                       run_phase_high[lms], ($realtime - began) / 1000.0));
+    $display("registers: %s reads of neither busy nor done: %0d of %0d %s, %0d of %0d %s, %s",
+             name, run_neither[lms][RUN_SEARCH], run_reads[lms][RUN_SEARCH], "in the search",
+             run_neither[lms][RUN_AIMED], run_reads[lms][RUN_AIMED], "aimed",
+             $sformatf("%0d of %0d in %0d polling loops", run_neither[lms][RUN_PLAIN],
+                       run_reads[lms][RUN_PLAIN], loops));
+  endtask
+
+  // Staging and sweeps on pin 2 while the pin's profile memory is free to hog. The sweep's
+  // profile is never played, so its updates do not reach the codes.
+  task automatic end_status_checks();
+    // PROFILES AND TARGETS
+    write_profile(HOLD_PIN, HOLD_PROFILE, random_profile(120));
+    write_profile(HOLD_PIN, SWEEP_PROFILE, random_profile(60, 20));
+    for (int point = SWEEP_FIRST; point <= SWEEP_LAST; point++) begin
+      logic [11*TAPS-1:0] regressors;
+      for (int k = 0; k < TAPS; k++)
+        regressors[11*k +: 11] = 11'(int'($urandom_range(400)) - 200);
+      target_shadow[point] = target_word(int'($urandom_range(2000)) - 1000, regressors);
+      write_quad(TARGET_BASE, point, target_shadow[point]);
+    end
+    reg_write(ADDR_LMS_RANGE, {16'h0, 8'(SWEEP_LAST), 8'(SWEEP_FIRST)});
+
+    // RUNS
+    hog_profiles[0] = 6'd0;
+    hog_profiles[1] = 6'(HOLD_PROFILE);
+    hog_pin = HOLD_PIN;
+    run_end_status(0, 220, 320, 5, 2, 16);
+    run_end_status(1, 64, 320, 1, 3, 10);
+    hog_pin = -1;
+
+    // TAPS AFTER THE SWEEPS
+    for (int k = 0; k < TAPS; k++)
+      reg_check(ADDR_LMS_TAP + 16'(k), 32'(profile_shadow[HOLD_PIN][SWEEP_PROFILE][10*k +: 10]),
+                32'h3FF, "LMS_TAP after the sweeps");
+    check_profile(HOLD_PIN, SWEEP_PROFILE);
+    reg_write(ADDR_LMS_STATUS, 32'h2);
+    reg_write(ADDR_STG_STATUS, 32'h2);
   endtask
 
   task automatic test_reset_both();

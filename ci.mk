@@ -266,11 +266,16 @@ bench_case:
 	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['bench']['files']))" >> $(BENCH_CASE_OUT)/files.f
 	$(call run_sim,$(BENCH_CASE_OUT)/files.f,txffe_tb,+test=$(BENCH_CASE_TEST) +period_ns=$(BENCH_CASE_PERIOD_NS),$(SIM_SEED),$(BENCH_CASE_OUT)/$(BENCH_CASE_TEST).log)
 
-# The four staging cases of reset_reg, at the grade's period and release 1.2's.
+# The four staging cases of reset_reg, and the status read of neither busy nor done at the end
+# of a run in registers and reset_reg, at the grade's period and release 1.2's.
+STATUS_CASE := tests/cases/bench/status_neither_at_end.patch
 BENCH_BAD_CASES := tests/cases/bench/staging_held_after_reg_reset.patch \
 	tests/cases/bench/staging_paused_at_reg_reset.patch \
 	tests/cases/bench/staging_end_held_after_reg_reset.patch \
-	tests/cases/bench/staging_paused_late_after_reg_reset.patch
+	tests/cases/bench/staging_paused_late_after_reg_reset.patch \
+	'$(STATUS_CASE):registers:STG_STATUS reads neither busy nor done' \
+	'$(STATUS_CASE):registers:LMS_STATUS reads neither busy nor done' \
+	'$(STATUS_CASE):reset_reg:STG_STATUS reads neither busy nor done'
 ci-bench-bad:
 	bash checks/bench_bad.sh $(BENCH_PERIOD_NS),5.926 $(BENCH_BAD_CASES)
 

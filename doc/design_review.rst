@@ -1255,9 +1255,9 @@ sign-off's bench, coverage and mutants at both levels.
 - B1: for each read, without a reset and after one at both parities, a
   trial reads ``STG_STATUS`` at the last probe edge before the measured end,
   which must read busy alone, and one at the first probe edge from the end
-  on, which must read done alone. Up to 4 edges after the end it may read
-  neither bit, because ``stg_done`` is registered a cycle after busy falls
-  (rtl/txffe_top_regs.sv) and such a probe is served in that cycle. The
+  on, which must read done alone. A probe up to 4 edges after the end is
+  served in the cycle in which busy falls and must read done alone there
+  too, as must every ``STG_STATUS`` read after a start. The
   point probes now take the highest point that the grid allows (about 230
   to 255). The ``reg_clk`` grid leaves each read's probes 0 to 14 edges from
   its end, and an extra read to shift the end does not fit, since the first

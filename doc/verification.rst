@@ -49,8 +49,9 @@ Runs
        words written into the accumulators with ``STG_STATUS`` cleared only
        by a 1, all slices of the target and staged words, a read of slice 0
        that discards earlier slice writes, and the active profile after a
-       switch.
-     - Register map; Wide memory words; Staging
+       switch. Then ``STG_STATUS`` and ``LMS_STATUS`` read at the end of
+       staging and of a sweep (see below).
+     - Register map; Wide memory words; Staging; LMS engine
    * - ``test=lms``
      - Sweeps on pins 1 and 6 over several points, passes and ranges, a main
        tap driven into saturation, a switch back to the adapted profile
@@ -102,8 +103,63 @@ Runs
 Beside the bench, ``make reset_check`` runs tb/txffe_reset_check.sv on the top
 in four states from an unknown start, and tests/test_lms_tap.py runs the tap
 bench tb/txffe_lms_tap_tb.sv. The bug cases of tests/cases/bench/ must each
-fail the bench, and ``make ci-bench-bad`` runs the four staging cases with
-checks/bench_bad.sh.
+fail the bench. ``make ci-bench-bad`` runs the four staging cases in reset_reg
+and the status case in registers and reset_reg with checks/bench_bad.sh, at
+5.5168 and 5.926 ns. Each case must fail its run with the message it names,
+and the clean copy must pass the same runs.
+
+Status at the end of a run
+--------------------------
+
+In ``LMS_STATUS``, ``STG_STATUS`` and ``CAP_STATUS``, done is set on the edge
+at which busy falls. After an accepted start a read therefore shows busy or
+done until done is cleared, and a host that polls until busy is 0 finds done
+in that same read. Every poll of ``STG_STATUS`` and ``LMS_STATUS`` that the
+bench makes after a start must show one of the two bits. ``CAP_STATUS`` keeps
+the checks of the capture runs, and no read is aimed at an averager's end.
+
+The reads that test this reach the core in the last cycles of a run. A read
+that arrives while the last staging reads are in flight waits for them and is
+served in the cycle in which busy falls. The ``reg_clk`` grid places a read
+only to about 14 core cycles, so registers holds each run for a chosen number
+of core edges, the hold, with a hog on pin 2's profile memory:
+
+- staging waits for a register read of a pin 2 profile slice 0, made 8
+  ``reg_clk`` cycles after the start, because staging pauses while a
+  register access is in progress;
+- a sweep waits for its seed, which reads the same memory.
+
+The hog ends the hold after the held access is requested, so the run ends a
+fixed number of edges after its start plus the hold. A poll taken d core
+edges after the start therefore lands at offset d - hold against the end, at
+any period. The start, the held read and the poll are taken on clear edges as
+in reset_reg (see "Start and probe edges" below). The hold stays from 12 to 48
+edges, well inside the 64 refusals that time a register access out.
+
+For staging, and then for sweeps, registers makes:
+
+- a bisection for the first offset at which the first poll is no longer busy;
+- aimed trials from one offset before that to 5 after it for staging, twice
+  each, and to 1 after it for sweeps, three times each, whose first poll must
+  be busy before that offset and not busy from it on;
+- polling loops, 16 for staging and 10 for sweeps, that start to poll at once
+  or up to 7 ``reg_clk`` cycles after the start.
+
+Done is cleared before each start, so every read must show busy or done
+alone, with no other bit set, and a sweep's passes completed must never fall
+and must be 7 with done. Each trial polls from its aimed edge until busy is
+0. The sweeps run 7 passes over points 5 and 6 on profile 44 of pin 2, which
+the pin never plays, so their updates do not reach the codes. The taps of the
+last sweep are checked in ``LMS_TAP`` and in the profile word.
+
+At 18 periods from 5.5168 to 5.926 ns the search ended at offset 262 for
+staging and 134 for sweeps, with no trial run again. On the status case of
+tests/cases/bench/, where done is set an edge after busy falls, a staging run
+reads neither bit at the first 5 offsets from there and a sweep at the first
+alone. All 10 aimed staging reads in that window and all 3 aimed sweep reads
+at its first offset fail at each of these periods, while the polling loops
+catch it in only 0 to 2 of 16 stagings and 0 or 1 of 10 sweeps. The two runs
+add about 25 us to registers, which ends at 52 to 53 us.
 
 Staging across a register reset
 -------------------------------
@@ -157,10 +213,11 @@ Status trials
 For each read, without a reset and after a reset at both parities, two trials
 read ``STG_STATUS`` instead of a staged point. The first reads it at the last
 probe edge before the end and must see busy alone. The second reads it at the
-first probe edge from the end on and must see done alone. It may also see
-neither bit when the probe is at most 4 edges past the end. In that case the
-probe reaches the core while the last staging reads are in flight, waits for
-them, and is served in the cycle after busy falls, before done is set.
+first probe edge from the end on and must see done alone. A probe up to 4
+edges past the end reaches the core while the last staging reads are in
+flight, waits for them and is served in the cycle in which busy falls, and it
+must see done alone there too. Every ``STG_STATUS`` read that waits for the
+end of a trial must show busy or done.
 
 Resolution
 ~~~~~~~~~~
@@ -202,10 +259,12 @@ The test fails when:
 - the lag after a register reset differs from the lag of the same read
   without one, by even one cycle ("a register reset delayed the end of
   staging by ...");
-- ``STG_STATUS`` after a reset reads busy at or after the end, or anything
-  but done more than 4 edges after it ("a register reset delayed the end of
-  staging: STG_STATUS reads ..."), or reads other than busy before the end;
+- ``STG_STATUS`` after a reset reads anything but done at or after the end
+  ("a register reset delayed the end of staging: STG_STATUS reads ..."), or
+  reads other than busy before the end;
 - ``STG_STATUS`` breaks the same rules in a trial without a reset;
+- any ``STG_STATUS`` read after a start shows neither busy nor done, which
+  fails with its own message ("STG_STATUS reads neither busy nor done ...");
 - any read fails to end staging later than no read;
 - the lag of no read differs between the high and the low points;
 - a lag cannot be bracketed within its range;

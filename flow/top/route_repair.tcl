@@ -14,8 +14,12 @@ keep_pll_sides route_limits
 global_route -end_incremental
 
 # SETUP
+# This repair sizes and buffers but swaps no threshold voltage. With swaps it
+# took the top from 13% SLVT cells after the tree to 31.8% on the netlist of
+# d16e5ee, above the 25% allowed. Without them it met setup on the same routes
+# (+19.4 ps on global-route estimates) and left 13%.
 estimate_parasitics -global_routing
-repair_timing_helper -setup
+repair_timing_helper -setup -skip_vt_swap
 global_route -start_incremental
 keep_pll_sides route_setup
 global_route -end_incremental

@@ -630,10 +630,11 @@ area.
 
 PLL gaps. The nets in a gap run north to south on M3, M5 and M7 (M1 belongs to
 the cells). A 14 um gap offers 389 + 292 + 219 = 900 tracks at pitches of 36, 48
-and 64 nm, or 675 after a 25% reduction for the global router. 300 nets then use
-under half of them. We keep that margin because every net in the gap also turns
-onto the north strip's horizontal layers there, and the gap carries the clock
-trunk and power straps too. A 9 um gap would be about 70% full.
+and 64 nm, or 675 after a 25% reduction for the global router. The built top
+sends 650 to 671 nets through the west gap (runs/status_read.rst), more than
+twice the 300 first estimated, so the gap is nearly full. Every net in it also
+turns onto the north strip's horizontal layers there, and it carries the clock
+trunk. The gaps therefore carry no M6 or M7 power straps (see Power).
 
 North strip. The densest horizontal cut is just outside each gap, where the
 gap's nets and the clock trunk fan out to the two pairs on that side. A 20 um
@@ -674,7 +675,9 @@ Power
   12 um pad covers an M8 strap of that net too. Sign-off takes each bump as
   three feed points along its M9 strap.
 - M7 stops at the PLL's footprint, and M9 keeps 1 um clear of the columns of
-  its analog pins. The M8 straps over the PLL's VDD and VSS strips are joined
+  its analog pins. The gaps beside the PLL have no M6 or M7 straps from the
+  PLL's south edge to the pairs' top, and the M5 straps carry the rails of
+  the gaps' rows. The M8 straps over the PLL's VDD and VSS strips are joined
   across the macro, and the M9 straps that cross the PLL (VSS on its centre
   line, VDD 20 um to either side) are tied to them. A bump that would come
   within 2 um of the PLL moves along its row to the nearest strap of its net

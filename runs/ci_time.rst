@@ -222,3 +222,28 @@ with an empty HOME:
      - 9.6 min (578 s), its last minutes beside the start of the clean
        ``make signoff``
      - rc 0
+
+After release 1.3
+-----------------
+
+The status-read change adds the status case to ``ci-bench-bad``
+(``registers`` and ``reset_reg`` on the patched copy, 27 s) and doubles the
+``registers`` run's simulated time. From clean clones with an empty HOME:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - time
+     - result
+   * - 2422283
+     - failed on the top's placement stage check (-50.0 ps), ended at 22
+       minutes beside a clean ``make signoff``
+     - rc 2
+   * - d16e5ee
+     - failed at 12 minutes on the top's layout targets (SLVT 30.54%), then
+       stopped by hand
+     - not recorded
+   * - f8377ef
+     - 18.1 min (1,087 s), beside a clean ``make signoff`` from its start
+     - rc 0

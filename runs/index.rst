@@ -430,6 +430,28 @@ same figures.
      - 0
      - 21,842, 121,526 die
      - release_1_3.rst
+   * - status read, top laid out again (708ac0e)
+     - top
+     - 10
+     - global route, stopped 15 gcell edges short of tracks
+     - -
+     - -
+     - -
+     - 546
+     - -
+     - 
+     - status_read.rst
+   * - status read (clean make signoff, f8377ef)
+     - pair, top
+     - 10
+     - whole sign-off runs and every own check
+     - +9.3, +9.1
+     - 0, 0
+     - +4.8 (FF), +7.7 (FF)
+     - 0
+     - 0
+     - 21,842, 121,526 die
+     - status_read.rst
 
 Other records: flat_timing.rst (flat timing of both levels and its fidelity),
 review_top_rtl.rst (review of the top's RTL changes and the bench's new
@@ -448,4 +470,6 @@ layouts, and the margins that follow), speed_grade_1_45.rst (the 1.45 GHz
 grade: release 1.2's layouts timed at 689.6 ps, the attempts on the top, the
 clean make signoff at 0e84380, and the third attempt with its clean make
 signoff at 1e46db0, and the fourth round's flat timing arcs, staging check, scan links,
-PLL crossing and integration).
+PLL crossing and integration), status_read.rst (the status reads at the end
+of staging and of a sweep, the top laid out again for them, and the probes
+behind the durations in the interface notes).

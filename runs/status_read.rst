@@ -110,25 +110,27 @@ left 2 edges to detailed routing, which routed clean.
 
 CI's placement stage check then failed at -50.0 ps (pair 3's ``pat_valid``).
 The repair after placement and the moves below the PLL alternate, and the
-third round ended there. Run on to eight rounds, the worst slack after each
-round went -90.1, -110.9, -76.3, -50.0, -4.1 and -26.5 ps and was met in the
-seventh (+24.5 ps), mostly at the LMS seed registers and ``pat_valid``. With
-the repair's buffer removal off, the moves fell from about 21 cells a round to
-1 to 6, but the slack still went -10.4, -36.0, -64.3, -2.0, -0.6 and -36.0 ps,
+third round ended there. In a trial build of 2422283 with the bound at eight
+and the slack logged each round, the worst slack after each round went -90.1,
+-110.9, -76.3, -50.0, -4.1 and -26.5 ps and was met in the seventh (+24.5 ps),
+mostly at the LMS seed registers and ``pat_valid``. In a second trial with the
+repair's buffer removal off, the moves fell from about 21 cells a round to 1
+to 6, but the slack still went -10.4, -36.0, -64.3, -2.0, -0.6 and -36.0 ps,
 so the moves are not the only cause, and that setting was not taken. The loop
-now runs eight rounds at most (d16e5ee). The first global route of d16e5ee
-gives 49 of congestion and the route after repair 62, with no edge short of
-tracks.
+now runs eight rounds at most (d16e5ee). In the development build of d16e5ee
+the first global route gives 49 of congestion and the route after repair 62,
+with no edge short of tracks.
 
 CI's layout targets then failed on the top's SLVT share, 30.5% of cells
-against the 25% allowed (release 1.3: 19.1%). The share was 6.8% after
-placement and 13.0% after the tree, and the setup repair on global routes
-took it to 31.8%. With three rounds after placement it came to 26.0% after
-routing, so the rounds were not the cause. That repair now swaps no threshold
-voltage and only sizes and buffers (f8377ef). On the same global routes it
-went from -43.3 ps to +19.4 ps, the share stayed at 13.0%, and the finished
-top read +17.5 ps setup and +34.4 ps hold in the flow's report, with 12.6%
-SLVT cells. The ECO's own repairs still swap.
+against the 25% allowed (release 1.3: 19.1%). In CI's build of d16e5ee the
+share was 6.8% after placement and 13.0% after the tree, and the setup repair
+on global routes took it to 31.8%. A trial build of 71a1a59, with three rounds
+after placement, came to 26.0% after routing, so the rounds were not the
+cause. That repair now swaps no threshold voltage and only sizes and buffers
+(f8377ef). In a trial build of f8377ef's flow it went from -43.3 ps to +19.4
+ps on the same global routes, the share stayed at 13.0%, and the finished top,
+whose DEF equals the clean run's below, read +17.5 ps setup and +34.4 ps hold
+in the flow's report, with 12.6% SLVT cells. The ECO's own repairs still swap.
 
 Results
 -------
